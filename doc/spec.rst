@@ -260,7 +260,8 @@ all zeros.
 The datapath always works on 16-bit mean and variance and 8-bit weight. For
 N_COMP = 4 a stored variance v8 reads as ``v8 << 8 | (v8 != 0 ? 128 : 0)`` and a
 stored weight w6 as ``w6 << 2 | (w6 != 0 ? 2 : 0)``; on write the fields are
-truncated. Units: mean in range steps (4 mm), variance in square range steps
+truncated, and a component whose weight truncates to 0 is stored as all
+zeros. Units: mean in range steps (4 mm), variance in square range steps
 (16 mm2), weight in 1/256 (255 is full weight), age in rotations.
 
 Labeled point out (``m_axis_fg_tdata``)
@@ -429,7 +430,7 @@ commit.
      - VARIANCE
      - [15:0] initial variance, [31:16] minimum variance
      - 0x0010_0100
-     - shadow; minimum is raised to 1 if written 0
+     - shadow; a minimum written as 0 is stored as 1
    * - 0x34
      - WEIGHT_INIT
      - [7:0] weight of a new component
@@ -459,7 +460,7 @@ commit.
      - POINTS
      - [31:0]
      - 0
-     - points accepted, from the core
+     - points accepted, from the core (every handshake, dropped repeats and no-return points included)
    * - 0x54
      - FG_POINTS
      - [31:0]
@@ -501,7 +502,8 @@ Configuration crossing
   Shadows are held stable while a commit is pending (writes to them then
   complete with ERROR).
 * Column boundary: after the point with ``tlast`` has been accepted and
-  before the next point. Idle: no column in progress and nothing in flight.
+  before the next point. The column advance of a lost ``tlast`` is a boundary
+  too. Idle: no column in progress and nothing in flight.
 * Multi-word fields (table base) change together, because they change only
   by a commit.
 * The geometry mailbox carries one 64-bit word and its beam from hclk to the
@@ -546,7 +548,9 @@ Ingest order faults
 * A point whose beam is below the previous point's beam in the same column,
   or the same beam with a return index not above the previous one, is a
   repeat: it is dropped (not processed, not emitted), counted in
-  ORDER_ERRORS and sets ``order_error``.
+  ORDER_ERRORS and sets ``order_error``. A dropped point leaves the order
+  check and the column predecessor as they were, and its ``tlast`` still ends
+  the column.
 * A lost ``tlast`` (azimuth change inside a column) is counted and sets
   ``order_error``; the column advances before the point.
 
@@ -569,7 +573,8 @@ Ring
   write bursts to that column has arrived, because AXI orders reads and
   writes to one address only through the master.
 * An RRESP other than OKAY loads an empty record for the beats of that burst
-  that carried it, counts in AXI_ERRORS and sets ``axi_error``. A BRESP other
+  that carried it, counts once per such beat in AXI_ERRORS and sets
+  ``axi_error``. A BRESP other
   than OKAY counts and sets ``axi_error``; the data is not sent again.
 
 Full rate
@@ -608,7 +613,8 @@ Dither
   (``next = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}``), seed
   0xACE1 at reset and at enable.
 * ``dither = lfsr[11:0]``. It advances once for each beam written to the ring,
-  after that beam's updates. All updates of one beam use the same value.
+  after that beam's updates. All updates and decisions of one beam use the
+  same value.
 * Without dither, steps below one LSB would round to zero and weights would
   stop adapting (a weight of 99 at a rate of 0.005 would never fall).
 
@@ -716,7 +722,8 @@ Closing and freeing
   sent after every merge notice of c. Then every live root whose last column
   is not c (compared as column indices, so modulo COLUMNS) closes: one
   closed-box record is sent with the union of the box data of the root and
-  every slot absorbed into it, the total count and the earliest first column.
+  every slot absorbed into it, the total count and the earliest first column
+  (the one furthest back from c, counted modulo COLUMNS).
 * Closed boxes of column c follow its column-end record and come before the
   column-end record of c+1. Their order among themselves, and against merge
   notices of column c+1, is free.
@@ -725,7 +732,8 @@ Closing and freeing
   still be read. An absorbed slot stays allocated until its root closes.
 * If the closing of column c has not finished when column c+1 ends, the input
   stalls at that advance until it has.
-* At disable, open clusters are dropped without a box.
+* At disable, the boxes closed at the column advance where the commit lands
+  are sent, and the clusters still open are dropped without a box.
 
 Output attribution
 ~~~~~~~~~~~~~~~~~~
