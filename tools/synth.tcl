@@ -1,0 +1,56 @@
+# Sourced by gatesyn's ORFS script before the design is linked.
+
+# registers for sign-off
+# The RTL check pairs registers by name, so none may be joined, dropped or inverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# constraints for synthesis
+# The SDC files test this variable for the few lines that only synthesis reads.
+set ::synthesis_run 1
+
+# clock gate test enables
+# gatesyn ties each inferred gate's SE low. Shift mode needs the gates open, so SE is moved to
+# the scan_en port in the written netlist, and a tie cell left without loads is removed.
+proc after_synthesis {} {
+  set path $::netlist
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+
+  set cell ""
+  set gates 0
+  set moved 0
+  set freed {}
+  set out {}
+  foreach line $lines {
+    if { [regexp {^  (\S+) .* \($} $line -> name] } {
+      set cell $name
+      if { [string match ICGx* $cell] } { incr gates }
+    }
+    if { [string match ICGx* $cell] && [regexp {^(    \.SE\()(.*)(\),?)$} $line -> head net tail] } {
+      lappend freed $net
+      set line "${head}scan_en$tail"
+      incr moved
+    }
+    lappend out $line
+  }
+  if { $moved != $gates } { error "clock gates: $gates in the netlist, but $moved SE pins found" }
+  if { $gates == 0 } { return }
+  set text [join $out \n]
+  if { ![regexp -line {^  input scan_en;$} $text] } { error "clock gates need the input port scan_en" }
+
+  # tie cells that only the test enables read
+  foreach net [lsort -unique $freed] {
+    if { ![regexp {^_\d+_$} $net] } { continue }
+    # left: its wire declaration and the tie cell's output
+    if { [regexp -all "\\m${net}\\M" $text] != 2 } { continue }
+    regsub "\n  wire ${net};" $text "" text
+    regsub "\n  TIE(LO|HI)x1_ASAP7_75t_\[A-Z\]+ \\S+ \\(\n    \\.\[LH\]\\(${net}\\)\n  \\);" $text "" text
+  }
+  set out [open $path w]
+  puts -nonewline $out $text
+  close $out
+  puts "clock gates: $gates test enables moved to scan_en"
+}
