@@ -35,4 +35,19 @@ package etamine_pkg;
 
   localparam logic [15:0] DITHER_SEED = 16'hACE1;
 
+  // configuration after reset, in the shadows and in the core copies
+  localparam config_t CONFIG_RESET = '{
+    bg_base: 28'd0,
+    columns: 13'd1024,
+    start_empty: 1'b0,
+    alpha: 12'd20,
+    beta: 12'd41,
+    match_j2: 8'd100,
+    threshold: 8'd179,
+    var_init: 16'h0100,
+    var_min: 16'h0010,
+    weight_init: 8'd13,
+    range_gap: 16'd125
+  };
+
 endpackage
