@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bench's vectors to tests/cases/<run>/ from the reference model.
-
-python3 model/gen_vectors.py           rewrite tests/cases
-python3 model/gen_vectors.py --check   fail when tests/cases differs
-"""
+"""Writes the bench's vectors in tests/cases from the reference model."""
 
 import argparse
 import os
@@ -471,7 +467,8 @@ def generate():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--check", action="store_true", help="compare with tests/cases")
+    parser.add_argument("--check", action="store_true",
+                        help="fail when the files in --out differ from the model's")
     parser.add_argument("--out", default=CASES)
     arguments = parser.parse_args()
 
