@@ -1,0 +1,134 @@
+# Layout stages, floorplan to placement, in the router.
+# From the repository root: make -f flow/layout.mk [place|route_trial|reports|check]
+# A stage reruns only when the content of its inputs or settings changes.
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(LAYOUT_ROOT)/tools/tools.mk
+THREADS = 4
+
+# platform
+# Run-time copy of the installed kit, made by flow/platform/make_platform.sh.
+PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR := $(LAYOUT_ROOT)/build/platform/asap7
+include $(LAYOUT_ROOT)/flow/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+# inputs
+SYNTH_NETLIST ?= $(LAYOUT_ROOT)/build/synth/1_2_yosys.v
+export SYNTH_NETLIST_FILES = $(abspath $(SYNTH_NETLIST))
+LAYOUT_DIR ?= $(LAYOUT_ROOT)/build/layout
+export RESULTS_DIR = $(abspath $(LAYOUT_DIR))
+export LAYOUT_THREADS = $(THREADS)
+
+# floorplan
+# 53% of the L's core holds the netlist's cells and macros.
+export CORE_UTILIZATION = 53
+export DIE_ASPECT_RATIO = 1.5
+export NOTCH_FRACTION = 0.4
+export CORE_MARGIN = 2.16
+export RING_CHANNEL_WIDTH = 22
+export CLUSTER_CHANNEL_WIDTH = 20
+export CLUSTER_CENTER_FRACTION = 0.45
+export NOTCH_PIN_LENGTH = 0.4
+export NOTCH_PIN_KEEPOUT = 1.0
+export TAP_DISTANCE = 25
+
+# power grid
+export PDN_CORE_PITCH = 10.8
+export PDN_RING_PITCH = 5.4
+
+# scan
+export SCAN_CHAINS_CORE = 7
+export SCAN_CHAINS_HOST = 1
+
+# placement
+export PLACE_DENSITY = 0.62
+
+LAYOUT_VARIABLES = DESIGN_NAME SDC_FILE LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
+  PLACE_SITE TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORE_UTILIZATION DIE_ASPECT_RATIO NOTCH_FRACTION \
+  CORE_MARGIN RING_CHANNEL_WIDTH CLUSTER_CHANNEL_WIDTH CLUSTER_CENTER_FRACTION \
+  NOTCH_PIN_LENGTH NOTCH_PIN_KEEPOUT TAP_DISTANCE PDN_CORE_PITCH PDN_RING_PITCH \
+  SCAN_CHAINS_CORE SCAN_CHAINS_HOST PLACE_DENSITY THREADS
+
+STAGES_DIR = $(LAYOUT_ROOT)/flow/stages
+REPORTS_SCRIPTS = $(LAYOUT_ROOT)/flow/reports
+PLATFORM_SCRIPT = $(LAYOUT_ROOT)/flow/platform/make_platform.sh
+STAGE_COMMON = $(STAGES_DIR)/common.tcl
+
+.PHONY: layout platform floorplan pdn scan_swap global_place scan_stitch place route_trial reports check FORCE
+.DELETE_ON_ERROR:
+
+layout: place route_trial reports
+
+# content stamps
+# FILE.inputs holds the hashes of a step's inputs and its settings, and is
+# rewritten only when they differ, so make's times follow content.
+define input_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(foreach name,$(LAYOUT_VARIABLES),$(name)=$($(name)))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# platform copy
+PLATFORM_STAMP = $(LAYOUT_ROOT)/build/platform/asap7.inputs
+$(PLATFORM_STAMP): $(PLATFORM_SCRIPT) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(PLATFORM_SCRIPT); echo '$(PLATFORM_SOURCE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
+	$(PLATFORM_SCRIPT) $(PLATFORM_SOURCE) $(PLATFORM_DIR)
+	touch $@
+platform: $(PLATFORM_DIR)/config.mk
+
+# stages
+# Each stage reads the last one's database and writes NAME.odb, NAME.def and NAME.log.
+define run_stage
+	@mkdir -p $(RESULTS_DIR)
+	set -o pipefail; cd $(RESULTS_DIR) && $(PNR) $(STAGES_DIR)/$(1).tcl 2>&1 | tee $(RESULTS_DIR)/$(1).log
+endef
+
+$(RESULTS_DIR)/2_floorplan.inputs: $(STAGES_DIR)/2_floorplan.tcl $(STAGE_COMMON) $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(PLATFORM_STAMP) FORCE
+	$(input_stamp)
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
+	$(call run_stage,2_floorplan)
+
+$(RESULTS_DIR)/2_pdn.inputs: $(STAGES_DIR)/2_pdn.tcl $(STAGE_COMMON) $(RESULTS_DIR)/2_floorplan.odb FORCE
+	$(input_stamp)
+$(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/2_pdn.inputs
+	$(call run_stage,2_pdn)
+
+$(RESULTS_DIR)/3_scan_swap.inputs: $(STAGES_DIR)/3_scan_swap.tcl $(STAGE_COMMON) $(RESULTS_DIR)/2_pdn.odb FORCE
+	$(input_stamp)
+$(RESULTS_DIR)/3_scan_swap.odb: $(RESULTS_DIR)/3_scan_swap.inputs
+	$(call run_stage,3_scan_swap)
+
+$(RESULTS_DIR)/3_global_place.inputs: $(STAGES_DIR)/3_global_place.tcl $(STAGE_COMMON) $(RESULTS_DIR)/3_scan_swap.odb FORCE
+	$(input_stamp)
+$(RESULTS_DIR)/3_global_place.odb: $(RESULTS_DIR)/3_global_place.inputs
+	$(call run_stage,3_global_place)
+
+$(RESULTS_DIR)/3_scan_stitch.inputs: $(STAGES_DIR)/3_scan_stitch.tcl $(STAGE_COMMON) $(RESULTS_DIR)/3_global_place.odb FORCE
+	$(input_stamp)
+$(RESULTS_DIR)/3_scan_stitch.odb: $(RESULTS_DIR)/3_scan_stitch.inputs
+	$(call run_stage,3_scan_stitch)
+
+$(RESULTS_DIR)/3_place.inputs: $(STAGES_DIR)/3_place.tcl $(STAGE_COMMON) $(RESULTS_DIR)/3_scan_stitch.odb FORCE
+	$(input_stamp)
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.inputs
+	$(call run_stage,3_place)
+
+$(RESULTS_DIR)/3_route_trial.inputs: $(STAGES_DIR)/3_route_trial.tcl $(STAGE_COMMON) $(RESULTS_DIR)/3_place.odb FORCE
+	$(input_stamp)
+$(RESULTS_DIR)/3_route_trial.odb: $(RESULTS_DIR)/3_route_trial.inputs
+	$(call run_stage,3_route_trial)
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/2_pdn.odb
+scan_swap: $(RESULTS_DIR)/3_scan_swap.odb
+global_place: $(RESULTS_DIR)/3_global_place.odb
+scan_stitch: $(RESULTS_DIR)/3_scan_stitch.odb
+place: $(RESULTS_DIR)/3_place.odb
+route_trial: $(RESULTS_DIR)/3_route_trial.odb
+
+FORCE:

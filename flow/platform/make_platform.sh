@@ -1,0 +1,50 @@
+#!/bin/bash
+# Run-time copy of the installed asap7 platform, with the project's changes.
+# Every change only tightens or removes; the kit's own files are never committed.
+# Usage: make_platform.sh SOURCE_DIR TARGET_DIR
+set -euo pipefail
+
+source_dir=$1
+target_dir=$2
+
+# patch FILE PATTERN REPLACEMENT: stop if the kit's line has moved
+patch_line() {
+    local file=$1 pattern=$2 replacement=$3
+    if ! grep -q -E "$pattern" "$file"; then
+        echo "make_platform: no line matching '$pattern' in $file" >&2
+        exit 1
+    fi
+    sed -i -E "s|$pattern|$replacement|" "$file"
+}
+
+rm -rf "$target_dir.tmp"
+mkdir -p "$(dirname "$target_dir")"
+cp -a "$source_dir" "$target_dir.tmp"
+chmod -R u+w "$target_dir.tmp"
+
+# Dont-use: flops with no scan twin (DFFHQx4, DFFLQx4 have Q, the scan
+# flops only QN) and the asynchronous set/reset flop, which no scan flop replaces.
+patch_line "$target_dir.tmp/config.mk" \
+    '^export DONT_USE_CELLS( *)\+= SDF\* ICG\*$' \
+    'export DONT_USE_CELLS\1+= SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*'
+
+# Signal layers: M2 to M7 at most; M8 and M9 carry only the power mesh.
+patch_line "$target_dir.tmp/config.mk" \
+    '^export MAX_ROUTING_LAYER( *)\?= M7$' \
+    'export MAX_ROUTING_LAYER\1= M7'
+patch_line "$target_dir.tmp/config.mk" \
+    '^export MIN_ROUTING_LAYER( *)\?= M2$' \
+    'export MIN_ROUTING_LAYER\1= M2'
+
+# Layer RC: the kit gives M8 and M9 no resistance, which stops power-grid
+# analysis (PSM-0021); these are the extraction rules' sheet values.
+cat >> "$target_dir.tmp/setRC.tcl" <<'RC'
+
+# M8 and M9: power mesh only, resistance from the extraction rules
+set_layer_rc -layer M8 -resistance 8.4E-03
+set_layer_rc -layer M9 -resistance 8.9E-03
+RC
+
+rm -rf "$target_dir"
+mv "$target_dir.tmp" "$target_dir"
+echo "platform copy: $target_dir"

@@ -1,0 +1,31 @@
+# Placement with repair: scan_en and other high-fanout nets buffered,
+# cells legalised, setup repaired at the slow corner, then timed.
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_scan_stitch
+source [env_value FASTROUTE_TCL]
+
+# scan_en is held at 0 by case analysis in the functional SDC, and the
+# repair leaves such a net unbuffered: lift the case for the repair so
+# that its thousands of loads get a tree
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+set results [env_value RESULTS_DIR]
+report_worst_slack -max > [file join $results 3_place_timing.rpt]
+report_tns >> [file join $results 3_place_timing.rpt]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> [file join $results 3_place_timing.rpt]
+report_worst_slack -max
+report_tns
+
+save_stage 3_place

@@ -1,0 +1,81 @@
+# Shared by the layout stages: views, loading a stage's database, saving one.
+
+proc env_value {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "layout: variable $name is not set"
+  }
+  return $default
+}
+
+proc read_physical_views {} {
+  read_lef [env_value TECH_LEF]
+  foreach lef [concat [env_value SC_LEF] [env_value ADDITIONAL_LEFS]] {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {} {
+  foreach lib [env_value LIB_FILES] {
+    read_liberty $lib
+  }
+}
+
+# Setup at the slow corner, with the parasitics estimate of the platform
+proc read_constraints {} {
+  read_sdc [env_value SDC_FILE]
+  source [file join [env_value PLATFORM_DIR] setRC.tcl]
+  set_dont_use [env_value DONT_USE_CELLS]
+}
+
+proc load_stage {previous} {
+  set_thread_count [env_value LAYOUT_THREADS 4]
+  read_physical_views
+  read_timing_views
+  read_db [file join [env_value RESULTS_DIR] $previous.odb]
+  read_constraints
+}
+
+proc save_stage {name} {
+  set results [env_value RESULTS_DIR]
+  write_db [file join $results $name.odb]
+  write_def [file join $results $name.def]
+}
+
+# Notch of the L in database units, {x_low y_low x_high y_high}, as the
+# floorplan stage recorded it on the block
+proc notch_box {} {
+  set block [ord::get_db_block]
+  set box {}
+  foreach name {notch_x_low notch_y_low notch_x_high notch_y_high} {
+    set property [odb::dbIntProperty_find $block $name]
+    if {$property eq "NULL"} {
+      error "layout: the database has no $name; run the floorplan stage"
+    }
+    lappend box [$property getValue]
+  }
+  return $box
+}
+
+# Macros by master name and instance pattern, in index order. Flat names
+# keep the hierarchy, such as u_ring.u_ring_ram\[3\].u_macro.
+proc macros_of {master_pattern instance_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match $master_pattern [$master getName]] && [regexp $instance_pattern $name]} {
+      lappend found [list $name $inst]
+    }
+  }
+  set ordered {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
