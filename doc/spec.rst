@@ -73,13 +73,26 @@ Reset protocol
   reads 1.
 * While the clk_core domain is in reset (as seen from hclk through a
   synchroniser, ``STATUS.core_reset``), an AHB access to a core-side address
-  (``STATUS`` bit 0 to 2 aside, the counters, ``CTRL`` with ``commit`` set,
-  ``GEOM_DATA_HI``) completes at once with an ERROR response and has no
-  effect. Shadow registers stay readable and writable.
+  (``STATUS`` bit 0 to 2 aside, the counters and ``COLUMN``, a write to
+  ``CTRL``, ``GEOM_DATA_HI``) completes at once with an ERROR response and has
+  no effect. Every ``CTRL`` write is refused then, not only one with
+  ``commit`` set, because the response is decided in the address phase and
+  the write data comes later. Other shadow registers stay readable and
+  writable, ``BG_BASE_*`` and ``COLUMNS`` included. ``STATUS`` then reads
+  core_enabled 0 and core_idle 1, and the counters and ``COLUMN`` read 0 once
+  the reset has ended, until the first snapshot. The core holds its reset
+  indication for 16 clk_core cycles after its synchronised reset ends.
 * No port accepts a transfer while the logic behind it is in reset:
   ``s_axis_pt_tready`` and ``m_axi_rready``/``bready`` are low during a core
   reset, ``ahb_hreadyout`` is high and every access in the first cycle after
-  ``hresetn`` rises is served normally.
+  ``hresetn`` rises is served normally. The synchronised host reset still
+  holds for the two edges after ``hresetn`` rises, so the AHB slave answers
+  and takes writes in that time as out of reset (a register write then wins
+  over the reset). An access while ``hresetn`` is low gets OKAY or ERROR
+  without a wait state and leaves no lasting effect.
+* After ``hresetn``, ``STATUS`` reads 0 until the first status snapshot
+  (about 8 hclk cycles), so ``BG_BASE_*``, ``COLUMNS`` and ``GEOM_DATA_HI``
+  are locked until then.
 
 Test mode
 ~~~~~~~~~
@@ -97,7 +110,13 @@ Ports
 -----
 
 Every port is registered at the boundary: a flop at most one gate from the
-pin. Drivers and loads at the boundary are BUFx4_ASAP7_75t_R and 10 fF.
+pin. The AHB inputs are the exception. A zero-wait-state slave must decide
+its response in the address phase, so ``ahb_hsel``, ``haddr``, ``htrans``,
+``hwrite``, ``hsize``, ``hready`` and ``hwdata`` pass through the address
+decode (and ``hwdata`` through the read bypass) into the flops that drive
+``ahb_hreadyout``, ``hresp`` and ``hrdata``. The 2.5 ns input budget leaves
+about 2.3 ns of the 5 ns hclk cycle for that logic. Drivers and loads at the
+boundary are BUFx4_ASAP7_75t_R and 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +379,12 @@ AHB-Lite, 32-bit words, ``haddr[7:0]`` decoded, other bits ignored. Only word
 accesses (``hsize`` = 2) are defined; others complete OKAY and are ignored.
 Unmapped addresses read zero and ignore writes. Each access completes in its
 data phase with no wait state, except an ERROR, which takes the usual two
-cycles. Shadows are hclk registers; the core uses its own copies, loaded by a
-commit.
+cycles. A read returns the value after every earlier write, also the write
+whose data phase ends at the read's address phase. Shadows are hclk
+registers; the core uses its own copies, loaded by a commit. ``STATUS``
+bit 3 (mailbox_busy) and bit 4 are kept in hclk: mailbox_busy is 1 from a
+``GEOM_DATA_HI`` write until the core's acknowledge has come back and
+fallen.
 
 .. list-table::
    :header-rows: 1
@@ -489,29 +512,47 @@ commit.
 
 Counters count in clk_core and saturate at all ones; they clear on ``rst_n``
 and on every commit that sets enable from 0 to 1. Their hclk copies are
-refreshed continuously by the status crossing (one snapshot every handshake,
-about every 12 clk_core cycles), so a read may lag by that.
+refreshed continuously by the status crossing (one snapshot every four-phase
+handshake, every 30 ns or 6 hclk cycles in the unit test), so a read may lag
+by about 40 ns.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* A commit raises a request level in hclk; it crosses to clk_core by a
-  two-flop synchroniser. The core copies every shadow into its own registers
-  at the next column boundary, or at once while idle, and acknowledges by a
-  level that crosses back. ``commit`` clears when the acknowledge arrives.
-  Shadows are held stable while a commit is pending (writes to them then
-  complete with ERROR).
+* A commit raises a request level in hclk one cycle after the ``CTRL``
+  write; it crosses to clk_core by a two-flop synchroniser. The core copies
+  every shadow into a staging register at once, keeps it only if the request
+  is still up and no host reset is seen 4 cycles later (a host reset during
+  the copy cancels it), and loads its own registers from it at the next
+  column boundary, or at once while idle. It acknowledges by a level that
+  crosses back. ``commit`` clears when the acknowledge arrives; request and
+  acknowledge then return to 0 before the next commit starts. Shadows are
+  held stable while a commit is pending (writes to them then complete with
+  ERROR).
+* A commit that turns the core on waits until the memory master is idle
+  (the write-back of an earlier run), and any commit waits for a geometry
+  word in flight. A commit applied while the core runs keeps ``bg_base``,
+  ``COLUMNS`` and ``start_empty`` as they are, because the columns in flight
+  must be written back where they were read.
+* After ``rst_n`` (also at power-up) the hclk side requests the automatic
+  commit when it sees the core reset end; ``commit`` reads 1 and the shadows
+  are held until it is done.
 * Column boundary: after the point with ``tlast`` has been accepted and
   before the next point. The column advance of a lost ``tlast`` is a boundary
   too. Idle: no column in progress and nothing in flight.
 * Multi-word fields (table base) change together, because they change only
   by a commit.
 * The geometry mailbox carries one 64-bit word and its beam from hclk to the
-  core by its own request and acknowledge; the core writes it into
-  ``u_geom_ram`` in a cycle with no point read. It is accepted only while
-  the core is disabled.
+  core by its own request and acknowledge; the core stages it as a commit
+  and writes it into ``u_geom_ram`` in a cycle with no point read. It is
+  accepted only while the core is disabled: a word that reaches the core
+  while it runs (software that enables the core right after the write) is
+  acknowledged and discarded.
 * The status snapshot (STATUS bits from the core, counters, COLUMN) crosses
-  from clk_core to hclk by the same scheme, repeatedly.
+  from clk_core to hclk by the same scheme, repeatedly: hclk raises the
+  request, the core takes the snapshot into a register that it holds until
+  the next request, and hclk copies it when the acknowledge arrives.
+  core_idle in the snapshot is ingest idle and memory master idle.
 * No other signal crosses between the clocks.
 
 Operation
@@ -793,4 +834,7 @@ Interrupt
 ``irq = |(IRQ_STATUS & IRQ_ENABLE)``, a level in hclk. Events reach hclk
 through the counters of the status snapshot: ``axi_error`` sets when
 AXI_ERRORS rises between two snapshots, ``order_error`` when ORDER_ERRORS
-rises, and ``slot_exhausted`` when UNCLUSTERED rises.
+rises, and ``slot_exhausted`` when UNCLUSTERED rises. A rise is a snapshot
+value that differs from the previous snapshot's and is not zero, so a count
+just after the clear at enable sets the bit too, and the clear itself does
+not. A bit set and written 1 in the same cycle stays set.
