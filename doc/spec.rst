@@ -832,9 +832,9 @@ Interrupt
 ---------
 
 ``irq = |(IRQ_STATUS & IRQ_ENABLE)``, a level in hclk. Events reach hclk
-through the counters of the status snapshot: ``axi_error`` sets when
-AXI_ERRORS rises between two snapshots, ``order_error`` when ORDER_ERRORS
-rises, and ``slot_exhausted`` when UNCLUSTERED rises. A rise is a snapshot
-value that differs from the previous snapshot's and is not zero, so a count
-just after the clear at enable sets the bit too, and the clear itself does
-not. A bit set and written 1 in the same cycle stays set.
+with the status snapshot: ``axi_error`` sets when AXI_ERRORS counted between
+two snapshots, ``order_error`` when ORDER_ERRORS counted, and
+``slot_exhausted`` when UNCLUSTERED counted. The core keeps one bit per
+source for this, so a count just after the clear at enable, or at
+saturation, sets the bit too, and the clear itself does not. A bit set and
+written 1 in the same cycle stays set.

@@ -34,6 +34,7 @@ module regs_core
   output logic [31:0] snap_order_errors,
   output logic [31:0] snap_axi_errors,
   output logic [11:0] snap_column,
+  output logic [2:0]  snap_events,
 
   // resets seen across the boundary
   input  logic        host_reset_sync,
@@ -122,6 +123,8 @@ module regs_core
   logic [31:0] unclustered;
   logic [31:0] order_errors;
   logic [31:0] axi_errors;
+  logic [2:0]  events;
+  logic [2:0]  event_counts;
 
   // reset seen by hclk
   always_ff @(posedge clk) begin
@@ -322,6 +325,18 @@ module regs_core
       snap_order_errors <= order_errors;
       snap_axi_errors <= axi_errors;
       snap_column <= firing_column;
+      snap_events <= events | event_counts;
+    end
+  end
+
+  // counts of the irq sources since the last snapshot, in IRQ_STATUS order
+  assign event_counts = {count_q[2], count_q[3], count_q[4]};
+
+  always_ff @(posedge clk) begin
+    if (rst || status_capture) begin
+      events <= 3'd0;
+    end else begin
+      events <= events | event_counts;
     end
   end
 

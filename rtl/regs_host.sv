@@ -47,6 +47,7 @@ module regs_host
   input  logic [31:0] snap_order_errors,
   input  logic [31:0] snap_axi_errors,
   input  logic [11:0] snap_column,
+  input  logic [2:0]  snap_events,
 
   // resets seen across the boundary
   output logic        host_reset_flag,
@@ -146,6 +147,8 @@ module regs_host
   logic [31:0] copy_axi_errors_next;
   logic [11:0] copy_column;
   logic [11:0] copy_column_next;
+  logic [2:0]  copy_events;
+  logic        snapshot_taken;
 
   // access decode
   logic        access;
@@ -159,7 +162,7 @@ module regs_host
   logic        auto_commit;
   logic        commit_pending_next;
   logic        mailbox_busy_next;
-  logic        table_open_next;
+  logic        table_open;
   logic        held_addr;
   logic        table_addr;
   logic        core_addr;
@@ -194,11 +197,9 @@ module regs_host
   // status snapshot taken at the acknowledge
   assign snapshot_take = status_req_q && status_ack_sync && !core_reset_sync;
 
-  // A count that differs from the last snapshot and is not zero is an event;
-  // the test on zero keeps the clear at enable from raising one.
-  assign irq_events[0] = snapshot_take && (snap_axi_errors != copy_axi_errors) && (snap_axi_errors != 32'd0);
-  assign irq_events[1] = snapshot_take && (snap_order_errors != copy_order_errors) && (snap_order_errors != 32'd0);
-  assign irq_events[2] = snapshot_take && (snap_unclustered != copy_unclustered) && (snap_unclustered != 32'd0);
+  // Events of a snapshot act in the cycle after it is taken, from the copy,
+  // so that no word from clk_core reaches logic before a flop of hclk.
+  assign irq_events = snapshot_taken ? copy_events : 3'd0;
 
   // the core left its reset: copy every shadow again
   assign auto_commit = core_reset_seen && !core_reset_sync;
@@ -368,7 +369,7 @@ module regs_host
   // state that the next access is judged against
   assign commit_pending_next = commit_wanted_next || commit_req_next;
   assign mailbox_busy_next = geom_wanted_next || geom_req_next || geom_ack_sync;
-  assign table_open_next = copy_idle_next && !copy_enabled_next;
+  assign table_open = core_reset_sync || (copy_idle && !copy_enabled);
 
   // address classes
   always_comb begin
@@ -423,7 +424,7 @@ module regs_host
     if (ahb_hwrite && held_addr && commit_pending_next) begin
       access_error = 1'b1;
     end
-    if (ahb_hwrite && table_addr && !table_open_next) begin
+    if (ahb_hwrite && table_addr && !table_open) begin
       access_error = 1'b1;
     end
     if (ahb_hwrite && (access_addr == ADDR_GEOM_DATA_HI) && mailbox_busy_next) begin
@@ -431,7 +432,8 @@ module regs_host
     end
   end
 
-  // read data, from the values after this edge
+  // Read data, from the values after this edge; the status copies are read
+  // as they stand, since only hclk flops may carry their words further.
   always_comb begin
     read_value = 32'd0;
     unique case (access_addr)
@@ -441,8 +443,8 @@ module regs_host
         read_value[2] = commit_pending_next;
       end
       ADDR_STATUS: begin
-        read_value[0] = copy_enabled_next;
-        read_value[1] = copy_idle_next;
+        read_value[0] = copy_enabled;
+        read_value[1] = copy_idle;
         read_value[2] = core_reset_sync;
         read_value[3] = mailbox_busy_next;
         read_value[4] = commit_pending_next;
@@ -494,22 +496,22 @@ module regs_host
         read_value = geom_data_hi_next;
       end
       ADDR_POINTS: begin
-        read_value = copy_points_next;
+        read_value = copy_points;
       end
       ADDR_FG_POINTS: begin
-        read_value = copy_fg_points_next;
+        read_value = copy_fg_points;
       end
       ADDR_UNCLUSTERED: begin
-        read_value = copy_unclustered_next;
+        read_value = copy_unclustered;
       end
       ADDR_ORDER_ERRORS: begin
-        read_value = copy_order_errors_next;
+        read_value = copy_order_errors;
       end
       ADDR_AXI_ERRORS: begin
-        read_value = copy_axi_errors_next;
+        read_value = copy_axi_errors;
       end
       ADDR_COLUMN: begin
-        read_value[11:0] = copy_column_next;
+        read_value[11:0] = copy_column;
       end
       default: begin
       end
@@ -581,8 +583,16 @@ module regs_host
   always_ff @(posedge hclk) begin
     if (hrst) begin
       core_reset_seen <= 1'b0;
+      snapshot_taken <= 1'b0;
     end else begin
       core_reset_seen <= core_reset_sync;
+      snapshot_taken <= snapshot_take;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (snapshot_take) begin
+      copy_events <= snap_events;
     end
   end
 

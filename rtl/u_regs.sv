@@ -81,6 +81,7 @@ module u_regs
   logic [31:0] snap_order_errors;
   logic [31:0] snap_axi_errors;
   logic [11:0] snap_column;
+  logic [2:0]  snap_events;
 
   // Only haddr[7:2] is decoded, htrans[1] tells a transfer from IDLE and BUSY,
   // and hburst and hprot carry nothing this slave uses.
@@ -119,6 +120,7 @@ module u_regs
     .snap_order_errors (snap_order_errors),
     .snap_axi_errors   (snap_axi_errors),
     .snap_column       (snap_column),
+    .snap_events       (snap_events),
     .host_reset_flag   (host_reset_flag),
     .core_reset_sync   (core_reset_sync)
   );
@@ -202,6 +204,7 @@ module u_regs
     .snap_order_errors (snap_order_errors),
     .snap_axi_errors   (snap_axi_errors),
     .snap_column       (snap_column),
+    .snap_events       (snap_events),
     .host_reset_sync   (host_reset_sync),
     .core_reset_flag   (core_reset_flag),
     .cfg               (cfg),
