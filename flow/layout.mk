@@ -123,6 +123,29 @@ $(RESULTS_DIR)/3_route_trial.inputs: $(STAGES_DIR)/3_route_trial.tcl $(STAGE_COM
 $(RESULTS_DIR)/3_route_trial.odb: $(RESULTS_DIR)/3_route_trial.inputs
 	$(call run_stage,3_route_trial)
 
+# reports
+# Pictures by OpenROAD offscreen; congestion from its own global route of the placed DEF.
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+REPORTS_DIR = $(RESULTS_DIR)/reports
+
+$(REPORTS_DIR)/layout.png: $(RESULTS_DIR)/3_place.odb $(REPORTS_SCRIPTS)/layout_image.tcl
+	@mkdir -p $(REPORTS_DIR)
+	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_DIR=$(REPORTS_DIR) $(VIEWER) $(REPORTS_SCRIPTS)/layout_image.tcl > $(REPORTS_DIR)/layout_image.log 2>&1
+
+$(REPORTS_DIR)/congestion.csv: $(RESULTS_DIR)/3_place.odb $(REPORTS_SCRIPTS)/congestion.tcl
+	@mkdir -p $(REPORTS_DIR)
+	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_DIR=$(REPORTS_DIR) $(VIEWER) $(REPORTS_SCRIPTS)/congestion.tcl > $(REPORTS_DIR)/congestion.log 2>&1
+
+$(REPORTS_DIR)/layout_figures.txt: $(REPORTS_DIR)/congestion.csv $(RESULTS_DIR)/3_route_trial.odb \
+    $(REPORTS_SCRIPTS)/layout_figures.py $(REPORTS_SCRIPTS)/layout_db.py
+	python3 $(REPORTS_SCRIPTS)/layout_figures.py --layout $(RESULTS_DIR) --platform $(PLATFORM_DIR) --out $(REPORTS_DIR)
+
+reports: $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/layout_figures.txt
+
+# floorplan and scan targets
+check: $(RESULTS_DIR)/3_place.odb
+	python3 $(LAYOUT_ROOT)/tests/floorplan_check.py --layout $(RESULTS_DIR) --platform $(PLATFORM_DIR)
+
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb
 scan_swap: $(RESULTS_DIR)/3_scan_swap.odb

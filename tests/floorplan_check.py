@@ -243,16 +243,26 @@ def check_macros(results, design, masters, notch, settings):
 
     ring = {name: boxes[name] for name, component in macros.items()
             if component.master == RING_MASTER and re.search(r"u_ring\.u_ring_ram\\?\[\d+\\?\]", name)}
+    sides = {name: layout_db.rotate_side(masters[macros[name].master].signal_pin_side(), macros[name].orient)
+             for name in ring}
     margin = float(settings["CORE_MARGIN"]) + 0.5
-    group_a = [box for box in ring.values() if box[2] <= notch[0] + 0.001 and box[3] > notch[1]]
-    group_b = [box for box in ring.values() if box[0] >= notch[0] - margin - 0.001 and box[3] <= notch[1] + 0.001]
+    group_a = [name for name, box in ring.items() if box[2] <= notch[0] + 0.001 and box[3] > notch[1]]
+    group_b = [name for name, box in ring.items() if box[0] >= notch[0] - margin - 0.001 and box[3] <= notch[1] + 0.001]
     good = len(ring) == 8 and len(group_a) == 4 and len(group_b) == 4
     detail = f"{len(ring)} ring macros, {len(group_a)} along the notch's vertical edge, {len(group_b)} under its horizontal edge"
     for label, group in (("A", group_a), ("B", group_b)):
-        columns = sorted({round(box[0], 3) for box in group})
+        columns = sorted({round(ring[name][0], 3) for name in group})
         if len(columns) != 2:
             good = False
             detail += f"; group {label} in {len(columns)} columns"
+            continue
+        # the west column's pins face east and the east column's west, into one channel
+        facing = all(sides[name] == ("E" if round(ring[name][0], 3) == columns[0] else "W") for name in group)
+        if not facing:
+            good = False
+            detail += f"; group {label}'s pin edges do not face each other"
+    group_a = [ring[name] for name in group_a]
+    group_b = [ring[name] for name in group_b]
     if group_a:
         good = good and notch[0] - max(box[2] for box in group_a) <= margin
     if group_b:
