@@ -534,9 +534,11 @@ Configuration crossing
   word in flight. A commit applied while the core runs keeps ``bg_base``,
   ``COLUMNS`` and ``start_empty`` as they are, because the columns in flight
   must be written back where they were read.
-* After ``rst_n`` (also at power-up) the hclk side requests the automatic
-  commit when it sees the core reset end; ``commit`` reads 1 and the shadows
-  are held until it is done.
+* After ``rst_n`` the hclk side requests the automatic commit when it sees
+  the core reset end; ``commit`` reads 1 and the shadows are held until it
+  is done. It is left out when no shadow has been written since the last
+  ``hresetn`` (at power-up, say), because the core copies then reset to the
+  shadows' values.
 * Column boundary: after the point with ``tlast`` has been accepted and
   before the next point. The column advance of a lost ``tlast`` is a boundary
   too. Idle: no column in progress and nothing in flight.

@@ -118,7 +118,6 @@ module etamine_bgs
   logic [6:0]   wb_read_beam;
   logic         wb_read_ready;
   logic [127:0] wb_read_data;
-  logic [31:0]  burst_valid;
   logic [3:0]   queue_busy;
   logic         axi_idle;
   logic         count_axi_error;
@@ -257,7 +256,6 @@ module etamine_bgs
     .wb_read_beam     (wb_read_beam),
     .wb_read_ready    (wb_read_ready),
     .wb_read_data     (wb_read_data),
-    .burst_valid      (burst_valid),
     .queue_busy       (queue_busy)
   );
 
@@ -295,7 +293,6 @@ module etamine_bgs
     .m_axi_bresp     (m_axi_bresp),
     .m_axi_bvalid    (m_axi_bvalid),
     .m_axi_bready    (m_axi_bready),
-    .burst_valid     (burst_valid),
     .queue_busy      (queue_busy),
     .fill_valid      (fill_valid),
     .fill_slot       (fill_slot),

@@ -129,6 +129,8 @@ module regs_host
   logic        status_req_q;
   logic        status_req_next;
   logic        core_reset_seen;
+  logic        shadows_written;
+  logic        shadow_write;
 
   // status copies
   logic        copy_enabled;
@@ -201,8 +203,32 @@ module regs_host
   // so that no word from clk_core reaches logic before a flop of hclk.
   assign irq_events = snapshot_taken ? copy_events : 3'd0;
 
-  // the core left its reset: copy every shadow again
-  assign auto_commit = core_reset_seen && !core_reset_sync;
+  // The core left its reset: copy every shadow again, unless none has been
+  // written since the host reset, when the core's reset values equal them.
+  assign auto_commit = core_reset_seen && !core_reset_sync && shadows_written;
+
+  always_comb begin
+    shadow_write = 1'b0;
+    if (write_now) begin
+      unique case (write_addr)
+        ADDR_CTRL,
+        ADDR_BG_BASE_LO,
+        ADDR_BG_BASE_HI,
+        ADDR_COLUMNS,
+        ADDR_ALPHA,
+        ADDR_BETA,
+        ADDR_MATCH,
+        ADDR_THRESHOLD,
+        ADDR_VARIANCE,
+        ADDR_WEIGHT_INIT,
+        ADDR_RANGE_GAP: begin
+          shadow_write = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   // next register values
   always_comb begin
@@ -578,6 +604,14 @@ module regs_host
     copy_axi_errors <= copy_axi_errors_next;
     copy_column <= copy_column_next;
     irq_q <= |(irq_status_next & irq_enable_next);
+  end
+
+  always_ff @(posedge hclk) begin
+    if (shadow_write) begin
+      shadows_written <= 1'b1;
+    end else if (hrst) begin
+      shadows_written <= 1'b0;
+    end
   end
 
   always_ff @(posedge hclk) begin
