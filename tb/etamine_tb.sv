@@ -662,11 +662,16 @@ module etamine_tb;
     stream(u_source.count * 2 / 5);
     u_watchdog.phase = "core reset";
     waited = 0;
-    while (!u_dram.burst_half_done() && waited < 5000) begin
+    while (!u_dram.write_cut_with_read() && waited < 3000) begin
       @(posedge clk_core);
       waited++;
     end
-    note("reset_mid_burst", u_dram.burst_half_done(), $sformatf("burst cut after %0d points", u_source.next));
+    while (!u_dram.burst_half_done() && waited < 6000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    note("reset_mid_burst", u_dram.burst_half_done(), $sformatf("rst_n falls after %0d points with %s",
+                                                               u_source.next, u_dram.state_text()));
     /* verilator lint_off ZERODLY */
     #(period_ns / 4.0);
     /* verilator lint_on ZERODLY */

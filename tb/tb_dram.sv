@@ -203,6 +203,16 @@ module tb_dram #(
     return (read_beat > 0 && read_beat < BEATS) || (write_beat > 0 && write_beat < BEATS);
   endfunction
 
+  // the harder cut: a write burst with some W beats in and a read outstanding
+  function automatic bit write_cut_with_read();
+    return write_beat >= 4 && write_beat <= 12 && reads.size() > 0;
+  endfunction
+
+  function automatic string state_text();
+    return $sformatf("%0d read bursts open (beat %0d), %0d write bursts open (beat %0d)", reads.size(), read_beat,
+                     open_writes.size(), write_beat);
+  endfunction
+
   function automatic void reseed(input logic [31:0] value);
     for (int i = 0; i < 5; i++) begin
       state[i] = next_state(value ^ (32'h9E3779B9 * (i + 1)));
