@@ -176,7 +176,7 @@ module etamine_bgs
   assign scan_out = 8'd0;
 
   logic         unused_top;
-  assign unused_top = ^{scan_en, scan_in, cfg_load, box_free};
+  assign unused_top = ^{scan_en, scan_in, cfg_load};
 
   u_ingest u_ingest (
     .clk               (clk_core),
@@ -333,12 +333,17 @@ module etamine_bgs
     .rst               (rst),
     .cfg               (cfg),
     .core_start        (core_start),
+    .pt_valid          (pt_valid),
+    .pt                (pt),
     .mix_valid         (mix_valid),
     .mix_pt            (mix_pt),
     .mix_fg            (mix_fg),
     .mix_no_return     (mix_no_return),
     .column_advance    (column_advance),
     .advance_column    (advance_column),
+    .geom_x            (geom_x),
+    .geom_y            (geom_y),
+    .geom_z            (geom_z),
     .clus_valid        (clus_valid),
     .clus_emit         (clus_emit),
     .clus_label        (clus_label),
@@ -347,6 +352,7 @@ module etamine_bgs
     .box_valid         (box_valid),
     .box_data          (box_data),
     .box_ready         (box_ready),
+    .box_free          (box_free),
     .closing_done      (closing_done),
     .box_room          (box_room),
     .count_unclustered (count_unclustered)
