@@ -315,6 +315,7 @@ module etamine_bgs
     .rst            (rst),
     .cfg            (cfg),
     .core_start     (core_start),
+    .column_advance (column_advance),
     .pt_valid       (pt_valid),
     .pt             (pt),
     .ring_rdata     (ring_rdata),
