@@ -36,6 +36,23 @@ from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode passes the raw reset pins around the synchronisers; the tester drives them with the shift clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_host.commit_req", "u_regs.u_host.geom_req", "u_regs.u_host.status_req", "u_regs.u_host.host_reset_flag",
+        "u_regs.u_core.commit_ack", "u_regs.u_core.geom_ack", "u_regs.u_core.status_ack", "u_regs.u_core.core_reset_flag"]
+reason = "request and acknowledge levels of the commit, geometry and status handshakes, and each side's reset state, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_host.shadow_cfg", "u_regs.u_host.shadow_enable", "u_regs.u_host.geom_beam", "u_regs.u_host.geom_data_hi",
+        "u_regs.u_host.geom_word_lo"]
+reason = "shadows and the geometry mailbox word stay still while their request is pending; the core loads them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snap_*"]
+reason = "the status snapshot stays still until its acknowledge; the host copies it on the synchronised acknowledge"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,6 +70,24 @@ reason = "every burst is 16 beats of 16 bytes, incrementing, with all byte lanes
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the AHB-Lite slave serves every beat as a single transfer and has no protection levels"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+         "ahb_htrans[0]"]
+reason = "the register map decodes haddr[7:2] only, and htrans[1] alone tells a transfer from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_pt_tdata[7]", "s_axis_pt_tdata[10]", "s_axis_pt_tdata[11]", "s_axis_pt_tdata[12]", "s_axis_pt_tdata[13]",
+         "s_axis_pt_tdata[14]", "s_axis_pt_tdata[15]", "s_axis_pt_tdata[40]", "s_axis_pt_tdata[41]", "s_axis_pt_tdata[42]",
+         "s_axis_pt_tdata[43]", "s_axis_pt_tdata[44]", "s_axis_pt_tdata[45]", "s_axis_pt_tdata[46]", "s_axis_pt_tdata[47]"]
+reason = "reserved bits of the point format, which the specification says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "the read engine counts the 16 beats of each burst; rlast is only checked by an assertion"
 
 [[allow]]
 what = "unread_input"
