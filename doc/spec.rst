@@ -528,7 +528,10 @@ Configuration crossing
   crosses back. ``commit`` clears when the acknowledge arrives; request and
   acknowledge then return to 0 before the next commit starts. Shadows are
   held stable while a commit is pending (writes to them then complete with
-  ERROR).
+  ERROR). When ``commit`` clears, ``STATUS.core_enabled`` reads the enable
+  just committed and ``STATUS.core_idle`` reads 0 until a snapshot taken
+  after the commit has arrived (about two snapshot periods), so polling
+  core_idle after a disabling commit waits for the core's own report.
 * A commit that turns the core on waits until the memory master is idle
   (the write-back of an earlier run), and any commit waits for a geometry
   word in flight. A commit applied while the core runs keeps ``bg_base``,
@@ -569,10 +572,14 @@ Enable and start-up
 * With start_empty = 1 the first rotation (columns 0 to COLUMNS-1) starts from
   empty records and reads no DRAM; every fired column is written back. From
   the second rotation on, every column is read.
-* With start_empty = 0 columns 0 and 1 are read before the first point is
-  accepted.
+* At enable the ring starts loading columns 0, 1 and 2, and the first point
+  waits until column 0 is loaded in full. In the data-movement unit test the
+  first point passed 173 cycles after enable with 40 cycles of read latency,
+  and 138 cycles after it with start_empty = 1.
 * ``s_axis_pt_tready`` is low while the core is disabled, in reset, or
-  stalled (below).
+  stalled (below). It is registered, so up to two points of the next column
+  can be taken while a disabling commit waits for the column boundary; they
+  wait in the input buffer and start the next enabled run.
 
 Column index and the table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,14 +611,29 @@ Ring
   ``u_ring_ram[2s+1]`` (127:64), address = beam.
 * While column c fires in slot c mod 4: slot (c-1) mod 4 is written back,
   slots (c+1) mod 4 and (c+2) mod 4 are filled from DRAM.
-* Each slot has a valid flag per 16-beam burst. A point whose beam's burst is
-  not valid stalls the input.
+* Each slot has a valid flag per 16-beam burst, set once the burst's 16
+  records are in the slot and cleared when the slot's column stops firing.
+  A column's first point waits until its slot is loaded to the last burst.
+  The pipeline never reads a slot that is still being filled, because at
+  full rate its reads and record writes take every cycle of the firing
+  slot's port, and a fill behind them would never get ahead again.
+* In a start_empty first rotation a slot is loaded with empty records through
+  the same fill port, one a cycle, instead of being read. A beam that does
+  not arrive is therefore written back empty.
 * A beam is read from the ring once, at its first point, and written once,
   after its last point (when the next beam's first point or the column end
   reaches the merge). Each queued write carries its slot.
 * A slot's write-back starts once every write of its column has left the
-  queue. A burst of a slot is filled from DRAM only after its write-back data
-  (all 16 W beats) has left.
+  queue. The mixture unit sends a column's last record write at most 32
+  cycles after that column's advance; the write-back waits those 32 cycles
+  and then for the queue to hold no write for the slot, and writes all 8
+  bursts. A slot is filled only after its write-back has read all its
+  records, and a burst of it only after that burst's 16 W beats have left.
+* Pipeline reads take a slot's port first, then queued record writes, then
+  fills, then write-back reads. A read never meets a queued write of the same
+  slot and beam, since a slot is read again only four column advances later,
+  after its write-back has waited for the queue; the RTL asserts this instead
+  of forwarding.
 * A read burst of a DRAM column waits until every B response of earlier
   write bursts to that column has arrived, because AXI orders reads and
   writes to one address only through the master.
@@ -619,17 +641,44 @@ Ring
   that carried it, counts once per such beat in AXI_ERRORS and sets
   ``axi_error``. A BRESP other
   than OKAY counts and sets ``axi_error``; the data is not sent again.
+* After a disabling commit no new burst starts; write-backs finish, R beats
+  still due are received and dropped, and the master then reports idle. A
+  commit that enables the core waits until it is idle.
 
 Full rate
 ~~~~~~~~~
 
 A column takes at least 256 cycles (128 beams, one new beam every two cycles).
-Per column the master reads and writes 8 bursts of 16 beats. Full rate with no
-input stall needs the fabric to accept a W burst within 256 cycles of its AW,
-with ``wready`` high at least half of the cycles, and to return the last R
-beat of a burst within 300 cycles of its AR, with ``rvalid`` high at least half
-of the cycles once data starts. The bench's workload DRAM model meets this
-with 40 cycles of read latency and full-rate W acceptance.
+Per column the master reads and writes 8 bursts of 16 beats, with at most 4
+outstanding in each direction, so each burst may hold its place for about 128
+cycles on average. Prefetch runs up to two columns ahead and absorbs a slow
+burst now and then; the limits below are for a steady stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel rate
+     - Full rate up to
+     - Input stalls from
+   * - R, one beat a cycle
+     - first R beat 108 cycles after the AR handshake
+     - 110
+   * - R, one beat every two cycles
+     - first R beat 94 cycles after the AR handshake
+     - 96
+   * - W, one beat a cycle
+     - B 110 cycles after the last W beat (129 after the AW handshake)
+     - 112
+   * - W, one beat every two cycles
+     - B 92 cycles after the last W beat (130 after the AW handshake)
+     - 94
+
+So a read burst needs its last beat within about 124 cycles of its AR, and a
+write burst its B within about 129 cycles of its AW. The figures come from the
+data-movement unit test (``+sweep``): 48 columns of 128 beams with two returns
+each, COLUMNS = 8, one channel slowed at a time, the others at full rate. The
+bench's workload DRAM model meets them with 40 cycles of read latency and
+full-rate W acceptance.
 
 Mixture model
 -------------
@@ -824,11 +873,17 @@ Backpressure
 
 * The pipeline after e0 never stalls. The input is held (tready low) while
   the output FIFOs lack room for every point in flight, so output
-  backpressure reaches the input and no point is lost.
+  backpressure reaches the input and no point is lost. A point passes e0-e1
+  only while the foreground FIFO's free entries exceed the points with a
+  return that passed in the 12 cycles before, and while the clusterer has
+  room for a column end and the merges of the points in flight.
+* A point handshaked at e0 waits in a two-entry input buffer, which it leaves
+  in the next cycle when nothing stalls; a stalled point waits there.
 * The foreground FIFO holds 16 points; the box FIFO holds 16 records.
-* Other stalls: the beam's ring burst not valid; the closing of the previous
-  column not finished at a column advance; a commit being applied; the beam
-  rule (a new beam within two cycles of the previous one waits a cycle).
+* Other stalls: the column's ring slot not yet loaded; the closing of the
+  previous column not finished at a column advance; a commit being applied;
+  the beam rule (a new beam within two cycles of the previous one waits a
+  cycle).
 
 Interrupt
 ---------

@@ -151,6 +151,9 @@ module regs_host
   logic [11:0] copy_column_next;
   logic [2:0]  copy_events;
   logic        snapshot_taken;
+  logic        status_skip;
+  logic        status_skip_next;
+  logic        commit_done;
 
   // access decode
   logic        access;
@@ -198,6 +201,7 @@ module regs_host
 
   // status snapshot taken at the acknowledge
   assign snapshot_take = status_req_q && status_ack_sync && !core_reset_sync;
+  assign commit_done = commit_req_q && commit_ack_sync;
 
   // Events of a snapshot act in the cycle after it is taken, from the copy,
   // so that no word from clk_core reaches logic before a flop of hclk.
@@ -254,6 +258,7 @@ module regs_host
     copy_order_errors_next = copy_order_errors;
     copy_axi_errors_next = copy_axi_errors;
     copy_column_next = copy_column;
+    status_skip_next = status_skip;
 
     if (hrst) begin
       enable_next = 1'b0;
@@ -278,6 +283,7 @@ module regs_host
       copy_order_errors_next = 32'd0;
       copy_axi_errors_next = 32'd0;
       copy_column_next = 12'd0;
+      status_skip_next = 1'b0;
     end else begin
       // configuration request: launched one cycle after the shadows settle
       if (commit_req_q) begin
@@ -312,14 +318,27 @@ module regs_host
         copy_axi_errors_next = 32'd0;
         copy_column_next = 12'd0;
       end else if (snapshot_take) begin
-        copy_enabled_next = snap_enabled;
-        copy_idle_next = snap_idle;
+        if (status_skip) begin
+          status_skip_next = 1'b0;
+        end else begin
+          copy_enabled_next = snap_enabled;
+          copy_idle_next = snap_idle;
+        end
         copy_points_next = snap_points;
         copy_fg_points_next = snap_fg_points;
         copy_unclustered_next = snap_unclustered;
         copy_order_errors_next = snap_order_errors;
         copy_axi_errors_next = snap_axi_errors;
         copy_column_next = snap_column;
+      end
+
+      // A finished commit tells hclk the enable at once. The next snapshot may
+      // have been taken before the commit landed, so its status bits are
+      // passed over, and idle reads 0 until a later one.
+      if (commit_done && !core_reset_sync) begin
+        copy_enabled_next = enable;
+        copy_idle_next = 1'b0;
+        status_skip_next = 1'b1;
       end
       irq_status_next = irq_status | irq_events;
     end
@@ -603,6 +622,7 @@ module regs_host
     copy_order_errors <= copy_order_errors_next;
     copy_axi_errors <= copy_axi_errors_next;
     copy_column <= copy_column_next;
+    status_skip <= status_skip_next;
     irq_q <= |(irq_status_next & irq_enable_next);
   end
 
