@@ -20,7 +20,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # library
 # The slow corner for synthesis; the platform's default is the fast one.
 export CORNER = WC
-# The first flavour gives flip-flops, clock gates, ties and port buffers.
+# The first flavour gives ties, port buffers, taps and fill; synthesis picks each other cell
+# among all three by timing.
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # The platform assigns its own list after this file, so this one is an override.
