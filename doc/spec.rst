@@ -818,7 +818,8 @@ Closing and freeing
   (the one furthest back from c, counted modulo COLUMNS).
 * Closed boxes of column c follow its column-end record and come before the
   column-end record of c+1. Their order among themselves, and against merge
-  notices of column c+1, is free.
+  notices of column c+1, is free. Merge notices of column c+1 are sent after
+  the column-end record of c.
 * The slots of a closed root (it and every slot absorbed into it) become free
   at the next column advance, so that a label is never reused while it can
   still be read. An absorbed slot stays allocated until its root closes.
@@ -875,8 +876,10 @@ Backpressure
   the output FIFOs lack room for every point in flight, so output
   backpressure reaches the input and no point is lost. A point passes e0-e1
   only while the foreground FIFO's free entries exceed the points with a
-  return that passed in the 12 cycles before, and while the clusterer has
-  room for a column end and the merges of the points in flight.
+  return that passed in the 12 cycles before. Merge notices wait in the
+  clusterer as one bit per absorbed slot and column, and every box record is
+  sent only when the box FIFO has room for it, so the box stream holds the
+  input only through the closing (below).
 * A point handshaked at e0 waits in a two-entry input buffer, which it leaves
   in the next cycle when nothing stalls; a stalled point waits there.
 * The foreground FIFO holds 16 points; the box FIFO holds 16 records.
