@@ -572,10 +572,11 @@ Enable and start-up
 * With start_empty = 1 the first rotation (columns 0 to COLUMNS-1) starts from
   empty records and reads no DRAM; every fired column is written back. From
   the second rotation on, every column is read.
-* At enable the ring starts loading columns 0, 1 and 2, and the first point
-  waits until column 0 is loaded in full. In the data-movement unit test the
-  first point passed 173 cycles after enable with 40 cycles of read latency,
-  and 138 cycles after it with start_empty = 1.
+* At enable the ring starts loading columns 0, 1 and 2. ``s_axis_pt_tready``
+  stays low until column 0 is loaded in full, so the first point is taken
+  with no wait inside the block. In the data-movement unit test the first
+  point reached e1 175 cycles after enable with 40 cycles of read latency,
+  and 140 cycles after it with start_empty = 1.
 * ``s_axis_pt_tready`` is low while the core is disabled, in reset, or
   stalled (below). It is registered, so up to two points of the next column
   can be taken while a disabling commit waits for the column boundary; they
