@@ -24,6 +24,7 @@ module etamine_tb;
   localparam logic [31:0] POINTS_COUNT = 32'h50;
   localparam logic [31:0] COLUMN = 32'h64;
   localparam logic [31:0] COMMIT = 32'h4;
+  localparam logic [31:0] CORE_ENABLED = 32'h1;
   localparam logic [31:0] CORE_IDLE = 32'h2;
   localparam logic [31:0] CORE_RESET = 32'h4;
   localparam logic [31:0] MAILBOX_BUSY = 32'h8;
@@ -109,8 +110,11 @@ module etamine_tb;
   int unsigned failures = 0;
   bit counting_stalls = 1'b0;
   longint unsigned stall_cycles = 0;
+  int unsigned stall_points [$];
+  int unsigned stall_lengths [$];
   longint unsigned core_cycle = 0;
   logic [31:0] irq_enable_value = '0;
+  bit core_enable = 1'b1;
 
   // the period comes from +period_ns at run time
   /* verilator lint_off ZERODLY */
@@ -355,6 +359,15 @@ module etamine_tb;
     core_cycle++;
     if (counting_stalls && s_axis_pt_tvalid && !s_axis_pt_tready && m_axis_fg_tready && m_axis_box_tready) begin
       stall_cycles++;
+      if (stall_points.size() == 0 || stall_points[$] != u_source.next) begin
+        if (stall_points.size() < 8) begin
+          stall_points.push_back(u_source.next);
+          stall_lengths.push_back(0);
+        end
+      end
+      if (stall_points[$] == u_source.next) begin
+        stall_lengths[$]++;
+      end
     end
   end
 
@@ -486,6 +499,7 @@ module etamine_tb;
       u_ahb.write(regs[i][63:32], regs[i][31:0], 1'b0);
     end
     u_ahb.poll(CTRL, COMMIT, 32'd0, POLLS, "start_commit");
+    u_ahb.poll(STATUS, CORE_ENABLED, CORE_ENABLED, POLLS, "start_enabled");
   endtask
 
   task automatic run_event(input logic [127:0] event_word);
@@ -500,6 +514,12 @@ module etamine_tb;
     data = event_word[31:0];
     case (code)
       8'd1: begin
+        if (addr == CTRL && data[2] && !argument[0]) begin
+          if (data[0] && !core_enable) begin
+            u_scoreboard.mark_enable();
+          end
+          core_enable = data[0];
+        end
         u_ahb.write(addr, data, argument[0]);
         if (addr == IRQ_ENABLE && !argument[0]) begin
           irq_enable_value = data;
@@ -594,10 +614,16 @@ module etamine_tb;
     int unsigned input_index;
     longint unsigned latency;
     longint unsigned latency_max;
+    longint unsigned latency_min;
+    int unsigned at_max;
+    int unsigned first_at_max;
     int unsigned unmatched;
     logic [79:0] entry;
     logic [43:0] position;
     latency_max = 0;
+    latency_min = '1;
+    at_max = 0;
+    first_at_max = 0;
     unmatched = 0;
     input_index = 0;
     foreach (u_scoreboard.fg_got[k]) begin
@@ -616,6 +642,14 @@ module etamine_tb;
           latency = u_scoreboard.fg_cycle[k] - u_source.accept_cycle[i];
           if (latency > latency_max) begin
             latency_max = latency;
+            at_max = 0;
+            first_at_max = i;
+          end
+          if (latency == latency_max) begin
+            at_max++;
+          end
+          if (latency < latency_min) begin
+            latency_min = latency;
           end
           input_index = i + 1;
         end
@@ -626,6 +660,12 @@ module etamine_tb;
     end
     note("fg_latency", unmatched == 0, $sformatf("%0d points matched to their input, %0d unmatched",
                                                   u_scoreboard.fg_got.size() - unmatched, unmatched));
+    $display("latency %0d to %0d cycles, %0d points at the largest, the first of them input point %0d",
+             latency_min, latency_max, at_max, first_at_max);
+    foreach (stall_points[i]) begin
+      $display("stall of %0d cycles at input point %0d (beam %0d, return %0d)", stall_lengths[i], stall_points[i],
+               u_source.image[stall_points[i] + 1][6:0], u_source.image[stall_points[i] + 1][9:8]);
+    end
     $display("FIGURE stall_cycles %0d", stall_cycles);
     $display("FIGURE fg_latency_max %0d", latency_max);
     note("stall_cycles", stall_cycles == 0, $sformatf("%0d, limit 0", stall_cycles));
@@ -634,6 +674,11 @@ module etamine_tb;
 
   task automatic finish_run();
     int unsigned total;
+    note("dram_protocol", u_dram.failures == 0,
+         $sformatf("%0d read bursts, %0d write bursts, %0d SLVERR beats and %0d SLVERR responses of %0d listed",
+                   u_dram.read_bursts, u_dram.write_bursts, u_dram.read_errors_sent, u_dram.write_errors_sent,
+                   u_dram.error_count));
+    note("ahb_transfers", u_ahb.failures == 0, $sformatf("%0d transfers", u_ahb.transfers));
     total = failures + u_dram.failures + u_ahb.failures + u_source.failures + u_scoreboard.failures;
     $display("FIGURE cycles %0d", core_cycle);
     if (total == 0) begin
@@ -651,12 +696,16 @@ module etamine_tb;
     drain();
     check_counters();
     failures += u_dram.compare({directory, "/dram_out.hex"});
+    note("dram_errors_sent", u_dram.read_errors_sent + u_dram.write_errors_sent == u_dram.error_count,
+         $sformatf("%0d of %0d listed SLVERR sent", u_dram.read_errors_sent + u_dram.write_errors_sent,
+                   u_dram.error_count));
     check_outputs(1'b0);
   endtask
 
   // rst_n alone while streaming, with an AXI burst cut in the middle
   task automatic reset_core_run();
     int unsigned waited;
+    int unsigned ahb_before;
     logic [31:0] value;
     bit error;
     stream(u_source.count * 2 / 5);
@@ -687,8 +736,10 @@ module etamine_tb;
     end
     note("reset_core_counter_error", error, "POINTS read in core reset answers ERROR");
     // a commit of enable = 0 here would stop the replay below, so its ERROR must leave no trace
+    ahb_before = u_ahb.failures;
     u_ahb.write(CTRL, COMMIT, 1'b1);
     u_ahb.read(ALPHA, value, 1'b0);
+    note("reset_core_commit_error", u_ahb.failures == ahb_before, "a commit answers ERROR, a shadow OKAY, in core reset");
     repeat (16) @(posedge clk_core);
 
     // outputs before the reset are a prefix of the expected streams
@@ -710,6 +761,8 @@ module etamine_tb;
   task automatic reset_host_run();
     int unsigned waited;
     int unsigned column_end;
+    int unsigned missing;
+    int unsigned ahb_before;
     logic [31:0] value;
     stream(u_source.count * 2 / 5);
     u_watchdog.phase = "host reset";
@@ -737,24 +790,30 @@ module etamine_tb;
     u_ahb.read_expect(ALPHA, 32'd20, 1'b0, "reset_host_shadow");
 
     // table settings stay locked until the core reports idle
+    ahb_before = u_ahb.failures;
     u_ahb.write(BG_BASE_LO, {u_dram.base[31:12], 12'h0}, 1'b1);
     u_ahb.write(COLUMNS, 32'd16, 1'b1);
     u_ahb.write(GEOM_DATA_LO, geometry[0][31:0], 1'b0);
     u_ahb.write(GEOM_DATA_HI, geometry[0][63:32], 1'b1);
+    note("reset_host_locked", u_ahb.failures == ahb_before, "BG_BASE_LO, COLUMNS and GEOM_DATA_HI answer ERROR before idle");
     u_ahb.poll(STATUS, CORE_IDLE, CORE_IDLE, POLLS, "reset_host_idle");
     note("reset_host_column_done", u_source.next == column_end + 1,
          $sformatf("%0d points accepted, column ended at %0d", u_source.next, column_end + 1));
     drain();
     check_outputs(1'b1);
+    missing = 0;
     for (int column = 0; column < int'(u_scoreboard.column_ends_got); column++) begin
       if (!u_dram.written_columns.exists(column % (u_dram.records / 128))) begin
-        note("reset_host_write_back", 1'b0, $sformatf("column %0d not written back", column));
+        missing++;
       end
     end
-    note("reset_host_write_back", 1'b1, $sformatf("%0d columns fired and written back", u_scoreboard.column_ends_got));
+    note("reset_host_write_back", missing == 0 && u_scoreboard.column_ends_got > 0,
+         $sformatf("%0d columns fired, %0d of them not written back", u_scoreboard.column_ends_got, missing));
 
     // unlocked once idle; then the whole stream again from a fresh start
+    ahb_before = u_ahb.failures;
     u_ahb.write(BG_BASE_LO, {u_dram.base[31:12], 12'h0}, 1'b0);
+    note("reset_host_unlocked", u_ahb.failures == ahb_before, "BG_BASE_LO answers OKAY once idle");
     u_scoreboard.clear();
     u_source.limit = 0;
     u_source.restart();

@@ -1,4 +1,4 @@
-// Point stream from points.hex, with the idle cycles of the file so that the beam rule holds
+// Point stream from points.hex with the file's idle cycles, held back further where the beam rule needs it
 module tb_point_source #(
   parameter int CAPACITY = 65536
 ) (
@@ -21,6 +21,9 @@ module tb_point_source #(
   bit idle_loaded = 1'b0;
   bit restart_request = 1'b0;
   longint unsigned cycle = 0;
+  longint unsigned beam_cycle = 0;
+  logic [6:0] last_beam = '0;
+  bit beam_seen = 1'b0;
 
   initial begin
     tvalid = 1'b0;
@@ -49,6 +52,14 @@ module tb_point_source #(
     return next >= count;
   endfunction
 
+  // beam rule: a new beam's first point at least two cycles after the previous beam's first point
+  function automatic bit beam_rule_allows(input int unsigned index, input longint unsigned at_cycle);
+    if (!beam_seen || image[index + 1][6:0] == last_beam) begin
+      return 1'b1;
+    end
+    return at_cycle >= beam_cycle + 2;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (restart_request) begin
@@ -56,12 +67,18 @@ module tb_point_source #(
       next = 0;
       idle = 0;
       idle_loaded = 1'b1;
+      beam_seen = 1'b0;
       tvalid <= count > 0 && limit > 0;
       tdata <= image[1][63:0];
       tlast <= image[1][64];
     end else begin
       if (tvalid && tready) begin
         accept_cycle[next] = cycle;
+        if (!beam_seen || tdata[6:0] != last_beam) begin
+          beam_cycle = cycle;
+        end
+        last_beam = tdata[6:0];
+        beam_seen = 1'b1;
         next++;
         idle_loaded = 1'b0;
       end
@@ -70,7 +87,7 @@ module tb_point_source #(
           idle = int'(image[next + 1][79:72]);
           idle_loaded = 1'b1;
         end
-        if (next < count && idle == 0 && next < limit) begin
+        if (next < count && idle == 0 && next < limit && beam_rule_allows(next, cycle + 1)) begin
           tvalid <= 1'b1;
           tdata <= image[next + 1][63:0];
           tlast <= image[next + 1][64];

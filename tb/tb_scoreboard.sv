@@ -31,6 +31,10 @@ module tb_scoreboard #(
   int unsigned column_ends_got = 0;
   longint unsigned cycle = 0;
   bit recording = 1'b0;
+
+  // column ends received before each enable from the disabled state: a
+  // disable drops the open clusters, so attribution never crosses one
+  int unsigned epoch_starts [$];
   int unsigned failures = 0;
 
   // attribution work lists
@@ -69,6 +73,21 @@ module tb_scoreboard #(
     fg_cycle.delete();
     box_got.delete();
     column_ends_got = 0;
+    epoch_starts.delete();
+  endfunction
+
+  function automatic void mark_enable();
+    epoch_starts.push_back(column_ends_got);
+  endfunction
+
+  // first column of the epoch after the one holding column k
+  function automatic int unsigned epoch_end(input int unsigned k, input int unsigned columns);
+    foreach (epoch_starts[i]) begin
+      if (epoch_starts[i] > k && epoch_starts[i] < columns) begin
+        return epoch_starts[i];
+      end
+    end
+    return columns;
   endfunction
 
   // vector files; a file that can't be read fails the run
@@ -265,7 +284,7 @@ module tb_scoreboard #(
       end
       label = points[p][50:44];
       done = 1'b0;
-      for (int k = column_of_point; k < columns && !done; k++) begin
+      for (int k = column_of_point; k < epoch_end(column_of_point, columns) && !done; k++) begin
         // merge notices of column k sit in interval k, before its column end
         steps = 0;
         do begin
@@ -383,7 +402,8 @@ module tb_scoreboard #(
         closed[l] = 1'b0;
       end
       for (int i = start[j]; i < last; i++) begin
-        if (box_got[i][127:126] == CLOSED) begin
+        // every slot is free again after an enable
+        if (box_got[i][127:126] == CLOSED && epoch_end(j - 1, columns + 1) != j) begin
           closed[box_got[i][110:104]] = 1'b1;
         end
       end
