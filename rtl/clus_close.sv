@@ -64,14 +64,18 @@ module clus_close
   } state_t;
 
   state_t state;
+  state_t state_next;
 
   // advance at the label stage
+  // It is a register, computed a cycle ahead, because it selects the slots
+  // released into the free-slot search of the label loop.
   logic [5:0] advance_delay;
   logic       advance_arriving;
   logic       advance_pending;
+  logic       pending_next;
 
   assign advance_arriving = advance_delay[5];
-  assign advance = (advance_arriving || advance_pending) && (state == IDLE);
+  assign pending_next = (advance_arriving || advance_pending) && !advance;
 
   logic [11:0] closing_column;
   logic [15:0] closing_count;
@@ -81,12 +85,14 @@ module clus_close
     if (rst || clear) begin
       advance_delay <= '0;
       advance_pending <= 1'b0;
+      advance <= 1'b0;
       phase <= 1'b0;
       column <= 12'd0;
       point_total <= 16'd0;
     end else begin
       advance_delay <= {advance_delay[4:0], column_advance};
-      advance_pending <= (advance_arriving || advance_pending) && !advance;
+      advance_pending <= pending_next;
+      advance <= (advance_delay[4] || pending_next) && (state_next == IDLE);
       if (advance) begin
         phase <= !phase;
         column <= ({1'b0, column} == columns - 13'd1) ? 12'd0 : column + 12'd1;
@@ -115,40 +121,54 @@ module clus_close
   end
 
   // merge notices, one map per column phase
+  // The notice on offer keeps its bit until it is sent, and the pick of the
+  // next one skips that bit, so the bit is cleared from registers.
   logic [1:0][127:0] notice_map;
-  logic [127:0]      old_map;
-  logic [127:0]      current_map;
+  logic [1:0][127:0] notice_pool;
+  logic [1:0][6:0]   pick_index;
+  logic [1:0]        pick_found;
+  logic [1:0]        pick_several;
+  logic [127:0]      notice_onehot;
   logic              current_open;
-  logic [127:0]      notice_source;
-  logic              source_phase;
-  logic [6:0]        notice_index;
-  logic              notice_found;
-  logic              notice_several;
+  logic              load_phase;
   logic              notice_valid;
   logic [6:0]        notice_slot;
   logic              notice_phase;
-  logic              notice_take;
+  logic              notice_load;
   logic              notice_send;
   logic              notice_old;
 
-  assign old_map = notice_map[!phase];
-  assign current_map = notice_map[phase];
-  // Notices of the new column wait for the column-end record of the old one.
+  assign notice_onehot = 128'd1 << notice_slot;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      notice_pool[p] = notice_map[p];
+      if (notice_valid && (notice_phase == p[0])) begin
+        notice_pool[p] = notice_map[p] & ~notice_onehot;
+      end
+    end
+  end
+
+  generate
+    for (genvar p = 0; p < 2; p++) begin : g_notice_pick
+      clus_first_set #(
+        .WIDTH (128)
+      ) u_pick (
+        .bits    (notice_pool[p]),
+        .index   (pick_index[p]),
+        .found   (pick_found[p]),
+        .several (pick_several[p])
+      );
+    end
+  endgenerate
+
+  // notices of the old column first; those of the new one wait for the old
+  // column's column-end record
   assign current_open = (state == IDLE) || (state == SCAN);
-  assign source_phase = (old_map != 128'd0) ? !phase : phase;
-  assign notice_source = (old_map != 128'd0) ? old_map : (current_open ? current_map : 128'd0);
+  assign load_phase = pick_found[!phase] ? !phase : phase;
+  assign notice_load = (pick_found[!phase] || (current_open && pick_found[phase])) &&
+                       (!notice_valid || notice_send);
   assign notice_old = notice_valid && (notice_phase != phase);
-
-  clus_first_set #(
-    .WIDTH (128)
-  ) u_notice_pick (
-    .bits    (notice_source),
-    .index   (notice_index),
-    .found   (notice_found),
-    .several (notice_several)
-  );
-
-  assign notice_take = notice_found && (!notice_valid || notice_send);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -164,12 +184,12 @@ module clus_close
           end
           if (set && (merge_phase == p[0])) begin
             notice_map[p][i] <= 1'b1;
-          end else if (notice_take && (source_phase == p[0]) && (notice_index == 7'(i))) begin
+          end else if (notice_send && (notice_phase == p[0]) && (notice_slot == 7'(i))) begin
             notice_map[p][i] <= 1'b0;
           end
         end
       end
-      if (notice_take) begin
+      if (notice_load) begin
         notice_valid <= 1'b1;
       end else if (notice_send) begin
         notice_valid <= 1'b0;
@@ -178,9 +198,9 @@ module clus_close
   end
 
   always_ff @(posedge clk) begin
-    if (notice_take) begin
-      notice_slot <= notice_index;
-      notice_phase <= source_phase;
+    if (notice_load) begin
+      notice_slot <= pick_index[load_phase];
+      notice_phase <= load_phase;
     end
   end
 
@@ -229,7 +249,7 @@ module clus_close
 
   logic unused_counts;
 
-  assign unused_counts = notice_several ^ root_several;
+  assign unused_counts = ^{pick_several, root_several};
 
   // A read that finishes a root commits its box record.
   assign scan_request = (state == SCAN) && !force_pending && member_found && (member_several || credit);
@@ -283,8 +303,8 @@ module clus_close
   end
 
   // scan reads in flight and the union of a root's members
-  logic         read_valid [2];
-  logic         read_last [2];
+  logic [1:0]   read_valid;
+  logic [1:0]   read_last;
   logic         union_done;
   logic [127:0] union_record;
   logic [6:0]   union_root;
@@ -300,10 +320,8 @@ module clus_close
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      read_valid[0] <= 1'b0;
-      read_valid[1] <= 1'b0;
-      read_last[0] <= 1'b0;
-      read_last[1] <= 1'b0;
+      read_valid <= 2'd0;
+      read_last <= 2'd0;
       union_done <= 1'b0;
     end else begin
       read_valid[0] <= scan_issue;
@@ -333,40 +351,45 @@ module clus_close
   logic column_end_send;
   logic scan_done;
 
-  assign drained = (old_map == 128'd0) && !notice_old;
+  assign drained = notice_map[!phase] == 128'd0;
   assign column_end_send = (state == DRAIN) && drained && !union_done && credit;
   assign notice_send = notice_valid && !union_done && !column_end_send && !scan_commit && credit;
   assign scan_done = (state == SCAN) && (closing_roots == 128'd0) && !next_valid && !member_found &&
                      !read_valid[0] && !read_valid[1] && !union_done;
   assign force_mark = state == SNAP;
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (advance) begin
+          state_next = SNAP;
+        end
+      end
+      SNAP: begin
+        state_next = DRAIN;
+      end
+      DRAIN: begin
+        if (column_end_send) begin
+          state_next = SCAN;
+        end
+      end
+      SCAN: begin
+        if (scan_done) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       state <= IDLE;
     end else begin
-      case (state)
-        IDLE: begin
-          if (advance) begin
-            state <= SNAP;
-          end
-        end
-        SNAP: begin
-          state <= DRAIN;
-        end
-        DRAIN: begin
-          if (column_end_send) begin
-            state <= SCAN;
-          end
-        end
-        SCAN: begin
-          if (scan_done) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
     end
   end
 

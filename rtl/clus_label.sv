@@ -16,6 +16,7 @@ module clus_label (
   input  logic               pred_ok,
   input  logic [2:0]         line_valid,
   input  logic [2:0][6:0]    line_root,
+  input  logic [2:0][6:0]    line_root_copy,
 
   // column advance after this cycle's point
   input  logic               advance,
@@ -37,14 +38,20 @@ module clus_label (
 
   logic       last_labeled;
   logic [6:0] last_root;
+  logic [6:0] last_root_copy;
   logic [6:0] lowest_free;
   logic       any_free;
 
   // candidates: predecessor, then line entries b-1, b, b+1
-  logic [3:0] valid;
+  // Each root comes in two equal registers: one for the compare of the
+  // candidates, one for the 128 slot comparators and the outputs, so that
+  // the compare does not wait for that fanout.
+  logic [3:0]      valid;
+  logic [3:0][6:0] root;
 
   assign valid = {line_valid, last_labeled & pred_ok};
-  assign candidate_root = {line_root[2], line_root[1], line_root[0], last_root};
+  assign root = {line_root[2], line_root[1], line_root[0], last_root};
+  assign candidate_root = {line_root_copy[2], line_root_copy[1], line_root_copy[0], last_root_copy};
 
   // pairwise order; of equal roots the lower candidate wins
   logic [3:0][3:0] same;
@@ -53,8 +60,8 @@ module clus_label (
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int b = 0; b < 4; b++) begin
-        same[a][b] = candidate_root[a] == candidate_root[b];
-        beats[a][b] = (candidate_root[a] < candidate_root[b]) || (same[a][b] && (a < b));
+        same[a][b] = root[a] == root[b];
+        beats[a][b] = (root[a] < root[b]) || (same[a][b] && (a < b));
       end
     end
   end
@@ -83,7 +90,7 @@ module clus_label (
   always_comb begin
     survivor = 7'd0;
     for (int a = 0; a < 4; a++) begin
-      survivor = survivor | ({7{winner[a]}} & candidate_root[a]);
+      survivor = survivor | ({7{winner[a]}} & root[a]);
     end
   end
 
@@ -187,6 +194,7 @@ module clus_label (
   always_ff @(posedge clk) begin
     if (point_valid) begin
       last_root <= label;
+      last_root_copy <= label;
     end
   end
 

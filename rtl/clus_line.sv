@@ -35,7 +35,8 @@ module clus_line (
   // candidates of the point at e8
   output logic               pred_ok,
   output logic [2:0]         line_valid,
-  output logic [2:0][6:0]    line_root
+  output logic [2:0][6:0]    line_root,
+  output logic [2:0][6:0]    line_root_copy
 );
 
   typedef struct packed {
@@ -56,8 +57,8 @@ module clus_line (
   // The column phase toggles at every advance; a point of the next column can
   // be at e1 in the cycle of the advance pulse.
   logic   e1_phase;
-  logic   stage_valid [2:7];
-  stage_t stage [2:7];
+  logic [7:2]   stage_valid;
+  stage_t [7:2] stage;
   stage_t e1_stage;
 
   assign e1_stage.phase = column_advance ? !e1_phase : e1_phase;
@@ -67,9 +68,7 @@ module clus_line (
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       e1_phase <= 1'b0;
-      for (int s = 2; s <= 7; s++) begin
-        stage_valid[s] <= 1'b0;
-      end
+      stage_valid <= '0;
     end else begin
       if (column_advance) begin
         e1_phase <= !e1_phase;
@@ -259,38 +258,53 @@ module clus_line (
     end
   end
 
-  // e6: read the entries of beams b-1, b, b+1
-  logic            read_newer;
+  // e5: beams b-1, b, b+1 and their rows in the four banks, for e6 and e7
+  logic [2:0][6:0] early_beam;
+  logic [2:0]      early_inside;
+  logic [3:0][4:0] early_row;
   logic [2:0][6:0] read_beam;
   logic [2:0]      read_inside;
   logic [3:0][4:0] bank_row;
+  logic [2:0][6:0] check_beam;
+  logic [2:0]      check_inside;
+
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      logic [7:0] wide;
+      wide = {1'b0, stage[5].beam} + 8'(w) - 8'd1;
+      early_beam[w] = wide[6:0];
+      early_inside[w] = !wide[7];
+    end
+  end
+
+  // the three beams fall in three different banks
+  always_comb begin
+    early_row = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int w = 0; w < 3; w++) begin
+        if (early_beam[w][1:0] == 2'(j)) begin
+          early_row[j] = early_beam[w][6:2];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_beam <= early_beam;
+    read_inside <= early_inside;
+    bank_row <= early_row;
+    check_beam <= read_beam;
+    check_inside <= read_inside;
+  end
+
+  // e6: read the entries of beams b-1, b, b+1
+  logic            read_newer;
   entry_t [3:0]    bank_entry;
   entry_t [2:0]    array_entry;
   entry_t [2:0]    window_next;
   entry_t [2:0]    window;
 
   assign read_newer = stage[6].phase != phase;
-
-  always_comb begin
-    for (int w = 0; w < 3; w++) begin
-      logic [7:0] wide;
-      wide = {1'b0, stage[6].beam} + 8'(w) - 8'd1;
-      read_beam[w] = wide[6:0];
-      read_inside[w] = !wide[7];
-    end
-  end
-
-  // the three beams fall in three different banks
-  always_comb begin
-    bank_row = '0;
-    for (int j = 0; j < 4; j++) begin
-      for (int w = 0; w < 3; w++) begin
-        if (read_beam[w][1:0] == 2'(j)) begin
-          bank_row[j] = read_beam[w][6:2];
-        end
-      end
-    end
-  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -349,8 +363,6 @@ module clus_line (
 
   // e7: roots, range gap, and the label stage's point for a next-column reader
   logic            check_newer;
-  logic [2:0][6:0] check_beam;
-  logic [2:0]      check_inside;
   logic [15:0]     pred_range;
   logic            pred_same;
   logic            pred_gap_ok;
@@ -367,15 +379,6 @@ module clus_line (
     .second    (pred_range),
     .near    (pred_gap_ok)
   );
-
-  always_comb begin
-    for (int w = 0; w < 3; w++) begin
-      logic [7:0] wide;
-      wide = {1'b0, stage[7].beam} + 8'(w) - 8'd1;
-      check_beam[w] = wide[6:0];
-      check_inside[w] = !wide[7];
-    end
-  end
 
   generate
     for (genvar w = 0; w < 3; w++) begin : g_check
@@ -418,8 +421,10 @@ module clus_line (
     end
   end
 
+  // two equal registers: see clus_label
   always_ff @(posedge clk) begin
     line_root <= line_root_next;
+    line_root_copy <= line_root_next;
   end
 
   // invariants

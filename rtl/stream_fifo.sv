@@ -46,12 +46,17 @@ module stream_fifo #(
   assign move = out_ready || !out_valid;
   assign load = move && (stored || push);
 
+  // The index never passes STORE - 1; the guard keeps the read inside the array.
+  logic [INDEX-1:0] read_index;
+
+  assign read_index = (read_pointer[INDEX-1:0] > INDEX'(STORE - 1)) ? '0 : read_pointer[INDEX-1:0];
+
   always_ff @(posedge clk) begin
     if (push) begin
       store[write_pointer[INDEX-1:0]] <= in_data;
     end
     if (load) begin
-      out_data <= stored ? store[read_pointer[INDEX-1:0]] : in_data;
+      out_data <= stored ? store[read_index] : in_data;
     end
   end
 

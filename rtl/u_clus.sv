@@ -57,6 +57,7 @@ module u_clus
   logic               pred_ok;
   logic [2:0]         line_valid;
   logic [2:0][6:0]    line_root;
+  logic [2:0][6:0]    line_root_copy;
   logic               labeled;
   logic               allocate;
   logic [6:0]         label;
@@ -94,7 +95,8 @@ module u_clus
     .parent         (parent),
     .pred_ok        (pred_ok),
     .line_valid     (line_valid),
-    .line_root      (line_root)
+    .line_root      (line_root),
+    .line_root_copy (line_root_copy)
   );
 
   clus_label u_label (
@@ -106,6 +108,7 @@ module u_clus
     .pred_ok          (pred_ok),
     .line_valid       (line_valid),
     .line_root        (line_root),
+    .line_root_copy   (line_root_copy),
     .advance          (advance),
     .release_slots    (release_slots),
     .phase            (phase),
