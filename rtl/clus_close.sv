@@ -67,15 +67,11 @@ module clus_close
   state_t state_next;
 
   // advance at the label stage
-  // It is a register, computed a cycle ahead, because it selects the slots
-  // released into the free-slot search of the label loop.
+  // Ingest sends an advance only once the previous closing is done, so the
+  // closing is idle when it arrives here.
   logic [5:0] advance_delay;
-  logic       advance_arriving;
-  logic       advance_pending;
-  logic       pending_next;
 
-  assign advance_arriving = advance_delay[5];
-  assign pending_next = (advance_arriving || advance_pending) && !advance;
+  assign advance = advance_delay[5];
 
   logic [11:0] closing_column;
   logic [15:0] closing_count;
@@ -84,15 +80,11 @@ module clus_close
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       advance_delay <= '0;
-      advance_pending <= 1'b0;
-      advance <= 1'b0;
       phase <= 1'b0;
       column <= 12'd0;
       point_total <= 16'd0;
     end else begin
       advance_delay <= {advance_delay[4:0], column_advance};
-      advance_pending <= pending_next;
-      advance <= (advance_delay[4] || pending_next) && (state_next == IDLE);
       if (advance) begin
         phase <= !phase;
         column <= ({1'b0, column} == columns - 13'd1) ? 12'd0 : column + 12'd1;
@@ -379,9 +371,6 @@ module clus_close
           state_next = IDLE;
         end
       end
-      default: begin
-        state_next = IDLE;
-      end
     endcase
   end
 
@@ -416,29 +405,31 @@ module clus_close
     end
   end
 
-  // columns waiting for their closing; ingest samples this in the cycle
-  // before its advance pulse is seen here, so the pulse clears it at once
-  logic [1:0] unfinished;
+  // a column waiting for its closing; ingest samples this in the cycle its
+  // advance pulse is out, so the pulse clears it at once
+  logic closing_open;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      unfinished <= 2'd0;
-    end else begin
-      unfinished <= unfinished + {1'b0, column_advance} - {1'b0, scan_done};
+      closing_open <= 1'b0;
+    end else if (column_advance) begin
+      closing_open <= 1'b1;
+    end else if (scan_done) begin
+      closing_open <= 1'b0;
     end
   end
 
-  assign closing_done = (unfinished == 2'd0) && !column_advance;
+  assign closing_done = !closing_open && !column_advance;
 
   // invariants
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
       assert (!box_valid || box_ready)
         else $error("box record waits with the FIFO full");
-      assert (!(advance_arriving && advance_pending))
-        else $error("column advance while one is pending");
-      assert (unfinished != 2'd3)
-        else $error("too many columns waiting for their closing");
+      assert (!advance || (state == IDLE))
+        else $error("column advance while the previous closing runs");
+      assert (!(column_advance && closing_open))
+        else $error("column advance before the previous closing is done");
       assert (scan_valid == read_valid[1])
         else $error("scan data out of step with its reads");
       if (advance) begin
@@ -480,7 +471,7 @@ module clus_close
   // the advance is the one ingest sent six cycles earlier
   property advance_column_matches;
     @(posedge clk) disable iff (rst || clear)
-      (advance_arriving && !advance_pending) |-> ($past(advance_column, 6) == column);
+      advance |-> ($past(advance_column, 6) == column);
   endproperty
 
   assert property (advance_column_matches)
