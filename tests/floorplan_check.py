@@ -250,17 +250,20 @@ def check_macros(results, design, masters, notch, settings):
     group_b = [name for name, box in ring.items() if box[0] >= notch[0] - margin - 0.001 and box[3] <= notch[1] + 0.001]
     good = len(ring) == 8 and len(group_a) == 4 and len(group_b) == 4
     detail = f"{len(ring)} ring macros, {len(group_a)} along the notch's vertical edge, {len(group_b)} under its horizontal edge"
+    # Group A's columns face each other; group B's both face west, to the
+    # inner corner and to the channel between them
+    wanted = {"A": ("E", "W"), "B": ("W", "W")}
     for label, group in (("A", group_a), ("B", group_b)):
         columns = sorted({round(ring[name][0], 3) for name in group})
         if len(columns) != 2:
             good = False
             detail += f"; group {label} in {len(columns)} columns"
             continue
-        # the west column's pins face east and the east column's west, into one channel
-        facing = all(sides[name] == ("E" if round(ring[name][0], 3) == columns[0] else "W") for name in group)
+        west, east = wanted[label]
+        facing = all(sides[name] == (west if round(ring[name][0], 3) == columns[0] else east) for name in group)
         if not facing:
             good = False
-            detail += f"; group {label}'s pin edges do not face each other"
+            detail += f"; group {label}'s pin edges face the wrong way"
     group_a = [ring[name] for name in group_a]
     group_b = [ring[name] for name in group_b]
     if group_a:
@@ -318,7 +321,7 @@ def check_scan(results, design, masters):
         seen.update(chain)
         if chain:
             last = chain[-1]
-            source = drivers.get(pins[last].get("D"))
+            source = through_buffers(design, pins, drivers, pins[last].get("D"))
             synchroniser = source is not None and (
                 (source[0] == "PIN" and source[1] not in ("scan_en", "test_mode"))
                 or (source[0] in clocks and clocks[source[0]] != clocks.get(last)))
@@ -335,20 +338,29 @@ def check_scan(results, design, masters):
            if through_buffers(design, pins, drivers, pins[name].get("SE")) != ("PIN", "scan_en")]
     results.check("clock_gate_scan_enable", not off, f"{len(gates)} clock gates, {len(off)} with SE off scan_en")
 
-    tree = [design.pins["scan_en"]["net"]]
+    # Through buffers and inverter pairs; an SE pin behind an odd number of
+    # inverters would shift in functional mode
+    port_net = design.pins["scan_en"]["net"]
+    tree = [(port_net, 0)]
     widest = 0
-    reached = 0
+    enables = 0
+    inverted = 0
     while tree:
-        net = tree.pop()
+        net, inversions = tree.pop()
         sinks = loads(design, net)
         widest = max(widest, len(sinks))
         for instance, pin in sinks:
-            if pin == "A" and re.match(r"^(BUF|HB|INV)", design.components[instance].master):
-                tree.append(pins[instance].get("Y"))
-            else:
-                reached += 1
-    results.check("scan_enable_tree", widest <= SCAN_EN_FANOUT_MAX,
-                  f"scan_en reaches {reached} pins, at most {widest} on one net (limit {SCAN_EN_FANOUT_MAX})")
+            master = design.components[instance].master
+            if pin == "A" and re.match(r"^(BUF|HB|INV)", master):
+                tree.append((pins[instance].get("Y"), inversions + master.startswith("INV")))
+            elif pin == "SE":
+                enables += 1
+                inverted += inversions % 2
+    port_loads = len(loads(design, port_net))
+    expected = len(flops) + len(gates)
+    results.check("scan_enable_tree", port_loads <= SCAN_EN_FANOUT_MAX and enables == expected and inverted == 0,
+                  f"scan_en's port drives {port_loads} loads (limit {SCAN_EN_FANOUT_MAX}); its buffer tree reaches "
+                  f"{enables} of {expected} SE pins, {inverted} inverted, at most {widest} on one net")
 
 
 def check_layers(results, design, platform_settings, platform):

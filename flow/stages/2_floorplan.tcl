@@ -145,12 +145,16 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Ring: two 2 x 2 groups, pins (left edge in R0) facing a channel between
-# the columns. Slot s is ring_ram[2s] (low half) and [2s+1] (high half):
-# a slot's halves face each other across the channel at one height, so
-# address and enables stay short. Group A stands against the notch's
-# vertical edge, flush with the top; group B hangs under its horizontal
-# edge, flush with the east side; their west columns meet the inner corner.
+# Ring: two 2 x 2 groups of columns with a channel between them; pins are
+# on the left edge in R0. Slot s is ring_ram[2s] (low half) and [2s+1]
+# (high half), side by side at one height, so address and enables stay
+# short. Group A stands against the notch's vertical edge, flush with the
+# top, its columns facing each other across the channel, which opens
+# south onto the inner corner. Group B hangs under the notch's horizontal
+# edge, flush with the east side, both columns facing west: over a macro
+# only M6 runs east-west, and with B's columns facing each other every
+# one of its nets from the corner had to cross the west column (253 gcell
+# edges over capacity at the trial route, against 63 this way).
 set ram_width [[[lindex $ring 0] getMaster] getWidth]
 set ram_height [[[lindex $ring 0] getMaster] getHeight]
 set ring_channel [snap [expr {[env_value RING_CHANNEL_WIDTH] * $dbu}] $x_step]
@@ -163,17 +167,17 @@ set a_top_y [snap_down [expr {$core_top - $ram_height}] $y_step]
 set a_low_y [snap_down [expr {$a_top_y - $ram_height}] $y_step]
 
 set b_east_x [snap_down [expr {$core_right - $ram_width}] $x_step]
-set b_west_x $row_end
+set b_west_x [snap_down [expr {$b_east_x - $ring_channel - $ram_width}] $x_step]
 set b_top_y [snap_down [expr {$row_cut_y - $ram_height}] $y_step]
 set b_low_y [snap_down [expr {$b_top_y - $ram_height}] $y_step]
 set b_channel [expr {$b_east_x - $b_west_x - $ram_width}]
-if {$b_channel < $ring_channel} {
-  error "floorplan: the channel under the notch is [um $b_channel] um, under the [um $ring_channel] um needed"
+if {$b_west_x - $row_end < $ring_channel} {
+  error "floorplan: group B leaves [um [expr {$b_west_x - $row_end}]] um west of it under the notch, under the [um $ring_channel] um needed"
 }
 
 set ring_sites [list \
   $a_west_x $a_top_y MY  $a_east_x $a_top_y R0  $a_west_x $a_low_y MY  $a_east_x $a_low_y R0 \
-  $b_west_x $b_top_y MY  $b_east_x $b_top_y R0  $b_west_x $b_low_y MY  $b_east_x $b_low_y R0]
+  $b_west_x $b_top_y R0  $b_east_x $b_top_y R0  $b_west_x $b_low_y R0  $b_east_x $b_low_y R0]
 foreach inst $ring {x y orient} $ring_sites {
   place_fixed $inst $x $y $orient
 }

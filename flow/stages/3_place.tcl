@@ -24,7 +24,7 @@ estimate_parasitics -placement
 set results [env_value RESULTS_DIR]
 report_worst_slack -max > [file join $results 3_place_timing.rpt]
 report_tns >> [file join $results 3_place_timing.rpt]
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> [file join $results 3_place_timing.rpt]
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> [file join $results 3_place_timing.rpt]
 report_worst_slack -max
 report_tns
 

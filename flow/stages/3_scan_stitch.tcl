@@ -59,22 +59,24 @@ foreach inst [$block getInsts] {
 }
 
 # A synchroniser's first stage samples an input port or a flop of the
-# other clock; no chain may end there.
+# other clock, directly or through buffers and inverters; no chain may
+# end there.
 proc first_stage {inst clock_of} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    return 1
-  }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set source [$driver getInst]
-  if {[dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
-    return 1
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    return [expr {[dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]}]
   }
   return 0
 }
