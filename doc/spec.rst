@@ -574,7 +574,9 @@ Enable and start-up
   the second rotation on, every column is read.
 * At enable the ring starts loading columns 0, 1 and 2. ``s_axis_pt_tready``
   stays low until column 0 is loaded in full, so the first point is taken
-  with no wait inside the block. In the data-movement unit test the first
+  with no wait inside the block. The enabling commit is acknowledged at
+  that moment (``CTRL.commit`` reads 1 until then), so a source that starts
+  once the commit has cleared sees no start-up stall. In the data-movement unit test the first
   point reached e1 175 cycles after enable with 40 cycles of read latency,
   and 140 cycles after it with start_empty = 1.
 * ``s_axis_pt_tready`` is low while the core is disabled, in reset, or

@@ -99,6 +99,7 @@ module etamine_bgs
   logic [11:0]  firing_column;
   logic         boundary_hold;
   logic         ingest_idle;
+  logic         start_ready;
   logic         count_point;
   logic         count_order_error;
 
@@ -209,6 +210,7 @@ module etamine_bgs
     .firing_column     (firing_column),
     .boundary_hold     (boundary_hold),
     .ingest_idle       (ingest_idle),
+    .start_ready       (start_ready),
     .count_point       (count_point),
     .count_order_error (count_order_error)
   );
@@ -418,6 +420,7 @@ module etamine_bgs
     .count_axi_error   (count_axi_error),
     .axi_idle          (axi_idle),
     .ingest_idle       (ingest_idle),
+    .start_ready       (start_ready),
     .boundary_hold     (boundary_hold),
     .firing_column     (firing_column)
   );

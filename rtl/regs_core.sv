@@ -60,6 +60,7 @@ module regs_core
   input  logic        count_order_error,
   input  logic        count_axi_error,
   input  logic        axi_idle,
+  input  logic        start_ready,
   input  logic        ingest_idle,
   input  logic        boundary_hold,
   input  logic [11:0] firing_column
@@ -84,6 +85,7 @@ module regs_core
   logic        commit_cancel;
   logic        commit_ready;
   logic        commit_ack_q;
+  logic        start_wait;
   logic        at_boundary;
   logic        turn_on;
   logic        commit_apply;
@@ -142,7 +144,7 @@ module regs_core
   assign live = !reset_flag_q;
 
   // commit: copy, settle, apply
-  assign commit_capture = live && commit_req_sync && !commit_ack_q && !staged && !host_reset_sync;
+  assign commit_capture = live && commit_req_sync && !commit_ack_q && !staged && !start_wait && !host_reset_sync;
   assign commit_cancel = staged && (!commit_req_sync || host_reset_sync);
   assign commit_ready = staged && (staged_age == SETTLE) && !commit_cancel;
   assign at_boundary = boundary_hold || ingest_idle;
@@ -162,6 +164,7 @@ module regs_core
       staged <= 1'b0;
       staged_age <= 3'd0;
       commit_ack_q <= 1'b0;
+      start_wait <= 1'b0;
     end else begin
       if (commit_capture) begin
         staged <= 1'b1;
@@ -171,10 +174,19 @@ module regs_core
       end else if (staged && (staged_age != SETTLE)) begin
         staged_age <= staged_age + 3'd1;
       end
-      if (commit_apply) begin
+      // A commit that turns the core on is acknowledged once column 0 is
+      // loaded, so a source started after the commit sees no start-up stall.
+      if (commit_apply && !turn_on) begin
+        commit_ack_q <= 1'b1;
+      end else if (start_wait && start_ready) begin
         commit_ack_q <= 1'b1;
       end else if (!commit_req_sync) begin
         commit_ack_q <= 1'b0;
+      end
+      if (commit_apply && turn_on) begin
+        start_wait <= 1'b1;
+      end else if (start_ready || !commit_req_sync || !core_run_q) begin
+        start_wait <= 1'b0;
       end
     end
   end

@@ -54,6 +54,7 @@ module u_ingest
   output logic [11:0] firing_column,
   output logic        boundary_hold,
   output logic        ingest_idle,
+  output logic        start_ready,
   output logic        count_point,
   output logic        count_order_error
 );
@@ -280,6 +281,7 @@ module u_ingest
   // status for the configuration crossing
   // While the core is disabled a commit also waits for the memory master to
   // drain, so that an enable never restarts the ring under a write-back.
+  assign start_ready = column_ready;
   assign ingest_idle = !column_open && !end_pending && !column_advance_q && (flight_any == '0);
   assign boundary_hold = commit_pending && ingest_idle && (core_run || axi_idle);
 

@@ -46,6 +46,7 @@ module u_regs
   input  logic        count_axi_error,
   input  logic        axi_idle,
   input  logic        ingest_idle,
+  input  logic        start_ready,
   input  logic        boundary_hold,
   input  logic [11:0] firing_column
 );
@@ -223,6 +224,7 @@ module u_regs
     .count_axi_error   (count_axi_error),
     .axi_idle          (axi_idle),
     .ingest_idle       (ingest_idle),
+    .start_ready       (start_ready),
     .boundary_hold     (boundary_hold),
     .firing_column     (firing_column)
   );
