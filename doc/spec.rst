@@ -737,7 +737,8 @@ Record update (once per beam, after its last return)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. Returns with range 0 are left out. If none is left, the age rises by 1
-   (saturating at 255) and nothing else changes. Otherwise the age is 0.
+   (saturating at 255) and nothing else changes: the components keep their
+   order as read, and steps 2 to 6 are skipped. Otherwise the age is 0.
 2. ``M_k = 1`` if any return of the beam matched k. Weights update as above.
 3. For each matched k, the first return (lowest return index) that matched k
    gives d: ``mu' = clamp(mu + ((beta * d + dither) >>> 12), 0, 65535)`` and
@@ -751,9 +752,17 @@ Record update (once per beam, after its last return)
    then no longer eligible, and set it to ``mu = r, var = var_init,
    w = w_init``. Returns left without a target stay foreground and do not
    enter the record.
-5. Components whose weight is now 0 are cleared to all zeros.
+5. Components whose weight is now 0 are cleared to all zeros. At N_COMP = 4
+   a weight below 4, which is stored as 0, clears the component too.
 6. Components are sorted by weight, highest first; ties keep the lower index
    first. The record is written to the ring.
+
+A component read with weight 0 is empty whatever its other fields hold, and is
+written as all zeros, also on a beam with no return. The record is written
+11 cycles after the next beam's first point is at e1, or 12 cycles after the
+beam's column end (its col_last point at e1, or ``column_advance``), whichever
+comes first. Writes are at least two cycles apart; when two beams end in
+consecutive cycles the second is written one cycle later.
 
 Geometry
 --------

@@ -153,7 +153,7 @@ proc place_fixed {inst x y orient} {
 # south onto the inner corner. Group B hangs under the notch's horizontal
 # edge, flush with the east side, both columns facing west: over a macro
 # only M6 runs east-west, and with B's columns facing each other every
-# one of its nets from the corner had to cross the west column (253 gcell
+# one of its nets from the corner had to cross the west column (256 gcell
 # edges over capacity at the trial route, against 63 this way).
 set ram_width [[[lindex $ring 0] getMaster] getWidth]
 set ram_height [[[lindex $ring 0] getMaster] getHeight]
