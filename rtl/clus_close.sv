@@ -1,13 +1,9 @@
-// Column advance, closing and the box record stream. An advance from ingest
-// reaches the label stage six cycles later, with the column's last point, and
-// takes effect after that point: the slots closed at the previous advance are
-// released, and the next cycle takes the snapshot of the live roots the column
-// did not extend. The closing then sends the column's remaining merge notices,
-// its column-end record, and one closed box per root: the members of a root
-// are read through the slot store and united. Merge notices wait as bits in
-// one map per column phase and leave when the stream has room. A record is
-// committed only when the box FIFO has room for it and for every record
-// already on its way, so the box output register never waits.
+// Column advance, closing and the box record stream. An advance takes effect
+// at the label stage after the column's last point; the next cycle takes the
+// snapshot of the roots the column did not extend, and the closing sends the
+// column's remaining merge notices, its column-end record and one united box
+// per closing root. A record is committed only when the box FIFO has room for
+// it and for every record on its way, so the box output register never waits.
 module clus_close
   import etamine_pkg::*;
 (
@@ -112,7 +108,7 @@ module clus_close
     end
   end
 
-  // merge notices, one map per column phase
+  // merge notices, one map per column phase, sent when the stream has room
   // The notice on offer keeps its bit until it is sent, and the pick of the
   // next one skips that bit, so the bit is cleared from registers.
   logic [1:0][127:0] notice_map;
@@ -197,6 +193,8 @@ module clus_close
   end
 
   // closing scan: roots one at a time, members one a cycle
+  // The members of a root are the live slots whose parent it is; they are read
+  // through the slot store and united into one box.
   logic         next_valid;
   logic [6:0]   next_root;
   logic [6:0]   root_index;

@@ -1,10 +1,9 @@
 // Label loop at e8-e9. A foreground point takes the lowest root among its
-// neighbours (the column predecessor and up to three line entries); every other
-// neighbour root is absorbed, and each slot whose parent is an absorbed root is
-// re-pointed to the survivor in the same cycle, so the parent table stays flat.
-// With no neighbour the point takes the lowest free slot. The line candidates
-// arrive as roots from clus_line; only the predecessor's root and the lowest
-// free slot depend on the previous label, and both are registers here.
+// neighbours (the column predecessor and up to three line entries), or the
+// lowest free slot when it has none; every slot whose parent is another
+// neighbour root is re-pointed to the survivor in the same cycle, so the parent
+// table stays flat. Only the predecessor's root and the lowest free slot
+// depend on the previous label, and both are registers here.
 module clus_label (
   input  logic               clk,
   input  logic               rst,
@@ -13,7 +12,7 @@ module clus_label (
   // point at e8 and its candidates
   input  logic               point_valid,
   input  logic               point_foreground,
-  input  logic               pred_ok,
+  input  logic               predecessor_ok,
   input  logic [2:0]         line_valid,
   input  logic [2:0][6:0]    line_root,
   input  logic [2:0][6:0]    line_root_copy,
@@ -49,7 +48,7 @@ module clus_label (
   logic [3:0]      valid;
   logic [3:0][6:0] root;
 
-  assign valid = {line_valid, last_labeled & pred_ok};
+  assign valid = {line_valid, last_labeled & predecessor_ok};
   assign root = {line_root[2], line_root[1], line_root[0], last_root};
   assign candidate_root = {line_root_copy[2], line_root_copy[1], line_root_copy[0], last_root_copy};
 

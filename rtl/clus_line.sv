@@ -1,13 +1,8 @@
-// Label line and the neighbour prefetch for the label loop. One array holds an
-// entry per beam (label, range, set): entries below the label stage's beam
-// already hold the current column, the rest still hold the previous one. A
-// beam's entry is committed two beams late, when no later point of the column
-// can read the old one; until then it waits in the pend and cur registers.
-// Each point reads its three entries at e6, has them mapped through the parent
-// table and range-checked at e7, and reaches the label stage with candidate
-// roots. A point of the next column may pass e6 and e7 while the label stage
-// still finishes the previous column; it then sees the pending entries and
-// takes the label stage's point of the same cycle as it is labeled.
+// Label line and neighbour prefetch. One array holds an entry per beam (label,
+// range, set); a beam's entry is committed two beams late, when no later point
+// of the column can read the old one, and waits in the pending and current
+// registers until then. Each point reads its three entries at e6 and reaches
+// the label stage with their roots, mapped and range-checked at e7.
 module clus_line (
   input  logic               clk,
   input  logic               rst,
@@ -33,7 +28,7 @@ module clus_line (
   input  logic [127:0][6:0]  parent,
 
   // candidates of the point at e8
-  output logic               pred_ok,
+  output logic               predecessor_ok,
   output logic [2:0]         line_valid,
   output logic [2:0][6:0]    line_root,
   output logic [2:0][6:0]    line_root_copy
@@ -93,52 +88,52 @@ module clus_line (
   logic [127:0] line_set;
 
   // label stage bookkeeping
-  logic       cur_valid;
-  logic [6:0] cur_beam;
+  logic       current_valid;
+  logic [6:0] current_beam;
   logic [6:0] committed;
-  entry_t     pend;
-  entry_t     cur;
+  entry_t     pending;
+  entry_t     current;
   logic       tail_valid;
   logic [6:0] tail_beam;
-  entry_t     tail_pend;
-  entry_t     tail_cur;
+  entry_t     tail_pending;
+  entry_t     tail_current;
   logic       last_valid;
   logic [15:0] last_range;
 
   entry_t     point_entry;
   logic       new_beam;
   logic       commit;
-  logic       cur_valid_next;
-  logic [6:0] cur_beam_next;
-  entry_t     pend_next;
-  entry_t     cur_next;
+  logic       current_valid_next;
+  logic [6:0] current_beam_next;
+  entry_t     pending_next;
+  entry_t     current_next;
   logic [6:0] committed_next;
 
   assign point_entry.set = 1'b1;
   assign point_entry.label = label;
   assign point_entry.range = point_range;
 
-  assign new_beam = point_valid && (!cur_valid || (point_beam != cur_beam));
-  assign commit = new_beam && cur_valid;
+  assign new_beam = point_valid && (!current_valid || (point_beam != current_beam));
+  assign commit = new_beam && current_valid;
 
   always_comb begin
-    cur_valid_next = cur_valid | point_valid;
-    cur_beam_next = new_beam ? point_beam : cur_beam;
-    pend_next = pend;
-    cur_next = cur;
+    current_valid_next = current_valid | point_valid;
+    current_beam_next = new_beam ? point_beam : current_beam;
+    pending_next = pending;
+    current_next = current;
     committed_next = committed;
     if (new_beam) begin
-      pend_next = (cur_valid && (cur_beam == point_beam - 7'd1)) ? cur : EMPTY;
-      cur_next = labeled ? point_entry : EMPTY;
+      pending_next = (current_valid && (current_beam == point_beam - 7'd1)) ? current : EMPTY;
+      current_next = labeled ? point_entry : EMPTY;
     end else if (point_valid && labeled) begin
-      cur_next = point_entry;
+      current_next = point_entry;
     end
     if (commit) begin
       committed_next = point_beam - 7'd1;
     end
   end
 
-  // array writes: a beam change commits the entries of beams cur-1 and cur;
+  // array writes: a beam change commits the entries of beams current-1 and current;
   // the cycle after an advance writes the column's last two entries
   logic       write_a;
   logic [6:0] write_a_beam;
@@ -151,17 +146,17 @@ module clus_line (
     if (tail_valid) begin
       write_a = tail_beam != 7'd0;
       write_a_beam = tail_beam - 7'd1;
-      write_a_entry = tail_pend;
+      write_a_entry = tail_pending;
       write_b = 1'b1;
       write_b_beam = tail_beam;
-      write_b_entry = tail_cur;
+      write_b_entry = tail_current;
     end else begin
-      write_a = commit && (cur_beam != 7'd0);
-      write_a_beam = cur_beam - 7'd1;
-      write_a_entry = pend;
-      write_b = commit && ({1'b0, cur_beam} + 8'd2 <= {1'b0, point_beam});
-      write_b_beam = cur_beam;
-      write_b_entry = cur;
+      write_a = commit && (current_beam != 7'd0);
+      write_a_beam = current_beam - 7'd1;
+      write_a_entry = pending;
+      write_b = commit && ({1'b0, current_beam} + 8'd2 <= {1'b0, point_beam});
+      write_b_beam = current_beam;
+      write_b_entry = current;
     end
   end
 
@@ -220,25 +215,25 @@ module clus_line (
   // label stage registers
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      cur_valid <= 1'b0;
+      current_valid <= 1'b0;
       committed <= 7'd0;
       tail_valid <= 1'b0;
       last_valid <= 1'b0;
-      pend <= EMPTY;
-      cur <= EMPTY;
+      pending <= EMPTY;
+      current <= EMPTY;
     end else begin
-      tail_valid <= advance && cur_valid_next;
+      tail_valid <= advance && current_valid_next;
       if (advance) begin
-        cur_valid <= 1'b0;
+        current_valid <= 1'b0;
         committed <= 7'd0;
-        pend <= EMPTY;
-        cur <= EMPTY;
+        pending <= EMPTY;
+        current <= EMPTY;
         last_valid <= 1'b0;
       end else begin
-        cur_valid <= cur_valid_next;
+        current_valid <= current_valid_next;
         committed <= committed_next;
-        pend <= pend_next;
-        cur <= cur_next;
+        pending <= pending_next;
+        current <= current_next;
         if (point_valid) begin
           last_valid <= 1'b1;
         end
@@ -247,14 +242,14 @@ module clus_line (
   end
 
   always_ff @(posedge clk) begin
-    cur_beam <= cur_beam_next;
+    current_beam <= current_beam_next;
     if (point_valid) begin
       last_range <= point_range;
     end
     if (advance) begin
-      tail_beam <= cur_beam_next;
-      tail_pend <= pend_next;
-      tail_cur <= cur_next;
+      tail_beam <= current_beam_next;
+      tail_pending <= pending_next;
+      tail_current <= current_next;
     end
   end
 
@@ -327,20 +322,20 @@ module clus_line (
       entry_t newer_view;
       logic   patch;
       if (tail_valid && (read_beam[w] == tail_beam)) begin
-        same_view = tail_cur;
+        same_view = tail_current;
       end else if (tail_valid && (tail_beam != 7'd0) && (read_beam[w] == tail_beam - 7'd1)) begin
-        same_view = tail_pend;
+        same_view = tail_pending;
       end else begin
         same_view = array_entry[w];
       end
-      if (!cur_valid) begin
+      if (!current_valid) begin
         newer_view = EMPTY;
       end else if (read_beam[w] < committed) begin
         newer_view = array_entry[w];
-      end else if (read_beam[w] == cur_beam) begin
-        newer_view = cur;
-      end else if ((cur_beam != 7'd0) && (read_beam[w] == cur_beam - 7'd1)) begin
-        newer_view = pend;
+      end else if (read_beam[w] == current_beam) begin
+        newer_view = current;
+      end else if ((current_beam != 7'd0) && (read_beam[w] == current_beam - 7'd1)) begin
+        newer_view = pending;
       end else begin
         newer_view = EMPTY;
       end
@@ -363,21 +358,21 @@ module clus_line (
 
   // e7: roots, range gap, and the label stage's point for a next-column reader
   logic            check_newer;
-  logic [15:0]     pred_range;
-  logic            pred_same;
-  logic            pred_gap_ok;
+  logic [15:0]     predecessor_range;
+  logic            predecessor_same;
+  logic            predecessor_near;
   logic [2:0]      line_valid_next;
   logic [2:0][6:0] line_root_next;
 
   assign check_newer = stage[7].phase != phase;
-  assign pred_range = point_valid ? point_range : last_range;
-  assign pred_same = (point_valid || last_valid) && !check_newer;
+  assign predecessor_range = point_valid ? point_range : last_range;
+  assign predecessor_same = (point_valid || last_valid) && !check_newer;
 
-  clus_gap u_pred_gap (
+  clus_gap u_predecessor_gap (
     .range_gap (range_gap),
     .first     (stage[7].range),
-    .second    (pred_range),
-    .near    (pred_gap_ok)
+    .second    (predecessor_range),
+    .near    (predecessor_near)
   );
 
   generate
@@ -406,17 +401,17 @@ module clus_line (
 
       assign patch = check_newer && point_valid && labeled && check_inside[w] &&
                      (point_beam == check_beam[w]);
-      assign line_valid_next[w] = patch ? pred_gap_ok : (window[w].set && gap_ok);
+      assign line_valid_next[w] = patch ? predecessor_near : (window[w].set && gap_ok);
       assign line_root_next[w] = (patch || moved) ? label : raw_root;
     end
   endgenerate
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      pred_ok <= 1'b0;
+      predecessor_ok <= 1'b0;
       line_valid <= '0;
     end else begin
-      pred_ok <= stage_valid[7] && pred_same && pred_gap_ok;
+      predecessor_ok <= stage_valid[7] && predecessor_same && predecessor_near;
       line_valid <= stage_valid[7] ? line_valid_next : 3'd0;
     end
   end
@@ -430,8 +425,8 @@ module clus_line (
   // invariants
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
-      assert (!(point_valid && cur_valid) || (point_beam >= cur_beam))
-        else $error("beam %0d after beam %0d in one column", point_beam, cur_beam);
+      assert (!(point_valid && current_valid) || (point_beam >= current_beam))
+        else $error("beam %0d after beam %0d in one column", point_beam, current_beam);
       assert (!(write_a && write_b) || (write_a_beam[1:0] != write_b_beam[1:0]))
         else $error("two line writes to one bank");
       assert (!(tail_valid && commit))

@@ -1,12 +1,8 @@
-// Slot data store. Labeled points at e9 are added to a four-entry cache of slot
-// records, so that points of one label cost one read-modify-write of the slot
-// macros however long their run. An entry leaves when it is evicted, or when
-// the closing marks it and no point of the new column extends it; a leaving
-// entry is merged into its slot (read, then write two cycles later). The
-// closing scan reads through the same pipeline in cycles the flushes leave
-// free. A slot is flushed again at the earliest two cycles after its last
-// flush, in the cycle of that flush's write, which its read cannot see: the
-// write is forwarded when the read data is captured.
+// Slot data store. Labeled points at e9 go into a four-entry cache of slot
+// records, so that a run of one label costs one read-modify-write of the slot
+// macros. An entry leaves when it is evicted, or when the closing marks it and
+// no point of the new column extends it; the closing scan reads through the
+// same pipeline in cycles that the flushes leave free.
 module clus_slot (
   input  logic         clk,
   input  logic         rst,
@@ -178,68 +174,70 @@ module clus_slot (
   assign ram_read_slot = issue_slot;
 
   // pipeline: issue, data, merge and write
-  // The write of the previous cycle is forwarded to the read of the cycle before.
+  // A slot is flushed again two cycles after its last flush at the earliest,
+  // in the cycle of that flush's write, which the read cannot see; so the
+  // write of the previous cycle is forwarded when the read data is captured.
   logic         recent_valid;
   logic [6:0]   recent_slot;
   logic [127:0] recent_record;
   logic [127:0] current;
   logic [127:0] flushed_record;
   logic [127:0] write_record;
-  logic         op1_valid;
-  logic         op1_scan;
-  logic         op1_new;
-  logic [6:0]   op1_slot;
-  logic [127:0] op1_record;
-  logic [8:0]   op1_tag;
-  logic         op2_valid;
-  logic         op2_scan;
-  logic         op2_new;
-  logic [6:0]   op2_slot;
-  logic [127:0] op2_record;
-  logic [8:0]   op2_tag;
-  logic [127:0] op2_read_data;
+  logic         issued_valid;
+  logic         issued_scan;
+  logic         issued_new;
+  logic [6:0]   issued_slot;
+  logic [127:0] issued_record;
+  logic [8:0]   issued_tag;
+  logic         fetched_valid;
+  logic         fetched_scan;
+  logic         fetched_new;
+  logic [6:0]   fetched_slot;
+  logic [127:0] fetched_record;
+  logic [8:0]   fetched_tag;
+  logic [127:0] fetched_read_data;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      op1_valid <= 1'b0;
-      op2_valid <= 1'b0;
+      issued_valid <= 1'b0;
+      fetched_valid <= 1'b0;
     end else begin
-      op1_valid <= issue;
-      op2_valid <= op1_valid;
+      issued_valid <= issue;
+      fetched_valid <= issued_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    op1_scan <= issue_scan;
-    op1_new <= issue_new;
-    op1_slot <= issue_slot;
-    op1_record <= entry_record[flush_index];
-    op1_tag <= scan_tag;
-    op2_scan <= op1_scan;
-    op2_new <= op1_new;
-    op2_slot <= op1_slot;
-    op2_record <= op1_record;
-    op2_tag <= op1_tag;
-    op2_read_data <= (recent_valid && (recent_slot == op1_slot)) ? recent_record : ram_read_data;
+    issued_scan <= issue_scan;
+    issued_new <= issue_new;
+    issued_slot <= issue_slot;
+    issued_record <= entry_record[flush_index];
+    issued_tag <= scan_tag;
+    fetched_scan <= issued_scan;
+    fetched_new <= issued_new;
+    fetched_slot <= issued_slot;
+    fetched_record <= issued_record;
+    fetched_tag <= issued_tag;
+    fetched_read_data <= (recent_valid && (recent_slot == issued_slot)) ? recent_record : ram_read_data;
   end
 
-  assign current = op2_read_data;
+  assign current = fetched_read_data;
 
   clus_union u_flush (
     .compare_first  (1'b0),
     .closing_column (12'd0),
     .first_record   (current),
-    .second_record  (op2_record),
+    .second_record  (fetched_record),
     .union_record   (flushed_record)
   );
 
-  assign write_record = op2_new ? op2_record : flushed_record;
-  assign ram_write = op2_valid && !op2_scan;
-  assign ram_write_slot = op2_slot;
+  assign write_record = fetched_new ? fetched_record : flushed_record;
+  assign ram_write = fetched_valid && !fetched_scan;
+  assign ram_write_slot = fetched_slot;
   assign ram_write_data = write_record;
-  assign scan_valid = op2_valid && op2_scan;
+  assign scan_valid = fetched_valid && fetched_scan;
   assign scan_record = current;
-  assign scan_tag_out = op2_tag;
+  assign scan_tag_out = fetched_tag;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -267,10 +265,10 @@ module clus_slot (
   // no slot is read in the cycle after its write
   property no_read_behind_write;
     @(posedge clk) disable iff (rst || clear)
-      op2_valid |-> !($past(ram_write, 1) && ($past(ram_write_slot, 1) == op2_slot) && $past(op1_valid, 2));
+      (fetched_valid && !fetched_new) |-> !($past(ram_write) && ($past(ram_write_slot) == fetched_slot));
   endproperty
 
   assert property (no_read_behind_write)
-    else $error("slot %0d read in the cycle after its write", op2_slot);
+    else $error("slot %0d read in the cycle after its write", fetched_slot);
 
 endmodule

@@ -54,7 +54,7 @@ module u_clus
   logic               phase;
   logic [11:0]        column;
   logic [127:0]       release_slots;
-  logic               pred_ok;
+  logic               predecessor_ok;
   logic [2:0]         line_valid;
   logic [2:0][6:0]    line_root;
   logic [2:0][6:0]    line_root_copy;
@@ -93,7 +93,7 @@ module u_clus
     .absorbed       (absorbed),
     .candidate_root (candidate_root),
     .parent         (parent),
-    .pred_ok        (pred_ok),
+    .predecessor_ok (predecessor_ok),
     .line_valid     (line_valid),
     .line_root      (line_root),
     .line_root_copy (line_root_copy)
@@ -105,7 +105,7 @@ module u_clus
     .clear            (core_start),
     .point_valid      (mix_valid),
     .point_foreground (foreground),
-    .pred_ok          (pred_ok),
+    .predecessor_ok   (predecessor_ok),
     .line_valid       (line_valid),
     .line_root        (line_root),
     .line_root_copy   (line_root_copy),

@@ -91,7 +91,7 @@ module clus_slot_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst && u_slot.op1_valid && u_slot.recent_valid && u_slot.recent_slot == u_slot.op1_slot) begin
+    if (!rst && u_slot.issued_valid && u_slot.recent_valid && u_slot.recent_slot == u_slot.issued_slot) begin
       forwarded <= forwarded + 1;
     end
   end

@@ -607,8 +607,8 @@ module clus_tb;
     if (!rst) begin
       seen_merge <= seen_merge + $countones(u_clus.u_label.absorbed);
       seen_unclustered <= seen_unclustered + int'(count_unclustered);
-      seen_forward <= seen_forward + int'(u_clus.u_slot.op1_valid && u_clus.u_slot.recent_valid &&
-                                          u_clus.u_slot.recent_slot == u_clus.u_slot.op1_slot);
+      seen_forward <= seen_forward + int'(u_clus.u_slot.issued_valid && u_clus.u_slot.recent_valid &&
+                                          u_clus.u_slot.recent_slot == u_clus.u_slot.issued_slot);
       seen_force <= seen_force + int'(u_clus.u_slot.force_flush);
       seen_scan <= seen_scan + int'(u_clus.u_close.scan_issue);
       seen_newer <= seen_newer + int'(u_clus.u_line.read_newer && u_clus.u_line.stage_valid[6]);
@@ -796,8 +796,9 @@ module clus_tb;
     check(latency_errors == 0, $sformatf("%0d points missed the e10 output register", latency_errors));
     $display("scenario %s: %0d points, %0d foreground, %0d box records; %0d merges, %0d unclustered,",
              name, count_points(), expected_fg.size(), expected_box.size(), seen_merge, seen_unclustered);
-    $display("  %0d forwarded reads, %0d forced flushes, %0d scan reads, %0d next-column reads, %0d cycles an advance waited",
-             seen_forward, seen_force, seen_scan, seen_newer, seen_advance_wait);
+    $display("  %0d forwarded reads, %0d forced flushes, %0d scan reads, %0d next-column reads,",
+             seen_forward, seen_force, seen_scan, seen_newer);
+    $display("  %0d cycles an advance waited", seen_advance_wait);
     $display("  longest closing %0d cycles, most roots closed at one advance %0d", closing_longest,
              closing_roots_most);
   endtask
