@@ -14,7 +14,9 @@ for n in 2 3 4; do
     || { cat "$out/n$n/build.log"; exit 1; }
   echo "N_COMP=$n"
   "$out/n$n/Vmix_tb" +verilator+seed+$n > "$out/n$n/run.log" 2>&1 || status=1
-  tail -n 7 "$out/n$n/run.log"
-  tail -n 1 "$out/n$n/run.log" | grep -q ' passed, 0 failed$' || status=1
+  # the simulator's own closing lines start with "- "
+  grep -v '^- ' "$out/n$n/run.log" | tail -n 3
+  # a run that stops early has no count line and fails here
+  grep -v '^- ' "$out/n$n/run.log" | tail -n 1 | grep -q '^[0-9]* passed, 0 failed$' || status=1
 done
 exit $status
