@@ -9,6 +9,8 @@ attribute() ties points to boxes from the streams alone.
 
 import math
 
+# The top's N_COMP: the value that brings the block nearest its planned size.
+N_COMP = 2
 COLUMN_BEAMS = 128
 SLOTS = 128
 BURST_BEAMS = 16
@@ -90,8 +92,9 @@ def saturate_signed(value, bits):
 
 # Record packing
 
-def unpack_record(value, n_comp=3):
+def unpack_record(value, n_comp=None):
     """Return ([(mean, variance, weight)] * n_comp, age) in datapath widths."""
+    n_comp = N_COMP if n_comp is None else n_comp
     components = []
     for k in range(n_comp):
         if n_comp == 4:
@@ -114,7 +117,8 @@ def unpack_record(value, n_comp=3):
     return components, age
 
 
-def pack_record(components, age, n_comp=3):
+def pack_record(components, age, n_comp=None):
+    n_comp = N_COMP if n_comp is None else n_comp
     value = 0
     for k, (mean, variance, weight) in enumerate(components):
         if n_comp == 4:
@@ -436,10 +440,10 @@ class Clusterer:
 # Core
 
 class EtamineModel:
-    def __init__(self, geometry, dram=None, n_comp=3, dram_errors=()):
+    def __init__(self, geometry, dram=None, n_comp=None, dram_errors=()):
         self.geometry = list(geometry)
         self.dram = dict(dram or {})
-        self.n_comp = n_comp
+        self.n_comp = N_COMP if n_comp is None else n_comp
         self.read_errors = set()
         self.write_errors = set()
         for channel, occurrence, address in dram_errors:

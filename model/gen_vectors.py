@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from etamine_model import (COLUMN_BEAMS, EtamineModel, KIND_CLOSED, KIND_COLUMN_END,
+from etamine_model import (COLUMN_BEAMS, N_COMP, EtamineModel, KIND_CLOSED, KIND_COLUMN_END,
                            KIND_MERGE, REGISTERS, attribute_enables, pack_record,
                            parse_box_word)
 from scenes import Scene, box_cells, merge_cells, scene_geometry, u_cells
@@ -327,7 +327,7 @@ def mixture_case():
                 "adapting at ALPHA 20 with dither, sparse columns", columns,
                 0x00_6000_0000, False)
     table = [0] * (columns * COLUMN_BEAMS)
-    strong = pack_record([(5000, 100, 200), (6000, 400, 30), (7000, 400, 20)], 0)
+    strong = pack_record([(5000, 100, 200), (6000, 400, 30), (7000, 400, 20)][:N_COMP], 0)
     adapting = pack_record([(3000, 64, 150), (4000, 64, 99)], 0)
     for column in range(columns):
         table[column * COLUMN_BEAMS + 10] = strong

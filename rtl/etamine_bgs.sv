@@ -2,7 +2,7 @@
 module etamine_bgs
   import etamine_pkg::*;
 #(
-  parameter int N_COMP = 3
+  parameter int N_COMP = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
