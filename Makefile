@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 export ROOT := $(CURDIR)
 BUILD := build
-N_COMP ?= 3
+N_COMP ?= 2
 THREADS ?= 4
 
 -include tools/tools.mk

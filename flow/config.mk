@@ -8,7 +8,7 @@ export PLATFORM = asap7
 
 # sources
 # The RTL list is design.json's, so synthesis and sign-off read the same files.
-N_COMP ?= 3
+N_COMP ?= 2
 ifeq ($(origin VERILOG_FILES),undefined)
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 endif

@@ -1,9 +1,9 @@
 # Synthesis into build/synth, and the early sign-off run on its netlist.
 # Needs tools/tools.mk included before it.
 
-N_COMP ?= 3
+N_COMP ?= 2
 # Other sizes go to a folder of their own, so the default netlist stays what sign-off reads.
-SYNTH_DIR ?= $(if $(filter 3,$(N_COMP)),build/synth,build/synth/n_comp_$(N_COMP))
+SYNTH_DIR ?= $(if $(filter 2,$(N_COMP)),build/synth,build/synth/n_comp_$(N_COMP))
 SYNTH_NETLIST = $(SYNTH_DIR)/1_2_yosys.v
 EARLY_DIR ?= build/signoff-early
 
