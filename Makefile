@@ -15,6 +15,8 @@ THREADS ?= 4
 
 all: synth
 
+-include tests/scan/scan.mk
+
 help:
 	@echo "make test      CI: model tests, bench, early sign-off, flow through global placement, equivalence"
 	@echo "make synth     synthesis into $(BUILD)/synth"
