@@ -35,7 +35,7 @@ export TAP_DISTANCE = 25
 
 # power grid
 export PDN_CORE_PITCH = 10.8
-export PDN_RING_PITCH = 5.4
+export PDN_RING_PITCH = 2.7
 
 # scan
 export SCAN_CHAINS_CORE = 7

@@ -30,22 +30,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grids: M5/M6 straps over each SRAM join its M4 supply bars to M7
+# Macro grids: M5/M6 straps over each SRAM join its M4 supply bars to M7.
+# The ring's M5 straps are twice as dense; its M6 stays at the others'
+# pitch, since M6 is the only east-west layer over a macro.
 set ring_pitch [env_value PDN_RING_PITCH]
+set macro_pitch [expr {$core_pitch / 2}]
 set ring_names {}
 foreach inst [macros_of fakeram7_128x64 {u_ring\.u_ring_ram\[[0-9]+\]}] {
   lappend ring_names [regsub -all {([][\\.])} [$inst getName] {\\\1}]
 }
 define_pdn_grid -name ring -macro -instances $ring_names -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch $ring_pitch -offset 1.0
-add_pdn_stripe -grid ring -layer M6 -width 0.288 -spacing 0.096 -pitch $ring_pitch -offset 1.213
+add_pdn_stripe -grid ring -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_pitch -offset 1.213
 add_pdn_connect -grid ring -layers {M4 M5}
 add_pdn_connect -grid ring -layers {M5 M6}
 add_pdn_connect -grid ring -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name memory -macro -default -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$core_pitch / 2}] -offset 1.0
-add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$core_pitch / 2}] -offset 1.213
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_pitch -offset 1.0
+add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_pitch -offset 1.213
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
 add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
