@@ -136,11 +136,18 @@ $(REPORTS_DIR)/congestion.csv: $(RESULTS_DIR)/3_place.odb $(REPORTS_SCRIPTS)/con
 	@mkdir -p $(REPORTS_DIR)
 	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_DIR=$(REPORTS_DIR) $(VIEWER) $(REPORTS_SCRIPTS)/congestion.tcl > $(REPORTS_DIR)/congestion.log 2>&1
 
-$(REPORTS_DIR)/layout_figures.txt: $(REPORTS_DIR)/congestion.csv $(RESULTS_DIR)/3_route_trial.odb \
+$(REPORTS_DIR)/layout_figures.txt: $(REPORTS_DIR)/congestion.csv $(RESULTS_DIR)/3_route_trial.odb $(REPORTS_DIR)/ir_estimate.log \
     $(REPORTS_SCRIPTS)/layout_figures.py $(REPORTS_SCRIPTS)/layout_db.py
 	python3 $(REPORTS_SCRIPTS)/layout_figures.py --layout $(RESULTS_DIR) --platform $(PLATFORM_DIR) --out $(REPORTS_DIR)
 
-reports: $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/layout_figures.txt
+# Static IR estimate at the slow corner's supply
+export SUPPLY_VOLTAGE = 0.63
+$(REPORTS_DIR)/ir_estimate.log: $(RESULTS_DIR)/3_place.odb $(REPORTS_SCRIPTS)/ir_estimate.tcl
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; cd $(RESULTS_DIR) && $(PNR) $(REPORTS_SCRIPTS)/ir_estimate.tcl 2>&1 | tee $@.tmp
+	mv $@.tmp $@
+
+reports: $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/layout_figures.txt $(REPORTS_DIR)/ir_estimate.log
 
 # floorplan and scan targets
 check: $(RESULTS_DIR)/3_place.odb

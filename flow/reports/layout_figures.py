@@ -110,6 +110,17 @@ def timing_figures(report):
     return {"setup_wns_ps": float(worst.group(1)), "setup_tns_ps": float(total.group(1))}
 
 
+def ir_figures(log):
+    """Worst static drop of each rail from the router's estimate."""
+    text = pathlib.Path(log).read_text()
+    drops = dict(re.findall(r"Net\s+: (\w+)\n(?:.*\n)*?Percentage drop\s+: ([0-9.]+) %", text))
+    if set(drops) != {"VDD", "VSS"}:
+        raise layout_db.LayoutReadError(f"{log}: no drop for both rails")
+    unjoined = re.findall(r"Net (\w+): (\d+) pin\(s\) of blocks have metal that no wire or via joins", text)
+    return {"ir_drop_pct": {net: float(value) for net, value in drops.items()},
+            "macro_pins_partly_unjoined": {net: int(count) for net, count in unjoined}}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout", required=True)
@@ -131,6 +142,7 @@ def main():
             "timing_route_trial": timing_figures(layout / "3_route_trial_timing.rpt"),
             "congestion": congestion_figures(out / "congestion.csv", notch),
             "route_trial": overflow_figures(layout / "3_route_trial_congestion.rpt", notch),
+            "ir_estimate": ir_figures(out / "ir_estimate.log"),
         }
         chains = re.findall(r"scan_stitch: (chain .*)", (layout / "3_scan_stitch.log").read_text())
         if not chains:
@@ -162,6 +174,10 @@ def main():
         f"max {whole['max_pct']}%, {whole['over_100_pct']} of {whole['gcells']} gcells over 100%",
         f"router's trial: {figures['route_trial']['overflow_gcells']} gcells over adjusted capacity, "
         f"{figures['route_trial']['overflow_gcells_corner']} of them at the inner corner",
+        f"static IR estimate at 0.63 V, 3 mW a macro, fed over the M9 pins: "
+        f"VDD {figures['ir_estimate']['ir_drop_pct']['VDD']}%, VSS {figures['ir_estimate']['ir_drop_pct']['VSS']}%"
+        + (f"; macro supply pins with unjoined metal: {figures['ir_estimate']['macro_pins_partly_unjoined']}"
+           if figures['ir_estimate']['macro_pins_partly_unjoined'] else ""),
     ] + chains
     (out / "layout_figures.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

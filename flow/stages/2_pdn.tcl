@@ -39,7 +39,7 @@ set ring_names {}
 foreach inst [macros_of fakeram7_128x64 {u_ring\.u_ring_ram\[[0-9]+\]}] {
   lappend ring_names [regsub -all {([][\\.])} [$inst getName] {\\\1}]
 }
-define_pdn_grid -name ring -macro -instances $ring_names -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+define_pdn_grid -name ring -macro -instances $ring_names -halo {2.0 0.0 2.0 0.0} -voltage_domains CORE
 add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch $ring_pitch -offset 1.0
 add_pdn_stripe -grid ring -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_pitch -offset 1.213
 add_pdn_connect -grid ring -layers {M4 M5}
