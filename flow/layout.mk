@@ -1,8 +1,22 @@
 # Layout stages, floorplan to placement, in the router.
-# From the repository root: make -f flow/layout.mk [place|route_trial|reports|check]
+# From the repository root: make [-f flow/layout.mk] place|route_trial|layout-reports|layout-check
 # A stage reruns only when the content of its inputs or settings changes.
 
-LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+LAYOUT_ROOT := $(abspath $(dir $(LAYOUT_MK))/..)
+LAYOUT_TARGETS := layout layout-platform floorplan pdn scan_swap global_place scan_stitch place route_trial \
+  layout-reports layout-check
+
+ifndef LAYOUT_INNER
+
+# The stages run in a make of their own, which reads the platform's
+# variables; included in another makefile, they would reach its flows.
+.PHONY: $(LAYOUT_TARGETS)
+$(LAYOUT_TARGETS):
+	+$(MAKE) --no-print-directory -f $(LAYOUT_MK) LAYOUT_INNER=1 $@
+
+else
+
 include $(LAYOUT_ROOT)/tools/tools.mk
 THREADS = 4
 
@@ -56,10 +70,10 @@ REPORTS_SCRIPTS = $(LAYOUT_ROOT)/flow/reports
 PLATFORM_SCRIPT = $(LAYOUT_ROOT)/flow/platform/make_platform.sh
 STAGE_COMMON = $(STAGES_DIR)/common.tcl
 
-.PHONY: layout platform floorplan pdn scan_swap global_place scan_stitch place route_trial reports check FORCE
+.PHONY: $(LAYOUT_TARGETS) FORCE
 .DELETE_ON_ERROR:
 
-layout: place route_trial reports
+layout: place route_trial layout-reports
 
 # content stamps
 # FILE.inputs holds the hashes of a step's inputs and its settings, and is
@@ -79,7 +93,7 @@ $(PLATFORM_STAMP): $(PLATFORM_SCRIPT) FORCE
 $(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
 	$(PLATFORM_SCRIPT) $(PLATFORM_SOURCE) $(PLATFORM_DIR)
 	touch $@
-platform: $(PLATFORM_DIR)/config.mk
+layout-platform: $(PLATFORM_DIR)/config.mk
 
 # stages
 # Each stage reads the last one's database and writes NAME.odb, NAME.def and NAME.log.
@@ -147,10 +161,10 @@ $(REPORTS_DIR)/ir_estimate.log: $(RESULTS_DIR)/3_place.odb $(REPORTS_SCRIPTS)/ir
 	set -o pipefail; cd $(RESULTS_DIR) && $(PNR) $(REPORTS_SCRIPTS)/ir_estimate.tcl 2>&1 | tee $@.tmp
 	mv $@.tmp $@
 
-reports: $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/layout_figures.txt $(REPORTS_DIR)/ir_estimate.log
+layout-reports: $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/layout_figures.txt $(REPORTS_DIR)/ir_estimate.log
 
 # floorplan and scan targets
-check: $(RESULTS_DIR)/3_place.odb
+layout-check: $(RESULTS_DIR)/3_place.odb
 	python3 $(LAYOUT_ROOT)/tests/floorplan_check.py --layout $(RESULTS_DIR) --platform $(PLATFORM_DIR)
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -162,3 +176,5 @@ place: $(RESULTS_DIR)/3_place.odb
 route_trial: $(RESULTS_DIR)/3_route_trial.odb
 
 FORCE:
+
+endif

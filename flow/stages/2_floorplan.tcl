@@ -171,8 +171,8 @@ set b_west_x [snap_down [expr {$b_east_x - $ring_channel - $ram_width}] $x_step]
 set b_top_y [snap_down [expr {$row_cut_y - $ram_height}] $y_step]
 set b_low_y [snap_down [expr {$b_top_y - $ram_height}] $y_step]
 set b_channel [expr {$b_east_x - $b_west_x - $ram_width}]
-if {$b_west_x - $row_end < $ring_channel} {
-  error "floorplan: group B leaves [um [expr {$b_west_x - $row_end}]] um west of it under the notch, under the [um $ring_channel] um needed"
+if {$b_west_x < $row_end} {
+  error "floorplan: group B needs [um [expr {$core_right - $b_west_x}]] um under the notch, which is [um [expr {$core_right - $row_end}]] um wide"
 }
 
 set ring_sites [list \
