@@ -102,7 +102,7 @@
       "+test=reset_host"
     ]
   },
-  "spec": "doc/spec.rst",
+  "spec": "doc/interface.rst",
   "model": "model/etamine_model.py",
   "macros": [
     "fakeram7_128x64",

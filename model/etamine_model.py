@@ -1,6 +1,6 @@
 """Bit-accurate reference model of Etamine-BGS at record and point level.
 
-The model follows doc/spec.rst. It has no notion of cycles: it takes the
+The model follows doc/interface.rst. It has no notion of cycles: it takes the
 register writes, the points and the DRAM table, and produces the two output
 streams, the table after the run and the counters. Streams that the
 specification leaves in free order are produced in one fixed order, and

@@ -1,5 +1,5 @@
-Etamine-BGS specification
-=========================
+Etamine-BGS interface specification
+====================================
 
 Etamine-BGS takes the point stream of one lidar head, keeps a background model
 of range for every beam and column, flags each return that does not fit the

@@ -1,0 +1,194 @@
+Etamine-BGS implementation plan
+===============================
+
+Etamine-BGS is one lidar head's background-subtraction and clustering block:
+an 800 MHz datapath on ASAP7 with 11 SRAM macros, about 58,000 cells, laid
+out flat as one hardened partition that the SoC places four times. The
+interface specification (``doc/interface.rst``) says what is seen at the
+ports and registers; this plan says how the block is built, clocked, sized
+and floorplanned, and where its budgets come from. Figures name the run that
+made them; runs are listed in ``runs/``.
+
+Units
+-----
+
+The data flows west to east: points enter at the west edge, the ring and the
+memory master sit at the L's inner corner, and the output streams leave at
+the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Macros
+   * - ``u_ingest``
+     - input buffer, field unpack, beam and azimuth order checks, column and slot counters, stall rules
+     -
+   * - ``u_geom``
+     - per-beam elevation and range offset, azimuth sine and cosine from a quarter-wave table, ground-frame x, y, z in eight stages
+     - ``u_geom_ram`` (fakeram7_128x64)
+   * - ``u_ring``
+     - four-column ring of records, slot roles, burst valid flags, write queue, port arbitration
+     - ``u_ring_ram[0..7]`` (fakeram7_128x64)
+   * - ``u_axi``
+     - read engine (prefetch), write engine (write-back), error handling
+     -
+   * - ``u_mix``
+     - N_COMP lanes: match, weight update, rank and decision on the foreground path; merge, mean and variance update, replacement and sort off it
+     -
+   * - ``u_clus``
+     - label loop, label line, flat parent table, slot data, merge notices, closing
+     - ``u_clus_ram[0..1]`` (fakeregfile_128x64)
+   * - ``u_emit``
+     - output register, point and box FIFOs
+     -
+   * - ``u_regs``
+     - AHB-Lite slave, shadows, configuration and status crossings, geometry mailbox, counters, irq (hclk and clk_core)
+     -
+
+Foreground path
+---------------
+
+A point's input handshake is edge e0 and its output register loads at e10,
+so the flag leaves 11 cycles after the point enters: the requirement's bound
+with no spare stage. The stage table is in the interface specification. The
+rank is by weight (the SoC reference document's ordering, "SoC Hardware
+Implementation of Real-Time Video Segmentation based on the Mixture of
+Gaussian Algorithm", section 2), because ranking by weight over deviation
+needs a 16-bit product per pair and does not fit a stage. Mean and variance
+updates, the merge of a beam's returns and the sort run off the path and
+reach the ring about 12 cycles after the beam ends.
+
+The label loop is the other single-cycle recurrence: the predecessor's label
+is one of four candidate roots, so the compare, select, allocation and the
+flat re-point of 128 parents all fit one 1.25 ns cycle. Everything that does
+not depend on the predecessor (line reads, parent mapping of the line
+entries, range-gap tests, the lowest free slot) is computed in the stages
+before it.
+
+Sizing
+------
+
+``N_COMP`` was set from the first full synthesis (``make synth``, 4 threads,
+RTL of 08:44):
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_COMP
+     - Cells
+     - Registers
+     - Area (um2)
+   * - 2
+     - 57,911
+     - 15,790
+     - 12,913
+   * - 3
+     - 60,214
+     - 16,351
+     - 13,280
+   * - 4
+     - 61,592
+     - 16,587
+     - 13,467
+
+N_COMP = 2 comes nearest the planned 50,000 cells and is the top's default.
+The clusterer is the largest unit (about 31,000 cells alone): its label line
+and flat parent table are flops by design (design-review findings DR-1 and
+DR-12).
+
+Clocks and resets
+-----------------
+
+* ``clk_core`` (1.25 ns) clocks everything but the AHB side; ``hclk`` (5 ns)
+  clocks the AHB slave and the shadows. They are asynchronous.
+* Only request and acknowledge levels cross, each through a two-flop
+  synchroniser (``sync_2ff``); the data they qualify is held still while
+  they are in flight. Each crossing is bounded by one clk_core period in the
+  SDC (``set_max_delay -ignore_clock_latency``, hold not timed).
+* Both resets are synchronised into synchronous resets of their domain; the
+  ASAP7 scan flops have no asynchronous reset. ``test_mode`` replaces the
+  synchronised resets by their pins.
+* Uncertainty: setup 40 ps and hold 8 ps on clk_core, setup 150 ps and hold
+  8 ps on hclk. Derates 5% on cells and nets, 10% on the macros, which have a
+  typical view only.
+* Clock gates are inferred in synthesis (ICGx1, about 1,500) with their test
+  enable on ``scan_en``. The macros' clock pins hang on the register tree.
+
+Port budgets
+------------
+
+Delays outside the block count from the mean clock arrival at the port
+registers, at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Inside, of 1.25 ns less 40 ps
+   * - ``m_axi_*``
+     - clk_core
+     - 440 ps
+     - 770 ps
+   * - ``s_axis_pt_*``
+     - clk_core
+     - 625 ps
+     - 585 ps
+   * - ``m_axis_fg_*``, ``m_axis_box_*``
+     - clk_core
+     - 560 ps
+     - 650 ps
+   * - ``ahb_*``, ``irq``
+     - hclk
+     - 2.5 ns
+     - 2.35 ns
+
+Every port is registered at the pin, so the inside share is one flop and its
+wire. The AHB inputs are the one exception: a zero-wait AHB-Lite slave must
+decide its response in the address phase, so they pass the address decode
+before their flops; 2.35 ns holds that logic.
+
+Floorplan
+---------
+
+* The die is a 3:2 box with its north-east 40% by 40% notched out for the
+  memory-fabric router. Its size follows from 53% utilization of the L's
+  core: cells and macros of the synthesized netlist over the L's area.
+  From the N_COMP = 2 netlist (9,288 um2 of cells, 3,812 um2 of macros): an
+  L of 24,838 um2, a box of 217.3 x 144.7 um and a notch of 86.8 x 58.3 um.
+* The notch holds no cell, wire, strap or pin: placement and routing
+  blockages on every layer, and the grid is cut there.
+* Ring macros in two 2 x 2 groups, one along the notch's vertical inner edge
+  and one under its horizontal inner edge. Each macro's pins face a channel
+  of at least 20 um (22 um as built), so the two 128-bit buses and the ring
+  pins do not share one channel (DR-13). ``u_axi`` and the ring controller
+  sit at the inner corner between the groups.
+* ``u_geom_ram`` by the west edge beside ``u_regs`` and ``u_geom``; the two
+  cluster macros south-centre with a 20 um channel between them;
+  ``u_emit`` along the south edge.
+* Pins: ``m_axi_`` read channels on the notch's vertical inner edge and write
+  channels on its horizontal inner edge; point input, AHB, interrupt, clocks,
+  resets and test on the west edge; output streams on the south edge.
+* Power: M1 rails and M2 followpins, M5/M6 straps, M7 connecting straps and an
+  M8/M9 mesh whose M9 straps are the supply pins. The ring macros get M5
+  straps at half the pitch of the others, because 24 mW of them sit where the
+  notch cuts the mesh on two sides (DR-16).
+
+Verification
+------------
+
+* The reference model (``model/``) is bit-accurate to the interface
+  specification and writes the bench's vectors; ``tests/test_model.py``
+  checks its arithmetic against hand-worked cases.
+* The bench (``tb/``) was written from the specification alone and sees the
+  design at its ports: 12 runs, listed in ``tb/README.rst`` with the
+  review finding each one shows.
+* Unit tests under ``tests/unit/`` check the hard invariants of each unit
+  against their own models.
+* The project's own scripts: scan shift through every chain
+  (``tests/scan/``), a four-state reset check (``tests/xcheck/``), and the
+  floorplan and scan targets of the placed design
+  (``tests/floorplan_check.py``).
