@@ -56,7 +56,10 @@ export SCAN_CHAINS_CORE = 7
 export SCAN_CHAINS_HOST = 1
 
 # placement
-export PLACE_DENSITY = 0.62
+# Trial routes of one netlist: 274 gcell edges over capacity at a density
+# of 0.62, 207 at 0.58, 188 at 0.56, 211 at 0.54; cells fill 0.51 of the
+# free area.
+export PLACE_DENSITY = 0.56
 
 LAYOUT_VARIABLES = DESIGN_NAME SDC_FILE LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   PLACE_SITE TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
