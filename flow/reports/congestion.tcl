@@ -18,5 +18,19 @@ proc save_congestion_views {} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   save_image -resolution 0.08 [file join $folder congestion.png]
+
+  # Inner corner: the notch is the box that the routing blockages share
+  set block [ord::get_db_block]
+  set corner_x {}
+  set corner_y {}
+  foreach obstruction [$block getObstructions] {
+    lappend corner_x [[$obstruction getBBox] xMin]
+    lappend corner_y [[$obstruction getBBox] yMin]
+  }
+  set x [ord::dbu_to_microns [tcl::mathfunc::max {*}$corner_x]]
+  set y [ord::dbu_to_microns [tcl::mathfunc::max {*}$corner_y]]
+  set reach 40
+  save_image -resolution 0.03 -area [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]] \
+    [file join $folder congestion_corner.png]
 }
 gui::show save_congestion_views false
