@@ -198,8 +198,9 @@ place_fixed [lindex $cluster 0] $cluster_west_x $margin MY
 place_fixed [lindex $cluster 1] $cluster_east_x $margin R0
 
 # Pins: memory master on the notch's inner edges, read channels on the
-# vertical one (M6, over group A), write channels on the horizontal one
-# (M5, over group B); the rest on the west and south edges.
+# vertical one, write channels on the horizontal one; the rest on the west
+# and south edges. Group A blocks M4 along the vertical edge, so its pins
+# are on M6, which crosses the macros; the horizontal edge takes M5.
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -290,7 +291,7 @@ tapcell \
   -halo_width_x [env_value MACRO_ROWS_HALO_X] \
   -halo_width_y [env_value MACRO_ROWS_HALO_Y]
 
-# Record of the sizing, read by the reports and the floorplan check
+# Record of the sizing
 set record [open [file join [env_value RESULTS_DIR] 2_floorplan.json] w]
 puts $record "{"
 puts $record "  \"cell_area_um2\": [format %.3f $cell_area],"
