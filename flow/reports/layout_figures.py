@@ -101,6 +101,16 @@ def overflow_figures(report, notch):
     return {"overflow_gcells": total, "overflow_gcells_corner": corner}
 
 
+def worst_path(report):
+    """The first path of the report, up to its slack."""
+    text = pathlib.Path(report).read_text()
+    start = text.find("Startpoint:")
+    end = text.find("slack (", start)
+    if start < 0 or end < 0:
+        raise layout_db.LayoutReadError(f"{report}: no path")
+    return text[start:text.find("\n", end) + 1]
+
+
 def timing_figures(report):
     text = pathlib.Path(report).read_text()
     worst = re.search(r"worst slack max (-?[0-9.]+)", text)
@@ -148,11 +158,13 @@ def main():
         if not chains:
             raise layout_db.LayoutReadError("3_scan_stitch.log: no chains")
         figures["scan_chains"] = chains
+        excerpt = worst_path(layout / "3_place_timing.rpt")
     except (OSError, layout_db.LayoutReadError, ValueError) as error:
         print(f"layout_figures: {error}", file=sys.stderr)
         return 1
 
     (out / "layout_figures.json").write_text(json.dumps(figures, indent=2) + "\n")
+    (out / "timing_excerpt.txt").write_text(excerpt)
     placement = figures["placement"]
     corner = figures["congestion"]["corner"]
     whole = figures["congestion"]["whole_l"]
