@@ -6,4 +6,7 @@ source [env_value FASTROUTE_TCL]
 
 global_placement -timing_driven -density [env_value PLACE_DENSITY]
 
+# Supplies of the cells that repair added
+global_connect
+
 save_stage 3_global_place

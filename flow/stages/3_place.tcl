@@ -28,4 +28,7 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
 report_worst_slack -max
 report_tns
 
+# Supplies of the cells that repair added
+global_connect
+
 save_stage 3_place
