@@ -1,0 +1,78 @@
+# Equivalence of the synthesized and placed netlists to the RTL, and the
+# four-state reset check. Read by the top Makefile after tools/tools.mk and
+# flow/synth.mk, or alone: make -f flow/equivalence.mk TARGET, from the root.
+
+SHELL := /bin/bash
+EQUIVALENCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef EQCHECK
+include $(EQUIVALENCE_ROOT)/tools/tools.mk
+endif
+ifndef SYNTH_NETLIST
+include $(EQUIVALENCE_ROOT)/flow/synth.mk
+endif
+
+EQUIVALENCE_BUILD = $(EQUIVALENCE_ROOT)/build/eq
+EQUIVALENCE_JOB = python3 $(EQUIVALENCE_ROOT)/tools/eqcheck_job.py
+EQUIVALENCE_NETLIST_SCRIPT = $(EQUIVALENCE_ROOT)/tools/eqcheck_netlist.tcl
+EQUIVALENCE_WALL ?= 300
+# Placement is the last stage of the CI flow; 3_scan_stitch is the first with chains.
+EQUIVALENCE_STAGE ?= 3_place
+EQUIVALENCE_LAYOUT_DIR ?= $(EQUIVALENCE_ROOT)/build/layout
+XCHECK_BUILD = $(EQUIVALENCE_ROOT)/build/xcheck
+
+# functional mode
+# Scan is held off. scan_out is tied low in the RTL and driven by the chains
+# after stitching, so the placed check takes it off both sides.
+EQUIVALENCE_CONSTANTS = --constant scan_en=0 --constant test_mode=0
+EQUIVALENCE_SCAN_OUTPUTS = --remove-output scan_out
+
+.PHONY: eq-synth eq-place xcheck
+
+# libraries
+# The Liberty files of the layout's platform copy, as the flow lists them.
+define equivalence_libraries
+	@mkdir -p $(EQUIVALENCE_BUILD)
+	$(MAKE) -s --no-print-directory -f $(EQUIVALENCE_ROOT)/flow/layout.mk LAYOUT_INNER=1 \
+	  --eval 'equivalence-libraries: ; @echo $$(LIB_FILES) > $(EQUIVALENCE_BUILD)/libraries.txt' \
+	  equivalence-libraries
+endef
+
+# check run
+# The checker refuses a path through a symbolic link, and build/ is one, so
+# it runs in the real folder; only exit 0 passes.
+define equivalence_run
+	set -o pipefail; cd "$$(realpath $(EQUIVALENCE_BUILD)/$(1))" && start=$$SECONDS && \
+	{ $(EQCHECK) job.yaml 2>&1 | tee run.log; status=$$?; \
+	  echo "equivalence $(1): exit $$status in $$((SECONDS - start)) s, report $$PWD/report.json"; \
+	  exit $$status; }
+endef
+
+# RTL against the synthesized netlist, scan outputs kept
+eq-synth: $(SYNTH_NETLIST)
+	$(equivalence_libraries)
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/synth --candidate $(SYNTH_NETLIST) \
+	  --libraries $(EQUIVALENCE_BUILD)/libraries.txt $(EQUIVALENCE_CONSTANTS) --parameter N_COMP=$(N_COMP) \
+	  --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
+	$(call equivalence_run,synth)
+
+# synthesized against placed netlist
+# A direct RTL run on the placed netlist found no register relation within
+# 900 s once the scan flops were in, so the proof goes through the
+# synthesized netlist: eq-synth proves it equal to the RTL, this step the
+# placed netlist equal to it, both in the same mode and constants.
+eq-place: eq-synth
+	$(MAKE) --no-print-directory -f $(EQUIVALENCE_ROOT)/flow/layout.mk \
+	  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) LAYOUT_DIR=$(EQUIVALENCE_LAYOUT_DIR) $(patsubst 3_%,%,$(EQUIVALENCE_STAGE))
+	@mkdir -p $(EQUIVALENCE_BUILD)/netlist
+	EQUIVALENCE_DATABASE=$(EQUIVALENCE_LAYOUT_DIR)/$(EQUIVALENCE_STAGE).odb \
+	  EQUIVALENCE_NETLIST=$(EQUIVALENCE_BUILD)/netlist/$(EQUIVALENCE_STAGE).v \
+	  $(PNR) $(EQUIVALENCE_NETLIST_SCRIPT) > $(EQUIVALENCE_BUILD)/netlist/$(EQUIVALENCE_STAGE).log 2>&1
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/place --golden $(SYNTH_NETLIST) \
+	  --candidate $(EQUIVALENCE_BUILD)/netlist/$(EQUIVALENCE_STAGE).v \
+	  --libraries $(EQUIVALENCE_BUILD)/libraries.txt $(EQUIVALENCE_CONSTANTS) $(EQUIVALENCE_SCAN_OUTPUTS) \
+	  --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
+	$(call equivalence_run,place)
+
+# four-state reset check of the RTL
+xcheck:
+	python3 $(EQUIVALENCE_ROOT)/tests/xcheck/run.py --simulator "$(SIM)" --out $(XCHECK_BUILD)
