@@ -7,30 +7,53 @@ BUILD := build
 N_COMP ?= 2
 THREADS ?= 4
 
+.DEFAULT_GOAL := help
+
 -include tools/tools.mk
 -include flow/synth.mk
 -include flow/layout.mk
-
-.PHONY: all test test-model bench signoff-ci vectors help
-
-all: synth
-
+-include flow/route.mk
+-include flow/equivalence.mk
 -include tests/scan/scan.mk
 
+SIGNOFF_CONFIG := signoff/etamine_bgs.toml
+
+.PHONY: help test test-model bench function early-place signoff slack vectors
+
 help:
-	@echo "make test      CI: model tests, bench, early sign-off, flow through global placement, equivalence"
-	@echo "make synth     synthesis into $(BUILD)/synth"
-	@echo "make vectors   regenerate tests/cases from the reference model"
+	@echo "make test         CI: model tests, bench with coverage and mutants, flow through placement,"
+	@echo "                  early sign-off, floorplan check, equivalence, reset and scan checks"
+	@echo "make synth        synthesis into $(BUILD)/synth"
+	@echo "make place        layout stages floorplan to placement into $(BUILD)/layout"
+	@echo "make route        clock trees, routing, fill and GDS into $(BUILD)/layout"
+	@echo "make signoff      every level to GDS, then the whole sign-off run and the project's own checks"
+	@echo "make vectors      regenerate tests/cases from the reference model"
 
 # reference model
 test-model:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests/test_model.py
 
 vectors:
 	python3 model/gen_vectors.py
 
 # bench, coverage and mutants under the sign-off command
 bench:
-	signoff run signoff/etamine_bgs.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
-test: test-model bench
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
+
+# constraints and taps on the placed design
+early-place: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
+
+# CI: everything that a landing must pass
+test: test-model function place layout-check early-place eq-place xcheck scan-sim
+
+# timing and electrical checks on the routed block
+slack: route
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-slack -j $(THREADS)
+
+# the whole sign-off: routed block, every check, and the project's own scripts
+signoff: route xcheck scan-sim
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
