@@ -23,6 +23,8 @@ WRITE_PORTS = ("m_axi_aw", "m_axi_w", "m_axi_b")
 WEST_PORTS = ("s_axis_pt_", "ahb_", "irq", "rst_n", "hresetn", "clk_core", "hclk",
               "scan_en", "test_mode", "scan_in", "scan_out")
 SOUTH_PORTS = ("m_axis_fg_", "m_axis_box_")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 class Results:
@@ -110,7 +112,7 @@ def through_buffers(design, pins, drivers, net):
         if driver is None or driver[0] == "PIN":
             return driver
         master = design.components[driver[0]].master
-        if re.match(r"^(BUF|INV|HB|CKINV)", master):
+        if REPEATER.match(master):
             net = pins[driver[0]].get("A")
             continue
         return driver
@@ -300,7 +302,7 @@ def check_scan(results, design, masters):
                         stages.append(("PIN", pin))
                     elif instance in flops and pin == "SI":
                         stages.append((instance, pin))
-                    elif instance != "PIN" and pin == "A" and re.match(r"^(BUF|HB|INV)", design.components[instance].master):
+                    elif instance != "PIN" and pin == "A" and REPEATER.match(design.components[instance].master):
                         frontier.append(pins[instance].get("Y"))
             if len(stages) != 1:
                 faults.append(f"chain {index} has {len(stages)} next stages after {chain[-1] if chain else 'its port'}")
@@ -351,8 +353,8 @@ def check_scan(results, design, masters):
         widest = max(widest, len(sinks))
         for instance, pin in sinks:
             master = design.components[instance].master
-            if pin == "A" and re.match(r"^(BUF|HB|INV)", master):
-                tree.append((pins[instance].get("Y"), inversions + master.startswith("INV")))
+            if pin == "A" and REPEATER.match(master):
+                tree.append((pins[instance].get("Y"), inversions + bool(INVERTER.match(master))))
             elif pin == "SE":
                 enables += 1
                 inverted += inversions % 2

@@ -72,7 +72,7 @@ proc first_stage {inst clock_of} {
       return 0
     }
     set source [$driver getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$source getMaster] getName]]} {
       set net [[$source findITerm A] getNet]
       continue
     }
