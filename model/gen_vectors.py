@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from etamine_model import (COLUMN_BEAMS, N_COMP, EtamineModel, KIND_CLOSED, KIND_COLUMN_END,
-                           KIND_MERGE, REGISTERS, attribute_enables, pack_record,
-                           parse_box_word)
+                           KIND_MERGE, REGISTERS, attribute_enables, geometry_word,
+                           pack_record, parse_box_word)
 from scenes import Scene, box_cells, merge_cells, scene_geometry, u_cells
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -155,8 +155,7 @@ def startup_case():
     return case
 
 
-def background_case(name, purpose, seed, base, rotations=2):
-    columns = 8
+def background_case(name, purpose, seed, base, rotations=2, columns=8):
     case = Case(name, purpose, columns, base, False)
     scene = Scene(columns, seed)
     scene.add_object(box_cells(3, 3, 35, 60, 1300))
@@ -168,8 +167,10 @@ def background_case(name, purpose, seed, base, rotations=2):
 
 
 def dram_slow_case():
+    # five columns a rotation: a prefetch reaches the DRAM column written back three columns before
     case = background_case("dram_slow", "long read latency, slow rvalid, W backpressure, "
-                           "late B", 303, 0x01_0000_0000)
+                           "late B, the fewest columns a rotation", 303, 0x01_0000_0000,
+                           rotations=3, columns=5)
     case.knobs[0:4] = [400, 50, 25, 200]
     return case
 
@@ -232,9 +233,13 @@ def commit_case():
     case.add_event(index, WAIT_IDLE)
     case.add_event(index, WRITE, REGISTERS["MATCH"], 64)
     case.add_event(index, WRITE, REGISTERS["VARIANCE"], 0x0008_0200)
+    case.add_event(index, WRITE, REGISTERS["BETA"], 90)
+    case.add_event(index, WRITE, REGISTERS["WEIGHT_INIT"], 30)
     case.add_event(index, WRITE, REGISTERS["CTRL"], CTRL_ENABLE | CTRL_COMMIT)
     case.add_event(index, WAIT_COMMIT)
     case.add_event(index, READ, REGISTERS["MATCH"])
+    case.add_event(index, READ, REGISTERS["BETA"])
+    case.add_event(index, READ, REGISTERS["WEIGHT_INIT"])
 
     # disable, new COLUMNS and a geometry word, enable again at column 0
     index = case.point_index(12, 0)
@@ -282,6 +287,12 @@ def order_case():
     points.insert(position + 1, [0, 0, earlier])
     repeat(12, 70)
     repeat(3, 20)
+
+    # order_error cleared once the last fault is long past; ORDER_ERRORS keeps counting
+    index = case.point_index(14, 0)
+    case.add_event(index, WRITE, REGISTERS["IRQ_STATUS"], 2)
+    case.add_event(index, READ, REGISTERS["IRQ_STATUS"])
+    case.add_event(index, READ, REGISTERS["ORDER_ERRORS"])
     return case
 
 
@@ -296,13 +307,17 @@ def exhaustion_case():
     for time in range(columns + 3):
         case.add_column(scene.points(time))
     case.dram_in = trained_table(columns, 707)
+    # box stream ready 16 cycles in 64, so the closing waits for room
+    case.knobs[5] = (64 << 16) | 25
     return case
 
 
 def merge_case():
     columns = 12
     case = Case("merge", "U-shaped objects merging, an absorbed label in the label line while "
-                "slots are reused, multi-return objects, no-return beams inside an object",
+                "slots are reused, multi-return objects, no-return beams inside an object, "
+                "objects over every beam blinking out for a column, combs absorbing every even or odd label "
+                "in both column phases",
                 columns, 0x00_5000_0000, False)
     scene = Scene(columns, 808, vegetation=False)
     scene.add_object(u_cells(2, 3, (20, 30), (50, 62), 1400))
@@ -315,34 +330,83 @@ def merge_case():
     scene.add_returns(17, 40, [700, 740])
     for time in (7, 8, 9, 10):
         scene.add_speckle(time, 0.5)
-    for time in range(2 * columns):
+
+    # Objects over every beam that blink out for a column in which all beams
+    # but one do not arrive, first beam 0 and then beam 127 left as a no-return
+    # point, so that the line entry of every beam must be cleared.
+    for time in (24, 26, 27, 29):
+        scene.add_object(box_cells(time, 1, 0, COLUMN_BEAMS - 1, 1200))
+    for time, left in ((25, 0), (28, COLUMN_BEAMS - 1)):
+        scene.add_missing(time, set(range(COLUMN_BEAMS)) - {left})
+        scene.add_returns(time, left, [0])
+
+    # Combs, once all slots are free: every beam its own label, alternate beams at
+    # two ranges; the next column at one of the ranges absorbs every even or every
+    # odd label but the lowest, in either column phase. A comb's background comes
+    # back one rotation later as a few foreground points that hold slots for three
+    # columns, so no comb starts in such a window (the last one starts at 62, not 60).
+    combs = [(45, 320, 0), (50, 350, 0), (55, 400, 1), (62, 450, 1)]
+    for start, steps, odd in combs:
+        for beam in range(COLUMN_BEAMS):
+            scene.add_returns(start, beam, [steps + 500 * (beam % 2)])
+            scene.add_returns(start + 1, beam, [steps + 500 * odd])
+    for time in range(combs[-1][0] + 3):
         case.add_column(scene.points(time))
     case.dram_in = trained_table(columns, 808)
+    # box stream ready 16 cycles in 96, so merge notices wait across column ends
+    case.knobs[5] = (96 << 16) | 17
     return case
 
 
 def mixture_case():
     columns = 5
     case = Case("mixture", "three unmatched returns against a strong component, weights "
-                "adapting at ALPHA 20 with dither, sparse columns", columns,
-                0x00_6000_0000, False)
+                "adapting at ALPHA 20 with dither, a second component matched under a first "
+                "above T, age, variance floor and square at their limits, sparse columns at "
+                "every azimuth step, extreme geometry words", columns, 0x00_6000_0000, False)
     table = [0] * (columns * COLUMN_BEAMS)
     strong = pack_record([(5000, 100, 200), (6000, 400, 30), (7000, 400, 20)][:N_COMP], 0)
     adapting = pack_record([(3000, 64, 150), (4000, 64, 99)], 0)
+    ageing = pack_record([(2500, 100, 120)], 254)
+    floor = pack_record([(5000, 16, 200)], 0)
+    wide = pack_record([(8000, 40000, 200)], 0)
+    ranked = pack_record([(3000, 64, 220), (4000, 64, 40)], 0)
     for column in range(columns):
         table[column * COLUMN_BEAMS + 10] = strong
         for beam in range(20, 24):
             table[column * COLUMN_BEAMS + beam] = adapting
+        table[column * COLUMN_BEAMS + 30] = ageing
+        table[column * COLUMN_BEAMS + 31] = floor
+        table[column * COLUMN_BEAMS + 32] = wide
+        table[column * COLUMN_BEAMS + 33] = ranked
     case.dram_in = table
 
+    # extreme geometry: x, y and z saturate both ways; a range offset that clamps r' to 0
+    case.geometry[120] = geometry_word(32767, 32767, 32767, 0)
+    case.geometry[121] = geometry_word(-32768, -32768, 32767, 0)
+    case.geometry[122] = geometry_word(0, 16384, -32768, -5)
+
     scene = Scene(columns, 909, vegetation=False, noise_steps=1.0)
-    rotations = 16
-    keep = {10, 20, 21, 22, 23, 90}
+    rotations = 52
+    sweep = list(range(100, 116))
+    keep = {10, 20, 21, 22, 23, 30, 31, 32, 33, 90, 120, 121, 122} | set(sweep)
     for time in range(rotations * columns):
+        # every table offset once in the first 256 columns, the quadrant stepping each column
+        scene.set_azimuth(time, (((time * 257) & 1023) << 6) | ((time * 37) & 63))
         scene.add_missing(time, set(range(COLUMN_BEAMS)) - keep)
         scene.add_returns(time, 10, [5000 + (time % 3)])
         for beam in range(20, 24):
             scene.add_returns(time, beam, [4000 + (time + beam) % 3 - 1])
+        scene.add_returns(time, 30, [0])
+        scene.add_returns(time, 31, [5000])
+        scene.add_returns(time, 32, [8300 if time % 2 else 7700])
+        scene.add_returns(time, 33, [4000])
+        near = 3000 + (time * 7919) % 24000
+        for beam in sweep:
+            scene.add_returns(time, beam, [near + 9 * (beam - sweep[0])])
+        scene.add_returns(time, 120, [60000 + (time % 7) * 200])
+        scene.add_returns(time, 121, [58000 + (time % 7) * 200])
+        scene.add_returns(time, 122, [20000 + (time % 7) * 200])
     scene.add_returns(columns, 10, [2000, 3000, 4000])
     scene.add_returns(2 * columns + 1, 10, [0])
     for time in range(rotations * columns):

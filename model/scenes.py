@@ -47,6 +47,7 @@ class Scene:
         self.speckle = {}
         self.missing = {}
         self.extra = {}
+        self.azimuths = {}
         layout = random.Random(seed ^ 0x5A5A)
         self.wall_m = [layout.uniform(9.0, 26.0) for _ in range(columns)]
         self.wall_top_m = [layout.uniform(2.5, 5.0) for _ in range(columns)]
@@ -93,6 +94,10 @@ class Scene:
         """Exact returns of one beam at one time, replacing the scene."""
         self.extra[(time, beam)] = list(ranges)
 
+    def set_azimuth(self, time, azimuth):
+        """Azimuth of one fired column, in place of its column's."""
+        self.azimuths[time] = azimuth & 0xFFFF
+
     def beam_returns(self, time, beam):
         column = time % self.columns
         if beam in self.missing.get(time, ()):
@@ -136,7 +141,7 @@ class Scene:
     def points(self, time, drop_tlast=False):
         """Points of one column: (idle, tlast, tdata), keeping the beam rule at full rate."""
         column = time % self.columns
-        azimuth = column_azimuth(column, self.columns)
+        azimuth = self.azimuths.get(time, column_azimuth(column, self.columns))
         result = []
         previous_count = 2
         for beam in range(COLUMN_BEAMS):

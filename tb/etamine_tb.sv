@@ -419,8 +419,10 @@ module etamine_tb;
     u_dram.duty[1] = int'(knobs[1]);
     u_dram.duty[3] = int'(knobs[2]);
     u_dram.write_latency = int'(knobs[3]);
-    u_fg_sink.duty = int'(knobs[4]);
-    u_box_sink.duty = int'(knobs[5]);
+    u_fg_sink.duty = int'(knobs[4][15:0]);
+    u_fg_sink.period = int'(knobs[4][31:16]);
+    u_box_sink.duty = int'(knobs[5][15:0]);
+    u_box_sink.period = int'(knobs[5][31:16]);
     u_dram.reseed(seed);
     u_fg_sink.reseed(seed);
     u_box_sink.reseed(seed);
@@ -446,8 +448,33 @@ module etamine_tb;
       u_dram.duty[0] = 80;
       u_dram.duty[2] = 80;
       u_dram.duty[4] = 80;
-      u_box_sink.period = 0;
     end
+  endtask
+
+  // With test_mode = 1 the raw reset pins reach the logic, so both resets act
+  // at the first edge instead of the third. Taken while the core is enabled
+  // and ready, before any point; the start-up is then done again.
+  task automatic test_mode_reset();
+    bit idle;
+    u_watchdog.phase = "test-mode reset";
+    while (!s_axis_pt_tready) begin
+      @(posedge clk_core);
+    end
+    @(negedge hclk);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    idle = !(s_axis_pt_tready || m_axis_fg_tvalid || m_axis_box_tvalid || m_axi_arvalid || m_axi_awvalid ||
+             m_axi_wvalid || m_axi_rready || m_axi_bready);
+    @(negedge hclk);
+    idle &= ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0;
+    note("test_mode_reset", idle, "outputs idle one edge after both resets fall with test_mode = 1");
+    repeat (8) @(posedge hclk);
+    test_mode = 1'b0;
+    power_on_reset();
+    start_up();
   endtask
 
   // both resets at once, with the memory loaded
@@ -842,6 +869,9 @@ module etamine_tb;
     u_scoreboard.recording = 1'b1;
     u_watchdog.armed = 1'b1;
     start_up();
+    if (test_name == "startup") begin
+      test_mode_reset();
+    end
     case (test_name)
       "reset_core": reset_core_run();
       "reset_host": reset_host_run();
