@@ -18,6 +18,12 @@ THREADS ?= 4
 
 SIGNOFF_CONFIG := signoff/etamine_bgs.toml
 
+# The layout stages run in sub-makes that do not know synthesis: build the
+# netlist first.
+LAYOUT_GOALS := floorplan pdn scan_swap global_place scan_stitch place route_trial layout \
+  layout-reports layout-check $(ROUTE_TARGETS)
+$(LAYOUT_GOALS): $(SYNTH_NETLIST)
+
 .PHONY: help test test-model bench function early-place signoff slack vectors
 
 help:
