@@ -350,7 +350,29 @@ def merge_case():
         for beam in range(COLUMN_BEAMS):
             scene.add_returns(start, beam, [steps + 500 * (beam % 2)])
             scene.add_returns(start + 1, beam, [steps + 500 * odd])
-    for time in range(combs[-1][0] + 3):
+
+    # Combs that absorb through the other neighbours: every even label through
+    # line entry b (odd beams do not arrive in the merge column), every third
+    # label through line entry b-1 (ranges in threes), and new labels through
+    # the column predecessor, which a label two beams on joins.
+    for beam in range(COLUMN_BEAMS):
+        scene.add_returns(66, beam, [460 + 500 * (beam % 2)])
+        scene.add_returns(71, beam, [700 + 500 * (beam % 3)])
+    scene.add_missing(67, range(1, COLUMN_BEAMS, 2))
+    for beam in range(0, COLUMN_BEAMS, 2):
+        scene.add_returns(67, beam, [460])
+    scene.add_missing(72, set(range(COLUMN_BEAMS)) - set(range(1, COLUMN_BEAMS, 3)))
+    for beam in range(1, COLUMN_BEAMS, 3):
+        scene.add_returns(72, beam, [700])
+    scene.add_missing(76, set(range(COLUMN_BEAMS)) - set(range(3, COLUMN_BEAMS, 4)))
+    scene.add_missing(77, set(range(COLUMN_BEAMS)) - set(range(1, COLUMN_BEAMS, 4))
+                      - set(range(2, COLUMN_BEAMS, 4)))
+    for k in range(COLUMN_BEAMS // 4):
+        steps = 700 + 200 * (k % 2)
+        scene.add_returns(76, 4 * k + 3, [steps])
+        scene.add_returns(77, 4 * k + 1, [steps])
+        scene.add_returns(77, 4 * k + 2, [steps])
+    for time in range(79):
         case.add_column(scene.points(time))
     case.dram_in = trained_table(columns, 808)
     # box stream ready 16 cycles in 96, so merge notices wait across column ends
