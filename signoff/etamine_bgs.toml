@@ -4,6 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/1_2_yosys.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 # modes
 [[mode]]

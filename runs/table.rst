@@ -1,0 +1,39 @@
+Runs
+====
+
+One row per run. Slack in ps is sign-off's (``--only slack,electrical,clocks,routing``)
+where a sign-off run was made, worst over modes and corners; TNS is setup's. Overflow
+counts global-route gcell edges over the 75% adjusted capacity (none over the physical
+tracks). DRC counts the router's markers after detailed route. Area is the standard-cell
+area of the final database, fill and taps excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - route-r1
+     - first pass, functional mode repaired (runs/route-r1.rst)
+     - GDS
+     - +69
+     - 0
+     - -48 (shift)
+     - 265
+     - 4
+     - not recorded
+   * - route-r2
+     - both modes in every repair, port buffers, slew margins (runs/route-r2.rst)
+     - GDS
+     - +95
+     - 0
+     - +12
+     - 156
+     - 4
+     - 11,329
