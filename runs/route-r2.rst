@@ -25,13 +25,17 @@ shift  TT      +1044  +19
 shift  FF      +1104  +12
 =====  ======  =====  ====
 
-======================  ======  ======
-check                   R1      R2
-======================  ======  ======
-slack                   fail    pass
-electrical              fail    pass
-routing (M4 markers)    4       4
-======================  ======  ======
+======================  ===========  ======
+check                   R1           R2
+======================  ===========  ======
+slack                   fail         pass
+electrical              fail         pass
+clocks                  not kept     pass
+routing (M4 markers)    4            4
+======================  ===========  ======
+
+Sign-off's clock figures: skew 25 ps, port registers within 15 ps of the
+mean, clock slew 31 ps at TT, clk_core's mean arrival 200 ps at SS.
 
 - Tree: clk_core 314 buffers, latency 204 to 227 ps and skew 23 ps at SS,
   largest register slew 46 ps; hclk 29 buffers, skew 2 ps. Macros clocked
