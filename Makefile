@@ -15,6 +15,7 @@ THREADS ?= 4
 -include flow/route.mk
 -include flow/equivalence.mk
 -include tests/scan/scan.mk
+-include flow/measure/measure.mk
 
 SIGNOFF_CONFIG := signoff/etamine_bgs.toml
 
@@ -61,5 +62,8 @@ slack: route
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-slack -j $(THREADS)
 
 # the whole sign-off: routed block, every check, and the project's own scripts
+# The own measurements run even when sign-off fails, since they read its
+# parasitics; the goal fails if either does.
 signoff: route xcheck scan-sim
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	$(MAKE) measure || status=1; exit $$status

@@ -55,6 +55,22 @@ set_input_delay {*}$host -min 0 [get_ports -filter {direction == input} ahb_*]
 set_output_delay {*}$host -max 2500 [get_ports -filter {direction == output} {ahb_* irq}]
 set_output_delay {*}$host -min 0 [get_ports -filter {direction == output} {ahb_* irq}]
 
+# scan ports
+# With scan_en at 0 no path leaves scan_in, and scan_out is observed only in
+# shift, where its 4.0 ns budget stands. In this mode both are timed on their
+# chain's clock with half a period outside, so that every port is constrained
+# in both modes; sign-off wants an outside delay above zero.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 625 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 625 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$host -max 625 [get_ports {scan_in[7]}]
+set_input_delay {*}$host -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$host -max 625 [get_ports {scan_out[7]}]
+set_output_delay {*}$host -min 0 [get_ports {scan_out[7]}]
+
 # asynchronous resets
 # rst_n and hresetn reach only the first stage of their two-flop synchronisers here.
 if {[info exists ::synthesis_run] && $::synthesis_run} {

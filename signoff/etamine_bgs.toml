@@ -17,6 +17,16 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SRAM macros from the kit
+# Scan ports carry no functional data, and the specification budgets them in
+# shift only (4.0 ns, the locked limits). In func they are timed on their
+# chain's clock with half a period outside, so that every port is constrained
+# in both modes; this entry states that functional budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
