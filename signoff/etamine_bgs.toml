@@ -1,6 +1,8 @@
 # Etamine-BGS sign-off configuration: the implementation's part. Limits are in the locked file.
 include = "signoff/etamine_bgs.limits.toml"
 design = "design.json"
+# About 62,000 placed cells: the tools get twice their usual time.
+patience = 2
 
 [files]
 synth = "build/synth/1_2_yosys.v"
