@@ -6,7 +6,9 @@ plan. Each finding below is a case that failed on the plan as first written,
 the decision taken, and the bench run, assertion or flow run that shows it on
 the design as built. State is ``shown`` when that test ran and passed on the
 current design, ``miss`` when it ran and failed, and ``open`` when it has not
-run yet.
+run yet. Bench runs are described in ``tb/README.rst``; the states below are
+from the bench at commit ``4cb878d`` (all 12 runs pass), the equivalence runs
+of ``make eq-place`` and the layout of route R2 (``runs/route-r2.rst``).
 
 First review
 ------------
@@ -26,91 +28,91 @@ First review
      - high
      - Flat parent table in flops; a merge re-points every slot of the absorbed root at once; neighbour labels are roots; only roots close; an absorbed slot stays with its root until the root closes.
      - run ``merge`` (U-shaped objects); assertion: no closed root has a live child
-     - open
+     - shown
    * - DR-2
      - Points labeled 9 before 9 merges into 4, and a reused 9, cannot be tied to their box.
      - high
      - Merge notices and column-end records on the box stream, column bits in each point, labels freed one column advance after their box.
-     - model ``attribute()``; every run checks attribution of every point
-     - open
+     - ``attribution`` check in every run: every point tied to the model's box from the two streams alone
+     - shown
    * - DR-3
      - Two foreground returns of one beam get two labels and a phantom box.
      - medium
      - The column predecessor is the previous point of the column, an earlier return of the same beam included; the label line entry is written after the beam's last return.
      - run ``merge`` (multi-return objects)
-     - open
+     - shown
    * - DR-4
      - A dark object returns range 0, is flagged foreground and stretches its box to the sensor.
      - medium
      - Range 0 is a no-return point: background, ages the record, no label, not emitted.
      - run ``merge`` (no-return beams inside an object), run ``workload``
-     - open
+     - shown
    * - DR-5
      - Writes of the last beams of column c land in column c+1's slot after the roles rotate.
      - high
      - Each queued write carries its slot; a slot's write-back starts after its queue drains.
-     - ring slot-tag assertion; final DRAM table compared in every run
-     - open
+     - ``dram_table`` check in every run (the table after every fired column's write-back); ring assertion that no read meets a queued write of its slot and beam
+     - shown
    * - DR-6
      - Late read data, slow W or SLVERR let the ring overwrite or read stale records.
      - high
      - Valid flag per slot and burst; the input stalls at a beam not loaded; a burst is filled only after its write-back left; an error loads an empty record, counts and raises irq.
      - runs ``dram_slow``, ``dram_error``
-     - open
+     - shown
    * - DR-7
      - First enable works on uninitialised memory and writes back below the table; a mid-stream change of COLUMNS leaves the table.
      - medium
      - All-zero record is empty; start_empty rotation with no reads; table base and COLUMNS writable only while disabled and idle.
      - run ``startup``; run ``commit`` (locked registers give ERROR)
-     - open
+     - shown
    * - DR-8
      - Enable written while the stream is idle never takes effect; 64-bit base written in halves straddles a boundary.
      - medium
      - Commit bit; copy at a column boundary or at once while idle; multi-word fields change together; geometry through a mailbox while disabled.
      - run ``commit`` (while idle and while streaming)
-     - open
+     - shown
    * - DR-9
      - rst_n during an AHB access leaves hreadyout low for ever; a stale acknowledge meets a new request.
      - high
      - Core-side accesses complete with ERROR while the core is in reset; handshakes reset from either side; shadows copied again after rst_n; outputs idle from the first reset edge.
      - runs ``reset_core``, ``reset_host``
-     - open
+     - shown
    * - DR-10
      - A cluster ending at the rotation seam never closes; 128 full slots deadlock the stream.
      - medium
      - Close a root not extended in the column just ended, modulo COLUMNS; with no free slot emit the point unclustered, count it and raise irq, never stall.
      - runs ``workload`` (seam), ``exhaustion``
-     - open
+     - shown
    * - DR-11
      - Rank by weight over deviation and the variance update on the foreground path take 13 cycles.
      - high
      - Rank by weight; only the weight update on the path; mean and variance updates, merge and sort off the path.
      - run ``workload`` prints fg_latency_max; placed timing of stages e5 to e8
-     - open
+     - shown
    * - DR-12
      - The cluster-slot macro's single read port is oversubscribed in an all-foreground column.
      - medium
      - Parent and last column in flops; the closing reads only closing slots; same-label runs coalesce in a register.
      - run ``workload`` (stall_cycles 0), run ``exhaustion``
-     - open
+     - shown
    * - DR-13
      - Eight ring macros do not fit as one stack under the notch; one channel carries 1,600 pins.
      - high
      - Two 2 x 2 groups, one on each inner edge of the notch, each facing a channel of at least 20 um.
-     - floorplan picture; trial global route congestion at the corner
-     - open
+     - floorplan stage; global route of route R2: 156 gcell edges over the adjusted capacity, none over the physical tracks (``runs/route-r2.rst``)
+     - shown
    * - DR-14
      - An unaligned base makes a burst cross 4 KiB; fewer than 5 columns lets a prefetch overtake its write-back.
      - low
      - bg_base aligned to 4 KiB (bits 11:0 not stored); COLUMNS clamped to 5 or more.
-     - run ``commit`` (clamp and alignment read back); AXI 4 KiB assertion
-     - open
+     - run ``startup`` (COLUMNS clamped to 5 and 4096, base bits 11:0 not stored); DRAM model checks burst shape and alignment in every run; ``mixture`` at COLUMNS 5
+     - shown
    * - DR-15
      - A lost tlast or a repeated beam leaves the column count or a record stale.
      - low
      - Azimuth and beam-order checks at ingest; repeats dropped; a lost tlast advances the column; both counted.
      - run ``order``
-     - open
+     - shown
    * - DR-16
      - 24 mW of ring macros sit where the notch cuts the M8/M9 mesh on two sides.
      - medium
@@ -121,8 +123,8 @@ First review
      - scan_out is tied low in the RTL but driven after stitching, so equivalence fails.
      - low
      - Scan ports declared as inserted; scan outputs taken off the reference in the project's equivalence runs.
-     - equivalence of the stitched netlist
-     - open
+     - ``make eq-place``: the synthesized netlist equal to the RTL, the placed netlist with its chains stitched equal to that, scan_out off both sides
+     - shown
 
 Second review
 -------------
@@ -142,34 +144,34 @@ Second review
      - high
      - The reset protocol requires the fabric's port to be reset with rst_n and to discard open transactions; the block drives every valid low from the first reset edge.
      - run ``reset_core`` (reset with AW and 5 W beats sent and a read outstanding)
-     - open
+     - shown
    * - R2-2
      - Three unmatched returns replace all three components, the strong wall included.
      - high
      - Unmatched returns replace only components that no return matched, never the strongest non-empty one; returns left without a target stay foreground and do not enter the record.
      - model unit test; run ``merge``
-     - open
+     - shown
    * - R2-3
      - tlast on a column's last foreground point cannot be known within 11 cycles.
      - high
      - m_axis_fg_ has no tlast; the column end is a record on the box stream, and each point carries column bits.
      - port list; every run checks column-end records
-     - open
+     - shown
    * - R2-4
      - An absorbed label is freed at the next advance and reused while the label line still holds it.
      - high
      - An absorbed slot stays allocated until its root closes, and a closed root's slots are freed one advance later, after every line entry that could hold them was rewritten.
      - run ``merge``; assertion: no slot allocated while live
-     - open
+     - shown
    * - R2-5
      - 8-bit weights stop adapting at small rates because steps below one LSB round to zero.
      - medium
      - A specified 12-bit dither from a 16-bit LFSR is added before each weight, mean and variance shift; the model uses the same sequence.
      - model unit test (alpha 0.005); run ``workload``
-     - open
+     - shown
    * - R2-6
      - hresetn alone leaves the core running on table X while software writes table Y.
      - high
      - hresetn alone stops the core as a disable commit does; write-backs finish with the old settings; table settings stay locked until the core reports idle.
      - run ``reset_host``
-     - open
+     - shown
