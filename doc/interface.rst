@@ -219,7 +219,7 @@ Point in (``s_axis_pt_tdata``)
      - ignored
    * - 9:8
      - return
-     - return index of the beam, 0 to 2, increasing within a beam
+     - return index of the beam, 0 to 2, increasing within a beam; 3 must not be sent (the block keeps at most three returns of a beam)
    * - 15:10
      - reserved
      - ignored
