@@ -102,8 +102,3 @@ reason = "reserved bits of the point format, which the specification says are ig
 what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "the read engine counts the 16 beats of each burst; rlast is only checked by an assertion"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "read only once the chains are stitched after global placement"
