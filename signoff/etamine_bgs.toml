@@ -46,9 +46,9 @@ reason = "outside reset pins, each into a two-flop synchroniser of its own domai
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode passes the raw reset pins around the synchronisers; the tester drives them with the shift clock"
+reason = "test_mode passes the raw reset pin around its synchroniser, and the tester drives it with the shift clock; hresetn then reaches hclk flops alone and is timed as a synchronous input"
 
 [[crossing]]
 scheme = "synchroniser"
