@@ -51,17 +51,19 @@ export CTS_CLUSTER_SIZE = 24
 export PLACE_SETUP_MARGIN = 0
 export PLACE_HOLD_MARGIN = 0
 # After the tree, on placement estimates with propagated clocks: setup read
-# up to 99 ps above sign-off (61 least), hold up to 25 ps (0 least). The hold
-# margin leaves no more than 10 ps to the later repairs.
-export CTS_SETUP_MARGIN = 65
+# up to 103 ps above sign-off (65.3 least, route-r3), hold up to 25 ps (0
+# least). The hold margin leaves no more than 10 ps to the later repairs.
+export CTS_SETUP_MARGIN = 70
 export CTS_HOLD_MARGIN = 15
 # On global routes: setup up to 42 ps above sign-off (4 least), hold 17 (0).
 export GRT_SETUP_MARGIN = 10
 export GRT_HOLD_MARGIN = 10
 # On extracted routes in the ECO: the router's extraction read setup up to
-# 9 ps and hold up to 9 ps above sign-off.
+# 9 ps and hold up to 9 ps above sign-off. A 10 ps hold margin padded 1,205
+# ends for 2.5 ps of sign-off hold and cost global route's correlation 12 ps
+# (route-r3); 5 ps padded 151 and left +12 ps (route-r2).
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
 
 # Share of each slew and capacitance limit, in percent, that repairs keep in
 # hand for the wires to come: a net that met its slew limit on placement

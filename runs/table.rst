@@ -4,8 +4,8 @@ Runs
 One row per run. Slack in ps is sign-off's (``--only slack,electrical,clocks,routing``)
 where a sign-off run was made, worst over modes and corners; TNS is setup's. Overflow
 counts global-route gcell edges over the 75% adjusted capacity (none over the physical
-tracks). DRC counts the router's markers after detailed route. Area is the standard-cell
-area of the final database, fill and taps excluded.
+tracks). DRC counts the router's markers after detailed route. Area is the final database's
+cell and tap area, macros and fill excluded.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +37,12 @@ area of the final database, fill and taps excluded.
      - 156
      - 4
      - 11,329
+   * - route-r3
+     - margins from R2's correlation, ECO on the routed database's own extraction (runs/route-r3.rst)
+     - GDS
+     - +103
+     - 0
+     - +15
+     - 180
+     - 4
+     - 11,416
