@@ -158,18 +158,22 @@ proc place_fixed {inst x y orient} {
 set ram_width [[[lindex $ring 0] getMaster] getWidth]
 set ram_height [[[lindex $ring 0] getMaster] getHeight]
 set ring_channel [snap [expr {[env_value RING_CHANNEL_WIDTH] * $dbu}] $x_step]
+# Stacked macros keep a gap: abutting, the router left M4 wires at their
+# common edge closer to the obstructions than the spacing rule allows
+# (4 markers in routes R1 to R3).
+set stack_gap [expr {max($y_step, [snap [expr {[env_value RING_STACK_GAP] * $dbu}] $y_step])}]
 set core_top [expr {$die_height - $margin}]
 set core_right [expr {$die_width - $margin}]
 
 set a_east_x [snap_down [expr {$row_end - $ram_width}] $x_step]
 set a_west_x [snap_down [expr {$a_east_x - $ring_channel - $ram_width}] $x_step]
 set a_top_y [snap_down [expr {$core_top - $ram_height}] $y_step]
-set a_low_y [snap_down [expr {$a_top_y - $ram_height}] $y_step]
+set a_low_y [snap_down [expr {$a_top_y - $ram_height - $stack_gap}] $y_step]
 
 set b_east_x [snap_down [expr {$core_right - $ram_width}] $x_step]
 set b_west_x [snap_down [expr {$b_east_x - $ring_channel - $ram_width}] $x_step]
 set b_top_y [snap_down [expr {$row_cut_y - $ram_height}] $y_step]
-set b_low_y [snap_down [expr {$b_top_y - $ram_height}] $y_step]
+set b_low_y [snap_down [expr {$b_top_y - $ram_height - $stack_gap}] $y_step]
 set b_channel [expr {$b_east_x - $b_west_x - $ram_width}]
 if {$b_west_x < $row_end} {
   error "floorplan: group B needs [um [expr {$core_right - $b_west_x}]] um under the notch, which is [um [expr {$core_right - $row_end}]] um wide"
