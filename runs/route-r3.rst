@@ -23,8 +23,11 @@ shift  TT      +1044  +22
 shift  FF      +1104  +15
 =====  ======  =====  ====
 
-- slack and electrical pass; routing fails on the same 4 M4 markers where
-  stacked ring macros abut (runs/route-r1.rst).
+- slack, electrical and clocks pass; routing fails on the same 4 M4 markers
+  where stacked ring macros abut (runs/route-r1.rst).
+- Sign-off's clock figures: skew 25 ps, port registers within 14 ps of the
+  mean, clock slew 31 ps at TT, clk_core's mean arrival 199 ps at SS; signal
+  wire 559,510 um.
 - Tree as in R2: clk_core latency 204 to 227 ps, skew 23 ps at SS; the macros
   7 to 19 ps after the registers' mean.
 - Hold buffers: 2,583 after the tree, 598 at global route, 1,205 in the ECO
