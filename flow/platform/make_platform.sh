@@ -45,6 +45,16 @@ set_layer_rc -layer M8 -resistance 8.4E-03
 set_layer_rc -layer M9 -resistance 8.9E-03
 RC
 
+# Layer RC of the estimates: the table fitted to OpenRCX on this design
+# (fit_rc.py) comes after the kit's values and replaces them on M1 to M7 and
+# for signal and clock wires. The extraction rules stay the kit's.
+rc_table="$(cd "$(dirname "$0")" && pwd)/rc_table.tcl"
+if [ ! -s "$rc_table" ]; then
+    echo "make_platform: cannot read $rc_table" >&2
+    exit 1
+fi
+{ echo; cat "$rc_table"; } >> "$target_dir.tmp/setRC.tcl"
+
 rm -rf "$target_dir"
 mv "$target_dir.tmp" "$target_dir"
 echo "platform copy: $target_dir"

@@ -14,8 +14,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
+# Setup is repaired to PLACE_SETUP_MARGIN, the slack that later stages take
+# from paths that look met here (flow/platform/README.rst)
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin [env_value PLACE_SETUP_MARGIN]
 detailed_placement
 check_placement -verbose
 
