@@ -94,9 +94,9 @@ endef
 
 # platform copy
 PLATFORM_STAMP = $(LAYOUT_ROOT)/build/platform/asap7.inputs
-$(PLATFORM_STAMP): $(PLATFORM_SCRIPT) FORCE
+$(PLATFORM_STAMP): $(PLATFORM_SCRIPT) $(LAYOUT_ROOT)/flow/platform/rc_table.tcl FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(PLATFORM_SCRIPT); echo '$(PLATFORM_SOURCE)'; } > $@.new
+	@{ sha256sum $(PLATFORM_SCRIPT) $(LAYOUT_ROOT)/flow/platform/rc_table.tcl; echo '$(PLATFORM_SOURCE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
 	$(PLATFORM_SCRIPT) $(PLATFORM_SOURCE) $(PLATFORM_DIR)

@@ -44,19 +44,21 @@ export CTS_CLUSTER_SIZE = 24
 # Slack in ps that each stage's repair keeps in hand. Each is the least that
 # keeps every endpoint's stage slack, less the margin, within 38 ps of its
 # sign-off slack, from flow/reports/route_correlation.py on route-r2 (runs/).
-# Placement repairs setup alone, on ideal clocks. The hold buffers that the
-# tree's repair adds to short paths (input ports, scan chains) later take up
-# to 257 ps of setup slack there, more than any placement margin can hold in
-# hand, so the target is missed at placement on 3,549 endpoints.
-export PLACE_SETUP_MARGIN = 0
+# Placement repairs setup alone, on ideal clocks, with the setup margin of
+# flow/layout.mk (240 ps, flow/platform/README.rst): the hold buffers that the
+# tree's repair adds to short paths (input ports, scan chains) and later
+# restructuring take up to that much setup slack from endpoints that keep
+# plenty at sign-off.
 export PLACE_HOLD_MARGIN = 0
 # After the tree, on placement estimates with propagated clocks: setup read
 # up to 103 ps above sign-off (65.3 least, route-r3), hold up to 25 ps (0
 # least). The hold margin leaves no more than 10 ps to the later repairs.
 export CTS_SETUP_MARGIN = 70
 export CTS_HOLD_MARGIN = 15
-# On global routes: setup up to 42 ps above sign-off (4 least), hold 17 (0).
-export GRT_SETUP_MARGIN = 10
+# On global routes: setup up to 42 ps above sign-off (4 least), hold 17 (0);
+# with the fitted RC table the least margin that holds the target was 30 ps
+# (run rc2, flow/platform/README.rst).
+export GRT_SETUP_MARGIN = 30
 export GRT_HOLD_MARGIN = 10
 # On extracted routes in the ECO: the router's extraction read setup up to
 # 9 ps and hold up to 9 ps above sign-off. A 10 ps hold margin padded 1,205
