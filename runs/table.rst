@@ -46,3 +46,12 @@ cell and tap area, macros and fill excluded.
      - 180
      - 4
      - 11,416
+   * - route-r4
+     - ECO hold margin 5 ps, setup margin after the tree 70 ps (runs/route-r4.rst)
+     - GDS
+     - +123
+     - 0
+     - +13
+     - 200
+     - 4
+     - 11,293
