@@ -2,8 +2,10 @@ Route R4: ECO hold margin 5 ps, setup margin after the tree 70 ps
 ================================================================
 
 R3's two changes (runs/route-r3.rst) on the same placed database (09:53).
-``make route`` ran in 24 min at 4 threads. The GDS was streamed after another
-sign-off run that read R2's files had finished.
+``make route`` ran in 24 min at 4 threads, without the GDS, which waited for
+another sign-off run that read R2's GDS; before it was streamed another run
+had rebuilt the stages in the same folder, so R4's GDS was never made. Its
+sign-off run reads the DEF alone.
 
 Results
 -------
