@@ -11,36 +11,36 @@ closed boxes on two AXI4-Stream outputs. An AHB-Lite slave on its own clock
 sets thresholds, rates and geometry. It is built on ASAP7 at 800 MHz:
 about 58,000 cells and 11 SRAM macros, on an L-shaped floorplan.
 
-![Routed layout, route R2](runs/route-r2-routed.png)
+![Routed layout, route S1](runs/route-s1-routed.png)
 
 **Status: not signed off.** See "Closed and open" below.
 
 ## Targets and results
 
-Figures are from the whole sign-off run R2 (`runs/signoff-r2.rst`, layout of
-commit `a3f1e25`'s flow, RTL of commit `349e8e0`) unless the row names
-another run.
+Figures are from route S1 and its whole sign-off run (`runs/signoff-s1.rst`):
+the flow at commit `d178e1f`, RTL of commit `349e8e0`. The earlier whole run
+R2 is in `runs/signoff-r2.rst`.
 
 | Target (the requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, clk_core | 1.25 ns (800 MHz) | setup +94.9 ps at SS, both modes | signoff R2 | met |
-| Hold at SS and FF | 0 ps | +32.2 ps at SS, +12.5 ps at FF | signoff R2 | met |
-| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | signoff R2 | met |
-| SLVT share | at most 35% of cells | 2.3% placed (route R2); 2,280 cells, 3.7%, with the 240 ps placement margin (run rc2) | layout reports | met |
-| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan of R2 | met |
-| Static IR drop per rail | at most 2.5% | 1.53% | signoff R2 | met |
+| Clock, clk_core | 1.25 ns (800 MHz) | setup +239 ps at SS, both modes | signoff S1 | met |
+| Hold at SS and FF | 0 ps | +35.4 ps at SS, +11.9 ps at FF | signoff S1 | met |
+| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | signoff S1 | met |
+| Slew, capacitance, fanout | Liberty's limits | 11 scan-enable pins at 362 ps against 320 ps at SS | signoff S1 | **missed** |
+| SLVT share | at most 35% of cells | 2,280 cells, 3.7% (run rc2, same margins) | layout reports | met |
+| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan of S1 | met |
+| Static IR drop per rail | at most 2.5% | 1.52% | signoff S1 | met |
 | Foreground flag latency | at most 11 cycles | 11 (every foreground point) | bench `workload` | met |
 | Throughput, one point a cycle | 0 stall cycles | 0 | bench `workload` | met |
 | Label in the cycle after its predecessor's | every label | assertion in `u_clus`, never fired in 12 runs | bench | met |
-| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 15.8% / 29.9% | measure on run rc2 | **missed** |
-| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.8% / 21.2% (fitted RC table) | measure on run rc2 | met |
-| Stage slack less margin against sign-off | at most 38 ps over | placement 30.8, CTS -1.4, global route 30.2 ps | measure on run rc2 | met |
-| DRC, LVS | clean | drc 0 violations, lvs pass | signoff R2 | met |
-| Routing | no marker | 4 M4 spacing markers at abutting ring macros | signoff R2 | **open**: floorplan fixed, route R4 |
-| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized, 66,071 placed | signoff R2 | N_COMP 2, nearest |
-| Coverage | 90% lines and branches | 99.8% / 99.5% | signoff R2 | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff R2 | met |
-
+| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 14.2% / 29.2% | measure on S1 | **missed** |
+| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 8.1% / 23.9% (fitted RC table) | measure on S1 | met |
+| Stage slack less margin against sign-off | at most 38 ps over | placement 26.7, CTS 4.2, global route 4.6 ps | measure on S1 | met |
+| DRC, LVS | clean | drc 0 violations (58,584 markers in rules that stock blocks break), lvs pass | signoff S1 | met |
+| Routing | no marker | 0 markers | signoff S1 | met |
+| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | signoff S1 | N_COMP 2, nearest |
+| Coverage | 90% lines and branches | 99.8% / 99.5% | signoff S1 | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff S1 | met |
 
 ## Size
 
@@ -51,49 +51,50 @@ another run.
 | 4 | 61,592 | 16,587 | 13,467 | `make synth N_COMP=4`, same RTL |
 
 N_COMP = 2 is the top's default. From its netlist (9,288 um2 of cells and
-3,812 um2 of macros, floorplan of route R2): a die of 217.3 x 144.7 um, a
+3,812 um2 of macros, floorplan of route S1): a die of 217.3 x 144.7 um, a
 notch of 86.8 x 58.3 um at the north-east corner, an L-shaped core of
 24,838 um2, 52.7% utilization at the floorplan and 58.7% after placement
 with scan flops and repair buffers.
 
 ## Closed and open
 
-The design is **not signed off**: the last whole run (R2) ended SIGNOFF FAIL
-with 25 checks passed and 4 failed. Two of those (structure, crossings) were
-configuration faults, fixed and re-run alone; the routing markers have a
-floorplan fix whose route (R4) has not had its whole sign-off run; record
-needs a whole run with `--record`. `signoff/pending` lists each open item
-with its cause.
+The design is **not signed off**. The whole run on route S1 ended with every
+check passed but electrical (11 slew pins on one scan-enable branch) and the
+stale routing row of the pending list, which that run showed fixed;
+`signoff/pending` lists what is open with its cause.
 
 Closed
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
-  (`doc/design_review.rst`): every finding of both reviews is shown except
-  DR-16's IR map at the corner, which the measurement script draws.
-- RTL of every unit at full size, N_COMP = 2 (57,911 cells against 60,214 at
-  3 and 61,592 at 4, `make synth`, commit `dfd3dc5`).
+  (`doc/design_review.rst`): every finding of both reviews is shown by a run,
+  an assertion or a flow result.
+- RTL of every unit at full size, N_COMP = 2 (table below).
 - **RTL freeze**: the RTL is frozen at commit `349e8e0`, the last change to
   `rtl/`. Later RTL changes need a reason from a report, a review or a
   failing test, named in their commit.
 - Bench: 12 runs pass in Verilator and in the four-state simulator; gate
-  level passes on the synthesized and routed netlists.
+  level passes on the synthesized and routed netlists; coverage and mutants
+  above their bars.
 - Equivalence (RTL to synthesized to placed with scan), the four-state reset
-  check, the scan shift check through all 8 chains, and the floorplan check
-  pass in CI.
-- Routed to GDS: DRC and LVS pass, both modes meet setup and hold at every
-  corner, IR 1.53%.
+  check, the scan shift check through all 8 chains and the floorplan check
+  pass in CI (`.ci/run`, 21 min in a clean clone at commit `d370bda`).
+- Routed to GDS: DRC, LVS, routing, timing in both modes at every corner,
+  clocks, IR drop, power, equivalence and RTL match pass on route S1.
+- Stage slack correlation and global-route wire capacitance meet their
+  targets with the project's RC table and margins (`flow/platform/README.rst`).
 
 Open
-- Routing markers: 4 M4 spacing markers in R2; the stacked ring macros now
-  keep a 2.16 um gap, and route R4 carries the fix.
-- Placement wire-capacitance correlation: 15.8% / 29.9% against 10% / 25%.
-  A per-layer table fitted to this design's routed nets still leaves 14.4% /
-  27.5% at placement; 617 nets buffered after placement alone read 76% at
-  the 90th percentile (`flow/platform/README.rst`).
+- Slew on one scan-enable branch (electrical), route S1: see `signoff/pending`.
+- Placement wire-capacitance correlation: 14.2% / 29.2% against 10% / 25%.
+  Three attempts: the kit's values (14.3% / 34.7%, R2), the kit's
+  extraction rules as the estimate (9.0% / 26.2%, rc1 databases), a
+  per-layer fit (15.8% / 29.9%, rc2; 14.2% / 29.2%, S1). What limits it: the
+  nets that repair buffers after placement (76% at the 90th percentile).
 - The RC table (`flow/platform/rc_table.tcl`) replaces the kit's estimate
-  values by fitted ones, some lower; extraction, which sign-off reads, stays
-  the kit's.
-- `runs/signoff.csv` is not recorded yet.
-
+  values in the run-time platform copy by fitted ones, some lower;
+  extraction, which sign-off reads, stays the kit's.
+- Scan ports carry a 0.625 ns budget in func, stated in
+  `signoff/etamine_bgs.toml`: the specification budgets them in shift only,
+  and sign-off wants every port constrained in every mode.
 
 ## Running
 
