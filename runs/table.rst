@@ -55,3 +55,12 @@ cell and tap area, macros and fill excluded.
      - 200
      - 4
      - 11,293
+   * - route-s1
+     - macro gap, fitted RC table, margins 240/70/30 ps, new floorplan; whole sign-off (runs/signoff-s1.rst)
+     - GDS
+     - +239
+     - 0
+     - +12
+     - see runs/signoff-s1.rst
+     - 0
+     - 11,254
