@@ -61,6 +61,6 @@ cell and tap area, macros and fill excluded.
      - +239
      - 0
      - +12
-     - see runs/signoff-s1.rst
+     - not recorded
      - 0
      - 11,254
