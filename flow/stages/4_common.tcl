@@ -1,5 +1,5 @@
-# Shared by the stages from the clock tree on: corners, constraints after the
-# tree, the macros' clock pins, timing summaries.
+# Shared by the stages from the clock tree on: modes and corners, constraints
+# after the tree, limits, the macros' clock pins, timing summaries, slacks.
 source [file join [file dirname [info script]] common.tcl]
 
 # modes and corners
@@ -66,6 +66,24 @@ proc reread_constraints {} {
 
 proc estimate_placed {} {
   estimate_parasitics -placement
+  reread_constraints
+}
+
+# Slew, capacitance and fanout repair. scan_en and test_mode are constant in
+# each mode; their nets then get no parasitics, and the repair leaves them
+# alone. Their trees are estimated and repaired with the case analysis lifted
+# (estimate: the stage's estimate command, empty where a SPEF is read), then
+# the constraints come back.
+proc repair_limits {estimate args} {
+  foreach {mode variable} $::route_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  if {[llength $estimate]} {
+    {*}$estimate
+  }
+  repair_design {*}$args
   reread_constraints
 }
 

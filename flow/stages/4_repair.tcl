@@ -13,7 +13,7 @@ detailed_placement
 
 # Limits
 # Routing adds to what placement estimates: keep a share of each limit in hand.
-repair_design -slew_margin [env_value CTS_SLEW_MARGIN] -cap_margin [env_value CTS_SLEW_MARGIN]
+repair_limits {estimate_parasitics -placement} -slew_margin [env_value CTS_SLEW_MARGIN] -cap_margin [env_value CTS_SLEW_MARGIN]
 detailed_placement
 
 # Setup, then hold

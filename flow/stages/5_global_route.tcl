@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 reread_constraints
 report_stage_timing 5_global_route_before_repair
 global_route -start_incremental
-repair_design -slew_margin [env_value GRT_SLEW_MARGIN] -cap_margin [env_value GRT_SLEW_MARGIN]
+repair_limits {estimate_parasitics -global_routing} -slew_margin [env_value GRT_SLEW_MARGIN] -cap_margin [env_value GRT_SLEW_MARGIN]
 repair_timing -setup -setup_margin [env_value GRT_SETUP_MARGIN]
 repair_timing -hold -hold_margin [env_value GRT_HOLD_MARGIN]
 detailed_placement

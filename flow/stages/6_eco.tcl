@@ -10,7 +10,7 @@ read_spef [file join $results 5_route.spef]
 reread_constraints
 
 global_route -start_incremental
-repair_design
+repair_limits {}
 repair_timing -setup -setup_margin [env_value ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [env_value ECO_HOLD_MARGIN]
 detailed_placement
