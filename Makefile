@@ -33,6 +33,7 @@ help:
 	@echo "make synth        synthesis into $(BUILD)/synth"
 	@echo "make place        layout stages floorplan to placement into $(BUILD)/layout"
 	@echo "make route        clock trees, routing, fill and GDS into $(BUILD)/layout"
+	@echo "make views        hand-off views of the routed block into $(BUILD)/layout/views"
 	@echo "make signoff      every level to GDS, then the whole sign-off run and the project's own checks"
 	@echo "make vectors      regenerate tests/cases from the reference model"
 

@@ -3,7 +3,7 @@ Integration notes
 
 The block is placed four times in the SoC, once per lidar head. Each instance
 is a hardened partition with its own GDS, LEF abstract, Liberty timing model
-and SDC; ``make views`` builds them (see the README for what is built today).
+and SDC; ``make views`` builds them from the routed block.
 
 Clocks
 ------
@@ -59,3 +59,33 @@ Physical
 * Signals use M1 to M7. M8 and M9 carry power; the supply pins are the M9
   straps. The static IR-drop limit of 2.5% per rail is the block's share;
   the SoC grid above it has its own budget, since the drops add.
+
+Hand-off views
+--------------
+
+``make views`` writes them into ``build/layout/views`` from the final
+database of ``make route``:
+
+=============================  ================================================
+File                           Content
+=============================  ================================================
+``etamine_bgs.gds``            layout, cells merged
+``etamine_bgs.lef``            abstract: pins, supplies, every layer in use
+                               blocked over the L; the notch is open
+``etamine_bgs_slow.lib``       timing model at SS, functional mode
+``etamine_bgs_typical.lib``    timing model at TT
+``etamine_bgs_fast.lib``       timing model at FF
+``etamine_bgs.v``              netlist
+``etamine_bgs_pg.v``           netlist with supply connections
+``etamine_bgs.spef``           extraction of the routed block
+``etamine_bgs_func.sdc``       constraints of mode ``func``, flattened
+``etamine_bgs_shift.sdc``      constraints of mode ``shift``, flattened
+=============================  ================================================
+
+* Each timing model is written in a session with that corner's libraries
+  alone, from the functional constraints without their driving cells, so
+  that no arc carries the clock port's driver.
+* The models leave out path exceptions given with -through or -to (the
+  writer's warning). The functional constraints have only two such pairs,
+  the set_max_delay and hold false paths between clk_core and hclk.
+* The kit has one extraction rule set: the one SPEF serves every corner.

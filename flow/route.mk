@@ -5,7 +5,7 @@
 
 ROUTE_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 ROUTE_TARGETS := route cts cts_repair global_route detailed_route route_eco fill final gds route-reports \
-  route-signoff route-correlation
+  route-signoff route-correlation views
 
 ifndef ROUTE_INNER
 
@@ -150,6 +150,33 @@ route_eco: $(RESULTS_DIR)/6_eco.odb
 fill: $(RESULTS_DIR)/6_fill.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
+
+# hand-off views
+# For the chip's integration, in $(RESULTS_DIR)/views: GDS, LEF abstract,
+# netlists, SPEF, both modes' SDC, and a Liberty view per corner, each corner
+# in a session of its own. The kit has one extraction rule set, so one SPEF
+# serves every corner.
+VIEWS_DIR = $(RESULTS_DIR)/views
+VIEW_CORNERS = slow typical fast
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb $(STAGES_DIR)/7_abstract.tcl $(ROUTE_COMMON)
+	$(call run_stage,7_abstract)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: \
+    $(RESULTS_DIR)/6_final.odb $(STAGES_DIR)/7_timing_model.tcl $(STAGE_COMMON) $(FUNC_SDC_FILE)
+	@mkdir -p $(VIEWS_DIR)
+	set -o pipefail; cd $(RESULTS_DIR) && VIEW_CORNER=$* $(PNR) $(STAGES_DIR)/7_timing_model.tcl 2>&1 \
+	  | tee $(RESULTS_DIR)/7_timing_model_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/6_final.spef $@
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 # pictures
 # Small PNGs for runs/: the routed layout, and congestion at global route.
