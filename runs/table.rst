@@ -64,3 +64,12 @@ cell and tap area, macros and fill excluded.
      - not recorded
      - 0
      - 11,254
+   * - route-r6
+     - repairs see the scan-enable tree (case analysis lifted); whole sign-off passes (runs/route-r6.rst, runs/signoff-r6.rst)
+     - GDS
+     - +239
+     - 0
+     - +12
+     - 34
+     - 0
+     - 11,252
