@@ -11,36 +11,44 @@ closed boxes on two AXI4-Stream outputs. An AHB-Lite slave on its own clock
 sets thresholds, rates and geometry. It is built on ASAP7 at 800 MHz:
 about 58,000 cells and 11 SRAM macros, on an L-shaped floorplan.
 
-![Routed layout, route S1](runs/route-s1-routed.png)
+![Routed layout, route R6](runs/route-r6-routed.png)
 
-**Status: not signed off.** See "Closed and open" below.
+**Status: signed off** (`SIGNOFF PASS`, whole run on route R6). One target
+that sign-off does not judge, the placement wire-capacitance correlation, is
+missed; see "Closed and open" below.
 
 ## Targets and results
 
-Figures are from route S1 and its whole sign-off run (`runs/signoff-s1.rst`):
-the flow at commit `d178e1f`, RTL of commit `349e8e0`. The earlier whole run
-R2 is in `runs/signoff-r2.rst`.
+Figures are from route R6 and its whole sign-off run (`runs/signoff-r6.rst`):
+the flow at commit `d74a9d4`, RTL of commit `349e8e0`, bench and sign-off
+configuration of commit `1e22e9b`. Earlier whole runs: S1
+(`runs/signoff-s1.rst`), R2 (`runs/signoff-r2.rst`).
 
 | Target (the requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, clk_core | 1.25 ns (800 MHz) | setup +239 ps at SS, both modes | signoff S1 | met |
-| Hold at SS and FF | 0 ps | +35.4 ps at SS, +11.9 ps at FF | signoff S1 | met |
-| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | signoff S1 | met |
-| Slew, capacitance, fanout | Liberty's limits | 11 scan-enable pins at 362 ps against 320 ps at SS | signoff S1 | **missed** |
-| SLVT share | at most 35% of cells | 2,280 cells, 3.7% (run rc2, same margins) | layout reports | met |
-| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan of S1 | met |
-| Static IR drop per rail | at most 2.5% | 1.52% | signoff S1 | met |
+| Clock, clk_core | 1.25 ns (800 MHz) | setup +239 ps at SS, both modes | signoff R6 | met |
+| Hold at SS and FF | 0 ps | +34.4 ps at SS, +11.9 ps at FF | signoff R6 | met |
+| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | signoff R6 | met |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes | signoff R6 | met |
+| SLVT share | at most 35% of cells | 2,307 cells, 3.74% after placement | `runs/place-r6.rst` | met |
+| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan of R6 | met |
+| Static IR drop per rail | at most 2.5% | 1.56% | signoff R6 | met |
 | Foreground flag latency | at most 11 cycles | 11 (every foreground point) | bench `workload` | met |
 | Throughput, one point a cycle | 0 stall cycles | 0 | bench `workload` | met |
 | Label in the cycle after its predecessor's | every label | assertion in `u_clus`, never fired in 12 runs | bench | met |
-| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 14.2% / 29.2% | measure on S1 | **missed** |
-| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 8.1% / 23.9% (fitted RC table) | measure on S1 | met |
-| Stage slack less margin against sign-off | at most 38 ps over | placement 26.7, CTS 4.2, global route 4.6 ps | measure on S1 | met |
-| DRC, LVS | clean | drc 0 violations (58,584 markers in rules that stock blocks break), lvs pass | signoff S1 | met |
-| Routing | no marker | 0 markers | signoff S1 | met |
-| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | signoff S1 | N_COMP 2, nearest |
-| Coverage | 90% lines and branches | 99.8% / 99.5% | signoff S1 | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff S1 | met |
+| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 14.1% / 29.2% | measure on R6 | **missed** |
+| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 8.2% / 23.4% (fitted RC table) | measure on R6 | met |
+| Stage slack less margin against sign-off | at most 38 ps over | placement 29.8, CTS 23.5, global route 3.1 ps | measure on R6 | met |
+| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.74% | measure on R6 | met |
+| DRC, LVS | clean | drc 0 violations (58,468 markers in rules that stock blocks break), lvs pass | signoff R6 | met |
+| Routing | no marker | 0 markers | signoff R6 | met |
+| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | signoff R6 | N_COMP 2, nearest |
+| Coverage | 90% lines and branches | 99.8% / 99.5% | signoff R6 | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff R6 | met |
+
+Power on the workload: 72.7 mW, of which 62.5 mW is the macros' 3 mW
+estimate each (signoff R6). Figures through the SRAM macros rest on their
+typical-only views and are estimates.
 
 ## Size
 
@@ -51,23 +59,22 @@ R2 is in `runs/signoff-r2.rst`.
 | 4 | 61,592 | 16,587 | 13,467 | `make synth N_COMP=4`, same RTL |
 
 N_COMP = 2 is the top's default. From its netlist (9,288 um2 of cells and
-3,812 um2 of macros, floorplan of route S1): a die of 217.3 x 144.7 um, a
+3,812 um2 of macros, floorplan of route R6): a die of 217.3 x 144.7 um, a
 notch of 86.8 x 58.3 um at the north-east corner, an L-shaped core of
 24,838 um2, 52.7% utilization at the floorplan and 58.7% after placement
 with scan flops and repair buffers.
 
 ## Closed and open
 
-The design is **not signed off**. The whole run on route S1 ended with every
-check passed but electrical (11 slew pins on one scan-enable branch) and the
-stale routing row of the pending list, which that run showed fixed;
-`signoff/pending` lists what is open with its cause.
+The block is **signed off**: the whole `signoff run` on route R6 ended
+`SIGNOFF PASS` (`runs/signoff-r6.rst`). `signoff/pending` holds one row of
+the project's own, the placement wire-capacitance target.
 
 Closed
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
   (`doc/design_review.rst`): every finding of both reviews is shown by a run,
   an assertion or a flow result.
-- RTL of every unit at full size, N_COMP = 2 (table below).
+- RTL of every unit at full size, N_COMP = 2 (table above).
 - **RTL freeze**: the RTL is frozen at commit `349e8e0`, the last change to
   `rtl/`. Later RTL changes need a reason from a report, a review or a
   failing test, named in their commit.
@@ -76,18 +83,21 @@ Closed
   above their bars.
 - Equivalence (RTL to synthesized to placed with scan), the four-state reset
   check, the scan shift check through all 8 chains and the floorplan check
-  pass in CI (`.ci/run`, 21 min in a clean clone at commit `d370bda`).
-- Routed to GDS: DRC, LVS, routing, timing in both modes at every corner,
-  clocks, IR drop, power, equivalence and RTL match pass on route S1.
+  pass in CI (`.ci/run`, 21 min in a clean clone at commit `1e22e9b`).
+- Routed to GDS with clock trees, post-tree repair, global and detailed
+  route, a scripted ECO on the routed database's own extraction, and fill;
+  the whole sign-off run passes on route R6, both modes, every corner.
+- Hand-off views (`make views`, `doc/integration.rst`): GDS, LEF abstract
+  cut to the L, Liberty at SS, TT and FF, netlists, SPEF and both modes'
+  SDC, built from route R6.
 - Stage slack correlation and global-route wire capacitance meet their
   targets with the project's RC table and margins (`flow/platform/README.rst`).
 
 Open
-- Slew on one scan-enable branch (electrical), route S1: see `signoff/pending`.
-- Placement wire-capacitance correlation: 14.2% / 29.2% against 10% / 25%.
-  Three attempts: the kit's values (14.3% / 34.7%, R2), the kit's
-  extraction rules as the estimate (9.0% / 26.2%, rc1 databases), a
-  per-layer fit (15.8% / 29.9%, rc2; 14.2% / 29.2%, S1). What limits it: the
+- Placement wire-capacitance correlation: 14.1% / 29.2% against 10% / 25%
+  (route R6). Three attempts: the kit's values (14.3% / 34.7%, R2), the
+  kit's extraction rules as the estimate (9.0% / 26.2%, rc1 databases), a
+  per-layer fit (15.8% / 29.9%, rc2; 14.1% / 29.2%, R6). What limits it: the
   nets that repair buffers after placement (76% at the 90th percentile).
 - The RC table (`flow/platform/rc_table.tcl`) replaces the kit's estimate
   values in the run-time platform copy by fitted ones, some lower;
@@ -95,6 +105,7 @@ Open
 - Scan ports carry a 0.625 ns budget in func, stated in
   `signoff/etamine_bgs.toml`: the specification budgets them in shift only,
   and sign-off wants every port constrained in every mode.
+- The release run (`signoff run ... --release`) has not been made.
 
 ## Running
 
@@ -111,6 +122,7 @@ KLayout, Verilator and Python 3 with pytest.
 | `make place` | floorplan, grid, scan swap, global placement, scan stitch, placement into `build/layout` |
 | `make route` | clock trees, routing, ECO, fill, final database and GDS into `build/layout` |
 | `make slack` | sign-off's timing and electrical checks on the routed block |
+| `make views` | hand-off views of the routed block into `build/layout/views` |
 | `make signoff` | the routed block, the project's own scripts and the whole sign-off run |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 
