@@ -34,7 +34,7 @@ help:
 	@echo "make place        layout stages floorplan to placement into $(BUILD)/layout"
 	@echo "make route        clock trees, routing, fill and GDS into $(BUILD)/layout"
 	@echo "make views        hand-off views of the routed block into $(BUILD)/layout/views"
-	@echo "make signoff      every level to GDS, then the whole sign-off run and the project's own checks"
+	@echo "make signoff      every level to GDS with its reports and views, then the whole sign-off run and the project's own checks"
 	@echo "make vectors      regenerate tests/cases from the reference model"
 
 # reference model
@@ -62,9 +62,9 @@ test: test-model function place layout-check early-place eq-place xcheck scan-si
 slack: route
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-slack -j $(THREADS)
 
-# the whole sign-off: routed block, every check, and the project's own scripts
-# The own measurements run even when sign-off fails, since they read its
-# parasitics; the goal fails if either does.
-signoff: route xcheck scan-sim
+# the whole sign-off: routed block, placement reports, hand-off views, every
+# check, and the project's own scripts. The own measurements run even when
+# sign-off fails, since they read its parasitics; the goal fails if either does.
+signoff: route layout views xcheck scan-sim
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
 	$(MAKE) measure || status=1; exit $$status

@@ -123,7 +123,7 @@ KLayout, Verilator and Python 3 with pytest.
 | `make route` | clock trees, routing, ECO, fill, final database and GDS into `build/layout` |
 | `make slack` | sign-off's timing and electrical checks on the routed block |
 | `make views` | hand-off views of the routed block into `build/layout/views` |
-| `make signoff` | the routed block, the project's own scripts and the whole sign-off run |
+| `make signoff` | one command for every result: the routed block, placement reports, hand-off views, the whole sign-off run and the project's own scripts |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
