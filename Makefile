@@ -25,11 +25,12 @@ LAYOUT_GOALS := floorplan pdn scan_swap global_place scan_stitch place route_tri
   layout-reports layout-check $(ROUTE_TARGETS)
 $(LAYOUT_GOALS): $(SYNTH_NETLIST)
 
-.PHONY: help test test-model bench function early-place signoff slack vectors
+.PHONY: help test test-model unit bench function early-place signoff slack vectors
 
 help:
 	@echo "make test         CI: model tests, bench with coverage and mutants, flow through placement,"
 	@echo "                  early sign-off, floorplan check, equivalence, reset and scan checks"
+	@echo "make unit         unit tests of the datapath, control, clusterer and mixture units"
 	@echo "make synth        synthesis into $(BUILD)/synth"
 	@echo "make place        layout stages floorplan to placement into $(BUILD)/layout"
 	@echo "make route        clock trees, routing, fill and GDS into $(BUILD)/layout"
@@ -44,6 +45,14 @@ test-model:
 vectors:
 	python3 model/gen_vectors.py
 
+# unit tests of the datapath, control, clusterer and mixture units; all run,
+# and the goal fails if one does
+UNIT_TESTS := data ctrl clus mix
+unit:
+	status=0; for unit in $(UNIT_TESTS); do \
+	  BUILD_DIR=$(BUILD)/unit-$$unit bash tests/unit/$$unit/run.sh || { echo "unit $$unit: FAILED"; status=1; }; \
+	done; exit $$status
+
 # bench, coverage and mutants under the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
@@ -56,7 +65,7 @@ early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
 # CI: everything that a landing must pass
-test: test-model function place layout-check early-place eq-place xcheck scan-sim
+test: test-model unit function place layout-check early-place eq-place xcheck scan-sim
 
 # timing and electrical checks on the routed block
 slack: route

@@ -11,8 +11,14 @@ run() {
   local top=$1
   shift
   rm -rf "$out/$top"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 -Irtl \
-    --Mdir "$out/$top" --top-module "$top" "$@" > "$out/$top.build.log" 2>&1
+  # a build that fails says so, instead of ending the script unseen
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 -Irtl \
+      --Mdir "$out/$top" --top-module "$top" "$@" > "$out/$top.build.log" 2>&1; then
+    tail -20 "$out/$top.build.log"
+    echo "$top: BUILD FAILED"
+    status=1
+    return
+  fi
   "$out/$top/V$top" | tee "$out/$top.log" | grep -E "passed|FAIL|Error" || true
   if ! grep -Eq "^[1-9][0-9]* passed, 0 failed$" "$out/$top.log"; then
     echo "$top: FAILED"

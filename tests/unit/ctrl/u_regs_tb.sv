@@ -81,6 +81,9 @@ module u_regs_tb;
   logic        ingest_idle = 1'b1;
   logic        boundary_hold = 1'b0;
   logic [11:0] firing_column = 12'd0;
+  // ingest has column 0 loaded at once: an enabling commit is acknowledged
+  // without a wait
+  logic        start_ready = 1'b1;
 
   u_regs dut (.*);
 

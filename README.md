@@ -117,7 +117,8 @@ KLayout, Verilator and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, bench with coverage and mutants, synthesis, layout to placement, floorplan check, early sign-off on the placed design, equivalence, reset and scan checks |
+| `make test` | what CI runs (`.ci/run`): model tests, unit tests, bench with coverage and mutants, synthesis, layout to placement, floorplan check, early sign-off on the placed design, equivalence, reset and scan checks |
+| `make unit` | unit tests of the datapath, control, clusterer and mixture units (1.5 min) |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, grid, scan swap, global placement, scan stitch, placement into `build/layout` |
 | `make route` | clock trees, routing, ECO, fill, final database and GDS into `build/layout` |
