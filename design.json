@@ -100,6 +100,9 @@
       "+test=mixture",
       "+test=reset_core",
       "+test=reset_host"
+    ],
+    "defines": [
+      "ETAMINE_BENCH"
     ]
   },
   "spec": "doc/interface.rst",

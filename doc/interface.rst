@@ -90,9 +90,11 @@ Reset protocol
   and takes writes in that time as out of reset (a register write then wins
   over the reset). An access while ``hresetn`` is low gets OKAY or ERROR
   without a wait state and leaves no lasting effect.
-* After ``hresetn``, ``STATUS`` reads 0 until the first status snapshot
-  (about 8 hclk cycles), so ``BG_BASE_*``, ``COLUMNS`` and ``GEOM_DATA_HI``
-  are locked until then.
+* After ``hresetn``, ``STATUS``, the counters and ``COLUMN`` read 0 until the
+  first status snapshot (about 8 hclk cycles; at the sixth hclk edge after
+  ``hresetn`` rises at the earliest: two synchroniser edges, the request, the
+  acknowledge's two synchroniser flops, the copy), so ``BG_BASE_*``,
+  ``COLUMNS`` and ``GEOM_DATA_HI`` are locked until then.
 
 Test mode
 ~~~~~~~~~
@@ -549,14 +551,15 @@ Configuration crossing
   by a commit.
 * The geometry mailbox carries one 64-bit word and its beam from hclk to the
   core by its own request and acknowledge; the core stages it as a commit
-  and writes it into ``u_geom_ram`` in a cycle with no point read. It is
+  and writes it into ``u_geom_ram`` once, in a cycle with no point read. It is
   accepted only while the core is disabled: a word that reaches the core
   while it runs (software that enables the core right after the write) is
   acknowledged and discarded.
 * The status snapshot (STATUS bits from the core, counters, COLUMN) crosses
   from clk_core to hclk by the same scheme, repeatedly: hclk raises the
   request, the core takes the snapshot into a register that it holds until
-  the next request, and hclk copies it when the acknowledge arrives.
+  the next request, and hclk copies it when the acknowledge arrives. The
+  hclk copies change only then, or at a reset.
   core_idle in the snapshot is ingest idle and memory master idle.
 * No other signal crosses between the clocks.
 
@@ -632,6 +635,12 @@ Ring
   and then for the queue to hold no write for the slot, and writes all 8
   bursts. A slot is filled only after its write-back has read all its
   records, and a burst of it only after that burst's 16 W beats have left.
+* A write-back's first AW is valid at most 3 cycles after the later of: 35
+  cycles after its column advance (32 to settle, the engine start, the AW
+  register), and the write channel being free (the previous write-back's
+  last W beat sent, fewer than 4 write bursts outstanding, ``m_axi_awvalid``
+  low). The column's column-end record leaves at least 10 cycles after the
+  advance.
 * Pipeline reads take a slot's port first, then queued record writes, then
   fills, then write-back reads. A read never meets a queued write of the same
   slot and beam, since a slot is read again only four column advances later,

@@ -29,6 +29,8 @@ module etamine_tb;
   localparam logic [31:0] CORE_RESET = 32'h4;
   localparam logic [31:0] MAILBOX_BUSY = 32'h8;
   localparam int POLLS = 20000;
+  // last hclk cycle after hresetn whose read still shows the reset copies
+  localparam int unsigned SNAPSHOT_FIRST_CYCLE = 6;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -115,6 +117,16 @@ module etamine_tb;
   longint unsigned core_cycle = 0;
   logic [31:0] irq_enable_value = '0;
   bit core_enable = 1'b1;
+
+  // geometry mailbox: the bench's copy of GEOM_ADDR and GEOM_DATA_LO, and the request in flight
+  logic [6:0] mailbox_addr = '0;
+  logic [31:0] mailbox_lo = '0;
+  bit mailbox_open = 1'b0;
+  int unsigned mailbox_requests = 0;
+  int unsigned mailbox_writes_from = 0;
+  logic [6:0] mailbox_beam = '0;
+  logic [63:0] mailbox_word = '0;
+  string mailbox_fault = "";
 
   // the period comes from +period_ns at run time
   /* verilator lint_off ZERODLY */
@@ -328,7 +340,11 @@ module etamine_tb;
     .wready(m_axi_wready),
     .bresp(m_axi_bresp),
     .bvalid(m_axi_bvalid),
-    .bready(m_axi_bready)
+    .bready(m_axi_bready),
+    .box_tvalid(m_axis_box_tvalid),
+    .box_tready(m_axis_box_tready),
+    .box_tdata(m_axis_box_tdata),
+    .table_base(u_dram.base)
   );
 
   tb_ahb_rules u_ahb_rules (
@@ -376,6 +392,59 @@ module etamine_tb;
       failures++;
     end
     $display("CHECK %s %s %s", check, pass ? "PASS" : "FAIL", text);
+  endfunction
+
+  // Geometry mailbox (specification, "Configuration crossing"): each request
+  // writes its word into the geometry table once, at its beam. The bench
+  // writes GEOM_DATA_HI only while the core is disabled and idle (it is locked
+  // otherwise), so no word is discarded. A request is judged when the next one
+  // starts and at the end of the run: requests are serialised by mailbox_busy,
+  // so every table write between two of them belongs to the first.
+  function automatic void mailbox_close();
+    int unsigned writes;
+    if (!mailbox_open) begin
+      return;
+    end
+    mailbox_open = 1'b0;
+    writes = tb_geometry_pkg::table_writes - mailbox_writes_from;
+    if (mailbox_fault != "") begin
+      return;
+    end
+    if (writes != 1) begin
+      mailbox_fault = $sformatf("request %0d (beam %0d) wrote the geometry table %0d times, expected once",
+                                mailbox_requests, mailbox_beam, writes);
+    end else if (tb_geometry_pkg::table_beam !== mailbox_beam || tb_geometry_pkg::table_word !== mailbox_word) begin
+      mailbox_fault = $sformatf("request %0d wrote beam %0d with %h, expected beam %0d with %h", mailbox_requests,
+                                tb_geometry_pkg::table_beam, tb_geometry_pkg::table_word, mailbox_beam, mailbox_word);
+    end
+  endfunction
+
+  // every register write of the bench, with the mailbox kept track of
+  task automatic host_write(input logic [31:0] addr, input logic [31:0] data, input bit expect_error);
+    if (addr == GEOM_DATA_HI && !expect_error) begin
+      mailbox_close();
+      mailbox_open = 1'b1;
+      mailbox_requests++;
+      mailbox_writes_from = tb_geometry_pkg::table_writes;
+      mailbox_beam = mailbox_addr;
+      mailbox_word = {data, mailbox_lo};
+    end
+    u_ahb.write(addr, data, expect_error);
+    if (!expect_error) begin
+      case (addr)
+        GEOM_ADDR: mailbox_addr = data[6:0];
+        GEOM_DATA_LO: mailbox_lo = data;
+        GEOM_DATA_HI: mailbox_addr = mailbox_addr + 7'd1;
+        default: begin
+        end
+      endcase
+    end
+  endtask
+
+  // the mailbox registers after hresetn
+  function automatic void mailbox_reset();
+    mailbox_addr = '0;
+    mailbox_lo = '0;
   endfunction
 
   // vector files
@@ -485,15 +554,16 @@ module etamine_tb;
     @(negedge hclk);
     hresetn = 1'b1;
     rst_n = 1'b1;
+    mailbox_reset();
     repeat (8) @(posedge hclk);
   endtask
 
   task automatic load_geometry();
-    u_ahb.write(GEOM_ADDR, 32'd0, 1'b0);
+    host_write(GEOM_ADDR, 32'd0, 1'b0);
     for (int beam = 0; beam < 128; beam++) begin
-      u_ahb.write(GEOM_DATA_LO, geometry[beam][31:0], 1'b0);
+      host_write(GEOM_DATA_LO, geometry[beam][31:0], 1'b0);
       u_ahb.poll(STATUS, MAILBOX_BUSY, 32'd0, POLLS, "geometry_mailbox");
-      u_ahb.write(GEOM_DATA_HI, geometry[beam][63:32], 1'b0);
+      host_write(GEOM_DATA_HI, geometry[beam][63:32], 1'b0);
     end
     u_ahb.poll(STATUS, MAILBOX_BUSY, 32'd0, POLLS, "geometry_mailbox");
   endtask
@@ -523,7 +593,7 @@ module etamine_tb;
     end
     load_geometry();
     for (int i = 1; i <= register_count; i++) begin
-      u_ahb.write(regs[i][63:32], regs[i][31:0], 1'b0);
+      host_write(regs[i][63:32], regs[i][31:0], 1'b0);
     end
     u_ahb.poll(CTRL, COMMIT, 32'd0, POLLS, "start_commit");
     u_ahb.poll(STATUS, CORE_ENABLED, CORE_ENABLED, POLLS, "start_enabled");
@@ -547,7 +617,7 @@ module etamine_tb;
           end
           core_enable = data[0];
         end
-        u_ahb.write(addr, data, argument[0]);
+        host_write(addr, data, argument[0]);
         if (addr == IRQ_ENABLE && !argument[0]) begin
           irq_enable_value = data;
         end
@@ -701,6 +771,13 @@ module etamine_tb;
 
   task automatic finish_run();
     int unsigned total;
+    mailbox_close();
+    note("geometry_writes", mailbox_fault == "" && mailbox_requests > 0,
+         mailbox_fault != "" ? mailbox_fault : $sformatf("%0d mailbox requests, %0d geometry table writes",
+                                                         mailbox_requests, tb_geometry_pkg::table_writes));
+    note("write_back_start", u_axi_rules.late_starts == 0,
+         $sformatf("%0d write-backs after a column-end record, longest wait on a free write channel %0d cycles, limit %0d",
+                   u_axi_rules.checked_starts, u_axi_rules.longest_free_wait, u_axi_rules.START_AFTER_FREE));
     note("dram_protocol", u_dram.failures == 0,
          $sformatf("%0d read bursts, %0d write bursts, %0d SLVERR beats and %0d SLVERR responses of %0d listed",
                    u_dram.read_bursts, u_dram.write_bursts, u_dram.read_errors_sent, u_dram.write_errors_sent,
@@ -784,6 +861,32 @@ module etamine_tb;
     full_check();
   endtask
 
+  // Status copies (specification, "Configuration crossing" and "Reset
+  // protocol"): the hclk copies change only when a snapshot arrives, or at a
+  // reset. After hresetn the first snapshot arrives at the sixth hclk edge at
+  // the earliest (two edges of the reset synchroniser, the request flop, the
+  // acknowledge's two synchroniser flops, the copy), so POINTS, read in every
+  // cycle from the second after release, reads 0 through the sixth. It must
+  // then read non-zero by the 16th, so that the check is not met by a count
+  // that never arrives.
+  task automatic status_copies_after_host_reset();
+    logic [31:0] value;
+    int unsigned first_change;
+    string seen;
+    first_change = 0;
+    seen = "";
+    for (int unsigned cycle = 2; cycle <= 16 && first_change == 0; cycle++) begin
+      u_ahb.read_now(POINTS_COUNT, value);
+      seen = {seen, $sformatf(" %0d", value)};
+      if (value != 32'd0) begin
+        first_change = cycle;
+      end
+    end
+    note("reset_host_status_copies", first_change > SNAPSHOT_FIRST_CYCLE,
+         $sformatf("POINTS first reads non-zero in cycle %0d after hresetn, limit: after cycle %0d; reads from cycle 2:%s",
+                   first_change, SNAPSHOT_FIRST_CYCLE, seen));
+  endtask
+
   // hresetn alone while streaming: the core finishes its column and write-back, locks hold until idle
   task automatic reset_host_run();
     int unsigned waited;
@@ -812,16 +915,18 @@ module etamine_tb;
     // first cycle after release: the shadows read their reset value
     @(negedge hclk);
     hresetn = 1'b1;
+    mailbox_reset();
     u_ahb.read_now(CTRL, value);
     note("reset_host_first_access", value == 32'h0, $sformatf("CTRL reads %h in the first cycle after hresetn", value));
+    status_copies_after_host_reset();
     u_ahb.read_expect(ALPHA, 32'd20, 1'b0, "reset_host_shadow");
 
     // table settings stay locked until the core reports idle
     ahb_before = u_ahb.failures;
     u_ahb.write(BG_BASE_LO, {u_dram.base[31:12], 12'h0}, 1'b1);
     u_ahb.write(COLUMNS, 32'd16, 1'b1);
-    u_ahb.write(GEOM_DATA_LO, geometry[0][31:0], 1'b0);
-    u_ahb.write(GEOM_DATA_HI, geometry[0][63:32], 1'b1);
+    host_write(GEOM_DATA_LO, geometry[0][31:0], 1'b0);
+    host_write(GEOM_DATA_HI, geometry[0][63:32], 1'b1);
     note("reset_host_locked", u_ahb.failures == ahb_before, "BG_BASE_LO, COLUMNS and GEOM_DATA_HI answer ERROR before idle");
     u_ahb.poll(STATUS, CORE_IDLE, CORE_IDLE, POLLS, "reset_host_idle");
     note("reset_host_column_done", u_source.next == column_end + 1,

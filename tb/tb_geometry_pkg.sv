@@ -1,5 +1,26 @@
 package tb_geometry_pkg;
 
+  // Writes of the geometry RAM, counted by the macro model of its instance,
+  // for the bench's rule of one table write per mailbox request.
+  int unsigned table_writes = 0;
+  logic [6:0] table_beam = '0;
+  logic [63:0] table_word = '0;
+
+  function automatic bit is_geometry_ram(input string path);
+    for (int i = 0; i + 10 <= path.len(); i++) begin
+      if (path.substr(i, i + 9) == "u_geom_ram") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void table_write(input logic [6:0] beam, input logic [63:0] word);
+    table_writes++;
+    table_beam = beam;
+    table_word = word;
+  endfunction
+
   // quarter-wave sine table of the specification, Q1.14
   function automatic longint quarter_sine(input int index);
     return longint'($floor(16384.0 * $sin(2.0 * 3.14159265358979323846 * index / 1024.0) + 0.5));

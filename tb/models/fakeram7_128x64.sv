@@ -18,6 +18,23 @@ module fakeram7_128x64 (
     end
   end
 
+`ifdef ETAMINE_BENCH
+  // The geometry RAM's writes are counted for the bench's mailbox rule. Only
+  // the top-level bench defines ETAMINE_BENCH; elsewhere (unit tests, scan,
+  // reset checks, sign-off's own uses) the model stands alone.
+  bit geometry_ram = 1'b0;
+
+  initial begin
+    geometry_ram = tb_geometry_pkg::is_geometry_ram($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (geometry_ram && ce_in && we_in) begin
+      tb_geometry_pkg::table_write(addr_in, wd_in);
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
