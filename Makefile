@@ -74,6 +74,7 @@ slack: route
 # the whole sign-off: routed block, placement reports, hand-off views, every
 # check, and the project's own scripts. The own measurements run even when
 # sign-off fails, since they read its parasitics; the goal fails if either does.
+# The run's figures go to runs/signoff.csv (--record).
 signoff: route layout views xcheck scan-sim
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS); status=$$?; \
 	$(MAKE) measure || status=1; exit $$status
