@@ -108,3 +108,21 @@ IR drop within 30 um of the inner corner    VDD 0.73%, VSS 0.74%    2.5%        
 
 Wire capacitance is over nets longer than 20 um: 6,529 matched at placement
 (median signed error -5.5%), 7,221 at global route.
+
+Repeat by ``make signoff`` at commit ``cfd4ee4``
+------------------------------------------------
+
+- ``make signoff`` in ``build/`` rebuilt route R6 from the committed files;
+  its final DEF and placed DEF are byte-identical to R6's (same md5), so the
+  layout figures above stand.
+- Bench of that commit, with the three checks that answer the survivors
+  above (tb/README.rst).
+- Verdict, 64 min at ``-j 4``::
+
+      SIGNOFF PASS etamine_bgs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Mutants 30 of 30 and 20 of 20 control, no survivor; gatesim 24 of 24 on
+  the synthesized and final netlists with the new bench; every other figure
+  as above (``runs/signoff.csv`` unchanged).
+- The goal exits 1: its own measurements fail on the placement
+  wire-capacitance target (14.1% / 29.2%), as listed in ``signoff/pending``.

@@ -19,9 +19,10 @@ missed; see "Closed and open" below.
 
 ## Targets and results
 
-Figures are from route R6 and its whole sign-off run (`runs/signoff-r6.rst`):
-the flow at commit `d74a9d4`, RTL of commit `349e8e0`, bench and sign-off
-configuration of commit `1e22e9b`. Earlier whole runs: S1
+Figures are from route R6 and its whole sign-off runs (`runs/signoff-r6.rst`):
+the flow at commit `d74a9d4`, RTL of commit `349e8e0`; the repeat by
+`make signoff` at commit `cfd4ee4` rebuilt the same layout (identical final DEF) and
+passed with that commit's bench. Earlier whole runs: S1
 (`runs/signoff-s1.rst`), R2 (`runs/signoff-r2.rst`).
 
 | Target (the requirements) | Limit | Measured | Run | State |
@@ -44,7 +45,7 @@ configuration of commit `1e22e9b`. Earlier whole runs: S1
 | Routing | no marker | 0 markers | signoff R6 | met |
 | Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | signoff R6 | N_COMP 2, nearest |
 | Coverage | 90% lines and branches | 99.8% / 99.5% | signoff R6 | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff R6 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (29 and 18 before the three new checks) | signoff at `cfd4ee4` | met |
 
 Power on the workload: 72.7 mW, of which 62.5 mW is the macros' 3 mW
 estimate each (signoff R6). Figures through the SRAM macros rest on their
@@ -67,7 +68,9 @@ with scan flops and repair buffers.
 ## Closed and open
 
 The block is **signed off**: the whole `signoff run` on route R6 ended
-`SIGNOFF PASS` (`runs/signoff-r6.rst`). `signoff/pending` holds one row of
+`SIGNOFF PASS`, and so did its repeat by `make signoff` at commit `cfd4ee4`
+(`runs/signoff-r6.rst`). `make signoff` itself exits 1 while the project's
+own placement wire-capacitance measurement misses its target. `signoff/pending` holds one row of
 the project's own, the placement wire-capacitance target.
 
 Closed
@@ -79,11 +82,11 @@ Closed
   `rtl/`. Later RTL changes need a reason from a report, a review or a
   failing test, named in their commit.
 - Bench: 12 runs pass in Verilator and in the four-state simulator; gate
-  level passes on the synthesized and routed netlists; coverage and mutants
-  above their bars.
+  level passes on the synthesized and routed netlists; coverage 99.8% /
+  99.5%; every mutant of the draw caught.
 - Equivalence (RTL to synthesized to placed with scan), the four-state reset
   check, the scan shift check through all 8 chains and the floorplan check
-  pass in CI (`.ci/run`, 21 min in a clean clone at commit `1e22e9b`).
+  pass in CI (`.ci/run`, 21 min in a clean clone at commit `cfd4ee4`).
 - Routed to GDS with clock trees, post-tree repair, global and detailed
   route, a scripted ECO on the routed database's own extraction, and fill;
   the whole sign-off run passes on route R6, both modes, every corner.
