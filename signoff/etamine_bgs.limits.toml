@@ -86,3 +86,10 @@ max = 0
 [[goal]]
 figure = "bench_fg_latency_max"
 max = 11
+
+# Outline at RTL freeze: the 3:2 bounding box whose L, less the core margin,
+# holds the frozen netlist's cells and macros (13,100 um2) at 53% starting
+# utilization; 217.3 um x 144.7 um = 31,447 um2, with 1% for the grid snap.
+[[goal]]
+figure = "die_area_um2"
+max = 31750
