@@ -13,7 +13,7 @@ THREADS ?= 4
 -include flow/synth.mk
 -include flow/layout.mk
 -include flow/route.mk
--include flow/equivalence.mk
+-include tools/equivalence.mk
 -include tests/scan/scan.mk
 -include flow/measure/measure.mk
 

@@ -1,6 +1,6 @@
 # Equivalence of the synthesized and placed netlists to the RTL, and the
 # four-state reset check. Read by the top Makefile after tools/tools.mk and
-# flow/synth.mk, or alone: make -f flow/equivalence.mk TARGET, from the root.
+# flow/synth.mk, or alone: make -f tools/equivalence.mk TARGET, from the root.
 
 SHELL := /bin/bash
 EQUIVALENCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
