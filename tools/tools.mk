@@ -1,4 +1,4 @@
-# Tool commands of the flow. Other makefiles call only SYNTH, PNR, SIM and EQCHECK.
+# Tool commands of the flow. Other makefiles call only SYNTH, PNR, SIM and EQCHECK; CI calls tools-check.
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,3 +23,19 @@ SIM = poppy sim
 # Equivalence: a job file written as 'gatesyn help ref' shows.
 # Call: $(EQCHECK) JOB.yaml
 EQCHECK = eqcheck --config
+
+# Presence: each tool command on PATH, one line each; fails naming the missing ones.
+# The default goal of the including makefile is kept: this is the first rule in most of them.
+# Call: make tools-check
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+TOOLS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+.PHONY: tools-check
+tools-check:
+	@missing=; for tool in $(TOOL_COMMANDS); do \
+	  if found=$$(command -v $$tool); then echo "tool $$tool: $$found"; \
+	  else echo "tool $$tool: missing"; missing="$$missing $$tool"; fi; \
+	done; \
+	[ -z "$$missing" ] || { echo "tools-check: not on PATH:$$missing" >&2; exit 1; }
+
+.DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
