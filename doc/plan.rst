@@ -177,6 +177,30 @@ Floorplan
   straps at half the pitch of the others, because 24 mW of them sit where the
   notch cuts the mesh on two sides (DR-16).
 
+Wire-capacitance correlation
+----------------------------
+
+The requirements bound the placement and global-route estimates against
+OpenRCX on the final routed database (median 10%, 90th percentile 25%, nets
+over 20 um). ``make measure-wirecap`` (``flow/measure/``) measures them.
+
+* Population: signal nets routed over 20 um in ``6_final`` whose driver and
+  loads are the same in the stage's database and in ``6_final``.
+* Reason: a net that a later repair splits (a hold buffer in front of one of
+  its loads) or creates has no counterpart that the stage estimated; its
+  error measures the netlist's change, not the estimate.
+* Clock nets are left out: before the tree each clock is one ideal net.
+* Each run also reports the nets left out, by cause (pins changed; not in
+  the stage's database), and the median and 90th percentile over every net
+  that the stage estimated, beside the population's.
+* Estimates: placement forecasts extraction from the kit's rules in its own
+  session (``PLACE_FORECAST_RULES``); global route uses the per-layer table
+  fitted to this design (``flow/platform/rc_table.tcl``).
+* The flow keeps the splits few: ports are buffered at placement, placement's
+  repair keeps the share of the slew and capacitance limits that later
+  repairs keep, and no repair after placement rebuilds logic cones. Hold
+  buffers after the tree remain the one cause.
+
 Verification
 ------------
 

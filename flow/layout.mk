@@ -66,12 +66,21 @@ export PLACE_DENSITY = 0.56
 # stages take from its ideal-clock timing (flow/platform/README.rst)
 export PLACE_SETUP_MARGIN = 240
 
+# Placement's estimate forecasts extraction from the kit's rules, which see
+# each wire's neighbours; global route keeps the fitted table
+# (flow/platform/README.rst, wire capacitance)
+export PLACE_FORECAST_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Share of the slew and capacitance limits that placement's repair keeps in
+# hand, as the tree's repair does, so that later repairs split no net for them
+export PLACE_SLEW_MARGIN = 20
+
 LAYOUT_VARIABLES = DESIGN_NAME SDC_FILE LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   PLACE_SITE TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORE_UTILIZATION DIE_ASPECT_RATIO NOTCH_FRACTION \
   CORE_MARGIN RING_CHANNEL_WIDTH RING_STACK_GAP CLUSTER_CHANNEL_WIDTH CLUSTER_CENTER_FRACTION \
   NOTCH_PIN_LENGTH NOTCH_PIN_KEEPOUT TAP_DISTANCE PDN_CORE_PITCH PDN_RING_PITCH \
-  SCAN_CHAINS_CORE SCAN_CHAINS_HOST PLACE_DENSITY PLACE_SETUP_MARGIN THREADS
+  SCAN_CHAINS_CORE SCAN_CHAINS_HOST PLACE_DENSITY PLACE_SETUP_MARGIN PLACE_FORECAST_RULES PLACE_SLEW_MARGIN THREADS
 
 STAGES_DIR = $(LAYOUT_ROOT)/flow/stages
 REPORTS_SCRIPTS = $(LAYOUT_ROOT)/flow/reports

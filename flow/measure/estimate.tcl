@@ -10,6 +10,10 @@ if {$source ni {placement global_routing}} {
 }
 load_database $database SLOW
 read_functional_constraints $tree_built
+# scan_en and test_mode are constant in the functional mode, and an estimate
+# gives constant nets no parasitics: lift the case, as the stages' repairs
+# do, so that the scan-enable tree is estimated too.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 file mkdir [file dirname $spef]
 estimate_parasitics -$source -spef_file $spef.[pid].tmp

@@ -32,6 +32,8 @@ proc load_database {database corner} {
 
 # Functional constraints with the flow's wire values, as the stages read them:
 # ideal clocks before the tree, and clock wires on the trunk layer after it.
+# Placement forecasts from the extraction rules, read after the table, as the
+# placement stage does (MEASURE_FORECAST 1).
 proc read_functional_constraints {tree_built} {
   set ::clock_tree_built $tree_built
   read_sdc [readable_file [measure_env FUNC_SDC_FILE]]
@@ -39,6 +41,21 @@ proc read_functional_constraints {tree_built} {
   if {$tree_built} {
     set_wire_rc -clock -layer [measure_env CTS_WIRE_LAYER]
   }
+  if {[measure_forecast]} {
+    set_extraction_rules_file [readable_file [measure_env PLACE_FORECAST_RULES]]
+  }
+}
+
+# Sessions other than placement's leave MEASURE_FORECAST unset: 0.
+proc measure_forecast {} {
+  set forecast 0
+  if {[info exists ::env(MEASURE_FORECAST)] && $::env(MEASURE_FORECAST) ne ""} {
+    set forecast $::env(MEASURE_FORECAST)
+  }
+  if {$forecast ni {0 1}} {
+    error "measure: MEASURE_FORECAST is $forecast, not 0 or 1"
+  }
+  return $forecast
 }
 
 # Parasitics: placement, global_routing, or a SPEF file. Port budgets count

@@ -11,11 +11,14 @@ EXCESS_TARGET_PS = 38.0
 # Stage, database, parasitics, clock tree built, margin variable of flow/route.mk.
 # After the tree, the database is the one after the tree's own repair, which
 # holds CTS_SETUP_MARGIN.
+# Stage, database, parasitics, tree built, margin; placement forecasts from
+# the extraction rules, as its stage does
 STAGES = [
     ("placement", "3_place", "placement", 0, "PLACE_SETUP_MARGIN"),
     ("cts", "4_repair", "placement", 1, "CTS_SETUP_MARGIN"),
     ("global_route", "5_global_route", "global_routing", 1, "GRT_SETUP_MARGIN"),
 ]
+FORECAST_STAGES = {"3_place"}
 
 
 def endpoint_slacks(work, name, parasitics, tree_built):
@@ -23,6 +26,7 @@ def endpoint_slacks(work, name, parasitics, tree_built):
     layout_inputs.run_router("endpoint_slacks.tcl", {
         "MEASURE_DATABASE": layout_inputs.database(name), "MEASURE_PARASITICS": parasitics,
         "MEASURE_TREE_BUILT": tree_built, "MEASURE_OUTPUT": output,
+        "MEASURE_FORECAST": 1 if name in FORECAST_STAGES else 0,
     }, os.path.join(work, f"{name}_slacks.log"))
     return layout_inputs.read_table(output, "setup_slack_ps")
 

@@ -1,17 +1,27 @@
-# Placement with repair: scan_en and other high-fanout nets buffered,
-# cells legalised, setup repaired at the slow corner, then timed.
+# Placement with repair: ports buffered, scan_en and other high-fanout nets
+# buffered, cells legalised, setup repaired at the slow corner, then timed.
+# What this stage's repair can fix, it fixes here, so that later repairs
+# split as few of its nets as they can (flow/platform/README.rst).
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_scan_stitch
 source [env_value FASTROUTE_TCL]
+use_placement_forecast
 
-# scan_en is held at 0 by case analysis in the functional SDC, and the
-# repair leaves such a net unbuffered: lift the case for the repair so
-# that its thousands of loads get a tree
+# Port buffers
+# Sign-off wants a buffer between each switching port and the logic; put
+# here, they are in the nets that placement's estimate is measured on.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# scan_en and test_mode are held by case analysis in the functional SDC,
+# and the repair leaves such nets unbuffered: lift the case for the repair
+# so that their thousands of loads get a tree. The limits keep the share
+# that the tree's repair keeps, so that it has nothing left to split.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin [env_value PLACE_SLEW_MARGIN] -cap_margin [env_value PLACE_SLEW_MARGIN]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Setup is repaired to PLACE_SETUP_MARGIN, the slack that later stages take

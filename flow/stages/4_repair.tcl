@@ -1,15 +1,11 @@
 # Repair after the tree: limits, setup at SS, hold at every corner, with
-# port budgets now counted from the tree's mean arrival.
+# port budgets now counted from the tree's mean arrival. Ports were buffered
+# at placement.
 source [file join [file dirname [info script]] 4_common.tcl]
 
 load_route_stage 4_cts
 source [env_value FASTROUTE_TCL]
 estimate_placed
-
-# Port buffers
-# Sign-off wants a buffer between each switching port and the logic.
-buffer_ports -inputs -outputs
-detailed_placement
 
 # Limits
 # Routing adds to what placement estimates: keep a share of each limit in hand.
@@ -17,8 +13,11 @@ repair_limits {estimate_parasitics -placement} -slew_margin [env_value CTS_SLEW_
 detailed_placement
 
 # Setup, then hold
+# -skip_pin_swap: no cone is rebuilt after placement. The rebuilds took
+# paths with slack for area (662 cones in route R6) and split the nets that
+# placement's estimate is measured on.
 estimate_placed
-repair_timing -setup -setup_margin [env_value CTS_SETUP_MARGIN]
+repair_timing -setup -skip_pin_swap -setup_margin [env_value CTS_SETUP_MARGIN]
 repair_timing -hold -hold_margin [env_value CTS_HOLD_MARGIN]
 detailed_placement
 check_placement -verbose

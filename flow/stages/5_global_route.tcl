@@ -14,7 +14,7 @@ reread_constraints
 report_stage_timing 5_global_route_before_repair
 global_route -start_incremental
 repair_limits {estimate_parasitics -global_routing} -slew_margin [env_value GRT_SLEW_MARGIN] -cap_margin [env_value GRT_SLEW_MARGIN]
-repair_timing -setup -setup_margin [env_value GRT_SETUP_MARGIN]
+repair_timing -setup -skip_pin_swap -setup_margin [env_value GRT_SETUP_MARGIN]
 repair_timing -hold -hold_margin [env_value GRT_HOLD_MARGIN]
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $results 5_global_route_congestion.rpt]

@@ -11,7 +11,7 @@ reread_constraints
 
 global_route -start_incremental
 repair_limits {}
-repair_timing -setup -setup_margin [env_value ECO_SETUP_MARGIN]
+repair_timing -setup -skip_pin_swap -setup_margin [env_value ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [env_value ECO_HOLD_MARGIN]
 detailed_placement
 global_route -end_incremental

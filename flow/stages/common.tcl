@@ -30,6 +30,14 @@ proc read_constraints {} {
   set_dont_use [env_value DONT_USE_CELLS]
 }
 
+# Placement's estimate: a forecast of extraction from the kit's rules, read
+# after the platform's table, which it then replaces in this session alone.
+# The rules see each wire's neighbours, where a table has one value a layer
+# (flow/platform/README.rst, wire capacitance).
+proc use_placement_forecast {} {
+  set_extraction_rules_file [env_value PLACE_FORECAST_RULES]
+}
+
 proc load_stage {previous} {
   set_thread_count [env_value LAYOUT_THREADS 4]
   read_physical_views
