@@ -80,12 +80,254 @@ File                           Content
 ``etamine_bgs.spef``           extraction of the routed block
 ``etamine_bgs_func.sdc``       constraints of mode ``func``, flattened
 ``etamine_bgs_shift.sdc``      constraints of mode ``shift``, flattened
+``readback.txt``               read-back record, one line a check
 =============================  ================================================
 
 * Each timing model is written in a session with that corner's libraries
   alone, from the functional constraints without their driving cells, so
   that no arc carries the clock port's driver.
+* Each model carries the functional constraints' on-chip-variation derate
+  (early 0.95, late 1.05) in every arc, as sign-off times the block. A top
+  that derates the block's instance counts it twice.
 * The models leave out path exceptions given with -through or -to (the
   writer's warning). The functional constraints have only two such pairs,
   the set_max_delay and hold false paths between clk_core and hclk.
 * The kit has one extraction rule set: the one SPEF serves every corner.
+
+Derate in the models
+~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` derates the setup, hold and pulse-width checks, and
+neither the clock-to-output arcs nor the clock tree paths
+(``min_clock_tree_path``, ``max_clock_tree_path``). ``7_timing_model.tcl``
+scales those tables (``cell_rise``, ``cell_fall``) after writing: early
+groups (those with an ``sdf_cond``, as the writer's header says, and
+``min_clock_tree_path``) by the early factor, the others by the late one.
+Transitions and checks stay as written. The figures below come from
+one-off laypnr sessions at 2533034, not kept in the repository.
+
+* Smallest case: port clk, BUFx4 to DFFHQNx1, BUFx2 to port q, 10 fF,
+  SS LVT libraries, clock propagated, no parasitics. Flat clock to q:
+  118.90 ps underated, 124.85 ps with -early 0.95 -late 1.05. The models
+  written in the two sessions read back 118.93 ps each; their files differ
+  only in the setup and hold tables of d and the pulse width of clk.
+* Route R6, SS, unscaled model against the flat block, with and without
+  ``unset_timing_derate``: clk_core to scan_out[2], max, model 382.16 ps,
+  block 401.00 ps derated, 381.90 ps underated; to m_axi_awaddr[3], min,
+  292.22, 277.87 and 292.50 ps. Setup of m_axis_box_tready: model 154.36,
+  block 154.36 derated, 134.10 underated.
+* Same run: the model's tree paths at clock slew 0, rise, 153.11 ps (min)
+  and 194.58 ps (max), are the block's insertion, 145.45 and 204.31 ps,
+  less its derate (over 0.95 and 1.05).
+* Underated, model and block agree within 0.28 ps: the clock port's slew
+  (0 ps both sides, the tables' first index), the propagated tree, the SPEF,
+  the 10 fF load and the tables' interpolation leave no more. The slews on
+  the path do not move with the derate (scan_out[2]: 33.14 ps at the port
+  both ways); the 11.01 ps that its port buffer's input slew forced to 0 takes
+  off is the block's figure moving, not a difference to the model.
+* ``write_timing_model`` has the options -scene, -corner, -library_name
+  and -cell_name (``help write_timing_model``); none sets the derate.
+* The scaling is exact for one design-wide factor on every cell and net.
+  The stage stops on any other derate, and on a per-cell derate (in
+  func.sdc the SRAM macros' 10 %) on a cell that a path to an output port
+  or a clock tree passes. On R7a no such path passes the macros.
+
+Each stop, seen once (R7a, SS; the derate procedures alone, or the stage
+with ``FUNC_SDC_FILE`` on a copy of func.sdc with one line added):
+
+=============================================  ===========================================================
+Input                                          Message
+=============================================  ===========================================================
+Derate ``-late -clock 1.05``                   views: derate 'set_timing_derate -late -clock 1.05' is no
+                                               design-wide -early or -late factor; the model's scaling
+                                               is stale
+No design-wide -late derate                    views: the constraints set no design-wide -late derate
+Derate -cell_delay on ``[get_cells u_x]``      views: derate on objects other than library cells: ...
+Late 1.10 on BUFx2_ASAP7_75t_R (port buffers)  views: a path from BUFx2_ASAP7_75t_R reaches port
+                                               m_axis_box_tdata[68]; its own derate is not the design's
+Late 1.10 on BUFx12f_ASAP7_75t_SL (tree)       views: clkbuf_1_0_0_clk_core/Y of BUFx12f_ASAP7_75t_SL is
+                                               on a clock tree; its own derate is not the design's
+Model, a setup group typed skew_rising         views: timing group of type 'skew_rising' in ... is
+                                               neither a delay nor a check
+Model without the header's sdf_cond note       views: ... does not say that early groups have an
+                                               sdf_cond; the writer changed
+=============================================  ===========================================================
+
+Read-back
+~~~~~~~~~
+
+The last step of ``make views`` reads each view with the tool that consumes
+it (``flow/stages/7_readback_*.tcl``); a view that does not read fails the
+build. Records go beside the views: ``readback_*.txt`` by check, gathered
+in ``readback.txt``; the arcs' figures in ``readback_flat_CORNER.tsv``
+(block) and ``readback_lib_CORNER.tsv`` (model against block).
+
+* LEF (``7_readback_lef.tcl``): the technology LEF, then the abstract, in
+  the router; no parser warning or error. Macro ``etamine_bgs`` found,
+  CLASS BLOCK, SIZE and origin equal to the die of ``6_final.odb``; every
+  pin equal to the block terminal of its name in direction, use and shapes;
+  each routing layer blocked over exactly the L (die less the database's
+  notch); no obstruction or pin shape in the notch.
+* Liberty (``7_readback_flat.tcl``, ``7_readback_lib.tcl``), one corner a
+  session each. Flat: ``6_final.odb`` and ``6_final.spef`` with that
+  corner's cell libraries alone and ``func_no_driving_cell.sdc``, derates
+  included. Per arc kind, the port with least slack under the block's own
+  budgets is compared. Model: the view alone, instantiated in a top with
+  the block's ports, clocks propagated from the ports, no derate.
+* Both sides time the compared port with its delay at 0 from the clock's
+  edge at its port, no clock uncertainty, the SDC's 10 fF output load:
+  setup = period less setup slack; hold = less hold slack; clock to output
+  = latest (max) or earliest (min) arrival at the port.
+* Tolerance 5 ps: the hold margin that the block's last repair keeps in
+  hand (``ECO_HOLD_MARGIN``, ``flow/route.mk``). A model further off spends
+  more than the block keeps, and a top can meet hold on it and miss flat.
+  Port and clock slews are 0 ps, the tables' first index; only the output
+  load falls between index points.
+* Netlists (``7_readback_netlist.tcl``): each linked with the cell and
+  macro LEF and the slow Liberty; warnings fail, but ORD-2011 (no Liberty
+  cell) on masters without a signal pin (fillers, decaps, taps). Ports,
+  instances by master and signal pin connections equal to
+  ``6_final.odb``'s; supply connections too for ``etamine_bgs_pg.v``.
+* SDC (``7_readback_sdc.tcl``): each mode's file read in a mode of its own
+  on the linked ``etamine_bgs.v``; any warning or error fails, an unmatched
+  name among them (STA-0363). Clocks clk_core and hclk.
+
+Arcs compared on route R7a's views (``build/r7a/layout``), tree at 2533034
+with this section's stages in the working tree. Views and read-backs were
+built by the stage scripts, as the hand-off views block of
+``flow/route.mk`` runs them, the flow's variables exported as ``make
+views`` exports them; ``make views`` itself was not run, as with the stage
+scripts changed since R7a it rebuilds the layout first. 2 min 2 s at 4
+threads:
+
+::
+
+    export RESULTS_DIR=$PWD/build/r7a/layout S=$PWD/flow/stages
+    cd $RESULTS_DIR
+    laypnr -exit -no_init -threads 4 $S/7_abstract.tcl
+    for c in slow typical fast; do
+      VIEW_CORNER=$c laypnr -exit -no_init -threads 4 $S/7_timing_model.tcl
+    done
+    cp 6_final.gds views/etamine_bgs.gds; cp 6_final.spef views/etamine_bgs.spef
+    for s in lef netlist sdc; do
+      laypnr -exit -no_init -threads 4 $S/7_readback_$s.tcl
+    done
+    for c in slow typical fast; do
+      VIEW_CORNER=$c laypnr -exit -no_init -threads 4 $S/7_readback_flat.tcl
+      VIEW_CORNER=$c laypnr -exit -no_init -threads 4 $S/7_readback_lib.tcl
+    done
+
+Unscaled: the model of ``7_timing_model.tcl`` at 2533034, read back against
+the same flat figures.
+
+=======================================  ======  ========  ========  ==========  ========
+Arc                                      Corner  Model ps  Block ps  Difference  Unscaled
+=======================================  ======  ========  ========  ==========  ========
+setup m_axis_box_tready to clk_core      SS      147.54    147.54    0.00        0.00
+setup m_axis_box_tready to clk_core      TT      91.13     91.13     0.00        0.00
+setup s_axis_pt_tvalid to clk_core       FF      -4.96     -4.96     0.00        0.00
+hold m_axi_wready to clk_core            SS      104.19    104.19    0.00        0.00
+hold m_axi_rdata[88] to clk_core         TT      88.82     88.82     0.00        0.00
+hold m_axi_rdata[88] to clk_core         FF      82.64     82.64     0.00        0.00
+setup ahb_haddr[4] to hclk               SS      765.00    764.91    +0.09       +0.09
+setup ahb_haddr[4] to hclk               TT      498.61    498.51    +0.10       +0.10
+setup ahb_haddr[4] to hclk               FF      353.25    353.19    +0.06       +0.06
+clk_core to m_axis_box_tdata[100], max   SS      480.71    480.47    +0.24       -22.65
+clk_core to s_axis_pt_tready, max        TT      299.24    298.98    +0.26       -13.99
+clk_core to scan_out[2], max             FF      235.68    235.45    +0.23       -11.00
+clk_core to m_axis_box_tdata[68], min    SS      301.98    302.06    -0.08       +15.81
+clk_core to m_axi_awaddr[1], min         TT      220.26    220.39    -0.13       +11.46
+clk_core to m_axis_box_tdata[68], min    FF      172.85    172.96    -0.11       +8.98
+=======================================  ======  ========  ========  ==========  ========
+
+* Every compared arc within 0.26 ps; the three Liberty views pass. Unscaled,
+  the clock-to-output arcs miss by 8.98 to 22.65 ps, each the optimistic way.
+* R6's views, written by the unscaled stage, still fail (SS: -18.84 and
+  +14.35 ps); they are not rebuilt.
+* All 452 clocked outputs (the rest are tied to constants), timed as the
+  compared ports in a one-off session not kept in the repository: model
+  less block -0.04 to +0.41 ps (max) and -0.45 to +0.01 ps (min) at SS,
+  +0.08 to +0.38 and -0.28 to +0.01 at TT, +0.08 to +0.41 and -0.20 to
+  +0.01 at FF.
+* The clock tree paths of the SS view, 149.70 ps (min) and 211.66 ps (max)
+  at clock slew 0, rise, equal the block's insertion at SS derated.
+* The read-back block of ``flow/route.mk`` ran, unchanged, in a make of
+  that block alone on R7a's views: 23 s at 4 threads, every record passing:
+
+::
+
+    lef etamine_bgs.lef: pass, macro etamine_bgs CLASS BLOCK 217.296 x 144.72 um = die,
+      795 pins = block terminals (shapes equal), 32 obstructions on 16 layers,
+      10 routing layers blocked over the L (26383.0 um2), none in the notch
+    lib etamine_bgs_slow.lib: pass, 5 arcs within 5 ps of the flat block, worst 0.24 ps
+    lib etamine_bgs_typical.lib: pass, 5 arcs within 5 ps of the flat block, worst 0.26 ps
+    lib etamine_bgs_fast.lib: pass, 5 arcs within 5 ps of the flat block, worst 0.23 ps
+    netlist etamine_bgs.v: pass, linked with LEF and slow Liberty, 793 ports,
+      154221 instances of 252 masters, 294883 signal connections = 6_final.odb
+    netlist etamine_bgs_pg.v: pass, linked with LEF and slow Liberty, 795 ports,
+      154221 instances of 252 masters, 294883 signal connections,
+      308442 supply connections = 6_final.odb
+    sdc etamine_bgs_func.sdc: pass, read in mode func on etamine_bgs.v with no
+      error or warning, clocks clk_core, hclk
+    sdc etamine_bgs_shift.sdc: pass, read in mode shift on etamine_bgs.v with no
+      error or warning, clocks clk_core, hclk
+
+The L in the DEF and the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route R6, ``6_final.def`` and ``views/etamine_bgs.lef``:
+
+* DEF DIEAREA is the bounding rectangle, (0 0) (217296 144720): 217.296 by
+  144.72 um. The DEF has no L polygon.
+* Notch: x 130.464 to 217.296 um, y 86.4 to 144.72 um (86.832 by 58.32 um);
+  kept on the block as integer properties notch_x_low to notch_y_high.
+  L area 26,383.0 um2 of the box's 31,447.1.
+* ROW: 520 row positions, y 2.16 to 142.29 um, in 1,136 ROW statements
+  (rows are cut round the macros' halos). From y 84.24 um up no row passes
+  x 128.304 um, 2.16 um (the core margin) before the notch; below, none
+  passes 215.136 um.
+* BLOCKAGES: 21, each the notch's box: one layer blockage on each of the
+  20 routing and cut layers (V0 to V9, M1 to M9, Pad) and one placement
+  blockage.
+* Abstract: CLASS BLOCK, SIZE 217.296 BY 144.72, FOREIGN at 0 0; a LEF
+  macro has only a rectangular size, so the L is in its obstructions.
+* ``write_abstract_lef -bloat_occupied_layers`` blocks the whole die box
+  on each layer in use; ``7_abstract.tcl`` cuts each such rectangle to two:
+  0 0 217.296 86.4 (the band below the notch) and 0 86.4 130.464 144.72
+  (the part beside it). It stops if the notch is not at the upper right
+  corner or a rectangle is not the die box.
+* 32 obstruction rectangles on 16 layers: M1 to M9, Pad and the six Vt
+  implant layers (LVTN to SLVTP). The notch has no obstruction and no pin
+  shape; the m_axi pins stand on its inner edges, x 130.464 and y 86.4 um.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check on a copy of R6's views with one file changed or removed,
+by the same stages with ``READBACK_VIEWS`` on the copy:
+
+=============================================  ===========================================================
+Input                                          Message
+=============================================  ===========================================================
+LEF cut after 3,250 of its 6,500 lines         readback lef: FAIL [WARNING ODB-0219] Error: ERROR
+                                               (LEFPARS-1): the file ends too early ... line 3251.;
+                                               [ERROR ODB-0292] LEF data ... is discarded due to errors
+LEF without its M5 obstructions                readback lef: FAIL etamine_bgs.lef against 6_final.odb:
+                                               layer M5 blocked over 0.0 um2 of the L's 26383.0
+Slow Liberty, m_axis_box_tready setup +10 ps   readback lib slow: FAIL etamine_bgs_slow.lib beyond 5 ps
+                                               of the flat block: setup_core m_axis_box_tready: model
+                                               164.36 ps, block 154.36 ps; ...
+Slow Liberty missing                           readback lib slow: FAIL .../etamine_bgs_slow.lib is missing
+func_no_driving_cell.sdc missing               readback flat slow: FAIL .../func_no_driving_cell.sdc is
+                                               missing
+etamine_bgs.v, a master renamed to ..._XX      readback netlist etamine_bgs.v: FAIL ... [ERROR ORD-2013]
+                                               instance load_slew4117 LEF master BUFx2_ASAP7_75t_XX not
+                                               found.
+etamine_bgs_pg.v, one filler instance removed  readback netlist etamine_bgs_pg.v: FAIL against
+                                               6_final.odb: 14020 instances of FILLER_ASAP7_75t_R, the
+                                               block has 14021; 306292 supply pin connections, the block
+                                               has 306294
+etamine_bgs_func.sdc, false path to no pin     readback sdc etamine_bgs_func.sdc: FAIL 2 messages, first
+                                               [WARNING STA-0363] pin 'u_regs.u_host.no_such_register/D'
+                                               not found.
+=============================================  ===========================================================

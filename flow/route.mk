@@ -175,8 +175,46 @@ $(VIEWS_DIR)/$(DESIGN_NAME).spef: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS_DIR)/6_final.spef $@
 
-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+# read-back
+# Last, each view is read by the tool that consumes it, and one that does not
+# read fails the build: the LEF with the technology LEF in the router against
+# the routed database, each Liberty view in timing against the flat block at
+# its corner, both netlists linked with the cell and macro views, each SDC on
+# the linked netlist. One line a check in $(VIEWS_DIR)/readback.txt.
+READBACK_COMMON = $(STAGE_COMMON) $(STAGES_DIR)/7_readback_common.tcl
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).spef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+define run_readback
+	set -o pipefail; cd $(RESULTS_DIR) && $(strip $(2) $(PNR)) $(STAGES_DIR)/7_readback_$(1).tcl 2>&1 \
+	  | tee $(RESULTS_DIR)/7_readback_$(1)$(3).log
+endef
+
+# The abstract writer also writes the netlists and the SDC.
+$(VIEWS_DIR)/readback_lef.txt: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(RESULTS_DIR)/6_final.odb \
+    $(STAGES_DIR)/7_readback_lef.tcl $(READBACK_COMMON)
+	$(call run_readback,lef)
+$(VIEWS_DIR)/readback_netlist.txt: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(RESULTS_DIR)/6_final.odb \
+    $(STAGES_DIR)/7_readback_netlist.tcl $(READBACK_COMMON)
+	$(call run_readback,netlist)
+$(VIEWS_DIR)/readback_sdc.txt: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(STAGES_DIR)/7_readback_sdc.tcl $(READBACK_COMMON)
+	$(call run_readback,sdc)
+
+# Flat timing at a corner from the driver-free SDC, once every corner's model
+# stage, each of which rewrites that file, is done; then the model against it.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/readback_flat_$(corner).tsv): $(VIEWS_DIR)/readback_flat_%.tsv: \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) $(RESULTS_DIR)/6_final.odb \
+    $(STAGES_DIR)/7_readback_flat.tcl $(READBACK_COMMON)
+	$(call run_readback,flat,VIEW_CORNER=$*,_$*)
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/readback_lib_$(corner).txt): $(VIEWS_DIR)/readback_lib_%.txt: \
+    $(VIEWS_DIR)/readback_flat_%.tsv $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(STAGES_DIR)/7_readback_lib.tcl $(READBACK_COMMON)
+	$(call run_readback,lib,VIEW_CORNER=$*,_$*)
+
+READBACK_RECORDS = $(VIEWS_DIR)/readback_lef.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/readback_lib_$(corner).txt) \
+  $(VIEWS_DIR)/readback_netlist.txt $(VIEWS_DIR)/readback_sdc.txt
+$(VIEWS_DIR)/readback.txt: $(READBACK_RECORDS) $(VIEW_FILES)
+	cat $(READBACK_RECORDS) > $@
+
+views: $(VIEW_FILES) $(VIEWS_DIR)/readback.txt
 
 # pictures
 # Small PNGs for runs/: the routed layout, and congestion at global route.
