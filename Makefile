@@ -6,6 +6,9 @@ export ROOT := $(CURDIR)
 BUILD := build
 N_COMP ?= 2
 THREADS ?= 4
+# Cores for sign-off's own tool runs; the layout's thread count stays pinned
+# (flow/layout.mk), since its results repeat exactly only at a fixed count.
+SIGNOFF_THREADS ?= $(THREADS)
 
 .DEFAULT_GOAL := help
 
@@ -76,5 +79,5 @@ slack: route
 # sign-off fails, since they read its parasitics; the goal fails if either does.
 # The run's figures go to runs/signoff.csv (--record).
 signoff: route layout views xcheck scan-sim
-	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
 	$(MAKE) measure || status=1; exit $$status
