@@ -73,3 +73,30 @@ cell and tap area, macros and fill excluded.
      - 34
      - 0
      - 11,252
+   * - route-r6 release
+     - release run on route R6 with the outline goal (runs/signoff-r6-release.rst)
+     - sign-off
+     - +239
+     - 0
+     - +12
+     - 34
+     - 0
+     - 11,252
+   * - route-r7a
+     - placement forecast from the kit's rules, ports buffered at placement, no cone rebuilds after placement; whole sign-off passes (runs/route-r7.rst)
+     - GDS
+     - +232
+     - 0
+     - +13
+     - 23
+     - 0
+     - 11,284
+   * - route-r7b
+     - R7a with placement margin 120 ps; stage slack after the tree misses (runs/route-r7.rst)
+     - GDS
+     - +133 (router)
+     - 0
+     - +13 (router)
+     - 24
+     - 0
+     - not recorded

@@ -11,45 +11,60 @@ closed boxes on two AXI4-Stream outputs. An AHB-Lite slave on its own clock
 sets thresholds, rates and geometry. It is built on ASAP7 at 800 MHz:
 about 58,000 cells and 11 SRAM macros, on an L-shaped floorplan.
 
-![Routed layout, route R6](runs/route-r6-routed.png)
+![Routed layout, route R7a](runs/route-r7a-routed.png)
 
-**Status: signed off** (`SIGNOFF PASS`, whole run on route R6). One target
-that sign-off does not judge, the placement wire-capacitance correlation, is
-missed; see "Closed and open" below.
+**Status: not signed off.** Sign-off passes (`SIGNOFF PASS`, whole run on
+route R7a, `runs/route-r7.rst`), but one project script fails: the
+placement wire-capacitance correlation misses its 90th-percentile target
+(26.6% against 25%). It is open in `signoff/pending`; see "Closed and open".
 
 ## Targets and results
 
-Figures are from route R6 and its whole sign-off runs (`runs/signoff-r6.rst`):
-the flow at commit `d74a9d4`, RTL of commit `349e8e0`; the repeat by
-`make signoff` at commit `cfd4ee4` rebuilt the same layout (identical final DEF) and
-passed with that commit's bench. Earlier whole runs: S1
-(`runs/signoff-s1.rst`), R2 (`runs/signoff-r2.rst`).
+Figures are from route R7a (`make route`, flow of commit `2533034`, RTL of
+commit `349e8e0`), its whole sign-off run (`signoff run ... --record -j 8`,
+recorded at `cdf04fb`) and `make measure` on it with sign-off's parasitics.
+Earlier layouts: `runs/table.rst`.
 
 | Target (the requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, clk_core | 1.25 ns (800 MHz) | setup +239 ps at SS, both modes | signoff R6 | met |
-| Hold at SS and FF | 0 ps | +34.4 ps at SS, +11.9 ps at FF | signoff R6 | met |
-| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | signoff R6 | met |
-| Slew, capacitance, fanout | Liberty's limits | electrical passes | signoff R6 | met |
-| SLVT share | at most 35% of cells | 2,307 cells, 3.74% after placement | `runs/place-r6.rst` | met |
-| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan of R6 | met |
-| Static IR drop per rail | at most 2.5% | 1.56% | signoff R6 | met |
+| Clock, clk_core | 1.25 ns (800 MHz) | setup +231.9 ps at SS, both modes | signoff R7a | met |
+| Hold at SS and FF | 0 ps | +36.5 ps at SS, +12.6 ps at FF | signoff R7a | met |
+| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | signoff R7a | met |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes | signoff R7a | met |
+| SLVT share | at most 35% of cells | 2,785 of 62,616 cells, 4.45% after placement | layout reports of R7a | met |
+| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan of R7a | met |
+| Outline (locked goal) | at most 31,750 um2 | 31,447 um2 (217.3 x 144.7 um) | signoff R7a | met |
+| Static IR drop per rail | at most 2.5% | 1.57% | signoff R7a | met |
 | Foreground flag latency | at most 11 cycles | 11 (every foreground point) | bench `workload` | met |
 | Throughput, one point a cycle | 0 stall cycles | 0 | bench `workload` | met |
 | Label in the cycle after its predecessor's | every label | assertion in `u_clus`, never fired in 12 runs | bench | met |
-| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 14.1% / 29.2% | measure on R6 | **missed** |
-| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 8.2% / 23.4% (fitted RC table) | measure on R6 | met |
-| Stage slack less margin against sign-off | at most 38 ps over | placement 29.8, CTS 23.5, global route 3.1 ps | measure on R6 | met |
-| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.74% | measure on R6 | met |
-| DRC, LVS | clean | drc 0 violations (58,468 markers in rules that stock blocks break), lvs pass | signoff R6 | met |
-| Routing | no marker | 0 markers | signoff R6 | met |
-| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | signoff R6 | N_COMP 2, nearest |
-| Coverage | 90% lines and branches | 99.8% / 99.5% | signoff R6 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (29 and 18 before the three new checks) | signoff at `cfd4ee4` | met |
+| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.6% | measure on R7a | **missed** (p90) |
+| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.8% | measure on R7a | met |
+| Stage slack less margin against sign-off | at most 38 ps over | placement -40.7, CTS 15.8, global route 5.7 ps | measure on R7a | met |
+| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.74% | measure on R7a | met |
+| DRC, LVS | clean | drc 0 violations (57,341 markers in rules that stock blocks break; 66 of 330 windows), lvs pass | signoff R7a | met |
+| Routing | no marker | 0 markers | signoff R7a | met |
+| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | signoff R7a | N_COMP 2, nearest |
+| Coverage | 90% lines and branches | 99.8% / 99.5% | signoff R7a | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff R7a | met |
 
-Power on the workload: 72.7 mW, of which 62.5 mW is the macros' 3 mW
-estimate each (signoff R6). Figures through the SRAM macros rest on their
-typical-only views and are estimates.
+Wire capacitance is judged over the nets whose driver and loads are the
+same in the stage's database and the final one (`doc/plan.rst`); over every
+matched net placement reads 9.3% / 27.0%.
+
+Power on the workload (signoff R7a): 72.9 mW.
+- 39.9 mW is the Liberty power of the 154,221 placed instances (sign-off's
+  per-instance file `power/instances.tsv`): internal 34.5, switching 3.8,
+  leakage 1.5 mW. Of it, 29.5 mW is the SRAM macros' own typical views
+  (their clock pins' internal energy at 800 MHz and 129 uW of leakage each),
+  6.1 mW the clock trees and gates, 3.4 mW the registers, 0.9 mW the logic.
+- Sign-off then adds the requirements' 3 mW to each of the 11 macros
+  (`[power] macro_mw`): 33.0 mW. The macros' total is 62.5 mW.
+- The IR analysis gives each instance that power: each fakeram7_128x64
+  5.29 mW (2.29 from Liberty plus 3.0), each fakeregfile_128x64 7.43 mW
+  (4.43 plus 3.0), at TT, 0.70 V.
+- Figures through the SRAM macros rest on their typical-only views and are
+  estimates.
 
 ## Size
 
@@ -60,55 +75,65 @@ typical-only views and are estimates.
 | 4 | 61,592 | 16,587 | 13,467 | `make synth N_COMP=4`, same RTL |
 
 N_COMP = 2 is the top's default. From its netlist (9,288 um2 of cells and
-3,812 um2 of macros, floorplan of route R6): a die of 217.3 x 144.7 um, a
+3,812 um2 of macros, floorplan of route R7a): a die of 217.3 x 144.7 um, a
 notch of 86.8 x 58.3 um at the north-east corner, an L-shaped core of
-24,838 um2, 52.7% utilization at the floorplan and 58.7% after placement
+24,838 um2, 52.7% utilization at the floorplan and 58.9% after placement
 with scan flops and repair buffers.
 
 ## Closed and open
 
-The block is **signed off**: the whole `signoff run` on route R6 ended
-`SIGNOFF PASS`, and so did its repeat by `make signoff` at commit `cfd4ee4`
-(`runs/signoff-r6.rst`). `make signoff` itself exits 1 while the project's
-own placement wire-capacitance measurement misses its target. `signoff/pending` holds one row of
-the project's own, the placement wire-capacitance target.
+The block is **not signed off**: sign-off passes on route R7a (whole run,
+`SIGNOFF PASS`, 28 passed), and the release run passed on route R6
+(`runs/signoff-r6-release.rst`), but the project's placement
+wire-capacitance measurement fails, so `make signoff` exits 1.
+`signoff/pending` holds that one row, of the project's own.
 
 Closed
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
   (`doc/design_review.rst`): every finding of both reviews is shown by a run,
   an assertion or a flow result.
-- RTL of every unit at full size, N_COMP = 2 (table above).
-- **RTL freeze**: the RTL is frozen at commit `349e8e0`, the last change to
-  `rtl/`. Later RTL changes need a reason from a report, a review or a
-  failing test, named in their commit.
+- RTL of every unit at full size, N_COMP = 2 (table above). **RTL freeze**:
+  the RTL is frozen at commit `349e8e0`, the last change to `rtl/`. Later
+  RTL changes need a reason from a report, a review or a failing test, named
+  in their commit.
 - Bench: 12 runs pass in Verilator and in the four-state simulator; gate
   level passes on the synthesized and routed netlists; coverage 99.8% /
   99.5%; every mutant of the draw caught.
 - Equivalence (RTL to synthesized to placed with scan), the four-state reset
   check, the scan shift check through all 8 chains and the floorplan check
-  pass in CI (`.ci/run`, 21 min in a clean clone at commit `cfd4ee4`).
+  pass in CI (`.ci/run`).
 - Routed to GDS with clock trees, post-tree repair, global and detailed
   route, a scripted ECO on the routed database's own extraction, and fill;
-  the whole sign-off run passes on route R6, both modes, every corner.
+  the whole sign-off run passes on route R7a, both modes, every corner.
+- Outline: the locked goal `die_area_um2` (at most 31,750 um2) is met,
+  31,447 um2.
 - Hand-off views (`make views`, `doc/integration.rst`): GDS, LEF abstract
   cut to the L, Liberty at SS, TT and FF, netlists, SPEF and both modes'
-  SDC, built from route R6.
+  SDC, each read back by the tool that consumes it; the Liberty views'
+  port arcs are within 0.26 ps of the routed block (R7a).
+- Flow template for the SoC's other blocks (`doc/flow_template.rst`): kit
+  changes, cell lists, RC table, margins, what a new block measures again.
+  The RC table is the flow's estimate, proven on this block by the
+  wire-capacitance correlation; extraction rules, Liberty and LEF, which
+  sign-off reads, stay the kit's, and the stage-slack correlation bounds the
+  estimate's optimism.
 - Stage slack correlation and global-route wire capacitance meet their
-  targets with the project's RC table and margins (`flow/platform/README.rst`).
+  targets (`flow/platform/README.rst`).
 
 Open
-- Placement wire-capacitance correlation: 14.1% / 29.2% against 10% / 25%
-  (route R6). Three attempts: the kit's values (14.3% / 34.7%, R2), the
-  kit's extraction rules as the estimate (9.0% / 26.2%, rc1 databases), a
-  per-layer fit (15.8% / 29.9%, rc2; 14.1% / 29.2%, R6). What limits it: the
-  nets that repair buffers after placement (76% at the 90th percentile).
-- The RC table (`flow/platform/rc_table.tcl`) replaces the kit's estimate
-  values in the run-time platform copy by fitted ones, some lower;
-  extraction, which sign-off reads, stays the kit's.
+- Placement wire-capacitance correlation: 9.1% / 26.6% against 10% / 25%
+  (route R7a); the 90th percentile misses. Four attempts: the kit's values
+  (14.3% / 34.7%, R2), the kit's extraction rules as the estimate (9.0% /
+  26.2%, rc1 databases), a per-layer fit (15.8% / 29.9%, rc2; 14.1% / 29.2%,
+  R6), and the extraction-rules forecast in placement's own session with the
+  splits after placement cut (9.1% / 26.6%, R7a; runs/route-r7.rst). What
+  limits it: the scan-enable tree, whose 522 nets read +19.1% at the median
+  and 36.9% at the 90th percentile; the other nets read 8.3% / 24.3%.
 - Scan ports carry a 0.625 ns budget in func, stated in
   `signoff/etamine_bgs.toml`: the specification budgets them in shift only,
   and sign-off wants every port constrained in every mode.
-- The release run (`signoff run ... --release`) has not been made.
+- DRC is read on 66 of the die's 330 windows in every sign-off run, the
+  release run too; other windows only where a `--seed` draw reads them.
 
 ## Running
 
@@ -127,7 +152,7 @@ KLayout, Verilator and Python 3 with pytest.
 | `make route` | clock trees, routing, ECO, fill, final database and GDS into `build/layout` |
 | `make slack` | sign-off's timing and electrical checks on the routed block |
 | `make views` | hand-off views of the routed block into `build/layout/views` |
-| `make signoff` | one command for every result: the routed block, placement reports, hand-off views, the whole sign-off run and the project's own scripts |
+| `make signoff` | one command for every result: the routed block, placement reports, hand-off views with their read-back, the whole sign-off run and the project's own scripts (`SIGNOFF_THREADS=8` for sign-off's own runs) |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
@@ -144,6 +169,6 @@ the committed files.
 | `tests/` | vectors (`cases/`), model tests, unit tests, scan shift check, reset check, floorplan check |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis settings, platform copy, layout stages, reports, measurements |
-| `tools/` | everything that names the tools: make variables, synthesis script, equivalence job |
+| `tools/` | everything that names the tools: make variables, presence check (`make tools-check`), synthesis script, equivalence fragment and job |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
