@@ -8,8 +8,9 @@ the design as built. State is ``shown`` when that test ran and passed on the
 current design, ``miss`` when it ran and failed, and ``open`` when it has not
 run yet. Bench runs are described in ``tb/README.rst``; the states below are
 from the bench at commit ``4cb878d`` (all 12 runs pass), the equivalence runs
-of ``make eq-place``, and the layouts and sign-off runs R2, S1 and R6
-(``runs/signoff-r2.rst``, ``runs/signoff-s1.rst``, ``runs/signoff-r6.rst``).
+of ``make eq-place``, and the layouts and sign-off runs R2, S1, R6 and R7a
+(``runs/signoff-r2.rst``, ``runs/signoff-s1.rst``, ``runs/signoff-r6.rst``,
+``runs/route-r7.rst``).
 
 First review
 ------------
@@ -118,7 +119,7 @@ First review
      - 24 mW of ring macros sit where the notch cuts the M8/M9 mesh on two sides.
      - medium
      - Denser grid at the corner; the IR map is judged at the first full pass.
-     - sign-off IR drop 1.53% (R2), 1.56% (R6); ``measure-ir-map`` within 30 um of the inner corner: 1.11% (VDD) and 1.08% (VSS) on route S1, 0.73% and 0.74% on route R6
+     - sign-off IR drop 1.53% (R2), 1.56% (R6), 1.57% (R7a); ``measure-ir-map`` within 30 um of the inner corner: 1.11% (VDD) and 1.08% (VSS) on route S1, 0.73% and 0.74% on routes R6 and R7a
      - shown
    * - DR-17
      - scan_out is tied low in the RTL but driven after stitching, so equivalence fails.
