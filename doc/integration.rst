@@ -104,7 +104,7 @@ scales those tables (``cell_rise``, ``cell_fall``) after writing: early
 groups (those with an ``sdf_cond``, as the writer's header says, and
 ``min_clock_tree_path``) by the early factor, the others by the late one.
 Transitions and checks stay as written. The figures below come from
-one-off laypnr sessions at 2533034, not kept in the repository.
+one-off router sessions at 2533034, not kept in the repository.
 
 * Smallest case: port clk, BUFx4 to DFFHQNx1, BUFx2 to port q, 10 fF,
   SS LVT libraries, clock propagated, no parasitics. Flat clock to q:
@@ -202,19 +202,20 @@ threads:
 
 ::
 
+    # PNR: the router's command of tools/tools.mk
     export RESULTS_DIR=$PWD/build/r7a/layout S=$PWD/flow/stages
     cd $RESULTS_DIR
-    laypnr -exit -no_init -threads 4 $S/7_abstract.tcl
+    $PNR $S/7_abstract.tcl
     for c in slow typical fast; do
-      VIEW_CORNER=$c laypnr -exit -no_init -threads 4 $S/7_timing_model.tcl
+      VIEW_CORNER=$c $PNR $S/7_timing_model.tcl
     done
     cp 6_final.gds views/etamine_bgs.gds; cp 6_final.spef views/etamine_bgs.spef
     for s in lef netlist sdc; do
-      laypnr -exit -no_init -threads 4 $S/7_readback_$s.tcl
+      $PNR $S/7_readback_$s.tcl
     done
     for c in slow typical fast; do
-      VIEW_CORNER=$c laypnr -exit -no_init -threads 4 $S/7_readback_flat.tcl
-      VIEW_CORNER=$c laypnr -exit -no_init -threads 4 $S/7_readback_lib.tcl
+      VIEW_CORNER=$c $PNR $S/7_readback_flat.tcl
+      VIEW_CORNER=$c $PNR $S/7_readback_lib.tcl
     done
 
 Unscaled: the model of ``7_timing_model.tcl`` at 2533034, read back against
