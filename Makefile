@@ -78,6 +78,9 @@ slack: route
 # check, and the project's own scripts. The own measurements run even when
 # sign-off fails, since they read its parasitics; the goal fails if either does.
 # The run's figures go to runs/signoff.csv (--record).
-signoff: route layout views xcheck scan-sim
+# scan-sim runs in a make of its own, which finds the routed netlist that
+# this one builds.
+signoff: route layout views xcheck
+	$(MAKE) scan-sim
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
 	$(MAKE) measure || status=1; exit $$status

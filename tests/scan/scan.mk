@@ -11,9 +11,13 @@ SCAN_BUILD = $(SCAN_ROOT)/build/scan
 FLOW_HOME ?= /opt/orfs/flow
 
 # input
-# The routed netlist once it exists, else the placed database.
+# The routed netlist once it exists, else the placed database. Fixed when
+# make reads this file (:=), so that the netlist rule and its recipes agree;
+# a make that builds the route first calls scan-sim in a make of its own.
 SCAN_LAYOUT_DIR ?= $(SCAN_ROOT)/build/layout
-SCAN_INPUT ?= $(or $(wildcard $(SCAN_LAYOUT_DIR)/6_final.v),$(SCAN_LAYOUT_DIR)/3_place.odb)
+ifndef SCAN_INPUT
+SCAN_INPUT := $(or $(wildcard $(SCAN_LAYOUT_DIR)/6_final.v),$(SCAN_LAYOUT_DIR)/3_place.odb)
+endif
 
 # design
 SCAN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core hclk
@@ -30,12 +34,12 @@ SCAN_CHECK = python3 $(SCAN_SCRIPTS)/scan_chains.py --models $(SCAN_MODELS) --cl
 
 # netlist
 ifeq ($(suffix $(SCAN_INPUT)),.odb)
-SCAN_NETLIST = $(SCAN_BUILD)/$(basename $(notdir $(SCAN_INPUT))).v
+SCAN_NETLIST := $(SCAN_BUILD)/$(basename $(notdir $(SCAN_INPUT))).v
 $(SCAN_NETLIST): $(SCAN_INPUT) $(SCAN_SCRIPTS)/write_netlist.tcl
 	@mkdir -p $(@D)
 	SCAN_DATABASE=$< SCAN_NETLIST=$@ $(PNR) $(SCAN_SCRIPTS)/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
 else
-SCAN_NETLIST = $(SCAN_INPUT)
+SCAN_NETLIST := $(SCAN_INPUT)
 endif
 
 .PHONY: scan-sim scan-sim-design scan-sim-broken
