@@ -193,12 +193,11 @@ in ``readback.txt``; the arcs' figures in ``readback_flat_CORNER.tsv``
   name among them (STA-0363). Clocks clk_core and hclk.
 
 Arcs compared on route R7a's views (``build/r7a/layout``), tree at 2533034
-with this section's stages in the working tree. Views and read-backs were
-built by the stage scripts, as the hand-off views block of
-``flow/route.mk`` runs them, the flow's variables exported as ``make
-views`` exports them; ``make views`` itself was not run, as with the stage
-scripts changed since R7a it rebuilds the layout first. 2 min 2 s at 4
-threads:
+with this section's stages in the working tree, built by the stage scripts
+as the hand-off views block of ``flow/route.mk`` runs them, 2 min 2 s at 4
+threads (below). ``make views`` in release 1.0's build from an empty folder
+(``make signoff`` at ``beff90f``, runs/release-1.0.rst) made the same
+layout and passed every read-back with the same figures.
 
 ::
 

@@ -100,3 +100,12 @@ cell and tap area, macros and fill excluded.
      - 24
      - 0
      - not recorded
+   * - release-1.0
+     - release 1.0: make signoff from a clean checkout at beff90f, then the release run (runs/release-1.0.rst); layout equal to R7a's
+     - GDS
+     - +232
+     - 0
+     - +13
+     - 23
+     - 0
+     - 11,284

@@ -13,46 +13,66 @@ about 58,000 cells and 11 SRAM macros, on an L-shaped floorplan.
 
 ![Routed layout, route R7a](runs/route-r7a-routed.png)
 
-**Status: not signed off.** Sign-off passes (`SIGNOFF PASS`, whole run on
-route R7a, `runs/route-r7.rst`), but one project script fails: the
+**Status: not signed off.** Sign-off passes (`SIGNOFF PASS` in release
+1.0's whole run and release run), but one project script fails: the
 placement wire-capacitance correlation misses its 90th-percentile target
 (26.6% against 25%). It is open in `signoff/pending`; see "Closed and open".
 
+## Release 1.0
+
+- Commit `beff90f`, record in `runs/release-1.0.rst`.
+- Built from a clean checkout with an empty `build/` by `make signoff
+  SIGNOFF_THREADS=8` (66 min): `SIGNOFF PASS etamine_bgs: 27 passed`.
+- Release run on that layout (`signoff run ... --release`, 36 min):
+  `SIGNOFF PASS etamine_bgs: 29 passed`, the lock compared.
+- Signed off: **no**. Every sign-off check passes; the project's placement
+  wire-capacitance measurement fails (26.6% against 25% at the 90th
+  percentile), so `make signoff` exits 1.
+- The layout is route R7a's, byte for byte (`runs/route-r7.rst`).
+- Closed: every other target below; hand-off views; flow template. Open:
+  the placement wire-capacitance 90th percentile; DRC read on 66 of 330
+  windows a run (four draws on this layout passed).
+- `make views` builds into `build/layout/views`, each read back by the tool
+  that consumes it (`views/readback.txt`): `etamine_bgs.gds`,
+  `etamine_bgs.lef` (abstract, blocked over the L), `etamine_bgs_slow.lib`,
+  `_typical.lib`, `_fast.lib` (timing models, one corner a session),
+  `etamine_bgs.v`, `etamine_bgs_pg.v`, `etamine_bgs.spef`,
+  `etamine_bgs_func.sdc`, `etamine_bgs_shift.sdc` (`doc/integration.rst`).
+
 ## Targets and results
 
-Figures are from route R7a (`make route`, flow of commit `2533034`, RTL of
-commit `349e8e0`), its whole sign-off run (`signoff run ... --record -j 8`,
-recorded at `cdf04fb`) and `make measure` on it with sign-off's parasitics.
-Earlier layouts: `runs/table.rst`.
+Figures are from release 1.0's whole run (`make signoff` at `beff90f`) and
+the measurements it ran, on route R7a's layout (flow of commit `2533034`,
+RTL of commit `349e8e0`). Earlier layouts: `runs/table.rst`.
 
 | Target (the requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, clk_core | 1.25 ns (800 MHz) | setup +231.9 ps at SS, both modes | signoff R7a | met |
-| Hold at SS and FF | 0 ps | +36.5 ps at SS, +12.6 ps at FF | signoff R7a | met |
-| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | signoff R7a | met |
-| Slew, capacitance, fanout | Liberty's limits | electrical passes | signoff R7a | met |
-| SLVT share | at most 35% of cells | 2,785 of 62,616 cells, 4.45% after placement | layout reports of R7a | met |
-| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan of R7a | met |
-| Outline (locked goal) | at most 31,750 um2 | 31,447 um2 (217.3 x 144.7 um) | signoff R7a | met |
-| Static IR drop per rail | at most 2.5% | 1.57% | signoff R7a | met |
+| Clock, clk_core | 1.25 ns (800 MHz) | setup +231.9 ps at SS, both modes | release 1.0 | met |
+| Hold at SS and FF | 0 ps | +36.5 ps at SS, +12.6 ps at FF | release 1.0 | met |
+| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | release 1.0 | met |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes | release 1.0 | met |
+| SLVT share | at most 35% of cells | 2,785 of 62,616 cells, 4.45% after placement | layout reports, release 1.0 | met |
+| Starting utilization | 53% of the L | 52.7% at the floorplan | floorplan, release 1.0 | met |
+| Outline (locked goal) | at most 31,750 um2 | 31,447 um2 (217.3 x 144.7 um) | release 1.0 | met |
+| Static IR drop per rail | at most 2.5% | 1.57% | release 1.0 | met |
 | Foreground flag latency | at most 11 cycles | 11 (every foreground point) | bench `workload` | met |
 | Throughput, one point a cycle | 0 stall cycles | 0 | bench `workload` | met |
 | Label in the cycle after its predecessor's | every label | assertion in `u_clus`, never fired in 12 runs | bench | met |
-| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.6% | measure on R7a | **missed** (p90) |
-| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.8% | measure on R7a | met |
-| Stage slack less margin against sign-off | at most 38 ps over | placement -40.7, CTS 15.8, global route 5.7 ps | measure on R7a | met |
-| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.74% | measure on R7a | met |
-| DRC, LVS | clean | drc 0 violations (57,341 markers in rules that stock blocks break; 66 of 330 windows), lvs pass | signoff R7a | met |
-| Routing | no marker | 0 markers | signoff R7a | met |
-| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | signoff R7a | N_COMP 2, nearest |
-| Coverage | 90% lines and branches | 99.8% / 99.5% | signoff R7a | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff R7a | met |
+| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.6% | release 1.0 measure | **missed** (p90) |
+| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.8% | release 1.0 measure | met |
+| Stage slack less margin against sign-off | at most 38 ps over | placement -40.7, CTS 15.8, global route 5.7 ps | release 1.0 measure | met |
+| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.74% | release 1.0 measure | met |
+| DRC, LVS | clean | drc 0 violations (57,341 markers in rules that stock blocks break; 66 of 330 windows), lvs pass | release 1.0 | met |
+| Routing | no marker | 0 markers | release 1.0 | met |
+| Cells | about 50,000 (ceiling 100,000) | 57,914 synthesized | release 1.0 | N_COMP 2, nearest |
+| Coverage | 90% lines and branches | 99.8% / 99.5% | release 1.0 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | release 1.0 | met |
 
 Wire capacitance is judged over the nets whose driver and loads are the
 same in the stage's database and the final one (`doc/plan.rst`); over every
 matched net placement reads 9.3% / 27.0%.
 
-Power on the workload (signoff R7a): 72.9 mW.
+Power on the workload (release 1.0's whole run): 72.9 mW.
 - 39.9 mW is the Liberty power of the 154,221 placed instances (sign-off's
   per-instance file `power/instances.tsv`): internal 34.5, switching 3.8,
   leakage 1.5 mW. Of it, 29.5 mW is the SRAM macros' own typical views
@@ -82,10 +102,9 @@ with scan flops and repair buffers.
 
 ## Closed and open
 
-The block is **not signed off**: sign-off passes on route R7a (whole run,
-`SIGNOFF PASS`, 28 passed), and the release run passed on route R6
-(`runs/signoff-r6-release.rst`), but the project's placement
-wire-capacitance measurement fails, so `make signoff` exits 1.
+The block is **not signed off**: sign-off passes on release 1.0's layout
+(whole run and release run, `runs/release-1.0.rst`), but the project's
+placement wire-capacitance measurement fails, so `make signoff` exits 1.
 `signoff/pending` holds that one row, of the project's own.
 
 Closed
@@ -104,7 +123,8 @@ Closed
   pass in CI (`.ci/run`).
 - Routed to GDS with clock trees, post-tree repair, global and detailed
   route, a scripted ECO on the routed database's own extraction, and fill;
-  the whole sign-off run passes on route R7a, both modes, every corner.
+  the whole sign-off run and the release run pass on release 1.0's layout,
+  both modes, every corner.
 - Outline: the locked goal `die_area_um2` (at most 31,750 um2) is met,
   31,447 um2.
 - Hand-off views (`make views`, `doc/integration.rst`): GDS, LEF abstract
