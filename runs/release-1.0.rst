@@ -112,10 +112,11 @@ What failed or went unchecked
 
 - Failed: the placement wire-capacitance 90th percentile, 26.6% against
   25% (``signoff/pending``; four attempts, runs/route-r7.rst).
-- drc read 66 of the die's 330 windows in each run. Three further draws on
-  the same layout (``--only drc --seed 2``, ``3`` and ``4``, route R7a's
-  folder) read 66 windows each and passed (56,209 to 58,850 stock markers);
-  how far the draws overlap was not measured.
+- drc read 66 of the die's 330 windows in each run. Five further draws on
+  the same layout (``--only drc --seed 2`` to ``6``, route R7a's folder,
+  17 to 22 min each at 4 to 6 cores) read 66 windows each and passed
+  (56,209 to 58,850 stock markers); how far the draws overlap was not
+  measured, so part of the die may be unread.
 - lvs: the SRAM macros are black boxes taken as their LEF pins; the kit has
   no LVS deck, so metal and vias were traced to cell pins.
 - slack, power, ir: paths and power through the SRAM macros rest on their

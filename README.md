@@ -31,7 +31,7 @@ placement wire-capacitance correlation misses its 90th-percentile target
 - The layout is route R7a's, byte for byte (`runs/route-r7.rst`).
 - Closed: every other target below; hand-off views; flow template. Open:
   the placement wire-capacitance 90th percentile; DRC read on 66 of 330
-  windows a run (four draws on this layout passed).
+  windows a run (five more draws on this layout passed).
 - `make views` builds into `build/layout/views`, each read back by the tool
   that consumes it (`views/readback.txt`): `etamine_bgs.gds`,
   `etamine_bgs.lef` (abstract, blocked over the L), `etamine_bgs_slow.lib`,
