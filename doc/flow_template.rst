@@ -99,10 +99,6 @@ Platform copy
 
 Changes by the set-up script:
 
-- ``config.mk`` ``DONT_USE_CELLS``: the kit's ``+= SDF* ICG*`` gains
-  ``DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*``. Tightens: DFFHQx4
-  and DFFLQx4 have Q, the scan flops only QN; no scan flop replaces the
-  asynchronous set/reset flop.
 - ``config.mk`` ``MAX_ROUTING_LAYER``, ``MIN_ROUTING_LAYER``: ``?= M7``,
   ``?= M2`` become ``= M7``, ``= M2``. Tightens: same layers; an
   environment variable no longer replaces them.
@@ -117,13 +113,20 @@ Changes by the set-up script:
 
 Settings of the flow's own makefiles:
 
-- ``flow/config.mk`` sets ``override export DONT_USE_CELLS``; synthesis and
-  every layout stage read it (``flow/route.mk`` with ``ROUTE_INNER=1
-  LAYOUT_INNER=1`` passes it on). The copy's line is read by
-  ``tests/floorplan_check.py`` (``dont_use_setting``) alone.
+- Don't-use: one list, ``override export DONT_USE_CELLS`` in
+  ``flow/config.mk``; synthesis and every layout stage read it
+  (``flow/route.mk`` with ``ROUTE_INNER=1 LAYOUT_INNER=1`` passes it on),
+  and ``tests/floorplan_check.py`` (``dont_use_setting``) checks the list
+  that make passes. The set-up script leaves the copy's own line as the kit
+  has it; no stage reads it, since the override wins.
 - Against the kit's list it removes ``ICG*`` and adds ``DFFHQx4_ASAP7*
-  DFFASRHQN*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*``; it does not bar
-  ``DFFLQx4``.
+  DFFLQx4_ASAP7* DFFASRHQN*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*``.
+- ``DFFLQx4`` is barred since release 1.1: it has Q where its scan twin
+  ``SDFL`` has only QN, so ``3_scan_swap`` could not replace it, as for
+  ``DFFHQx4``. Neither netlist of release 1.0 used it (0 instances in
+  ``1_2_yosys.v`` and ``6_final.v`` of route R7a); the new list changes
+  synthesis' netlist by 13 cells (61,273 against 61,286 components at the
+  floorplan, route R8 against R7a).
 - ``CORNER = WC`` for synthesis (kit: BC); ``ASAP7_USE_VT = LVT RVT SLVT``
   (kit: RVT); ``ADDER_MAP_FILE`` empty.
 
@@ -134,10 +137,11 @@ Counts in R7a's ``6_final.def`` by master and by the repairs' names
 (``hold*``, ``input*``, ``output*``, ``clkbuf_*``), unless named otherwise.
 
 - Don't-use, ``flow/config.mk``, ``set_dont_use`` in ``common.tcl`` and
-  ``4_common.tcl``: ``*x1p*`` ``*xp*`` ``SDF*`` ``DFFHQx4`` ``DFFASRHQN*``
-  ``DHLx*`` ``DLLx*`` (``_ASAP7*``). ``*x1p*``, ``*xp*``: kit's, congestion.
-  ``SDF*``: scan flops come in by ``3_scan_swap`` only. ``DFFHQx4``, the
-  set/reset flop and latches: no scan twin (``3_scan_swap`` stops on them).
+  ``4_common.tcl``: ``*x1p*`` ``*xp*`` ``SDF*`` ``DFFHQx4`` ``DFFLQx4``
+  ``DFFASRHQN*`` ``DHLx*`` ``DLLx*`` (``_ASAP7*``). ``*x1p*``, ``*xp*``:
+  kit's, congestion. ``SDF*``: scan flops come in by ``3_scan_swap`` only.
+  ``DFFHQx4``, ``DFFLQx4``, the set/reset flop and latches: no scan twin
+  (``3_scan_swap`` stops on them).
 - Tap and end cap: ``TAPCELL_ASAP7_75t_L``, ``2_floorplan.tcl``
   ``tapcell`` on ``TAP_CELL_NAME``; kit's cell, distance (25 um) and macro
   halos (2 um); 3,361.
@@ -323,8 +327,6 @@ variable                value   derived from
 ``PLACE_SLEW_MARGIN``   20%     the share that ``4_repair`` keeps, so that later repairs split no
                                 placed net for slew or capacitance; run since R7a, whose tree repair
                                 still inserted 6 buffers in 6 nets (``4_repair.log``)
-``PLACE_HOLD_MARGIN``   0       set in ``flow/route.mk`` and read by no stage: placement repairs
-                                no hold; the variable stays in this release
 ``CTS_SETUP_MARGIN``    70 ps   least 40 (R7a): 30 ps in hand. Earlier least 56 (R2), 31 (rc1);
                                 R3's own correlation 65.3 ps
 ``CTS_HOLD_MARGIN``     15 ps   hold read up to 25 ps above sign-off after the tree (0 least, R2

@@ -24,12 +24,14 @@ export CORNER = WC
 # among all three by timing.
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# Don't-use: the one list of the flow, for synthesis and every layout stage.
 # The platform assigns its own list after this file, so this one is an override.
 # Removed from the platform's list: ICG*, which clock gating needs.
-# Added: DFFHQx4, which has no scan twin; the asynchronous-reset flop; latches.
+# Added: DFFHQx4 and DFFLQx4, which have Q where their scan twins SDFH and SDFL
+# have only QN; the asynchronous-reset flop, which no scan flop replaces; latches.
 # SDF* stays barred here because the scan flops are swapped in after the floorplan.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* \
-                                 DFFHQx4_ASAP7* DFFASRHQN*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
+                                 DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \

@@ -182,7 +182,7 @@ layout-reports: $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/layout_figures.txt $(RE
 
 # floorplan and scan targets
 layout-check: $(RESULTS_DIR)/3_place.odb
-	python3 $(LAYOUT_ROOT)/tests/floorplan_check.py --layout $(RESULTS_DIR) --platform $(PLATFORM_DIR)
+	python3 $(LAYOUT_ROOT)/tests/floorplan_check.py --layout $(RESULTS_DIR) --platform $(PLATFORM_DIR) --dont-use "$(DONT_USE_CELLS)"
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb

@@ -45,11 +45,10 @@ export CTS_CLUSTER_SIZE = 24
 # keeps every endpoint's stage slack, less the margin, within 38 ps of its
 # sign-off slack, from flow/reports/route_correlation.py on route-r2 (runs/).
 # Placement repairs setup alone, on ideal clocks, with the setup margin of
-# flow/layout.mk (240 ps, flow/platform/README.rst): the hold buffers that the
-# tree's repair adds to short paths (input ports, scan chains) and later
+# flow/layout.mk (240 ps, flow/platform/README.rst): the hold buffers that
+# the tree's repair adds to short paths (input ports, scan chains) and later
 # restructuring take up to that much setup slack from endpoints that keep
-# plenty at sign-off.
-export PLACE_HOLD_MARGIN = 0
+# plenty at sign-off. It repairs no hold, so it has no hold margin.
 # After the tree, on placement estimates with propagated clocks: setup read
 # up to 103 ps above sign-off (65.3 least, route-r3), hold up to 25 ps (0
 # least). The hold margin leaves no more than 10 ps to the later repairs.

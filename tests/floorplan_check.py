@@ -365,7 +365,7 @@ def check_scan(results, design, masters):
                   f"{enables} of {expected} SE pins, {inverted} inverted, at most {widest} on one net")
 
 
-def check_layers(results, design, platform_settings, platform):
+def check_layers(results, design, platform_settings, platform, dont_use):
     top = platform_settings.get("MAX_ROUTING_LAYER", "")
     bottom = platform_settings.get("MIN_ROUTING_LAYER", "")
     results.check("routing_layers_setting", top == "M7" and bottom in SIGNAL_LAYERS,
@@ -379,9 +379,12 @@ def check_layers(results, design, platform_settings, platform):
     rc = (platform / "setRC.tcl").read_text() if (platform / "setRC.tcl").exists() else ""
     results.check("mesh_layer_rc", all(re.search(rf"set_layer_rc -layer {layer} -resistance", rc) for layer in ("M8", "M9")),
                   "M8 and M9 have a resistance in the platform copy")
-    dont_use = platform_settings.get("DONT_USE_CELLS", "")
-    results.check("dont_use_setting", "DFFHQx4" in dont_use,
-                  "flops without a scan twin are barred in the platform copy")
+    # The list in force is the flow's one list (flow/config.mk), as make passes it.
+    barred = set(dont_use.split())
+    wanted = ["DFFHQx4_ASAP7*", "DFFLQx4_ASAP7*", "DFFASRHQN*_ASAP7*"]
+    results.check("dont_use_setting", all(cell in barred for cell in wanted),
+                  f"flops without a scan twin barred in the list in force: "
+                  f"{', '.join(cell for cell in wanted if cell in barred) or 'none'} of {', '.join(wanted)}")
 
 
 def main():
@@ -389,6 +392,7 @@ def main():
     parser.add_argument("--layout", default=str(ROOT / "build" / "layout"), help="folder of the layout stages")
     parser.add_argument("--platform", default=str(ROOT / "build" / "platform" / "asap7"), help="platform copy")
     parser.add_argument("--placed", default="3_place.def", help="placed DEF in the layout folder")
+    parser.add_argument("--dont-use", required=True, help="the flow's don't-use list in force (DONT_USE_CELLS)")
     arguments = parser.parse_args()
 
     layout = pathlib.Path(arguments.layout)
@@ -414,7 +418,7 @@ def main():
     check_pins(results, placed, notch)
     check_macros(results, placed, masters, notch, settings)
     check_scan(results, placed, masters)
-    check_layers(results, placed, platform_settings, platform)
+    check_layers(results, placed, platform_settings, platform, arguments.dont_use)
     print(f"{results.passed} passed, {results.failed} failed")
     return 0 if results.failed == 0 else 1
 

@@ -22,11 +22,7 @@ mkdir -p "$(dirname "$target_dir")"
 cp -a "$source_dir" "$target_dir.tmp"
 chmod -R u+w "$target_dir.tmp"
 
-# Dont-use: flops with no scan twin (DFFHQx4, DFFLQx4 have Q, the scan
-# flops only QN) and the asynchronous set/reset flop, which no scan flop replaces.
-patch_line "$target_dir.tmp/config.mk" \
-    '^export DONT_USE_CELLS( *)\+= SDF\* ICG\*$' \
-    'export DONT_USE_CELLS\1+= SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*'
+# Don't-use: flow/config.mk holds the flow's one list; the copy's own is not read.
 
 # Signal layers: M2 to M7 at most; M8 and M9 carry only the power mesh.
 patch_line "$target_dir.tmp/config.mk" \
