@@ -28,7 +28,7 @@ LAYOUT_GOALS := floorplan pdn scan_swap global_place scan_stitch place route_tri
   layout-reports layout-check $(ROUTE_TARGETS)
 $(LAYOUT_GOALS): $(SYNTH_NETLIST)
 
-.PHONY: help test test-model unit bench function early-place signoff slack vectors
+.PHONY: help test test-model unit bench function early-place signoff slack vectors views-refresh
 
 help:
 	@echo "make test         CI: model tests, bench with coverage and mutants, flow through placement,"
@@ -38,6 +38,7 @@ help:
 	@echo "make place        layout stages floorplan to placement into $(BUILD)/layout"
 	@echo "make route        clock trees, routing, fill and GDS into $(BUILD)/layout"
 	@echo "make views        hand-off views of the routed block into $(BUILD)/layout/views"
+	@echo "make views-refresh copy the six small built views into views/ for committing (LAYOUT_DIR=...)"
 	@echo "make signoff      every level to GDS with its reports and views, then the whole sign-off run and the project's own checks"
 	@echo "make vectors      regenerate tests/cases from the reference model"
 
@@ -84,3 +85,13 @@ signoff: route layout views xcheck
 	$(MAKE) scan-sim
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
 	$(MAKE) measure || status=1; exit $$status
+
+# committed hand-off views
+# The six small views of make views, copied from the layout folder into
+# views/, which is committed; sign-off's rebuilt check compares each copy with
+# the one just built. Copies only, and make signoff does not call it: sign-off
+# compares the copies, it never refreshes them. GDS, SPEF and the netlists
+# stay built only.
+COMMITTED_VIEWS := $(addprefix etamine_bgs,.lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
+views-refresh:
+	cp $(addprefix $(or $(LAYOUT_DIR),$(BUILD)/layout)/views/,$(COMMITTED_VIEWS)) views/

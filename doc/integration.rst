@@ -94,6 +94,75 @@ File                           Content
   the set_max_delay and hold false paths between clk_core and hclk.
 * The kit has one extraction rule set: the one SPEF serves every corner.
 
+Committed views
+~~~~~~~~~~~~~~~
+
+=============================  =========  ===========================================
+File                           Committed  Proof
+=============================  =========  ===========================================
+``etamine_bgs.lef``            views/     sign-off ``rebuilt``, byte for byte
+``etamine_bgs_slow.lib``       views/     sign-off ``rebuilt``, within 1% or 0.5 ps
+``etamine_bgs_typical.lib``    views/     sign-off ``rebuilt``, within 1% or 0.5 ps
+``etamine_bgs_fast.lib``       views/     sign-off ``rebuilt``, within 1% or 0.5 ps
+``etamine_bgs_func.sdc``       views/     sign-off ``rebuilt``, byte for byte
+``etamine_bgs_shift.sdc``      views/     sign-off ``rebuilt``, byte for byte
+``etamine_bgs.gds``            no         built by ``make views`` only
+``etamine_bgs.spef``           no         built by ``make views`` only
+``etamine_bgs.v``              no         built by ``make views`` only
+``etamine_bgs_pg.v``           no         built by ``make views`` only
+=============================  =========  ===========================================
+
+* Generator: ``make views``; ``7_abstract.tcl`` writes the LEF and both
+  SDC, ``7_timing_model.tcl`` each Liberty view.
+* Source of the committed copies: route R7a's views (``build/r7a/layout``),
+  equal to those of the stages of ``beff90f`` (below); flow unchanged from
+  ``beff90f`` to ``fcbdba9``.
+* Proof: sign-off's ``rebuilt`` check, one ``[[rebuilt]]`` entry a view in
+  ``signoff/etamine_bgs.toml``: built ``build/layout/views/NAME``,
+  committed ``views/NAME``. It runs in the whole run of ``make signoff``.
+* Refresh: ``make views-refresh`` (``LAYOUT_DIR=...`` for another layout
+  folder) copies the six from ``$(LAYOUT_DIR)/views`` into ``views/``; then
+  commit. It builds nothing; ``make signoff`` does not call it.
+* A router of another version writes another ``generated-by`` line, and the
+  LEF and SDC then differ: refresh after a tool change.
+
+Reproducible: no date, no absolute path.
+
+* The six files of R7a's views equal byte for byte those of release 1.0's
+  build (``make signoff`` at ``beff90f`` from a clean checkout in another
+  folder, runs/release-1.0.rst): ``cmp``, 6 of 6.
+* First line of each: ``generated-by: laypnr 0.25.0
+  source=a6fef608b6be`` (LEF and SDC ``#``, Liberty ``/* */``). The SDC's
+  second line names the libraries without their folders. Liberty
+  ``comment`` is empty.
+* No match in the six for ``/work``, ``/var``, ``/tmp``, ``/home``,
+  ``/opt``, a date, a time of day or ``date``. No stage change was needed.
+
+The check on altered copies: ``signoff run build/cfg-views/etamine_bgs.toml
+--only rebuilt`` (the configuration with ``build/layout/`` replaced by
+``build/r7a/layout/``), committed paths on a scratch copy of ``views/`` with
+one change; tree at ``fcbdba9`` with this section's changes, 5 s each.
+
+====================================================  =====================================================
+Copy changed                                          Result
+====================================================  =====================================================
+none (``views/`` itself)                              PASS rebuilt, 6 of 6: LEF and SDC "equals", each
+                                                      Liberty "0 entries differ"
+LEF, ``SIZE 217.296`` to ``217.297`` (one byte)       FAIL rebuilt, 5 of 6: etamine_bgs.lef "differs from
+                                                      build/r7a/layout/views/etamine_bgs.lef"
+func SDC, first line, ``0.25.0`` to ``0.25.1``        FAIL, etamine_bgs_func.sdc "differs"
+LEF, a line ``# date: ...`` after the first           FAIL, etamine_bgs.lef "differs"
+fast Liberty, first line, ``0.25.0`` to ``0.25.1``    PASS, "0 entries differ"
+slow Liberty, one figure 366.12 to 368.00 (+0.51%)    PASS, "0 entries differ"
+slow Liberty, the same figure to 376.12 (+2.7%)       FAIL, "1 entries differ ...:
+                                                      etamine_bgs/ahb_hready/timing/rise_constraint/values
+                                                      (376.12 against 366.12)"
+====================================================  =====================================================
+
+* The figure: first value of ahb_hready's rise_constraint, ps.
+* LEF and SDC: byte for byte, first line included. Liberty: entry by
+  entry, figures within 1% or 0.5 ps, comments aside.
+
 Derate in the models
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -102,3 +102,30 @@ reason = "reserved bits of the point format, which the specification says are ig
 what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "the read engine counts the 16 beats of each burst; rlast is only checked by an assertion"
+
+# committed hand-off views
+# The six small views of make views, committed in views/ (make views-refresh),
+# each equal to the one just built. GDS, SPEF and the netlists stay built only.
+[[rebuilt]]
+committed = "views/etamine_bgs.lef"
+built = "build/layout/views/etamine_bgs.lef"
+
+[[rebuilt]]
+committed = "views/etamine_bgs_slow.lib"
+built = "build/layout/views/etamine_bgs_slow.lib"
+
+[[rebuilt]]
+committed = "views/etamine_bgs_typical.lib"
+built = "build/layout/views/etamine_bgs_typical.lib"
+
+[[rebuilt]]
+committed = "views/etamine_bgs_fast.lib"
+built = "build/layout/views/etamine_bgs_fast.lib"
+
+[[rebuilt]]
+committed = "views/etamine_bgs_func.sdc"
+built = "build/layout/views/etamine_bgs_func.sdc"
+
+[[rebuilt]]
+committed = "views/etamine_bgs_shift.sdc"
+built = "build/layout/views/etamine_bgs_shift.sdc"
