@@ -14,7 +14,10 @@ Runs
   rules and buffers the ports, keeps ``PLACE_SLEW_MARGIN``; no repair after
   placement rebuilds logic cones (``-skip_pin_swap``).
 - Its first route, R7a, was signed off whole (R7a so); every figure below
-  is R7a's unless named otherwise. R2, R3, rc1 and rc2 figures are the
+  is R7a's unless named otherwise.
+- Since release 1.1 the flow also sets the scan-enable tree's leaf nets on
+  M2-M3 at placement, and bars DFFLQx4 (route R8,
+  ``runs/scan-enable-study.rst``); R8's figures are named R8. R2, R3, rc1 and rc2 figures are the
   history of the RC table's fit and of the margins' derivation.
 
 .. list-table::
@@ -52,6 +55,12 @@ Runs
      - ``make measure LAYOUT_DIR=build/r7a/layout MEASURE_SIGNOFF_DIR=build/so-r7a-full``;
        fails on one figure, ``wirecap.placement.p90_error`` (26.6% over 25%)
      - ``7ceafd8``, on R7a and R7a so
+   * - R8, R8b
+     - ``make route LAYOUT_DIR=build/r8/layout`` and, as control,
+       ``SCAN_ENABLE_LAYERS=M2-M7``; about 10 min, 4 threads; ``make
+       measure`` and ``make measure-scan-enable`` on the project's OpenRCX
+       (``runs/scan-enable-study.rst``)
+     - flow of the commit that adds ``SCAN_ENABLE_LAYERS``, RTL ``349e8e0``
 
 Stages
 ------
@@ -66,7 +75,8 @@ synthesis           ``make synth``: ORFS synthesis on ``flow/config.mk``   wires
 ``3_scan_swap``     flops to scan twins, clock gates' SE on ``scan_en``    none
 ``3_global_place``  timing-driven global placement                         placement, table
 ``3_scan_stitch``   chains by location                                     none
-``3_place``         port buffers, limits (20% kept), setup to 240 ps       forecast from the kit's rules
+``3_place``         port buffers, limits (20% kept), scan-enable leaf      forecast from the kit's rules
+                    nets to M2-M3, setup to 240 ps
 ``4_cts``           trees of clk_core and hclk; macro clock buffers        placement, table
 ``4_repair``        limits (20% kept), setup to 70 ps, hold to 15 ps       placement, table
 ``5_global_route``  limits (10% kept), setup to 30 ps, hold to 10 ps       global route, table
@@ -285,6 +295,8 @@ kit's rules                rc1       9.0 / 26.2                 10.6 / 27.8
 forecast; R2 table         R7a meas  9.1 / 26.6, 6,982 nets     7.9 / 22.8, 7,343 nets
 same, every matched net    R7a meas  9.3 / 27.0, 7,295 nets     7.9 / 22.8, 7,348 nets
 forecast; R2 table         R7b       8.9 / 26.1, 6,865 nets     8.0 / 23.0, 7,118 nets
+as R7a, new netlist        R8b       9.9 / 28.0, 7,286 nets     8.4 / 23.0
+same, SE leaves on M2-M3   R8        9.5 / 26.5, 7,298 nets     7.9 / 23.0
 =========================  ========  =========================  =========================
 
 - Excluded from R7a's placement population: 313 nets whose pins changed
@@ -293,17 +305,50 @@ forecast; R2 table         R7b       8.9 / 26.1, 6,865 nets     8.0 / 23.0, 7,11
 - Global route meets both targets. Placement meets the median and misses
   the 90th percentile by 1.6 points (R7a) and 1.1 (R7b): the target stays
   open, and ``make measure`` fails on it.
-- What limits the 90th percentile: the scan-enable tree. On R7a its 522
+- What limited the 90th percentile up to R7a: the scan-enable tree. On R7a its 522
   nets read +19.1% at the median (signed) and 36.9% at the 90th percentile;
   the 1,105 chain links with a functional load 9.3% / 26.8%; the other 5,353
   nets 8.3% / 24.3%. Non-scan nets of the same fanout (21 to 40 loads) read
   6.3% / 15.8%: fanout alone is not the cause (``runs/route-r7.rst``).
+- R8 fixes the tree's part (next section); on R8's netlist the other nets
+  alone read 26.0% at the 90th percentile in R8 and R8b (24.4% on R7a's),
+  from the forecast's bias where wiring is sparse: +15.7% signed under
+  3 um/um2 of other nets' wire, +3.1% at 8 to 9 (R8).
 - No table reaches the placement targets: with each net's exact routed
   length per layer, the R2 fit leaves 14.4% / 27.5%, since capacitance
   spreads from 0.123 to 0.221 fF/um (5th to 95th percentile) with the
   neighbouring wires.
 - One rule set serves every corner: sign-off read 91.11 pF of wire at SS,
   TT and FF (R7a so).
+
+Scan-enable tree's layers
+-------------------------
+
+``runs/scan-enable-study.rst`` has the figures; R7a unless named.
+
+- Cause: the placement forecast, free to choose, takes layers above M3 for
+  the tree's leaf nets; the router keeps them on M2 and M3 (61% of their
+  wire when free, 2.03 vias per um) between the scan flops' M2 SE pin bars,
+  in flop arrays where other wire is sparse. Estimate 0.159 fF per Steiner
+  um against OpenRCX 0.138 fF per routed um; lengths agree (routed/Steiner
+  0.973); pin moves (median 0 um), resizing (1 net) and the tree's shape
+  (32 sinks a leaf, driver 4.9 um from its loads' centroid) add nothing.
+- Fix: ``route_scan_enable_leaves`` (``flow/stages/common.tcl``), in
+  ``3_place`` after the tree's repair: ``set_net_routing -layers
+  $SCAN_ENABLE_LAYERS`` on every leaf net of the tree, found from the
+  ``scan_en`` port through Liberty's buffers and inverters. The database
+  keeps it; the estimates, repairs and both routers read it; nets behind
+  new buffers take it over.
+- ``SCAN_ENABLE_LAYERS = M2-M3`` (``flow/layout.mk``): the SE pins' layer
+  and the one above. A block whose scan flops have their SE pin on another
+  layer takes that layer and the one above.
+- Effect (R8 against its control R8b, one netlist): leaf nets 20.7 / 39.2%
+  (+19.4 signed) to 11.9 / 29.5% (+9.3), all their wire on M2 and M3;
+  stage excess -27.6, +10.8, -0.3 ps (R8); router's WNS +258.4 ps; 28
+  global-route edges over 75% (R8b 30).
+- Not extended to functional nets with mostly M2-pin loads (543 on R7a,
+  +10.2% signed): the router puts 80% of their wire above M3, and their
+  layers are timing's.
 
 Stage margins
 -------------
@@ -419,9 +464,13 @@ What a new block measures again
      - fit on the new block's finished run (``flow/platform/README.rst``),
        then ``measure-wirecap`` against 10% / 25%
    * - placement forecast
-     - kit's rules, but the correlation is the block's; here the
-       scan-enable tree holds the 90th percentile at 26.6%
+     - kit's rules, but the correlation is the block's; here sparse
+       wiring holds the 90th percentile at 26.5% (R8)
      - ``measure-wirecap``, placement row, same-pins population
+   * - scan-enable leaf layers, ``SCAN_ENABLE_LAYERS``
+     - the SE pins' layer of this kit's scan flops (M2) and the one above
+     - ``make measure-scan-enable`` after the first route: the leaf nets'
+       share of wire on those layers and their class row
    * - setup margins (placement, tree, global route)
      - least margins from this block's R7a, worst endpoints at its macros
      - ``measure-stage-slack`` on a full route against sign-off's SPEF;
@@ -436,7 +485,7 @@ What a new block measures again
      - sign-off clocks (slew at most 60 ps at TT): R7a so 31.0 ps, skew
        26.6 ps
    * - don't-use entries that follow from this block
-     - ``DFFHQx4``, latches and the set/reset flop follow from the scan swap;
+     - ``DFFHQx4``, ``DFFLQx4``, latches and the set/reset flop follow from the scan swap;
        ``ICG*`` removed for clock gating
      - keep them while the block uses ``3_scan_swap`` and
        ``SYNTH_CLOCK_GATING``; check the synthesized netlist for flops

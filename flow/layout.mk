@@ -75,12 +75,19 @@ export PLACE_FORECAST_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # hand, as the tree's repair does, so that later repairs split no net for them
 export PLACE_SLEW_MARGIN = 20
 
+# Layers of the scan-enable tree's leaf nets, which end on the scan flops' M2
+# SE pin bars and span some 17 um: the pin layer and the one above, where the
+# router put 61% of their wire when free (route R7a). Set at placement, so
+# that the estimate takes the router's layers (runs/scan-enable-study.rst).
+# M2-M7, the whole signal range, leaves them free (control run R8b).
+export SCAN_ENABLE_LAYERS = M2-M3
+
 LAYOUT_VARIABLES = DESIGN_NAME SDC_FILE LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   PLACE_SITE TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORE_UTILIZATION DIE_ASPECT_RATIO NOTCH_FRACTION \
   CORE_MARGIN RING_CHANNEL_WIDTH RING_STACK_GAP CLUSTER_CHANNEL_WIDTH CLUSTER_CENTER_FRACTION \
   NOTCH_PIN_LENGTH NOTCH_PIN_KEEPOUT TAP_DISTANCE PDN_CORE_PITCH PDN_RING_PITCH \
-  SCAN_CHAINS_CORE SCAN_CHAINS_HOST PLACE_DENSITY PLACE_SETUP_MARGIN PLACE_FORECAST_RULES PLACE_SLEW_MARGIN THREADS
+  SCAN_CHAINS_CORE SCAN_CHAINS_HOST PLACE_DENSITY PLACE_SETUP_MARGIN PLACE_FORECAST_RULES PLACE_SLEW_MARGIN SCAN_ENABLE_LAYERS THREADS
 
 STAGES_DIR = $(LAYOUT_ROOT)/flow/stages
 REPORTS_SCRIPTS = $(LAYOUT_ROOT)/flow/reports

@@ -109,3 +109,21 @@ cell and tap area, macros and fill excluded.
      - 23
      - 0
      - 11,284
+   * - route-r8b
+     - control for R8: new don't-use list's netlist, scan-enable leaves on M2-M7 (runs/scan-enable-study.rst)
+     - GDS
+     - +259 (router)
+     - 0
+     - +13 (router)
+     - 30
+     - 0
+     - not recorded
+   * - route-r8
+     - scan-enable leaf nets on M2-M3 at placement, DFFLQx4 barred; leaves 11.9 / 29.5% against 20.7 / 39.2% (R8b), placement p90 26.5% (runs/scan-enable-study.rst)
+     - GDS
+     - +265
+     - 0
+     - +12
+     - 28
+     - 0
+     - not recorded

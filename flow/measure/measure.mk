@@ -1,8 +1,8 @@
 # Measurements of the targets that sign-off does not judge, on the layout's databases.
-# From the repository root: make measure|measure-clocks|measure-wirecap|measure-stage-slack|measure-ir-map
+# From the repository root: make measure|measure-clocks|measure-wirecap|measure-stage-slack|measure-ir-map|measure-scan-enable
 
 MEASURE_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
-MEASURE_TARGETS := measure-clocks measure-wirecap measure-stage-slack measure-ir-map
+MEASURE_TARGETS := measure-clocks measure-wirecap measure-stage-slack measure-ir-map measure-scan-enable
 
 ifndef MEASURE_INNER
 
@@ -44,5 +44,10 @@ measure-stage-slack:
 
 measure-ir-map:
 	cd $(MEASURE_SCRIPTS) && python3 ir_map.py
+
+# The scan-enable study (runs/scan-enable-study.rst), after measure-wirecap;
+# not part of make measure.
+measure-scan-enable:
+	cd $(MEASURE_SCRIPTS) && python3 scan_enable/study.py
 
 endif

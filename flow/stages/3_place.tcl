@@ -23,6 +23,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin [env_value PLACE_SLEW_MARGIN] -cap_margin [env_value PLACE_SLEW_MARGIN]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+route_scan_enable_leaves
 
 # Setup is repaired to PLACE_SETUP_MARGIN, the slack that later stages take
 # from paths that look met here (flow/platform/README.rst)

@@ -87,3 +87,69 @@ proc macros_of {master_pattern instance_pattern} {
   }
   return $ordered
 }
+
+# Nets of the scan-enable tree that reach its loads: traced from the scan_en
+# port through the tree's buffers and inverters, each net that drives
+# anything else (scan flops' SE pins, clock gates' test enables).
+proc scan_enable_leaf_nets {} {
+  set repeaters {}
+  foreach cell [get_lib_cells *] {
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      dict set repeaters [get_name $cell] 1
+    }
+  }
+  set port [[ord::get_db_block] findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "layout: no scan_en port net"
+  }
+  set leaves {}
+  set seen {}
+  set frontier [list [$port getNet]]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $repeaters [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# The scan-enable tree's leaf nets are local and end on scan flops' SE pins,
+# which are M2 bars; the router keeps them low, and the placement forecast,
+# free to choose, put them higher (runs/scan-enable-study.rst). Their layers
+# are set, so that the forecast, the routers and the repairs take the same
+# ones; the setting is kept in the database, and nets behind new buffers
+# take it over.
+proc route_scan_enable_leaves {} {
+  set layers [env_value SCAN_ENABLE_LAYERS]
+  set nets {}
+  foreach net [scan_enable_leaf_nets] {
+    lappend nets [get_nets -quiet [$net getName]]
+  }
+  if {[llength $nets] == 0} {
+    error "layout: the scan-enable tree has no leaf net"
+  }
+  set_net_routing -layers $layers $nets
+  puts "layout: [llength $nets] scan-enable leaf nets on $layers"
+}
