@@ -114,9 +114,9 @@ File                           Committed  Proof
 
 * Generator: ``make views``; ``7_abstract.tcl`` writes the LEF and both
   SDC, ``7_timing_model.tcl`` each Liberty view.
-* Source of the committed copies: route R7a's views (``build/r7a/layout``),
-  equal to those of the stages of ``beff90f`` (below); flow unchanged from
-  ``beff90f`` to ``fcbdba9``.
+* Source of the committed copies: route R8's views (``build/r8/layout``),
+  release 1.1's layout (``views/README.rst``). Before release 1.1: route
+  R7a's, equal to those of release 1.0's build (below).
 * Proof: sign-off's ``rebuilt`` check, one ``[[rebuilt]]`` entry a view in
   ``signoff/etamine_bgs.toml``: built ``build/layout/views/NAME``,
   committed ``views/NAME``. It runs in the whole run of ``make signoff``.
