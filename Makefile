@@ -77,7 +77,9 @@ slack: route
 
 # the whole sign-off: routed block, placement reports, hand-off views, every
 # check, and the project's own scripts. The own measurements run even when
-# sign-off fails, since they read its parasitics; the goal fails if either does.
+# sign-off fails, since they read its parasitics; the goal fails if either does:
+# its recipe exits 1 (sign-off's or the measurement's exit) and make then
+# returns 2.
 # The run's figures go to runs/signoff.csv (--record).
 # scan-sim runs in a make of its own, which finds the routed netlist that
 # this one builds.

@@ -200,6 +200,10 @@ over 20 um). ``make measure-wirecap`` (``flow/measure/``) measures them.
   repair keeps the share of the slew and capacitance limits that later
   repairs keep, and no repair after placement rebuilds logic cones. Hold
   buffers after the tree remain the one cause.
+* The scan-enable tree's leaf nets are set to M2-M3 at placement
+  (``SCAN_ENABLE_LAYERS``), where the router keeps them between the scan
+  flops' M2 SE pins, so that estimate and routers take the same layers
+  (``runs/scan-enable-study.rst``).
 
 Verification
 ------------
