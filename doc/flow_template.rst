@@ -60,7 +60,7 @@ Runs
        ``SCAN_ENABLE_LAYERS=M2-M7``; about 10 min, 4 threads; ``make
        measure`` and ``make measure-scan-enable`` on the project's OpenRCX
        (``runs/scan-enable-study.rst``)
-     - flow of the commit that adds ``SCAN_ENABLE_LAYERS``, RTL ``349e8e0``
+     - flow ``68036a8`` (release 1.1: ``e744c72``, same stages), RTL ``349e8e0``
 
 Stages
 ------

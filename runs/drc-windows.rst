@@ -1,8 +1,9 @@
-DRC windows read on the release layout
-======================================
+DRC windows read on the release layouts
+=======================================
 
 Which of the die's 330 DRC windows the sign-off runs on route R7a's layout
-read, taken from their output folders. No DRC was run for this; no window was
+(release 1.0) and on route R8's (release 1.1, section below) read, taken
+from their output folders. No DRC was run for this; no window was
 derived from a seed.
 
 Runs
@@ -101,6 +102,61 @@ Union
   37 by three, 21 by four, 3 by five, none by all six.
 - so-r6-release judged route R6's layout: its clips share no content with
   these and are outside the union.
+
+Release 1.1
+-----------
+
+The same reading on release 1.1's layout (route R8's, DEF SHA-256
+``2e596cf2...``), from the folders of its runs (``runs/release-1.1.rst``):
+
+- rel whole: ``make signoff SIGNOFF_THREADS=8`` in the clean clone at
+  ``7cfd9f2``; its ``build/signoff/etamine_bgs``.
+- rel --release: ``signoff run signoff/etamine_bgs.toml --release -j 8
+  --out build/so-release`` from a checkout of ``e744c72``, same build.
+- so-drc2 to so-drc4: ``signoff run signoff/etamine_bgs.toml --only drc
+  --seed N -j 4`` (seed 2) and ``-j 3`` (seeds 3, 4), ``--out
+  build/so-drcN``, in the clone, same build; 10 to 13 min each. Each passed
+  (``drc_violations`` 0).
+
+Command::
+
+    python3 runs/drc_windows.py --release "rel --release" \
+      --run "rel whole=default=B/signoff/etamine_bgs" \
+      --run "rel --release=default=B/so-release" \
+      --run "so-drc2=2=B/so-drc2" --run "so-drc3=3=B/so-drc3" \
+      --run "so-drc4=4=B/so-drc4"
+
+with B the clone's ``build/``. Its output::
+
+    =============  ==============  ============  ============  =============  ========
+    run            seed            windows read  distinct new  stock markers  DEF
+    =============  ==============  ============  ============  =============  ========
+    rel whole      none (default)  66 of 330     66            58,022         2e596cf2
+    rel --release  none (default)  66 of 330     0             58,022         2e596cf2
+    so-drc2        2               66 of 330     40            58,273         2e596cf2
+    so-drc3        3               66 of 330     31            59,798         2e596cf2
+    so-drc4        4               66 of 330     22            57,659         2e596cf2
+    =============  ==============  ============  ============  =============  ========
+
+    Union on DEF 2e596cf2: 159 distinct windows of 330 (48.2%); 171 read by none.
+
+    ===============  ==  ==  ==  ==  ==  ==============
+    run              1   2   3   4   5   with any other
+    ===============  ==  ==  ==  ==  ==  ==============
+    1 rel whole      66  66  26  22  22  66
+    2 rel --release  66  66  26  22  22  66
+    3 so-drc2        26  26  66  23  18  48
+    4 so-drc3        22  22  23  66  20  46
+    5 so-drc4        22  22  18  20  66  44
+    ===============  ==  ==  ==  ==  ==  ==============
+
+    Windows by the number of the 4 draws that read them (1 to 4): 78, 59, 20, 2.
+
+- The whole run and the release run read the same 66 windows.
+- With three extra draws: 159 distinct windows of 330 (48.2%); 171 read by
+  none, on this layout, by any run made.
+- Markers: ``drc_stock_markers`` of each run (rules that stock blocks
+  break); ``drc_violations`` 0 in all five.
 
 Generator
 ---------

@@ -22,9 +22,10 @@ R8b    control: as R8, leaf nets on the full signal range        ``... LAYOUT_DI
        (M2-M7), so that only the layers differ                   SCAN_ENABLE_LAYERS=M2-M7``
 =====  ========================================================  ===========================
 
-- Flow: R8 and R8b from the tree of commit ``70b0779`` with this record's
-  flow changes (committed with it); RTL of ``349e8e0``. 4 threads each,
-  side by side, about 10 min each.
+- Flow: the stages of commit ``68036a8``; R8 and R8b ran from the work
+  tree before it was committed, and release 1.1's clean build at
+  ``7cfd9f2`` made R8's final DEF byte for byte (``runs/release-1.1.rst``).
+  RTL of ``349e8e0``. 4 threads each, side by side, about 10 min each.
 - Measurements on each: ``make measure`` and ``make measure-scan-enable``
   with ``LAYOUT_DIR`` and ``MEASURE_DIR`` on the run's folder; OpenRCX of the
   project's own, before any sign-off run. Tables: ``MEASURE_DIR/wirecap.txt``,
@@ -41,6 +42,8 @@ next tracks, other nets' wire density in a 5 um window);
 SPEF; ``report.py`` makes the tables over the population of
 ``measure-wirecap`` (same driver and loads at placement and in
 ``6_final``, routed over 20 um).
+Its tables for each run are committed as written: ``runs/scan-enable/r7a.txt``,
+``r8.txt``, ``r8b.txt``.
 
 Cause, on R7a
 -------------
@@ -50,17 +53,17 @@ By class, population of R7a (``scan_enable.rst``, R7a). Error = (estimate
 median; per-um figures are medians; "beside": other nets' wire on the next
 tracks per um of the net; density: other nets' wire per um2 around it.
 
-===============================  =====  ===========  ======  ========  ========  ======  ========  ======  =======  =======  =======
-class                            nets   median/p90   signed  routed/   estimate  OpenRCX ground /  beside  density  M2+M3    vias/um
-                                                             Steiner   fF/um St  fF/um   coupling                   of wire
-===============================  =====  ===========  ======  ========  ========  ======  ========  ======  =======  =======  =======
-scan-enable leaf                 522    19.4 / 36.9  +19.1   0.973     0.159     0.138   .084/.054 0.15    5.0      61%      2.03
-scan-enable inner                15     10.4 / 26.0  +9.6    1.010     0.161     0.152   .087/.065 0.20    5.5      24%      0.71
-chain link, functional load      1,103  9.3 / 26.9   +7.4    1.018     0.174     0.159   .077/.083 0.26    7.0      33%      0.91
-other                            5,334  8.3 / 24.4   +4.9    1.019     0.185     0.174   .079/.095 0.33    7.1      25%      0.91
-other, 21 to 40 loads            931    6.3 / 15.8   +3.2    1.045     0.178     0.166   .079/.088 0.31    6.2      45%      1.71
-other, 75% or more M2-pin loads  543    11.8 / 29.3  +10.2   1.012     0.164     0.146   .079/.066 0.19    4.9      20%      0.68
-===============================  =====  ===========  ======  ========  ========  ======  ========  ======  =======  =======  =======
+===============================  =====  ===========  ======  =======  ========  =======  =========  ======  =======  =======  =======
+class                            nets   median/p90   signed  routed/  estimate  OpenRCX  ground /   beside  density  M2+M3    vias/um
+                                                             Steiner  fF/um St  fF/um    coupling                    of wire
+===============================  =====  ===========  ======  =======  ========  =======  =========  ======  =======  =======  =======
+scan-enable leaf                 522    19.4 / 36.9  +19.1   0.973    0.159     0.138    .084/.054  0.15    5.0      61%      2.03
+scan-enable inner                15     10.4 / 26.0  +9.6    1.010    0.161     0.152    .087/.065  0.20    5.5      24%      0.71
+chain link, functional load      1,103  9.3 / 26.9   +7.4    1.018    0.174     0.159    .077/.083  0.26    7.0      33%      0.91
+other                            5,334  8.3 / 24.4   +4.9    1.019    0.185     0.174    .079/.095  0.33    7.1      25%      0.91
+other, 21 to 40 loads            931    6.3 / 15.8   +3.2    1.045    0.178     0.166    .079/.088  0.31    6.2      45%      1.71
+other, 75% or more M2-pin loads  543    11.8 / 29.3  +10.2   1.012    0.164     0.146    .079/.066  0.19    4.9      20%      0.68
+===============================  =====  ===========  ======  =======  ========  =======  =========  ======  =======  =======  =======
 
 Length, estimated against routed
   - The router's length is 0.973 of the Steiner length that the estimate

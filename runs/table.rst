@@ -126,4 +126,13 @@ cell and tap area, macros and fill excluded.
      - +12
      - 28
      - 0
-     - not recorded
+     - 11,281
+   * - release-1.1
+     - release 1.1: make signoff from a clean checkout at 7cfd9f2, then the release run at e744c72 (runs/release-1.1.rst); layout equal to R8's
+     - GDS
+     - +265
+     - 0
+     - +12
+     - 28
+     - 0
+     - 11,281
