@@ -76,7 +76,8 @@ Layers, routed against assumed
     with 2.03 vias per um (others 0.91): short hops between M2 pin bars.
   - The SE pin of SDFHx1 is an M2 bar (kit LEF) along the cell's bottom
     track; 17,386 SE pins sit on 646 leaf nets.
-  - The estimate, left to choose, reads like layers above M3. Estimate
+  - The forecast writes no layer a net, so its choice shows only in what
+    it gives: left to choose, it reads like layers above M3. Estimate
     variants on R7a's own ``3_place`` (only the leaf nets' layers changed):
 
     ==========================  ==================  ===================
@@ -179,6 +180,11 @@ router violations after the ECO     0                0                0
   could not apply before its first route.
 - R8's own ``3_place`` with the leaves free reads 10.0 / 27.6%; held as the
   flow holds them, 9.5 / 26.5%.
+- Probe, not in the flow: the same placement estimate on release 1.1's
+  ``3_route_trial.odb`` (the placed database with the trial global route
+  of ``make layout``) reads 8.8 / 25.5% (+4.3 signed) over the same 7,284
+  nets, since the estimate then leads wires round regions whose layers the
+  routes close (router message EST-0332). Still over 25%; not taken up.
 
 Stage margins
 -------------
