@@ -173,8 +173,11 @@ router violations after the ECO     0                0                0
 - The population's 90th percentile misses: 26.5% (R8). On R8's netlist the
   other nets alone read 26.0% in both runs, against 24.4% on R7a's.
 - What limits it now: the forecast's bias where wiring is sparse, over
-  every class. R8's other nets read +15.7% signed under 3 um/um2 of other
-  wire and +3.1% at 8 to 9; the leaf nets' remaining +9.3% is that of other
+  every class. The forecast follows density (0.158 to 0.222 fF per Steiner
+  um for R8's other nets, against OpenRCX's 0.135 to 0.207 per routed um,
+  ``runs/scan-enable/r8.txt``), but stays 0.010 to 0.023 fF/um above it,
+  which weighs most where the wire's own capacitance is least. R8's other
+  nets read +15.7% signed under 3 um/um2 of other wire and +3.1% at 8 to 9; the leaf nets' remaining +9.3% is that of other
   nets at their density (4 to 6 um/um2: +7.8 to +9.7%). A correction by
   density would be fitted to this layout's extraction, which a new block
   could not apply before its first route.

@@ -182,11 +182,15 @@ def main():
                                 ("others", lambda row: not row["class"].startswith("scan-enable"))):
                 selection = [row for row in rows if low <= key(row) < high and pick(row)]
                 if len(selection) >= 10:
+                    # per um: the estimate over the Steiner length, OpenRCX over the routed one
                     body.append([f"{low:g} to {high:g}", label, len(selection),
                                  f"{median([row['error'] for row in selection]):+.1f}",
                                  f"{percentile([abs(row['error']) for row in selection], 0.9):.1f}",
-                                 f"{median([row['coupling'] / row['total'] for row in selection]):.2f}"])
-        lines.append(table(["bin", "nets", "count", "signed", "p90", "coupling share"], body))
+                                 f"{median([row['coupling'] / row['total'] for row in selection]):.2f}",
+                                 f"{median([row['estimate'] / row['steiner'] for row in selection if row['steiner'] > 0]):.3f}",
+                                 f"{median([row['total'] / row['length'] for row in selection]):.3f}"])
+        lines.append(table(["bin", "nets", "count", "signed", "p90", "coupling share", "estimate fF/um",
+                            "OpenRCX fF/um"], body))
         return lines
 
     out += binned("By other nets' wire density (um/um2)", lambda row: row["density"], [0, 3, 4, 5, 6, 7, 8, 9, 11, 100])
