@@ -178,3 +178,5 @@ Generator
   ``build/so-r7a-drc2`` with ``window1.gds`` replaced by ``window0.gds``
   ("two clips of one run are the same window") and with a marker added at
   (216.0, 143.0) um ("markers in no clip the deck read: 1").
+- Seen to fail again with the present arguments, on the same two changes
+  to a copy of release 1.1's ``so-drc2`` (exit 1, the same messages).
