@@ -8,9 +8,9 @@ the design as built. State is ``shown`` when that test ran and passed on the
 current design, ``miss`` when it ran and failed, and ``open`` when it has not
 run yet. Bench runs are described in ``tb/README.rst``; the states below are
 from the bench at commit ``4cb878d`` (all 12 runs pass), the equivalence runs
-of ``make eq-place``, and the layouts and sign-off runs R2, S1, R6 and R7a
-(``runs/signoff-r2.rst``, ``runs/signoff-s1.rst``, ``runs/signoff-r6.rst``,
-``runs/route-r7.rst``).
+of ``make eq-place``, and the layouts and sign-off runs R2, S1, R6, R7a and
+release 1.1 (``runs/signoff-r2.rst``, ``runs/signoff-s1.rst``,
+``runs/signoff-r6.rst``, ``runs/route-r7.rst``, ``runs/release-1.1.rst``).
 
 First review
 ------------
@@ -156,7 +156,7 @@ Second review
    * - R2-3
      - tlast on a column's last foreground point cannot be known within 11 cycles.
      - high
-     - m_axis_fg_ has no tlast; the column end is a record on the box stream, and each point carries column bits.
+     - ``m_axis_fg_`` has no tlast; the column end is a record on the box stream, and each point carries column bits.
      - port list; every run checks column-end records
      - shown
    * - R2-4
@@ -176,4 +176,51 @@ Second review
      - high
      - hresetn alone stops the core as a disable commit does; write-backs finish with the old settings; table settings stay locked until the core reports idle.
      - run ``reset_host``
+     - shown
+
+Review of release 1.0
+---------------------
+
+Findings on the flow and the hand-off of release 1.0 (``runs/release-1.0.rst``),
+shown on release 1.1 (``runs/release-1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Shown by
+     - State
+   * - R3-1
+     - ``PLACE_HOLD_MARGIN`` is set and read by no stage: a margin that the template claims and no repair keeps.
+     - low
+     - Removed from ``flow/route.mk`` and from the template's margin table; placement repairs no hold.
+     - ``git grep PLACE_HOLD_MARGIN -- flow tools Makefile`` finds nothing; release 1.1's whole run
+     - shown
+   * - R3-2
+     - Two don't-use lists (``flow/config.mk`` and the platform script's edit, read only by the floorplan check); the list in force does not bar DFFLQx4, which has no scan twin with Q.
+     - medium
+     - One list in ``flow/config.mk``, barring DFFLQx4; the floorplan check reads the list that make passes. Neither release 1.0 netlist used DFFLQx4.
+     - floorplan check ``dont_use_setting`` (passes in CI; fails on a list without DFFLQx4)
+     - shown
+   * - R3-3
+     - Chip integration takes LEF, Liberty and SDC from a release, but none is committed or proven equal to the build.
+     - medium
+     - The six small views committed in ``views/`` with their generator named; six ``[[rebuilt]]`` entries; GDS, SPEF and netlists stay built.
+     - sign-off ``rebuilt``, 6 of 6 in release 1.1's whole and release runs; fails on altered copies (``doc/integration.rst``)
+     - shown
+   * - R3-4
+     - DRC reads 66 of 330 windows a run, and no record says which.
+     - medium
+     - The windows read are taken from each run's clips, identified by content.
+     - ``runs/drc-windows.rst``: 159 of 330 on release 1.1's layout over five runs, 171 never read
+     - shown
+   * - R3-5
+     - The README says that ``make signoff`` exits 1 on the listed miss; make returns 2.
+     - low
+     - README, the Makefile's comment and the release records say that the recipe exits 1 and make returns 2.
+     - release 1.1's whole run: make ``Error 1``, exit status 2
      - shown
