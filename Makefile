@@ -24,8 +24,8 @@ SIGNOFF_CONFIG := signoff/etamine_bgs.toml
 
 # The layout stages run in sub-makes that do not know synthesis: build the
 # netlist first.
-LAYOUT_GOALS := floorplan pdn scan_swap global_place scan_stitch place route_trial layout \
-  layout-reports layout-check $(ROUTE_TARGETS)
+LAYOUT_GOALS := floorplan pdn scan_swap global_place spares scan_stitch place route_trial layout \
+  layout-reports layout-check spare-check spare-check-broken $(ROUTE_TARGETS)
 $(LAYOUT_GOALS): $(SYNTH_NETLIST)
 
 .PHONY: help test test-model unit bench function early-place signoff slack vectors views-refresh
@@ -69,7 +69,7 @@ early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
 # CI: everything that a landing must pass
-test: test-model unit function place layout-check early-place eq-place xcheck scan-sim
+test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
 
 # timing and electrical checks on the routed block
 slack: route
@@ -85,6 +85,7 @@ slack: route
 # this one builds.
 signoff: route layout views xcheck
 	$(MAKE) scan-sim
+	$(MAKE) eq-route
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
 	$(MAKE) measure || status=1; exit $$status
 

@@ -86,7 +86,7 @@ ROUTE_COMMON = $(STAGE_COMMON) $(STAGES_DIR)/4_common.tcl $(FUNC_SDC_FILE) $(SHI
 
 .PHONY: $(ROUTE_TARGETS)
 
-route: gds route-reports
+route: gds route-reports $(RESULTS_DIR)/6_final_spare_check.rpt
 
 # content stamps
 define route_stamp

@@ -32,6 +32,9 @@ def arguments():
                         help="input held for the whole check")
     parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE",
                         help="parameter of the top, as synthesis set it")
+    parser.add_argument("--drop-spares", metavar="LIST",
+                        help="spare list of the layout (CSV, name first): its cells leave the candidate copy")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of every spare cell")
     parser.add_argument("--wall", type=int, required=True, help="wall budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     return parser.parse_args()
@@ -67,9 +70,81 @@ def remove_outputs(text, top, ports):
     return text
 
 
-def copy_netlist(source, target, top, ports):
+def copy_netlist(source, target, top, ports, spares=None, prefix="spare_"):
     text = real_file(source).read_text()
-    target.write_text(remove_outputs(text, top, ports) if ports else text)
+    if ports:
+        text = remove_outputs(text, top, ports)
+    if spares:
+        text = drop_spares(text, top, spares, prefix, target.parent.parent / "spares_dropped.txt")
+    target.write_text(text)
+
+
+# spares
+# The spare cells of the base layers have no counterpart in the RTL. Their
+# combinational cells and ties drive nothing of the design; each spare flop
+# drives only the next flop's scan input, which the check holds unread with
+# scan_en = 0. eqcheck's own allowance for such registers (unread: spare)
+# wants every register to have a reset, which no scan flop here has, so the
+# listed cells leave the candidate copy instead, and each net that a removed
+# output drove and a kept cell reads is tied to 0. The removal is exact: every
+# listed cell must be present, every cell with the prefix listed, and the
+# record names each removed cell's master count and each tied net.
+SPARE_OUTPUTS = {"Y", "QN", "Q", "H", "L"}
+SPARE_INPUTS = {"A", "B", "C", "A1", "A2", "B1", "B2", "CLK", "D", "SE", "SI"}
+INSTANCE = re.compile(r"^ *([A-Za-z_][A-Za-z0-9_]*) +(\\?[^ (]+) *\((.*?)\);\n", re.S | re.M)
+CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\(([^()]*)\)")
+
+
+def drop_spares(text, top, spares, prefix, record):
+    listed = []
+    for line in real_file(spares).read_text().splitlines()[1:]:
+        if line.strip():
+            listed.append(line.split(",")[0])
+    if not listed:
+        fail(f"{spares} lists no spare")
+    wanted = set(listed)
+    removed = {}
+    masters = {}
+    outputs = set()
+    kept = []
+    position = 0
+    for match in INSTANCE.finditer(text):
+        master, name = match.group(1), match.group(2).lstrip("\\")
+        if name.startswith(prefix):
+            if name not in wanted:
+                fail(f"{name} carries the spare prefix and is not in {spares}")
+            for pin, net in CONNECTION.findall(match.group(3)):
+                if pin in SPARE_OUTPUTS:
+                    if net.strip():
+                        outputs.add(net.strip())
+                elif pin not in SPARE_INPUTS:
+                    fail(f"{name} ({master}) has pin {pin}, neither a known input nor a known output")
+            removed[name] = master
+            masters[master] = masters.get(master, 0) + 1
+            kept.append(text[position:match.start()])
+            position = match.end()
+    kept.append(text[position:])
+    missing = wanted - set(removed)
+    if missing:
+        fail(f"{len(missing)} listed spares are not in the netlist, such as {sorted(missing)[0]}")
+    text = "".join(kept)
+    read = set()
+    for net in outputs:
+        if re.search(r"\(" + re.escape(net) + r"\)", text):
+            read.add(net)
+    tie = "".join(f"  assign {net} = 1'b0;\n" for net in sorted(read))
+    end = re.search(r"\bendmodule\b", text[text.index("module " + top):])
+    if not end:
+        fail(f"no endmodule after module {top}")
+    cut = text.index("module " + top) + end.start()
+    text = text[:cut] + tie + text[cut:]
+    lines = [f"removed {len(removed)} listed spare cells of {len(wanted)} listed"]
+    lines += [f"  {count} {master}" for master, count in sorted(masters.items())]
+    lines.append(f"tied to 0: {len(read)} nets that a removed output drove and a kept cell reads")
+    lines += [f"  {net}" for net in sorted(read)]
+    record.write_text("\n".join(lines) + "\n")
+    print(f"eqcheck_job: {lines[0]}; {len(read)} nets tied to 0 (record {record})")
+    return text
 
 
 # reference
@@ -116,7 +191,7 @@ def main():
     inputs = work / "inputs"
     shutil.rmtree(inputs, ignore_errors=True)
     inputs.mkdir()
-    for stale in ("report.json", "eqcheck.log", "job.yaml"):
+    for stale in ("report.json", "eqcheck.log", "job.yaml", "spares_dropped.txt"):
         (work / stale).unlink(missing_ok=True)
 
     names = real_file(args.libraries).read_text().split()
@@ -139,7 +214,8 @@ def main():
     else:
         golden = write_reference(design, libraries, args.remove_output, args.parameter, inputs, args.threads)
         candidate = ["inputs/candidate.v", "inputs/reference.v.boxes"]
-    copy_netlist(args.candidate, inputs / "candidate.v", top, args.remove_output)
+    copy_netlist(args.candidate, inputs / "candidate.v", top, args.remove_output, args.drop_spares,
+                 args.spare_prefix)
 
     # job
     # Mode replace: every power-up of the candidate acts as one of the golden.

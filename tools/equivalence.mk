@@ -26,7 +26,7 @@ XCHECK_BUILD = $(EQUIVALENCE_ROOT)/build/xcheck
 EQUIVALENCE_CONSTANTS = --constant scan_en=0 --constant test_mode=0
 EQUIVALENCE_SCAN_OUTPUTS = --remove-output scan_out
 
-.PHONY: eq-synth eq-place xcheck
+.PHONY: eq-synth eq-place eq-route xcheck
 
 # libraries
 # The Liberty files of the layout's platform copy, as the flow lists them.
@@ -70,8 +70,23 @@ eq-place: eq-synth
 	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/place --golden $(SYNTH_NETLIST) \
 	  --candidate $(EQUIVALENCE_BUILD)/netlist/$(EQUIVALENCE_STAGE).v \
 	  --libraries $(EQUIVALENCE_BUILD)/libraries.txt $(EQUIVALENCE_CONSTANTS) $(EQUIVALENCE_SCAN_OUTPUTS) \
-	  --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
+	  --drop-spares $(EQUIVALENCE_LAYOUT_DIR)/3_spares.csv --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
 	$(call equivalence_run,place)
+
+# synthesized against routed netlist
+# The same proof on the final database of make route, which must exist:
+# this goal builds no layout. Spare cells leave the candidate as in eq-place.
+eq-route: eq-synth
+	@test -f $(EQUIVALENCE_LAYOUT_DIR)/6_final.odb || { echo "eq-route: no $(EQUIVALENCE_LAYOUT_DIR)/6_final.odb; run make route"; exit 1; }
+	@mkdir -p $(EQUIVALENCE_BUILD)/netlist
+	EQUIVALENCE_DATABASE=$(EQUIVALENCE_LAYOUT_DIR)/6_final.odb \
+	  EQUIVALENCE_NETLIST=$(EQUIVALENCE_BUILD)/netlist/6_final.v \
+	  $(PNR) $(EQUIVALENCE_NETLIST_SCRIPT) > $(EQUIVALENCE_BUILD)/netlist/6_final.log 2>&1
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/route --golden $(SYNTH_NETLIST) \
+	  --candidate $(EQUIVALENCE_BUILD)/netlist/6_final.v \
+	  --libraries $(EQUIVALENCE_BUILD)/libraries.txt $(EQUIVALENCE_CONSTANTS) $(EQUIVALENCE_SCAN_OUTPUTS) \
+	  --drop-spares $(EQUIVALENCE_LAYOUT_DIR)/3_spares.csv --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
+	$(call equivalence_run,route)
 
 # four-state reset check of the RTL
 xcheck:

@@ -20,15 +20,23 @@ def lef_files(platform):
         folder / "fakeram7_128x64.lef", folder / "fakeregfile_128x64.lef"]
 
 
+SPARE_PREFIX = "spare_"
+
+
 def cell_figures(design, masters, notch):
-    logic = [component for component in design.components.values()
-             if not masters[component.master].kind.startswith(("CORE WELLTAP", "ENDCAP", "BLOCK"))]
+    # Spare cells (flow/stages/3_spares.tcl) are counted apart: "cells" and
+    # "cell_area_um2" are the design's; utilization and the SLVT share are
+    # over every placed cell, spares included.
+    placed_logic = [component for component in design.components.values()
+                    if not masters[component.master].kind.startswith(("CORE WELLTAP", "ENDCAP", "BLOCK"))]
+    logic = [component for component in placed_logic if not component.name.startswith(SPARE_PREFIX)]
+    spares = [component for component in placed_logic if component.name.startswith(SPARE_PREFIX)]
     taps = [component for component in design.components.values()
             if masters[component.master].kind.startswith(("CORE WELLTAP", "ENDCAP"))]
     macros = [component for component in design.components.values()
               if masters[component.master].kind.startswith("BLOCK")]
     flavours = {"SL": 0, "L": 0, "R": 0}
-    for component in logic:
+    for component in placed_logic:
         match = re.search(r"_ASAP7_75t_(SL|L|R)$", component.master)
         if match:
             flavours[match.group(1)] += 1
@@ -38,19 +46,24 @@ def cell_figures(design, masters, notch):
     core = (min(xs), ys[0], max(xs), ys[-1] + row_height)
     core_l = (core[2] - core[0]) * (core[3] - core[1]) - (notch[2] - notch[0]) * (notch[3] - notch[1])
     logic_area = sum(masters[component.master].area for component in logic)
+    spare_area = sum(masters[component.master].area for component in spares)
     tap_area = sum(masters[component.master].area for component in taps)
     macro_area = sum(masters[component.master].area for component in macros)
     return {
         "cells": len(logic),
         "cell_area_um2": round(logic_area, 1),
+        "spare_cells": len(spares),
+        "spare_area_um2": round(spare_area, 2),
+        "spare_share_pct": round(100.0 * spare_area / max(logic_area, 1e-9), 2),
+        "placed_cells": len(placed_logic),
         "macro_area_um2": round(macro_area, 1),
         "core_l_area_um2": round(core_l, 1),
-        "utilization_l_pct": round(100.0 * (logic_area + macro_area) / core_l, 2),
-        "utilization_l_with_taps_pct": round(100.0 * (logic_area + macro_area + tap_area) / core_l, 2),
+        "utilization_l_pct": round(100.0 * (logic_area + spare_area + macro_area) / core_l, 2),
+        "utilization_l_with_taps_pct": round(100.0 * (logic_area + spare_area + macro_area + tap_area) / core_l, 2),
         "slvt_cells": flavours["SL"],
         "lvt_cells": flavours["L"],
         "rvt_cells": flavours["R"],
-        "slvt_share_pct": round(100.0 * flavours["SL"] / max(1, len(logic)), 2),
+        "slvt_share_pct": round(100.0 * flavours["SL"] / max(1, len(placed_logic)), 2),
     }
 
 
@@ -171,9 +184,12 @@ def main():
     lines = [
         f"die {placed.die[2]:.2f} x {placed.die[3]:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})",
         f"cells {placement['cells']}, area {placement['cell_area_um2']} um2, macros {placement['macro_area_um2']} um2",
+        f"spares {placement['spare_cells']} cells, {placement['spare_area_um2']} um2, "
+        f"{placement['spare_share_pct']}% of the design's cell area (counted apart)",
         f"utilization over the L's core {placement['utilization_l_pct']}% "
         f"({placement['utilization_l_with_taps_pct']}% with taps), core {placement['core_l_area_um2']} um2",
-        f"SLVT {placement['slvt_cells']} of {placement['cells']} cells, {placement['slvt_share_pct']}% "
+        f"SLVT {placement['slvt_cells']} of {placement['placed_cells']} placed cells (spares included), "
+        f"{placement['slvt_share_pct']}% "
         f"(LVT {placement['lvt_cells']}, RVT {placement['rvt_cells']})",
         f"setup at SS after placement: WNS {figures['timing_place']['setup_wns_ps']} ps, "
         f"TNS {figures['timing_place']['setup_tns_ps']} ps",

@@ -1,10 +1,11 @@
 # Scan stitch by location: chains 0 to 6 on clk_core, chain 7 on hclk.
+# Spare flops (3_spares) are stitched like any other, on their domain's chains.
 # Each clk_core chain takes a band of equal flop count, runs east along
 # its lower half and back west along its upper half, so it starts and ends
 # by the west edge where its ports are.
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_global_place
+load_stage 3_spares
 
 set block [ord::get_db_block]
 set core_chains [env_value SCAN_CHAINS_CORE]
