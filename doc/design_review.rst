@@ -224,3 +224,57 @@ shown on release 1.1 (``runs/release-1.1.rst``).
      - README, the Makefile's comment and the release records say that the recipe exits 1 and make returns 2.
      - release 1.1's whole run: make ``Error 1``, exit status 2
      - shown
+
+Review of the spare-cell and ECO plan
+-------------------------------------
+
+Findings on the plan to put spare cells into the base layers (release 1.2,
+``runs/release-1.2.rst``) and to make change order ECO-1 on them as a
+metal-only ECO. The ECO rows stay open until ECO-1 shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Shown by
+     - State
+   * - R4-1
+     - Spare flops with a tied clock, SE or SI fail the full-scan and scan checks, and a flop hooked onto a clock leaf later stretches that leaf.
+     - high
+     - Spare flops go in at ``3_spares``, before the stitch and the tree: clock on their domain's port net, so that the tree builder puts them on an ungated leaf; SE on ``scan_en``; stitched into their domain's chain (hclk spares on chain 7).
+     - floorplan check ``scan_chains`` and the scan shift check with the new chain lengths; the spare check at ``6_final`` (clock through buffers alone); sign-off on release 1.2
+     - shown
+   * - R4-2
+     - dont_touch on a spare flop stops the tree builder (ODB-0370).
+     - medium
+     - Spare flops are left free (fixed in place, not dont_touch); the final stage's spare check fails on a listed spare that is missing, moved, resized or reconnected.
+     - ``make spare-check-broken``: the check fails on a copy with ``spare_i00_dly0`` removed; ``6_final_spare_check.rpt`` of release 1.2, 0 faults
+     - shown
+   * - R4-3
+     - An ECO in which every cell is frozen cannot repair a hold miss.
+     - high
+     - The base keeps a stated hold reserve at FF and two delay buffers (BUFx2_R, the cell hold repair uses) in every island (``doc/plan.rst``, Hold reserve).
+     - reserve and buffers stated on release 1.2; the ECO's own hold at FF in ECO-1
+     - open until ECO-1
+   * - R4-4
+     - The ECO's RTL committed into the frozen sources makes the base no longer rebuildable.
+     - high
+     - The change is a patch in ``eco/`` that make applies to a copy in the build; ``rtl/`` stays at ``349e8e0``.
+     - make rebuilds release 1.2's database unchanged, then the ECO (ECO-1)
+     - open until ECO-1
+   * - R4-5
+     - An ECO hung on the flow's own ECO and fill stages repairs, places and fills, and so moves or adds cells.
+     - high
+     - The ECO is a stage of its own on the final database: spares reconnected, no repair, placement or fill step; sign-off's ``[frozen]`` with no cell added, removed, moved or resized.
+     - ``[frozen]`` on ECO-1
+     - open until ECO-1
+   * - R4-6
+     - Incremental routing moves untouched nets (the router also moves neighbours and clock trunks).
+     - high
+     - Only the changed nets are routed, in a scratch session with every other net held as special wires, and their wiring spliced into the patched DEF; the stage fails if any other net's wiring differs.
+     - nets rerouted equal to the changed nets on ECO-1
+     - open until ECO-1

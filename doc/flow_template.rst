@@ -74,7 +74,8 @@ synthesis           ``make synth``: ORFS synthesis on ``flow/config.mk``   wires
 ``2_pdn``           M1/M2 rails, M5/M6 straps, M7 joins, M8/M9 mesh        none
 ``3_scan_swap``     flops to scan twins, clock gates' SE on ``scan_en``    none
 ``3_global_place``  timing-driven global placement                         placement, table
-``3_scan_stitch``   chains by location                                     none
+``3_spares``        spare islands placed by query, fixed; list written     none
+``3_scan_stitch``   chains by location, spare flops included               none
 ``3_place``         port buffers, limits (20% kept), scan-enable leaf      forecast from the kit's rules
                     nets to M2-M3, setup to 240 ps
 ``4_cts``           trees of clk_core and hclk; macro clock buffers        placement, table
@@ -417,6 +418,46 @@ global route    ``5_global_route``  30      +5.7 ps       -22.9 ps     216.4 ps
   (875.0, 839.3 ps).
 - Against the project's OpenRCX instead (``runs/route-r7.rst``): -41.4,
   +8.2 and +4.8 ps.
+
+Spare islands
+-------------
+
+Stage ``3_spares`` (``flow/stages/3_spares.tcl``, procedures in
+``spares.tcl``) puts spare cells into the base layers, so that a later
+functional fix is a metal-only ECO. Design and figures: ``doc/plan.rst``,
+Spare cells (route R9).
+
+=====================  ====================================================  ==========================
+variable               meaning                                               Etamine-BGS
+=====================  ====================================================  ==========================
+``SPARE_PREFIX``       name prefix of every spare cell and tie net           ``spare_``
+``SPARE_PITCH``        grid pitch over the core, um                          24
+``SPARE_EDGE_INSET``   edge islands' distance from the core edge, um         4
+``SPARE_ROW_LOWER``    lower row, ``role:master:count:tie`` words            flops, ties, delay
+                                                                             buffers, buffer, inverters
+``SPARE_ROW_UPPER``    upper row, same form                                  NAND2, NOR2, AOI/OAI,
+                                                                             XOR2, XNOR2, AO22
+=====================  ====================================================  ==========================
+
+- Order: after global placement, so that targets follow the logic (the
+  hclk flops' spread); before the stitch and the tree, so that spare flops
+  join their domain's chain and an ungated leaf of its tree.
+- Targets: a half-pitch lattice over the flops of the host clock (hclk
+  here; the stage finds them by tracing clock pins to the ``hclk`` port),
+  the edges that carry ports (west, south, notch inner edges here), then the
+  grid. A new block names its own edges and host clock in the stage.
+- Each island lands on the nearest free sites (rows less taps, macros,
+  blockages, earlier islands) within half a pitch and is fixed; later
+  legalisations move the logic off it.
+- Combinational spares, ties and tie nets are dont_touch; flops are not
+  (ODB-0370 in the tree builder). dont_touch nets refuse new pins
+  (ODB-0373): connect first, then set it.
+- Checks the template carries: ``make spare-check`` (list against a later
+  database; in ``make route`` at ``6_final``), ``make spare-check-broken``
+  (one spare removed from a copy must fail it), and ``eq-place`` /
+  ``eq-route`` with ``--drop-spares`` (``tools/eqcheck_notes.rst``).
+- A new block measures again: the share (1% to 2% of its standard-cell
+  area) and the reach from its registers, both in the check's report.
 
 SRAM views
 ----------

@@ -94,6 +94,26 @@ File                           Content
   the set_max_delay and hold false paths between clk_core and hclk.
 * The kit has one extraction rule set: the one SPEF serves every corner.
 
+Spare cells in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* From release 1.2 the base layers hold 59 spare islands (``doc/plan.rst``,
+  Spare cells). Both netlists (``etamine_bgs.v``, ``etamine_bgs_pg.v``),
+  the GDS and the SPEF hold them; the LEF abstract and the timing models
+  show no port or arc of theirs.
+* Every spare cell is named ``spare_iNN_ROLEk`` (island NN; roles
+  ``sdff``, ``tiehi``, ``tielo``, ``dly``, ``buf``, ``inv``, ``nand2``,
+  ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``,
+  ``xnor2``, ``ao22``), tie nets ``spare_iNN_tiehi`` and
+  ``spare_iNN_tielo``: ``spare_*`` finds them all.
+* Combinational spares and ties are dont_touch in the block's database,
+  inputs on their island's ties, outputs open. The 118 spare flops are on
+  the scan chains (hclk ones on chain 7), D tied low; a gate-level
+  simulation of the netlist sees them as flops that shift with their chain.
+* The chains are longer by the spare flops: lengths in
+  ``build/layout/reports/layout_figures.txt`` (route R9: seven clk_core
+  chains of 2,211 or 2,212 flops, chain 7 of 507).
+
 Committed views
 ~~~~~~~~~~~~~~~
 
@@ -114,9 +134,9 @@ File                           Committed  Proof
 
 * Generator: ``make views``; ``7_abstract.tcl`` writes the LEF and both
   SDC, ``7_timing_model.tcl`` each Liberty view.
-* Source of the committed copies: route R8's views (``build/r8/layout``),
-  release 1.1's layout (``views/README.rst``). Before release 1.1: route
-  R7a's, equal to those of release 1.0's build (below).
+* Source of the committed copies: route R9's views (``build/s1/layout``),
+  release 1.2's layout (``views/README.rst``). Before release 1.2: route
+  R8's (release 1.1); before release 1.1: route R7a's, equal to those of release 1.0's build (below).
 * Proof: sign-off's ``rebuilt`` check, one ``[[rebuilt]]`` entry a view in
   ``signoff/etamine_bgs.toml``: built ``build/layout/views/NAME``,
   committed ``views/NAME``. It runs in the whole run of ``make signoff``.

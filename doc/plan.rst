@@ -177,6 +177,120 @@ Floorplan
   straps at half the pitch of the others, because 24 mW of them sit where the
   notch cuts the mesh on two sides (DR-16).
 
+Spare cells
+-----------
+
+Spare islands in the base layers, so that a functional fix can be made as a
+metal-only ECO. Stage ``3_spares`` (``flow/stages/3_spares.tcl``), after
+global placement and before the scan stitch and the clock tree.
+
+Island
+~~~~~~
+
+* Two abutted rows, 4.914 x 0.540 um, 20 cells, 2.48 um2 of cells:
+
+  =====  ==========================================================================
+  row    cells (role prefix in the name)
+  =====  ==========================================================================
+  lower  2 SDFHx1_R (``sdff``), TIEHIx1_L (``tiehi``), TIELOx1_L (``tielo``),
+         2 BUFx2_R (``dly``, the cell hold repair inserts), BUFx4_R (``buf``),
+         2 INVx1_R (``inv``)
+  upper  2 NAND2x1_R, 2 NOR2x1_R, AOI21x1_R, OAI21x1_R, AOI22x1_R, OAI22x1_R,
+         XOR2x2_R, XNOR2x2_R, AO22x1_R (selector)
+  =====  ==========================================================================
+
+* Names: ``spare_iNN_ROLEk`` (island NN, k-th cell of the role); tie nets
+  ``spare_iNN_tiehi`` and ``spare_iNN_tielo``. One prefix, ``SPARE_PREFIX``
+  = ``spare_``, finds them all.
+* Combinational spares: every input on the island's TIEHI (INV, NAND2,
+  AOI21, AOI22, XNOR2) or TIELO (the others), output open. They, the ties
+  and the tie nets are ``dont_touch``: no repair sizes, buffers or removes
+  them.
+* Spare flops: D on TIELO, SE on ``scan_en``, clock on the port net of their
+  domain before the tree, so that the tree builder puts them on an ungated
+  leaf; stitched into their domain's chain by ``3_scan_stitch`` (hclk
+  spares on chain 7). Not ``dont_touch`` (it stops the tree builder,
+  ODB-0370); placed ``FIXED`` like every spare, and hold is repaired on
+  their chain links as on any flop.
+* The stage writes ``build/layout/3_spares.csv`` (name, master, island,
+  role, domain, place, orientation) and ``3_spares.rpt``.
+
+Placement
+~~~~~~~~~
+
+* Targets, in this order; each island goes on the free sites (rows less taps,
+  macros, blockages and earlier islands) nearest its target, within half a
+  pitch, else the target is dropped:
+
+  - host: a lattice of half the pitch over the middle 90% of the hclk
+    flops' places (``u_regs``' host side), less the grid's own points;
+    these islands hold hclk flops;
+  - edges: between the grid's points, 4 um (``SPARE_EDGE_INSET``) inside
+    the west edge, the south edge and the notch's two inner edges, beside
+    the port logic;
+  - grid: ``SPARE_PITCH`` = 24 um over the whole L; targets inside a macro
+    or the notch are dropped.
+* Pitch and share: the L's core less the macros is about 21,000 um2, so a
+  24 um grid gives about 37 islands; with the edge and host islands the
+  total stays within 1% to 2% of the synthesized standard-cell area
+  (9,287 um2, 93 to 186 um2). 20 um would give about 84 islands (2.2%),
+  28 um about 47 (1.3%) and a reach of about 20 um.
+* Route R9 (``make route LAYOUT_DIR=build/s1/layout``, flow of this
+  section): 59 islands (6 host, 4 west, 8 south, 2 notch, 39 grid), 1,180
+  cells, 146.24 um2: 1.57% of the synthesized 9,287 um2 (1.36% of the
+  design's 10,733 um2 at global placement, after the scan swap).
+
+Reach
+~~~~~
+
+Largest distance from a register of the design to the centre of the
+nearest island holding each spare type, on route R9's ``6_final``
+(``6_final_spare_check.rpt``):
+
+=====================================  =========  ========  =================================
+spare type                             registers  reach     farthest register
+=====================================  =========  ========  =================================
+every combinational type and the ties  15,872     18.8 um   ``u_regs.u_host.copy_axi_errors[13]``
+clk_core flop                          15,377     18.5 um   ``u_regs.u_core.snap_column[2]``
+hclk flop                              495        46.9 um   ``u_sync_rst_host.stage1``
+=====================================  =========  ========  =================================
+
+* The hclk reach is set by the host reset synchroniser by the west pins,
+  outside the middle 90% of the hclk flops that the host islands cover.
+
+Hold reserve
+~~~~~~~~~~~~
+
+* Hold reserve at FF that the base keeps: the flow repairs hold to
+  ``ECO_HOLD_MARGIN`` (5 ps) on its own extraction; sign-off reads +12.49 ps
+  at FF and +32.95 ps at SS, both modes (route R9's whole run). An ECO's new
+  path must meet hold on its own, with the delay buffers below.
+* Each island holds two delay buffers (``spare_iNN_dly0``, ``dly1``,
+  BUFx2_R: 12.8 to 14.4 ps at FF into 1.44 fF from a 5 ps slew, the kit's
+  FF Liberty) and one BUFx4_R; an ECO that adds a register path finds at
+  least two delay buffers within the reach above, and six host islands'
+  twelve beside ``u_regs``' host side (islands 00 to 05).
+
+Checks
+~~~~~~
+
+* ``make spare-check`` (``flow/stages/spare_check.tcl``; at placement in CI,
+  at ``6_final`` in ``make route``): every listed spare present, in its
+  place, at its size, and connected to its island's ties, its domain's
+  clock through the tree's buffers alone, ``scan_en`` and its chain; no
+  unlisted spare. ``make spare-check-broken`` removes one spare from a
+  copy and passes only when the check then fails naming it missing.
+* Equivalence: the spare flops have no RTL counterpart. ``eq-place`` and
+  ``eq-route`` take every listed spare cell off the candidate copy and tie
+  to 0 the nets that a removed output drove into a kept cell (the next
+  flop's SI, unread with ``scan_en`` = 0); the run fails unless the removed
+  cells are exactly the list (``tools/eqcheck_notes.rst``). Registers
+  compared: 17,386 on each side, as many as the synthesized netlist has.
+  Sign-off's own ``equiv`` and ``rtl`` checks read the whole netlist, spares
+  in.
+* Sizes: the size table and ``cells`` keep the design's cells; spares are
+  counted apart (``layout_figures.txt``).
+
 Wire-capacitance correlation
 ----------------------------
 

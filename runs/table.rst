@@ -136,3 +136,12 @@ cell and tap area, macros and fill excluded.
      - 28
      - 0
      - 11,281
+   * - route-r9
+     - spare islands in the base layers, stage 3_spares: 59 islands, 1,180 cells, 146 um2 (runs/route-r9.rst)
+     - GDS
+     - +242
+     - 0
+     - +12
+     - 30
+     - 0
+     - 11,422

@@ -88,7 +88,7 @@ def main():
     parser.add_argument("--boxes", required=True, help="file of 'x0 y0 x1 y1' lines in um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--colour", default="255,40,40")
-    parser.add_argument("--line", type=int, default=3, help="outline width in pixels")
+    parser.add_argument("--line", type=int, default=2, help="outline width in pixels")
     args = parser.parse_args()
 
     width, height, colour, channels, rows = read_png(args.image)

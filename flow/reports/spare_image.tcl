@@ -35,5 +35,5 @@ close $file
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 puts "spare_image: area $area"
-save_image -resolution 0.1 -area $area \
+save_image -resolution 0.2 -area $area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
