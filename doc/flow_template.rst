@@ -373,8 +373,10 @@ variable                value   derived from
 ``PLACE_SLEW_MARGIN``   20%     the share that ``4_repair`` keeps, so that later repairs split no
                                 placed net for slew or capacitance; run since R7a, whose tree repair
                                 still inserted 6 buffers in 6 nets (``4_repair.log``)
-``CTS_SETUP_MARGIN``    70 ps   least 40 (R7a): 30 ps in hand. Earlier least 56 (R2), 31 (rc1);
-                                R3's own correlation 65.3 ps
+``CTS_SETUP_MARGIN``    75 ps   least 72.5 on the base with spare islands (release 1.2's layout:
+                                70 ps left 40.5 ps of excess at ``u_ring_ram[5]`` ``wd_in[8]``);
+                                least 40 (R7a). Earlier least 56 (R2), 31 (rc1); R3's own
+                                correlation 65.3 ps
 ``CTS_HOLD_MARGIN``     15 ps   hold read up to 25 ps above sign-off after the tree (0 least, R2
                                 and R3, ``flow/route.mk``); leaves at most 10 ps to later repairs
 ``CTS_SLEW_MARGIN``     20%     a net that met its slew limit on placement estimates missed it

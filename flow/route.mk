@@ -52,7 +52,11 @@ export CTS_CLUSTER_SIZE = 24
 # After the tree, on placement estimates with propagated clocks: setup read
 # up to 103 ps above sign-off (65.3 least, route-r3), hold up to 25 ps (0
 # least). The hold margin leaves no more than 10 ps to the later repairs.
-export CTS_SETUP_MARGIN = 70
+# The base with spare islands (release 1.2's layout) read up to 110.4 ps at
+# the ring macros' write-data pins: least 72.5 ps for the 38 ps bound, so 75.
+# No endpoint comes within 200 ps of it after the tree, so the repair does
+# not act on it and the layout is the same (runs/release-1.2.rst).
+export CTS_SETUP_MARGIN = 75
 export CTS_HOLD_MARGIN = 15
 # On global routes: setup up to 42 ps above sign-off (4 least), hold 17 (0);
 # with the fitted RC table the least margin that holds the target was 30 ps
