@@ -134,7 +134,7 @@ File                           Committed  Proof
 
 * Generator: ``make views``; ``7_abstract.tcl`` writes the LEF and both
   SDC, ``7_timing_model.tcl`` each Liberty view.
-* Source of the committed copies: route R9's views (``build/s1/layout``),
+* Source of the committed copies: route R10's views (``build/s1/layout``),
   release 1.2's layout (``views/README.rst``). Before release 1.2: route
   R8's (release 1.1); before release 1.1: route R7a's, equal to those of release 1.0's build (below).
 * Proof: sign-off's ``rebuilt`` check, one ``[[rebuilt]]`` entry a view in
