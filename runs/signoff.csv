@@ -2,16 +2,16 @@ name,figure,value
 etamine_bgs,bench_cycles,13070
 etamine_bgs,bench_fg_latency_max,11
 etamine_bgs,bench_stall_cycles,0
-etamine_bgs,cell_area_um2,11280.8
+etamine_bgs,cell_area_um2,11422.1
 etamine_bgs,core_area_um2,29901.8
 etamine_bgs,die_area_um2,31447.1
 etamine_bgs,excepted_endpoints,1592
 etamine_bgs,exceptions,15
-etamine_bgs,hold_slack_ns,0.01235
+etamine_bgs,hold_slack_ns,0.012492
 etamine_bgs,max_delays_ns,6.25
 etamine_bgs,period_ns,1.25
-etamine_bgs,power_mw,72.9296
-etamine_bgs,setup_slack_ns,0.264942
+etamine_bgs,power_mw,73.3261
+etamine_bgs,setup_slack_ns,0.242271
 etamine_bgs,synth_cells,57901
-etamine_bgs,timed_endpoints,68828
-etamine_bgs,wire_length_um,572895
+etamine_bgs,timed_endpoints,69064
+etamine_bgs,wire_length_um,575549
