@@ -16,6 +16,8 @@ SIGNOFF_THREADS ?= $(THREADS)
 -include flow/synth.mk
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/eco.mk
+-include eco/eco.mk
 -include tools/equivalence.mk
 -include tests/scan/scan.mk
 -include flow/measure/measure.mk
@@ -69,7 +71,8 @@ early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
 # CI: everything that a landing must pass
-test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
+test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim \
+  eco1-model eco1-function
 
 # timing and electrical checks on the routed block
 slack: route
@@ -87,7 +90,20 @@ signoff: route layout views xcheck
 	$(MAKE) scan-sim
 	$(MAKE) eq-route
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
-	$(MAKE) measure || status=1; exit $$status
+	$(MAKE) measure || status=1; \
+	$(MAKE) eco1-signoff || status=1; exit $$status
+
+# ECO-1 on the base just built (flow/eco.mk, eco/eco.mk): the metal-only
+# layout, its views, equivalence to the patched RTL, the splice check seen to
+# fail, the scan shift check on its netlist, then its whole sign-off run.
+ECO1_SIGNOFF_CONFIG := signoff/etamine_bgs_eco1.toml
+.PHONY: eco1-signoff
+eco1-signoff:
+	$(MAKE) eco1-layout eco1-views
+	$(MAKE) eq-eco1
+	$(MAKE) eco1-splice-broken
+	$(MAKE) scan-sim SCAN_INPUT=build/eco1/layout/6_final.v SCAN_BUILD=$(CURDIR)/build/eco1/scan
+	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS)
 
 # committed hand-off views
 # The six small views of make views, copied from the layout folder into

@@ -90,6 +90,18 @@ Reset protocol
   and takes writes in that time as out of reset (a register write then wins
   over the reset). An access while ``hresetn`` is low gets OKAY or ERROR
   without a wait state and leaves no lasting effect.
+* ``IRQ_STATUS.commit_done`` (bit 3), base (release 1.2): always 0.
+* ``IRQ_STATUS.commit_done``, ECO-1 (release 1.3): ``hresetn`` clears it, as
+  bits 0 to 2. A commit that the host reset cuts off does not set it: one
+  still pending when the synchronised reset acts, and one whose ``CTRL``
+  write the reset takes and then clears (an access while ``hresetn`` is
+  low). ``rst_n`` alone leaves it as it is; the automatic commit after
+  ``rst_n`` sets it when ``CTRL.commit`` clears, so software clears the bit
+  before it enables it. After ``hresetn`` alone, and at power-up, no
+  automatic commit runs (no shadow written since the host reset), so the
+  bit stays 0 until the first requested commit.
+* ``REVISION`` reads its value in every cycle, resets included: 0 in the
+  base (release 1.2), 0x0000_0102 in ECO-1 (release 1.3).
 * After ``hresetn``, ``STATUS``, the counters and ``COLUMN`` read 0 until the
   first status snapshot (about 8 hclk cycles; at the sixth hclk edge after
   ``hresetn`` rises at the earliest: two synchroniser edges, the request, the
@@ -408,14 +420,14 @@ fallen.
      - read only; bits 0, 1 and 3 from the core, sampled continuously
    * - 0x08
      - IRQ_STATUS
-     - [0] axi_error, [1] order_error, [2] slot_exhausted
+     - [0] axi_error, [1] order_error, [2] slot_exhausted, [3] commit_done
      - 0
-     - sticky, write 1 to clear
+     - sticky, write 1 to clear. Bit 3, base (release 1.2): reads 0, writes ignored. Bit 3, ECO-1 (release 1.3): set in the hclk cycle in which ``CTRL.commit`` changes from 1 to 0, on every completed commit, the automatic commit after ``rst_n`` included; a bit set and written 1 in the same cycle stays set, as for bits 0 to 2
    * - 0x0C
      - IRQ_ENABLE
      - as IRQ_STATUS
      - 0
-     - read/write
+     - read/write. Bit 3, base (release 1.2): reads 0, writes ignored. Bit 3, ECO-1 (release 1.3): read/write, and ``irq`` includes it
    * - 0x10
      - BG_BASE_LO
      - [31:12] table base bits 31:12
@@ -466,6 +478,11 @@ fallen.
      - [15:0] largest range step between neighbours, range steps
      - 125
      - shadow
+   * - 0x3C
+     - REVISION
+     - [31:0] revision
+     - base (release 1.2): 0; ECO-1 (release 1.3): 0x0000_0102
+     - read only; writes complete OKAY and are ignored. Base (release 1.2): unmapped, reads 0
    * - 0x40
      - GEOM_ADDR
      - [6:0] beam

@@ -32,9 +32,13 @@ def arguments():
                         help="input held for the whole check")
     parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE",
                         help="parameter of the top, as synthesis set it")
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design description whose files make the golden RTL (paths from the root)")
     parser.add_argument("--drop-spares", metavar="LIST",
                         help="spare list of the layout (CSV, name first): its cells leave the candidate copy")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of every spare cell")
+    parser.add_argument("--used-spares", metavar="LIST",
+                        help="spares that an ECO made logic (first word of each line): they stay in the candidate")
     parser.add_argument("--wall", type=int, required=True, help="wall budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     return parser.parse_args()
@@ -70,12 +74,12 @@ def remove_outputs(text, top, ports):
     return text
 
 
-def copy_netlist(source, target, top, ports, spares=None, prefix="spare_"):
+def copy_netlist(source, target, top, ports, spares=None, prefix="spare_", used=None):
     text = real_file(source).read_text()
     if ports:
         text = remove_outputs(text, top, ports)
     if spares:
-        text = drop_spares(text, top, spares, prefix, target.parent.parent / "spares_dropped.txt")
+        text = drop_spares(text, top, spares, prefix, target.parent.parent / "spares_dropped.txt", used)
     target.write_text(text)
 
 
@@ -95,7 +99,7 @@ INSTANCE = re.compile(r"^ *([A-Za-z_][A-Za-z0-9_]*) +(\\?[^ (]+) *\((.*?)\);\n",
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\(([^()]*)\)")
 
 
-def drop_spares(text, top, spares, prefix, record):
+def drop_spares(text, top, spares, prefix, record, used=None):
     listed = []
     for line in real_file(spares).read_text().splitlines()[1:]:
         if line.strip():
@@ -103,6 +107,11 @@ def drop_spares(text, top, spares, prefix, record):
     if not listed:
         fail(f"{spares} lists no spare")
     wanted = set(listed)
+    kept_spares = set()
+    if used:
+        kept_spares = {line.split()[0] for line in real_file(used).read_text().splitlines() if line.strip()}
+    if wanted & kept_spares:
+        fail(f"{len(wanted & kept_spares)} spares are both to drop and used, such as {sorted(wanted & kept_spares)[0]}")
     removed = {}
     masters = {}
     outputs = set()
@@ -110,6 +119,8 @@ def drop_spares(text, top, spares, prefix, record):
     position = 0
     for match in INSTANCE.finditer(text):
         master, name = match.group(1), match.group(2).lstrip("\\")
+        if name.startswith(prefix) and name in kept_spares:
+            continue
         if name.startswith(prefix):
             if name not in wanted:
                 fail(f"{name} carries the spare prefix and is not in {spares}")
@@ -138,7 +149,7 @@ def drop_spares(text, top, spares, prefix, record):
         fail(f"no endmodule after module {top}")
     cut = text.index("module " + top) + end.start()
     text = text[:cut] + tie + text[cut:]
-    lines = [f"removed {len(removed)} listed spare cells of {len(wanted)} listed"]
+    lines = [f"removed {len(removed)} listed spare cells of {len(wanted)} listed; kept {len(kept_spares)} used by an ECO"]
     lines += [f"  {count} {master}" for master, count in sorted(masters.items())]
     lines.append(f"tied to 0: {len(read)} nets that a removed output drove and a kept cell reads")
     lines += [f"  {net}" for net in sorted(read)]
@@ -181,7 +192,7 @@ def quoted(items):
 
 def main():
     args = arguments()
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(real_file(args.design).read_text())
     top = design["top"]
     clocks = [clock["port"] for clock in design["clocks"]]
 
@@ -215,7 +226,7 @@ def main():
         golden = write_reference(design, libraries, args.remove_output, args.parameter, inputs, args.threads)
         candidate = ["inputs/candidate.v", "inputs/reference.v.boxes"]
     copy_netlist(args.candidate, inputs / "candidate.v", top, args.remove_output, args.drop_spares,
-                 args.spare_prefix)
+                 args.spare_prefix, args.used_spares)
 
     # job
     # Mode replace: every power-up of the candidate acts as one of the golden.

@@ -9,7 +9,9 @@ source [file join [file dirname [info script]] spares.tcl]
 set_thread_count [env_value LAYOUT_THREADS 4]
 read_physical_views
 read_db [env_value SPARE_DATABASE]
-set faults [check_spares [env_value SPARE_LIST] [env_value SPARE_REPORT]]
+# SPARE_USED (optional): the spares that an ECO used, which the check skips
+set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set faults [check_spares [env_value SPARE_LIST] [env_value SPARE_REPORT] $used_path]
 set file [open [env_value SPARE_REPORT]]
 puts [read $file]
 close $file

@@ -372,8 +372,18 @@ proc spare_reach {entries} {
 # The whole check: faults of every listed spare, and spares that the list
 # lacks. Writes REPORT with the faults, the counts and the reach; returns the
 # number of faults.
-proc check_spares {list_path report_path} {
+proc check_spares {list_path report_path {used_path ""}} {
   set entries [read_spare_list $list_path]
+  # spares that an ECO used (first word of each line): no longer spares, and
+  # proven by the ECO's own checks
+  set used {}
+  if {$used_path ne ""} {
+    set file [open $used_path]
+    foreach line [split [string trim [read $file]] \n] {
+      dict set used [lindex $line 0] 1
+    }
+    close $file
+  }
   set block [ord::get_db_block]
   set prefix [env_value SPARE_PREFIX]
   set faults {}
@@ -385,6 +395,9 @@ proc check_spares {list_path report_path} {
   set area 0
   foreach inst [$block getInsts] {
     if {[string match ${prefix}* [$inst getName]]} {
+      if {[dict exists $used [$inst getName]]} {
+        continue
+      }
       if {![dict exists $listed [$inst getName]]} {
         lappend faults "[$inst getName]: spare not in the list"
       }
@@ -395,7 +408,7 @@ proc check_spares {list_path report_path} {
   set dbu [$block getDbUnitsPerMicron]
   set islands [llength [lsort -unique [lmap entry $entries {lindex $entry 2}]]]
   set file [open $report_path w]
-  puts $file "spare check: [llength $entries] listed spares in $islands islands, [format %.2f [expr {$area / $dbu / $dbu}]] um2 found"
+  puts $file "spare check: [llength $entries] listed spares in $islands islands, [format %.2f [expr {$area / $dbu / $dbu}]] um2 found, [dict size $used] used by an ECO"
   puts $file "reach (role, domain, registers, largest distance to the nearest island with the role in um, register):"
   foreach line [spare_reach $entries] {
     puts $file "  [join $line { }]"
