@@ -230,7 +230,7 @@ Review of the spare-cell and ECO plan
 
 Findings on the plan to put spare cells into the base layers (release 1.2,
 ``runs/release-1.2.rst``) and to make change order ECO-1 on them as a
-metal-only ECO. The ECO rows stay open until ECO-1 shows them.
+metal-only ECO. The ECO rows were shown by ECO-1 (``runs/release-1.3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -258,23 +258,23 @@ metal-only ECO. The ECO rows stay open until ECO-1 shows them.
      - An ECO in which every cell is frozen cannot repair a hold miss.
      - high
      - The base keeps a stated hold reserve at FF and two delay buffers (BUFx2_R, the cell hold repair uses) in every island (``doc/plan.rst``, Hold reserve).
-     - reserve and buffers stated on release 1.2; the ECO's own hold at FF in ECO-1
-     - open until ECO-1
+     - reserve and buffers stated on release 1.2; ECO-1's apply stage times hold at FF on every endpoint it feeds (67.6 ps least on estimates, no delay buffer needed) and sign-off reads +12.49 ps at FF on ECO-1's layout, the base's worst, unchanged
+     - shown
    * - R4-4
      - The ECO's RTL committed into the frozen sources makes the base no longer rebuildable.
      - high
      - The change is a patch in ``eco/`` that make applies to a copy in the build; ``rtl/`` stays at ``349e8e0``.
-     - make rebuilds release 1.2's database unchanged, then the ECO (ECO-1)
-     - open until ECO-1
+     - release 1.3's ``make signoff`` rebuilds release 1.2's final DEF byte for byte, then ECO-1 from the patch; ``rtl/`` unchanged since ``349e8e0``
+     - shown
    * - R4-5
      - An ECO hung on the flow's own ECO and fill stages repairs, places and fills, and so moves or adds cells.
      - high
      - The ECO is a stage of its own on the final database: spares reconnected, no repair, placement or fill step; sign-off's ``[frozen]`` with no cell added, removed, moved or resized.
-     - ``[frozen]`` on ECO-1
-     - open until ECO-1
+     - sign-off ``[frozen]`` on ECO-1 (base_layers, pins, outline, ports, clock_tree) and the goals cells added, removed, moved and resized 0
+     - shown
    * - R4-6
      - Incremental routing moves untouched nets (the router also moves neighbours and clock trunks).
      - high
      - Only the changed nets are routed, in a scratch session with every other net held as special wires, and their wiring spliced into the patched DEF; the stage fails if any other net's wiring differs.
-     - nets rerouted equal to the changed nets on ECO-1
-     - open until ECO-1
+     - ECO-1: nets rerouted 94, the changed nets of the apply stage; the splice check reads every other net equal to the base's DEF and fails on a copy with one moved (``make eco1-splice-broken``)
+     - shown

@@ -427,7 +427,7 @@ Spare islands
 Stage ``3_spares`` (``flow/stages/3_spares.tcl``, procedures in
 ``spares.tcl``) puts spare cells into the base layers, so that a later
 functional fix is a metal-only ECO. Design and figures: ``doc/plan.rst``,
-Spare cells (route R9).
+Spare cells (release 1.2).
 
 =====================  ====================================================  ==========================
 variable               meaning                                               Etamine-BGS
@@ -460,6 +460,56 @@ variable               meaning                                               Eta
   ``eq-route`` with ``--drop-spares`` (``tools/eqcheck_notes.rst``).
 - A new block measures again: the share (1% to 2% of its standard-cell
   area) and the reach from its registers, both in the check's report.
+
+Metal-only ECO
+--------------
+
+``flow/eco.mk`` makes a functional change on the base's final database by
+reconnecting spare cells, in a folder of its own (``build/ECO/layout``); the
+base's folder is only read. Change order ECO-1 is the first
+(``eco/README.rst``, ``runs/release-1.3.rst``).
+
+=====================  ==============================================================
+step (file)            job
+=====================  ==============================================================
+sources (eco/eco.mk)   the frozen RTL, model and bench copied and patched
+                       (``eco/ECO.patch``); ``design.json`` of the copies
+delta (``eco_map.py``) ``eco/ECO_delta.v``, the patch's next-state functions over
+                       base nets, mapped by gatesyn onto the spare masters alone
+apply                  each delta cell on the nearest free spare of its master, new
+(``eco_apply.tcl``)    registers on spare flops of their domain, ties of the used
+                       spares cut, widened registers' D moved; hold at FF checked,
+                       spare delay buffers in front of a miss; wires of nets that
+                       lost a pin removed
+route (``eco_def.py``  every other net held as special wires in a scratch DEF; the
+hold, ``eco_route``)   changed nets routed alone by laypnr
+splice                 the changed nets' wiring into the patched DEF; fails if any
+(``eco_def.py``)       other net differs from the base's DEF
+final                  read back: opens, rule markers, database, netlist, SPEF,
+(``eco_final.tcl``)    timing; GDS as the base's; mask layers that differ
+                       (``eco_masks.py``)
+=====================  ==============================================================
+
+- No cell is added, removed, moved or resized; no repair, placement or fill
+  step runs. Sign-off's ``[frozen]`` (``base_layers``, ``pins``,
+  ``outline``, ``ports``, ``clock_tree``) and the goals ``cells_*`` = 0 and
+  ``nets_rerouted`` hold it.
+- The net map (``eco/ECO_nets.txt``) names each delta port's base object by
+  query: a register's QN, a register's present D net, an input port's
+  buffered net, a new register, a widened register.
+- Equivalence chains: patched RTL = the base's synthesized netlist with the
+  same delta (``eco_netlist.py``; new registers named as their spare
+  flops) = the ECO's routed netlist, unused spares dropped
+  (``tools/eqcheck_notes.rst``). A fresh synthesis of the patched RTL has
+  another register structure, and eqcheck found no register relation
+  against it.
+- Nets that only gained pins keep their wires and get branches; nets that
+  lost a pin are routed anew. ``ECO_TOP_LAYER`` (M7) bounds the ECO's
+  wires; at M4 the router rerouted every kept net with wire above M4.
+- Traps met: dont_touch nets refuse new pins (ODB-0373) and pins leaving
+  them (ODB-0372): lift it first. A DEF carries no dont_touch: the final
+  stage sets it again on the unused spares.
+- A new block's ECO: its own patch, delta and net map; the stages stay.
 
 SRAM views
 ----------

@@ -5,6 +5,27 @@ The block is placed four times in the SoC, once per lidar head. Each instance
 is a hardened partition with its own GDS, LEF abstract, Liberty timing model
 and SDC; ``make views`` builds them from the routed block.
 
+Release to integrate
+--------------------
+
+* Chip integration takes release 1.3: release 1.2's base layers with
+  change order ECO-1 (``runs/release-1.3.rst``). Its views are built by
+  ``make eco1-views`` into ``build/eco1/layout/views``; the small ones are
+  committed in ``views/eco1/``.
+* What differs from release 1.2: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3
+  (commit_done, and ``irq`` with it) and ``REVISION`` at 0x3C
+  (0x0000_0102), per "Etamine-BGS interface specification", register map
+  and reset protocol. Ports, pins, outline, clock tree and every base-layer
+  shape are release 1.2's (sign-off's ``[frozen]``).
+* Masks: only the metal and via layers that ``eco_masks.txt`` lists differ
+  from release 1.2 (the README gives them); the front-end masks are
+  release 1.2's.
+* Views of release 1.3 against release 1.2's (``views/eco1/`` and
+  ``views/``): both SDC files equal byte for byte; the LEF abstract holds
+  the same lines in another order (the supply pins first, as the ECO's
+  database is read from its DEF); the Liberty views differ in table
+  indexes and values where the changed nets' loads moved.
+
 Clocks
 ------
 
@@ -111,7 +132,7 @@ Spare cells in the views
   the scan chains (hclk ones on chain 7), D tied low; a gate-level
   simulation of the netlist sees them as flops that shift with their chain.
 * The chains are longer by the spare flops: lengths in
-  ``build/layout/reports/layout_figures.txt`` (route R9: seven clk_core
+  ``build/layout/reports/layout_figures.txt`` (release 1.2: seven clk_core
   chains of 2,211 or 2,212 flops, chain 7 of 507).
 
 Committed views

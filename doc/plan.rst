@@ -235,8 +235,9 @@ Placement
   total stays within 1% to 2% of the synthesized standard-cell area
   (9,287 um2, 93 to 186 um2). 20 um would give about 84 islands (2.2%),
   28 um about 47 (1.3%) and a reach of about 20 um.
-* Route R9 (``make route LAYOUT_DIR=build/s1/layout``, flow of this
-  section): 59 islands (6 host, 4 west, 8 south, 2 notch, 39 grid), 1,180
+* Release 1.2's layout (route R10, equal to release 1.2's whole build;
+  ``runs/release-1.2.rst``); R9, before ``CTS_SETUP_MARGIN`` went to 75 ps,
+  had the same islands: 59 islands (6 host, 4 west, 8 south, 2 notch, 39 grid), 1,180
   cells, 146.24 um2: 1.57% of the synthesized 9,287 um2 (1.36% of the
   design's 10,733 um2 at global placement, after the scan swap).
 
@@ -244,7 +245,7 @@ Reach
 ~~~~~
 
 Largest distance from a register of the design to the centre of the
-nearest island holding each spare type, on route R9's ``6_final``
+nearest island holding each spare type, on release 1.2's ``6_final``
 (``6_final_spare_check.rpt``):
 
 =====================================  =========  ========  =================================
@@ -263,7 +264,7 @@ Hold reserve
 
 * Hold reserve at FF that the base keeps: the flow repairs hold to
   ``ECO_HOLD_MARGIN`` (5 ps) on its own extraction; sign-off reads +12.49 ps
-  at FF and +32.95 ps at SS, both modes (route R9's whole run). An ECO's new
+  at FF and +32.95 ps at SS, both modes (release 1.2's whole run). An ECO's new
   path must meet hold on its own, with the delay buffers below.
 * Each island holds two delay buffers (``spare_iNN_dly0``, ``dly1``,
   BUFx2_R: 12.8 to 14.4 ps at FF into 1.44 fF from a 5 ps slew, the kit's

@@ -6,7 +6,8 @@
 # includes this file after flow/route.mk).
 
 ECO_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
-ECO_LAYOUT_TARGETS := eco1-layout eco1-apply eco1-route eco1-masks eco1-views eco1-splice-broken eco1-synth-netlist
+ECO_LAYOUT_TARGETS := eco1-layout eco1-apply eco1-route eco1-masks eco1-views eco1-splice-broken eco1-synth-netlist \
+  eco1-masks-broken
 
 ifndef ECO_INNER
 
@@ -106,6 +107,15 @@ $(ECO_DIR)/eco_masks.txt: $(ECO_DIR)/6_final.gds $(ECO_BASE_DIR)/6_final.gds $(S
 	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $< \
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
 eco1-masks: $(ECO_DIR)/eco_masks.txt
+
+# The mask check must fail on the ECO's GDS with one cell moved by a site.
+eco1-masks-broken: $(ECO_DIR)/6_final.gds
+	@mkdir -p $(ECO_DIR)/broken
+	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks_break.py --gds $< --out $(ECO_DIR)/broken/6_final.gds
+	@if $(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $(ECO_DIR)/broken/6_final.gds \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/broken/eco_masks.txt > /dev/null; then \
+	  echo "eco1-masks-broken: the mask check passed a moved cell"; exit 1; fi
+	@grep '^FAULT' $(ECO_DIR)/broken/eco_masks.txt && echo "eco1-masks-broken: the mask check failed on a moved cell, as it must"
 
 # The spare check on the ECO's database: the unused spares as in the base
 $(ECO_DIR)/6_final_spare_check.rpt: $(ECO_DIR)/6_final.odb $(STAGES_DIR)/spare_check.tcl $(STAGES_DIR)/spares.tcl

@@ -61,3 +61,17 @@ global-route overflow    30 gcell edges                   28
   exit 0, EQUIVALENT, with the 1,180 listed spares taken off the candidate;
   sign-off's ``equiv`` and ``rtl`` pass on the whole netlist, spares in.
 - Scan shift check on ``3_place``: 37 passed, 0 failed.
+
+Route R10
+---------
+
+- ``make route LAYOUT_DIR=build/s1/layout`` after ``CTS_SETUP_MARGIN``
+  went from 70 to 75 ps (``7d31620``): release 1.2's clean build at
+  ``5c37081`` had given R9's layout and +40.5 ps of stage excess after the
+  tree (bound 38).
+- Final DEF SHA-256 ``3042b6ac...``, equal to release 1.2's whole build;
+  the islands, chains and reach are R9's; setup +242.3 ps, hold +12.49 ps
+  at FF, stage excess after the tree +35.5 ps (``runs/release-1.2.rst``).
+- The layout moved slightly although no endpoint came within 200 ps of the
+  margin: the hold repair after the tree runs after the setup repair that
+  the margin steers (37 plus 3,094 hold buffers in ``4_repair.log``).

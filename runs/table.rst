@@ -145,3 +145,30 @@ cell and tap area, macros and fill excluded.
      - 30
      - 0
      - 11,422
+   * - route-r10
+     - R9 with CTS_SETUP_MARGIN 75 ps; stage excess after the tree +35.5 ps (runs/route-r9.rst)
+     - GDS
+     - +242
+     - 0
+     - +12
+     - 30
+     - 0
+     - 11,422
+   * - release-1.2
+     - release 1.2: make signoff from a clean checkout at a5bb45b, then the release run at 97fdb3f (runs/release-1.2.rst); layout equal to R10's
+     - GDS
+     - +242
+     - 0
+     - +12
+     - 30
+     - 0
+     - 11,422
+   * - eco1-e1
+     - ECO-1 on R10's base: 48 spares reconnected, 94 nets rerouted, every other net equal to the base; whole sign-off but rebuilt and record passes (runs/release-1.3.rst)
+     - GDS
+     - +242
+     - 0
+     - +12
+     - 0
+     - 0
+     - 11,422
