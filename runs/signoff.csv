@@ -15,3 +15,19 @@ etamine_bgs,setup_slack_ns,0.242271
 etamine_bgs,synth_cells,57901
 etamine_bgs,timed_endpoints,69064
 etamine_bgs,wire_length_um,575549
+etamine_bgs_eco1,bench_cycles,13070
+etamine_bgs_eco1,bench_fg_latency_max,11
+etamine_bgs_eco1,bench_stall_cycles,0
+etamine_bgs_eco1,cell_area_um2,11422.1
+etamine_bgs_eco1,core_area_um2,29901.8
+etamine_bgs_eco1,die_area_um2,31447.1
+etamine_bgs_eco1,excepted_endpoints,1594
+etamine_bgs_eco1,exceptions,15
+etamine_bgs_eco1,hold_slack_ns,0.012492
+etamine_bgs_eco1,max_delays_ns,6.25
+etamine_bgs_eco1,period_ns,1.25
+etamine_bgs_eco1,power_mw,73.3293
+etamine_bgs_eco1,setup_slack_ns,0.242271
+etamine_bgs_eco1,synth_cells,57949
+etamine_bgs_eco1,timed_endpoints,69069
+etamine_bgs_eco1,wire_length_um,577161

@@ -2,7 +2,8 @@
 # offscreen over the die, and the islands' boxes (um) beside it, which
 # mark_boxes.py then outlines; the offscreen drawing shows no highlight.
 # Variables: TECH_LEF, SC_LEF, ADDITIONAL_LEFS, IMAGE_DEF, IMAGE_FILE,
-# IMAGE_BOXES, SPARE_PREFIX
+# IMAGE_BOXES, SPARE_PREFIX; optional IMAGE_AREA (x0 y0 x1 y1 in um) and
+# IMAGE_HIDE_SIGNALS (routed layouts: cells show under no wire)
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
@@ -34,6 +35,14 @@ close $file
 
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+set resolution 0.2
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+  set resolution 0.05
+}
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(IMAGE_HIDE_SIGNALS)]} {
+  lappend options -display_option {Nets/Signal false}
+}
 puts "spare_image: area $area"
-save_image -resolution 0.2 -area $area \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+save_image -resolution $resolution -area $area {*}$options $::env(IMAGE_FILE)

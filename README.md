@@ -106,7 +106,7 @@ layouts and releases: `runs/table.rst`, `runs/release-1.1.rst`,
 
 Wire capacitance is judged over the nets whose driver and loads are the
 same in the stage's database and the final one (`doc/plan.rst`); over every
-matched net placement reads 9.2% / 26.5% (release 1.2).
+matched net placement reads 9.1% / 26.6% (release 1.2).
 
 Power on the workload (release 1.2's whole run): 73.3 mW, of which 33.0 mW
 is the requirements' 3 mW added to each of the 11 SRAM macros by sign-off;
