@@ -4,7 +4,7 @@ Release 1.3
 Release 1.2's base layers with change order ECO-1 (``eco/README.rst``):
 ``IRQ_STATUS``/``IRQ_ENABLE`` bit 3 (commit_done) and ``REVISION`` at
 0x3C, made as a metal-only ECO on release 1.2's final database
-(``doc/flow_template.rst``, Metal-only ECO). Commit RELCOMMIT.
+(``doc/flow_template.rst``, Metal-only ECO). Commit ``5a0f075``.
 
 Runs
 ----
@@ -15,10 +15,10 @@ run                                    command                                  
 whole build and sign-off, base and     ``git clone`` at ``574682f``; ``build`` a   65.8 min
 ECO                                    link to an empty folder; HOME unset;
                                        ``make signoff SIGNOFF_THREADS=8``
-release run, base                      ``signoff run signoff/etamine_bgs.toml      BASETIME
+release run, base                      ``signoff run signoff/etamine_bgs.toml      20.1 min
                                        --release -j 8`` on that build, from a
-                                       checkout of RELCOMMIT beside the lock
-release run, ECO-1                     ``signoff run                               ECOTIME
+                                       checkout of ``5a0f075`` beside the lock
+release run, ECO-1                     ``signoff run                               22.3 min
                                        signoff/etamine_bgs_eco1.toml --release
                                        -j 8``, same build and checkout
 =====================================  ==========================================  =======
@@ -30,7 +30,7 @@ release run, ECO-1                     ``signoff run                            
   GDS, mask list, views with their read-back, ``eq-eco1``, the splice check
   on a broken copy, the scan check on the ECO's netlist, and the ECO's
   whole sign-off run (``--record``).
-- ``574682f`` and RELCOMMIT differ in ``runs/signoff.csv`` (the whole
+- ``574682f`` and ``5a0f075`` differ in ``runs/signoff.csv`` (the whole
   runs' ``--record``), documents, the picture of the used spares, and the
   mask check's broken-copy target (``make eco1-masks-broken``), which
   ``make signoff`` does not run.
@@ -103,7 +103,16 @@ Whole run, ECO-1::
 
 Release runs::
 
-RELRUNS
+    base:  PASS lock, rebuilt (6 of 6), goals (3 of 3), record (18 of 18)
+           SIGNOFF PASS etamine_bgs: 30 passed; not applicable: frozen, antenna, levels, faults
+    ECO-1: PASS lock, frozen (5 of 5), rebuilt (6 of 6), goals (8 of 8), record (18 of 18)
+           SIGNOFF PASS etamine_bgs_eco1: 31 passed; not applicable: antenna, levels, faults
+
+- lock: both configurations include their locked limits, which equal the
+  lock; record: each run's figures within 2% of ``runs/signoff.csv`` as
+  committed at ``5a0f075`` (the whole runs' ``--record``).
+- The two release runs ran side by side on the one build (8 and 7
+  threads).
 
 ``make signoff`` returns 2: the base's placement wire-capacitance
 measurement exits 1 (26.3% against 25% at the 90th percentile), as in

@@ -172,3 +172,12 @@ cell and tap area, macros and fill excluded.
      - 0
      - 0
      - 11,422
+   * - release-1.3
+     - release 1.3: make signoff (base, then ECO-1) from a clean checkout at 574682f, then both release runs at 5a0f075 (runs/release-1.3.rst); base equal to release 1.2's, ECO-1 equal to eco1-e1
+     - GDS
+     - +242
+     - 0
+     - +12
+     - 30
+     - 0
+     - 11,422

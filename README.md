@@ -25,7 +25,15 @@ order ECO-1, a metal-only ECO that adds `IRQ_STATUS`/`IRQ_ENABLE` bit 3
 
 ## Release 1.3
 
-- Record in `runs/release-1.3.rst`; figures below name their run.
+- Commit `5a0f075`, record in `runs/release-1.3.rst`; figures below name
+  their run.
+- Built from a clean checkout (`574682f`) with an empty `build/` by `make
+  signoff SIGNOFF_THREADS=8` (65.8 min): `SIGNOFF PASS etamine_bgs: 28
+  passed`, then `SIGNOFF PASS etamine_bgs_eco1: 29 passed`; the base's
+  final DEF equal to release 1.2's.
+- Release runs on that build from a checkout of `5a0f075` beside the lock:
+  `SIGNOFF PASS etamine_bgs: 30 passed` and `SIGNOFF PASS
+  etamine_bgs_eco1: 31 passed` (`[frozen]`, lock, record among them).
 - ECO-1 (`eco/README.rst`): the frozen RTL, model and bench patched in the
   build (`eco/eco1.patch`); the change mapped onto 48 spare cells near
   `u_regs` (46 gates, 2 flops), the ties of each cut; 94 nets rerouted,
