@@ -15,6 +15,10 @@ Runs
   placement rebuilds logic cones (``-skip_pin_swap``).
 - Its first route, R7a, was signed off whole (R7a so); every figure below
   is R7a's unless named otherwise.
+- Release 1.2 adds the spare stage ``3_spares`` and ``CTS_SETUP_MARGIN``
+  75 ps (route R10, ``runs/route-r9.rst``); release 1.3 adds the metal-only
+  ECO (``flow/eco.mk``, ``runs/release-1.3.rst``). Sections "Spare
+  islands" and "Metal-only ECO" below.
 - Since release 1.1 the flow also sets the scan-enable tree's leaf nets on
   M2-M3 at placement, and bars DFFLQx4 (route R8,
   ``runs/scan-enable-study.rst``); R8's figures are named R8. R2, R3, rc1 and rc2 figures are the
