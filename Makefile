@@ -66,13 +66,26 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 
+# every tracked .rst parsed by docutils, failing on any warning; and the check
+# seen to fail on a copy of a table that did not parse (exit 1 and a warning line)
+.PHONY: docs-check docs-check-broken
+docs-check:
+	python3 tools/check_docs.py
+
+docs-check-broken:
+	@out=$$(python3 tools/check_docs.py --files tests/docs/broken_table.rst.txt); status=$$?; echo "$$out"; \
+	if [ $$status -ne 1 ]; then echo "docs-check-broken: the check exited $$status on the broken table, not 1"; exit 1; fi; \
+	grep -qE '^tests/docs/broken_table\.rst\.txt:[0-9]+: \((WARNING|ERROR|SEVERE)/[234]\) ' <<< "$$out" || \
+	  { echo "docs-check-broken: the check failed without a warning line"; exit 1; }; \
+	echo "docs-check-broken: the check failed on the broken table, as it must"
+
 # constraints and taps on the placed design
 early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
 # CI: everything that a landing must pass
 test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim \
-  eco1-model eco1-function
+  eco1-model eco1-function docs-check docs-check-broken
 
 # timing and electrical checks on the routed block
 slack: route

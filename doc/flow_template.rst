@@ -473,26 +473,31 @@ reconnecting spare cells, in a folder of its own (``build/ECO/layout``); the
 base's folder is only read. Change order ECO-1 is the first
 (``eco/README.rst``, ``runs/release-1.3.rst``).
 
-=====================  ==============================================================
-step (file)            job
-=====================  ==============================================================
-sources (eco/eco.mk)   the frozen RTL, model and bench copied and patched
-                       (``eco/ECO.patch``); ``design.json`` of the copies
-delta (``eco_map.py``) ``eco/ECO_delta.v``, the patch's next-state functions over
-                       base nets, mapped by gatesyn onto the spare masters alone
-apply                  each delta cell on the nearest free spare of its master, new
-(``eco_apply.tcl``)    registers on spare flops of their domain, ties of the used
-                       spares cut, widened registers' D moved; hold at FF checked,
-                       spare delay buffers in front of a miss; wires of nets that
-                       lost a pin removed
-route (``eco_def.py``  every other net held as special wires in a scratch DEF; the
-hold, ``eco_route``)   changed nets routed alone by laypnr
-splice                 the changed nets' wiring into the patched DEF; fails if any
-(``eco_def.py``)       other net differs from the base's DEF
-final                  read back: opens, rule markers, database, netlist, SPEF,
-(``eco_final.tcl``)    timing; GDS as the base's; mask layers that differ
-                       (``eco_masks.py``)
-=====================  ==============================================================
++------------------------+--------------------------------------------------------------+
+| step (file)            | job                                                          |
++========================+==============================================================+
+| sources (eco/eco.mk)   | the frozen RTL, model and bench copied and patched           |
+|                        | (``eco/ECO.patch``); ``design.json`` of the copies           |
++------------------------+--------------------------------------------------------------+
+| delta (``eco_map.py``) | ``eco/ECO_delta.v``, the patch's next-state functions over   |
+|                        | base nets, mapped by gatesyn onto the spare masters alone    |
++------------------------+--------------------------------------------------------------+
+| apply                  | each delta cell on the nearest free spare of its master, new |
+| (``eco_apply.tcl``)    | registers on spare flops of their domain, ties of the used   |
+|                        | spares cut, widened registers' D moved; hold at FF checked,  |
+|                        | spare delay buffers in front of a miss; wires of nets that   |
+|                        | lost a pin removed                                           |
++------------------------+--------------------------------------------------------------+
+| route (``eco_def.py``  | every other net held as special wires in a scratch DEF; the  |
+| hold, ``eco_route``)   | changed nets routed alone by laypnr                          |
++------------------------+--------------------------------------------------------------+
+| splice                 | the changed nets' wiring into the patched DEF; fails if any  |
+| (``eco_def.py``)       | other net differs from the base's DEF                        |
++------------------------+--------------------------------------------------------------+
+| final                  | read back: opens, rule markers, database, netlist, SPEF,     |
+| (``eco_final.tcl``)    | timing; GDS as the base's; mask layers that differ           |
+|                        | (``eco_masks.py``)                                           |
++------------------------+--------------------------------------------------------------+
 
 - No cell is added, removed, moved or resized; no repair, placement or fill
   step runs. Sign-off's ``[frozen]`` (``base_layers``, ``pins``,

@@ -10,19 +10,19 @@ on ideal clocks, with placement estimates.
 Figures
 -------
 
-==========================================  ====================================
-die                                         217.30 x 144.72 um, notch from (130.46, 86.40)
-cells                                       61,654 (10,763 um2), macros 3,812 um2
-utilization over the L's core (24,838 um2)  58.68%, 59.08% with taps
-SLVT share                                  2,307 of 61,654 cells, 3.74%
-setup at SS after placement                 WNS +265.3 ps, TNS 0
-setup at SS on the trial global route       WNS +242.5 ps, TNS 0
-congestion within 30 um of the inner corner mean 75.5%, p90 91.2%, 0 of 8,426 gcells over 100%
-congestion over the L                       mean 63.9%, p90 88.6%, 0 of 80,787 gcells over 100%
-router's trial                              43 gcells over the adjusted capacity, 29 at the inner corner
-static IR estimate, 3 mW a macro            VDD 1.37%, VSS 1.44%
-scan chains                                 7 on clk_core of 2,196 to 2,197 flops; 1 on hclk of 495
-==========================================  ====================================
+===========================================  ====================================
+die                                          217.30 x 144.72 um, notch from (130.46, 86.40)
+cells                                        61,654 (10,763 um2), macros 3,812 um2
+utilization over the L's core (24,838 um2)   58.68%, 59.08% with taps
+SLVT share                                   2,307 of 61,654 cells, 3.74%
+setup at SS after placement                  WNS +265.3 ps, TNS 0
+setup at SS on the trial global route        WNS +242.5 ps, TNS 0
+congestion within 30 um of the inner corner  mean 75.5%, p90 91.2%, 0 of 8,426 gcells over 100%
+congestion over the L                        mean 63.9%, p90 88.6%, 0 of 80,787 gcells over 100%
+router's trial                               43 gcells over the adjusted capacity, 29 at the inner corner
+static IR estimate, 3 mW a macro             VDD 1.37%, VSS 1.44%
+scan chains                                  7 on clk_core of 2,196 to 2,197 flops; 1 on hclk of 495
+===========================================  ====================================
 
 The placement repair keeps 240 ps of setup in hand (``PLACE_SETUP_MARGIN``),
 which later stages spend (flow/platform/README.rst); the worst path is

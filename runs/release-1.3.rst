@@ -121,22 +121,22 @@ release 1.2; every other step passed.
 Figures
 -------
 
-======================  ============================  ============================
-figure                  ECO-1 (whole run)             base (release 1.2)
-======================  ============================  ============================
-cells added, removed    0, 0                          
+======================  ==============================  ============================
+figure                  ECO-1 (whole run)               base (release 1.2)
+======================  ==============================  ============================
+cells added, removed    0, 0
 cells moved, resized    0, 0
 nets rerouted           94 (goal at most 94)
-setup slack, SS         +242.3 ps                      +242.3 ps
-hold slack, SS / FF     +32.95 / +12.49 ps                       +32.95 / +12.49 ps
-static IR drop          1.70%                         1.70%
-power (workload)        73.33 mW                      73.33 mW
-DRC violations          0 (66 of 330 windows)         0
-LVS                     pass                          pass
-lines, branches         99.8%, 99.5% (patched RTL)                        99.8%, 99.5%
-mutants                 100%, 100% (patched RTL)                        100%, 100%
-rtl check               149 of 49,177 on random cycles                        148 of 49,171 on random cycles
-======================  ============================  ============================
+setup slack, SS         +242.3 ps                       +242.3 ps
+hold slack, SS / FF     +32.95 / +12.49 ps              +32.95 / +12.49 ps
+static IR drop          1.70%                           1.70%
+power (workload)        73.33 mW                        73.33 mW
+DRC violations          0 (66 of 330 windows)           0
+LVS                     pass                            pass
+lines, branches         99.8%, 99.5% (patched RTL)      99.8%, 99.5%
+mutants                 100%, 100% (patched RTL)        100%, 100%
+rtl check               149 of 49,177 on random cycles  148 of 49,171 on random cycles
+======================  ==============================  ============================
 
 What failed or went unchecked
 -----------------------------

@@ -1,5 +1,5 @@
 Route R3: margins from the correlation, ECO on the router's own extraction
-=========================================================================
+==========================================================================
 
 R2's fixes (runs/route-r2.rst) on the same placed database (09:53): setup
 margin after the tree 65 ps, ECO margins 10 ps for setup and hold; the

@@ -1,5 +1,5 @@
 Route R4: ECO hold margin 5 ps, setup margin after the tree 70 ps
-================================================================
+=================================================================
 
 R3's two changes (runs/route-r3.rst) on the same placed database (09:53).
 ``make route`` ran in 24 min at 4 threads, without the GDS, which waited for

@@ -1,5 +1,5 @@
 Route R6: repairs see the scan-enable tree
-=========================================
+==========================================
 
 Route S1's whole sign-off run (runs/signoff-s1.rst) failed electrical on 11
 pins of one scan-enable branch. R6 is the same flow with one change, made by

@@ -104,18 +104,18 @@ Own measurements on route S1
 ``make -f flow/measure/measure.mk measure LAYOUT_DIR=build/r4/layout
 MEASURE_DIR=build/r4/measure`` (OpenRCX of the final database):
 
-======================================  =============  ==========  ======
-figure                                  S1             target      result
-======================================  =============  ==========  ======
-wire capacitance, placement             14.2% / 29.2%  10% / 25%   missed
-wire capacitance, global route          8.1% / 23.9%   10% / 25%   met
-stage slack excess, placement           26.7 ps        38 ps       met
-stage slack excess, after the tree      4.2 ps         38 ps       met
-stage slack excess, global route        4.6 ps         38 ps       met
-clk_core insertion and skew, SS         170 to 198 ps, 28.8 ps
-hclk insertion and skew, SS             84 to 88 ps, 4.4 ps
-IR drop within 30 um of the inner corner  VDD 1.11%, VSS 1.08%   2.5%  met
-======================================  =============  ==========  ======
+========================================  ======================  ==========  ======
+figure                                    S1                      target      result
+========================================  ======================  ==========  ======
+wire capacitance, placement               14.2% / 29.2%           10% / 25%   missed
+wire capacitance, global route            8.1% / 23.9%            10% / 25%   met
+stage slack excess, placement             26.7 ps                 38 ps       met
+stage slack excess, after the tree        4.2 ps                  38 ps       met
+stage slack excess, global route          4.6 ps                  38 ps       met
+clk_core insertion and skew, SS           170 to 198 ps, 28.8 ps
+hclk insertion and skew, SS               84 to 88 ps, 4.4 ps
+IR drop within 30 um of the inner corner  VDD 1.11%, VSS 1.08%    2.5%        met
+========================================  ======================  ==========  ======
 
 Pictures: ``runs/route-s1-routed.png``, ``runs/route-s1-congestion.png``
 (global route).
