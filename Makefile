@@ -127,3 +127,18 @@ eco1-signoff:
 COMMITTED_VIEWS := $(addprefix etamine_bgs,.lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
 views-refresh:
 	cp $(addprefix $(or $(LAYOUT_DIR),$(BUILD)/layout)/views/,$(COMMITTED_VIEWS)) views/
+# The README's size table: synthesis at N_COMP 2, 3 and 4, counted by
+# tools/size_table.py (cells and area with the 11 macros, registers).
+.PHONY: size-table
+size-table:
+	$(MAKE) synth N_COMP=2
+	$(MAKE) synth N_COMP=3
+	$(MAKE) synth N_COMP=4
+	python3 tools/size_table.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  2=build/synth/1_2_yosys.v 3=build/synth/n_comp_3/1_2_yosys.v 4=build/synth/n_comp_4/1_2_yosys.v
+
+# the same for ECO-1's views, into views/eco1/
+.PHONY: eco1-views-refresh
+eco1-views-refresh:
+	cp $(addprefix $(BUILD)/eco1/layout/views/,$(COMMITTED_VIEWS)) views/eco1/

@@ -278,3 +278,45 @@ metal-only ECO. The ECO rows were shown by ECO-1 (``runs/release-1.3.rst``).
      - Only the changed nets are routed, in a scratch session with every other net held as special wires, and their wiring spliced into the patched DEF; the stage fails if any other net's wiring differs.
      - ECO-1: nets rerouted 94, the changed nets of the apply stage; the splice check reads every other net equal to the base's DEF and fails on a copy with one moved (``make eco1-splice-broken``)
      - shown
+
+Review of the plan to route ECO-1 below M5
+------------------------------------------
+
+Findings on the plan to route change order ECO-1 again so that no mask
+above M4 changes (release 1.4, ``runs/release-1.4.rst``; runs E1 to E6 in
+``runs/eco1-m4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Shown by
+     - State
+   * - R5-1
+     - The upper masks change when a changed net is routed anew whole, or when a lost pin's branch is cut where it leaves the rest of the net, which can lie on M5 or above through a V4 cut.
+     - high
+     - No net is routed anew: every changed net keeps its base wiring, held FIXED. A lost pin's branch is cut at the lowest layer that frees the pin: its pieces on M1 to M4 go, its pieces that reach M5 or above stay as stubs, and a cut above M4 is a fault. New wires go on M2 to M4 only (set_net_routing, a die-wide V4 blockage in the router's scratch DEF). The mask check takes the allowed masks as its argument.
+     - release 1.4's mask list: M1 to M4 and V1 to V3 differ, nothing above; the mask check fails on a copy with one M5 shape moved (``make eco1-masks-broken``); ``eco_branches.rpt``: the 18 branches lie on M1 to M4, so no stub stays and the antenna report has no net to read
+     - shown
+   * - R5-2
+     - A trimmed net keeps metal on its old pin, which shorts the pin's new net or shuts its access in, or keeps a piece with no pin.
+     - high
+     - The cut removes every shape on a lost pin (its layer, the layer above and the cut between) and every piece left with no pin or hanging, and checks that none is left; a net that the cut parts is joined again below M5.
+     - ``eco_cut.rpt`` 0 faults; the final read-back's ``check_wiring`` 0 faults and ``drt::check_drc`` 0 markers; sign-off's LVS on release 1.4's ECO
+     - shown
+   * - R5-3
+     - A new branch fails to join the kept wiring (an open), or the router moves the kept wiring to join it.
+     - high
+     - The router loads each changed net's whole base wiring as FIXED wires and adds only what is missing; the splice check proves each kept shape in place in the routed DEF and in the final one, every new shape on M4 or below, and every other net equal to the base.
+     - the splice check fails on a copy with a kept wire of a changed net moved by one track (``make eco1-splice-broken``); release 1.4's read-back ``check_wiring`` and sign-off's LVS
+     - shown
+   * - R5-4
+     - A document that does not parse as reStructuredText hides a table or a heading from its readers, and nothing catches it.
+     - medium
+     - A documents check parses every tracked ``.rst`` with docutils and fails on any warning; it runs in CI.
+     - ``make docs-check`` in ``make test``; ``make docs-check-broken`` sees it fail on the unmended Figures table of release 1.3's record (``runs/docs-check.rst``)
+     - shown

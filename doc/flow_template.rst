@@ -485,17 +485,25 @@ base's folder is only read. Change order ECO-1 is the first
 | apply                  | each delta cell on the nearest free spare of its master, new |
 | (``eco_apply.tcl``)    | registers on spare flops of their domain, ties of the used   |
 |                        | spares cut, widened registers' D moved; hold at FF checked,  |
-|                        | spare delay buffers in front of a miss; wires of nets that   |
-|                        | lost a pin removed                                           |
+|                        | spare delay buffers in front of a miss; every lost pin       |
+|                        | listed, no wire removed                                      |
++------------------------+--------------------------------------------------------------+
+| cut                    | each lost pin's branch listed with its layers, then cut at   |
+| (``eco_wires.py``)     | the lowest layer that frees the pin; nets the cut parts      |
+|                        | listed for the router                                        |
 +------------------------+--------------------------------------------------------------+
 | route (``eco_def.py``  | every other net held as special wires in a scratch DEF; the  |
-| hold, ``eco_route``)   | changed nets routed alone by laypnr                          |
+| hold, ``eco_route``)   | nets that gained a pin, the parted nets and the new nets     |
+|                        | keep their whole wiring as FIXED wires; die-wide V4          |
+|                        | blockage; new wires on M2-M4 (laypnr)                        |
 +------------------------+--------------------------------------------------------------+
-| splice                 | the changed nets' wiring into the patched DEF; fails if any  |
-| (``eco_def.py``)       | other net differs from the base's DEF                        |
+| splice                 | the new wires onto the cut DEF; fails if another net differs |
+| (``eco_wires.py``)     | from the base, a kept shape is not in place, a new shape     |
+|                        | lies above M4 or a changed net has no wiring                 |
 +------------------------+--------------------------------------------------------------+
-| final                  | read back: opens, rule markers, database, netlist, SPEF,     |
-| (``eco_final.tcl``)    | timing; GDS as the base's; mask layers that differ           |
+| final                  | read back: opens, rule markers, antenna report of the nets   |
+| (``eco_final.tcl``)    | with stubs, database, netlist, SPEF, timing; GDS as the      |
+|                        | base's; masks that differ against the allowed list           |
 |                        | (``eco_masks.py``)                                           |
 +------------------------+--------------------------------------------------------------+
 
@@ -512,9 +520,28 @@ base's folder is only read. Change order ECO-1 is the first
   (``tools/eqcheck_notes.rst``). A fresh synthesis of the patched RTL has
   another register structure, and eqcheck found no register relation
   against it.
-- Nets that only gained pins keep their wires and get branches; nets that
-  lost a pin are routed anew. ``ECO_TOP_LAYER`` (M7) bounds the ECO's
-  wires; at M4 the router rerouted every kept net with wire above M4.
+- Layers an ECO may use: M1 to M4 and V1 to V3 (``ECO_WIRE_TOP_LAYER``,
+  ``ECO_ALLOWED_MASKS``), so that a metal fix remakes at most seven masks
+  and never the upper metal. ECO-1 changes exactly these seven
+  (``runs/eco1-m4.rst``): M1 and V1 for each new or freed contact, M2 to M4
+  and V2, V3 for the branches.
+- A lost pin's branch is cut at the lowest layer that frees the pin: every
+  shape on the pin, the branch's pieces on M1 to M4, then vias left without
+  metal on a side, tails and pieces left with no pin. Pieces that reach M5
+  or above stay as stubs, with their landing on M4; a cut above M4 is a
+  fault. Metal over a freed pin goes even where it carries the net on; the
+  parted net is joined again below M5.
+- How a branch joins kept wiring: laypnr's ``detailed_route`` loads a net's
+  sound wires and routes only what is missing, joining the new pin to the
+  net's nearest metal in its range. Kept wiring held FIXED is not moved.
+  Wire above the router's top layer does not count for the net's
+  connection (the router then joins the net's parts again, with loops), so
+  the router keeps M2-M7 and a die-wide V4 blockage in the scratch DEF bars
+  every new via above M4. ROUTED kept wiring was moved, and without the
+  blockage branches joined on M6 by new via stacks (runs E2, E3).
+- Connectivity in the cut and the splice goes by points, as the read-back's
+  ``check_wiring`` reads it: a via that only touches the end of a wire is
+  an open there.
 - Traps met: dont_touch nets refuse new pins (ODB-0373) and pins leaving
   them (ODB-0372): lift it first. A DEF carries no dont_touch: the final
   stage sets it again on the unused spares.

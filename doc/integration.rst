@@ -8,19 +8,22 @@ and SDC; ``make views`` builds them from the routed block.
 Release to integrate
 --------------------
 
-* Chip integration takes release 1.3: release 1.2's base layers with
-  change order ECO-1 (``runs/release-1.3.rst``). Its views are built by
-  ``make eco1-views`` into ``build/eco1/layout/views``; the small ones are
-  committed in ``views/eco1/``.
+* Chip integration takes release 1.4: release 1.2's base layers with
+  change order ECO-1 routed below M5 (``runs/release-1.4.rst``). It
+  supersedes release 1.3, whose ECO-1 remade 13 masks (M1 to M7, V1 to
+  V6); release 1.4 remakes seven (M1 to M4, V1 to V3). Function, cells,
+  ties, ports and the changed-net list are release 1.3's. Its views are
+  built by ``make eco1-views`` into ``build/eco1/layout/views``; the small
+  ones are committed in ``views/eco1/``.
 * What differs from release 1.2: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3
   (commit_done, and ``irq`` with it) and ``REVISION`` at 0x3C
   (0x0000_0102), per "Etamine-BGS interface specification", register map
   and reset protocol. Ports, pins, outline, clock tree and every base-layer
   shape are release 1.2's (sign-off's ``[frozen]``).
-* Masks: only the metal and via layers that ``eco_masks.txt`` lists differ
-  from release 1.2 (the README gives them); the front-end masks are
-  release 1.2's.
-* Views of release 1.3 against release 1.2's (``views/eco1/`` and
+* Masks: M1, M2, M3, M4, V1, V2 and V3 differ from release 1.2
+  (``eco_masks.txt``, checked against that list); V4 to V8, M5 to M9 and
+  every front-end mask are release 1.2's.
+* Views of release 1.4 against release 1.2's (``views/eco1/`` and
   ``views/``): both SDC files equal byte for byte; the LEF abstract holds
   the same lines in another order (the supply pins first, as the ECO's
   database is read from its DEF); the Liberty views differ in table

@@ -42,9 +42,27 @@ ECO_NETMAP = $(LAYOUT_ROOT)/eco/$(ECO_NAME)_nets.txt
 # placement estimates, else it gets spare delay buffers; the base keeps
 # ECO_HOLD_MARGIN (5 ps) on its own extraction.
 export ECO_HOLD_RESERVE = 10
-# Top layer of the ECO's wires: the changed mask layers are M1 (via pads)
-# to this one and the vias between them.
-export ECO_TOP_LAYER = M7
+# Top layer of the ECO's new wires and of its cuts: a metal fix pays for
+# each mask it changes, so the branches to new pins, the new nets and the
+# cuts of lost pins stay on M1 to this layer and the vias between them
+# (V1 to V3), and the masks above stay the base's.
+export ECO_WIRE_TOP_LAYER = M4
+# The mask layers that may differ from the base's: the metals and vias up to
+# ECO_WIRE_TOP_LAYER. The mask check fails on any other.
+ECO_ALLOWED_MASKS = M1 M2 M3 M4 V1 V2 V3
+# The router's scratch DEF (eco_def.py hold) keeps a routed net's whole
+# wiring on the net as FIXED wires, and the router's top layer is
+# ECO_WIRE_TOP_LAYER: it then joins each new branch to the kept wiring on
+# that layer or below and moves none of it. Tried and left (runs/eco1-m4.rst):
+# ROUTED kept wiring, which the router moved and joined on M5 and M6; FIXED
+# wiring under the full layer range, which it joined on M5 and M6 by new
+# via stacks; ECO_SPLIT_UPPER = 1, the wiring above held as a net of its own,
+# which parted the kept wiring into islands that the router joined again.
+ECO_SPLIT_UPPER ?= 0
+ECO_BLOCK_LAYERS ?= V4
+export ECO_ROUTER_TOP_LAYER ?= $(MAX_ROUTING_LAYER)
+# cell LEFs, for the pins that the cut frees
+ECO_CELL_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # spare masters that the delta may use: every combinational role of the
 # islands but the delay buffers, which hold repair keeps
@@ -71,20 +89,40 @@ $(ECO_DIR)/eco_apply.def: $(ECO_DIR)/delta.tsv $(ECO_NETMAP) $(ECO_BASE_DIR)/6_f
 	  $(PNR) $(STAGES_DIR)/eco_apply.tcl 2>&1 | tee $(ECO_DIR)/eco_apply.log
 eco1-apply: $(ECO_DIR)/eco_apply.def
 
-# the changed nets routed alone, then spliced into the patched DEF
-$(ECO_DIR)/scratch.def: $(ECO_DIR)/eco_apply.def $(STAGES_DIR)/eco_def.py
-	python3 $(STAGES_DIR)/eco_def.py hold --def $< --changed $(ECO_DIR)/eco_changed_nets.txt --lef $(TECH_LEF) --out $@
+# Each lost pin's branch, listed before the cut (the layers it touches),
+# then cut at the lowest layer that frees the pin (eco_wires.py cut).
+$(ECO_DIR)/eco_branches.rpt: $(ECO_DIR)/eco_apply.def $(STAGES_DIR)/eco_wires.py
+	python3 $(STAGES_DIR)/eco_wires.py branches --def $< --lost $(ECO_DIR)/eco_lost_pins.txt --tech-lef $(TECH_LEF) \
+	  $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) --cut-top-layer $(ECO_WIRE_TOP_LAYER) --report $@.tmp
+	mv $@.tmp $@
+$(ECO_DIR)/eco_cut.def: $(ECO_DIR)/eco_apply.def $(ECO_DIR)/eco_branches.rpt $(STAGES_DIR)/eco_wires.py
+	python3 $(STAGES_DIR)/eco_wires.py cut --def $< --lost $(ECO_DIR)/eco_lost_pins.txt --tech-lef $(TECH_LEF) \
+	  $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) --cut-top-layer $(ECO_WIRE_TOP_LAYER) \
+	  --report $(ECO_DIR)/eco_cut.rpt --cuts $(ECO_DIR)/eco_cuts.txt --stubs $(ECO_DIR)/eco_stubs.txt \
+	  --rejoin $(ECO_DIR)/eco_rejoin_nets.txt --out $@
+
+# the nets that gained a pin, and the new ones, routed with every other net
+# held; then spliced into the cut DEF and checked
+$(ECO_DIR)/scratch.def: $(ECO_DIR)/eco_cut.def $(ECO_BASE_DIR)/6_final.def $(STAGES_DIR)/eco_def.py
+	python3 $(STAGES_DIR)/eco_def.py hold --def $< --changed $(ECO_DIR)/eco_changed_nets.txt --lef $(TECH_LEF) \
+	  --base $(ECO_BASE_DIR)/6_final.def --rejoin $(ECO_DIR)/eco_rejoin_nets.txt --routed-list $(ECO_DIR)/eco_routed_nets.txt \
+	  --top-layer $(ECO_WIRE_TOP_LAYER) --split-upper $(ECO_SPLIT_UPPER) \
+	  --block-layers "$(ECO_BLOCK_LAYERS)" --out $@
 $(ECO_DIR)/scratch_routed.def: $(ECO_DIR)/scratch.def $(STAGES_DIR)/eco_route.tcl $(STAGE_COMMON)
 	set -o pipefail; cd $(ECO_DIR) && ECO_DIR=$(ECO_DIR) ECO_SCRATCH_DEF=$< ECO_ROUTED_DEF=$@ \
+	  ECO_ROUTED_LIST=$(ECO_DIR)/eco_routed_nets.txt \
 	  $(PNR) $(STAGES_DIR)/eco_route.tcl 2>&1 | tee $(ECO_DIR)/eco_route.log
-$(ECO_DIR)/6_final.def: $(ECO_DIR)/scratch_routed.def $(ECO_BASE_DIR)/6_final.def $(STAGES_DIR)/eco_def.py
-	python3 $(STAGES_DIR)/eco_def.py splice --def $(ECO_DIR)/eco_apply.def --routed $< --base $(ECO_BASE_DIR)/6_final.def \
-	  --changed $(ECO_DIR)/eco_changed_nets.txt --report $(ECO_DIR)/eco_splice.rpt --out $@
+ECO_SPLICE = python3 $(STAGES_DIR)/eco_wires.py splice --routed $(ECO_DIR)/scratch_routed.def \
+  --base $(ECO_BASE_DIR)/6_final.def --changed $(ECO_DIR)/eco_changed_nets.txt --cuts $(ECO_DIR)/eco_cuts.txt \
+  --tech-lef $(TECH_LEF) --top-layer $(ECO_WIRE_TOP_LAYER) $(addprefix --cell-lef ,$(ECO_CELL_LEFS))
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/scratch_routed.def $(ECO_DIR)/eco_cut.def $(ECO_BASE_DIR)/6_final.def $(STAGES_DIR)/eco_wires.py
+	$(ECO_SPLICE) --cut-def $(ECO_DIR)/eco_cut.def --report $(ECO_DIR)/eco_splice.rpt --out $@
 eco1-route: $(ECO_DIR)/6_final.def
 
 # read back, checked, extracted and timed
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def $(STAGES_DIR)/eco_final.tcl $(ROUTE_COMMON)
 	set -o pipefail; cd $(ECO_DIR) && RESULTS_DIR=$(ECO_DIR) ECO_FINAL_DEF=$< ECO_UNUSED_SPARES=$(ECO_DIR)/eco_spares_unused.csv \
+	  ECO_STUBS=$(ECO_DIR)/eco_stubs.txt \
 	  $(PNR) $(STAGES_DIR)/eco_final.tcl 2>&1 | tee $(ECO_DIR)/eco_final.log
 
 # The base's synthesized netlist with the same delta: new registers named as
@@ -105,17 +143,24 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(STAGES_DIR)/6_gds.py
 # the mask layers that differ from the base
 $(ECO_DIR)/eco_masks.txt: $(ECO_DIR)/6_final.gds $(ECO_BASE_DIR)/6_final.gds $(STAGES_DIR)/eco_masks.py
 	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $< \
-	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed "$(ECO_ALLOWED_MASKS)" --out $@
 eco1-masks: $(ECO_DIR)/eco_masks.txt
 
-# The mask check must fail on the ECO's GDS with one cell moved by a site.
+# The mask check must fail on the ECO's GDS with one cell moved by a site,
+# and on a copy with one M5 shape moved (a layer outside ECO_ALLOWED_MASKS).
 eco1-masks-broken: $(ECO_DIR)/6_final.gds
 	@mkdir -p $(ECO_DIR)/broken
 	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks_break.py --gds $< --out $(ECO_DIR)/broken/6_final.gds
 	@if $(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $(ECO_DIR)/broken/6_final.gds \
-	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/broken/eco_masks.txt > /dev/null; then \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed "$(ECO_ALLOWED_MASKS)" --out $(ECO_DIR)/broken/eco_masks.txt > /dev/null; then \
 	  echo "eco1-masks-broken: the mask check passed a moved cell"; exit 1; fi
 	@grep '^FAULT' $(ECO_DIR)/broken/eco_masks.txt && echo "eco1-masks-broken: the mask check failed on a moved cell, as it must"
+	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks_break.py --gds $< --layer M5 --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --out $(ECO_DIR)/broken/6_final_m5.gds
+	@if $(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $(ECO_DIR)/broken/6_final_m5.gds \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed "$(ECO_ALLOWED_MASKS)" --out $(ECO_DIR)/broken/eco_masks_m5.txt > /dev/null; then \
+	  echo "eco1-masks-broken: the mask check passed a moved M5 shape"; exit 1; fi
+	@grep '^FAULT.*M5' $(ECO_DIR)/broken/eco_masks_m5.txt && echo "eco1-masks-broken: the mask check failed on a moved M5 shape, as it must"
 
 # The spare check on the ECO's database: the unused spares as in the base
 $(ECO_DIR)/6_final_spare_check.rpt: $(ECO_DIR)/6_final.odb $(STAGES_DIR)/spare_check.tcl $(STAGES_DIR)/spares.tcl
@@ -123,6 +168,23 @@ $(ECO_DIR)/6_final_spare_check.rpt: $(ECO_DIR)/6_final.odb $(STAGES_DIR)/spare_c
 	  SPARE_USED=$(ECO_DIR)/eco_spares_used.txt SPARE_REPORT=$@.tmp \
 	  $(PNR) $(STAGES_DIR)/spare_check.tcl 2>&1 | tee $(ECO_DIR)/6_final_spare_check.log
 	mv $@.tmp $@
+
+# The stubs' share of their nets' capacitance: the final DEF and a copy
+# without the stubs, each extracted by OpenRCX (flow/measure/extract.tcl).
+ECO_EXTRACT = TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" RCX_RULES=$(RCX_RULES) \
+  openroad -exit -no_init -no_splash -threads $(THREADS) $(LAYOUT_ROOT)/flow/measure/extract.tcl
+$(ECO_DIR)/eco_stub_cap.rpt: $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_cut.def $(STAGES_DIR)/eco_wires.py $(STAGES_DIR)/eco_stub_cap.py
+	@mkdir -p $(ECO_DIR)/stubs
+	@if ! grep -qv '^#' $(ECO_DIR)/eco_stubs.txt; then \
+	  python3 $(STAGES_DIR)/eco_stub_cap.py --stubs $(ECO_DIR)/eco_stubs.txt --out $@; exit $$?; fi; \
+	python3 $(STAGES_DIR)/eco_wires.py strip --def $(ECO_DIR)/6_final.def --shapes $(ECO_DIR)/eco_stubs.txt \
+	  --tech-lef $(TECH_LEF) --out $(ECO_DIR)/stubs/no_stubs.def && \
+	cd $(ECO_DIR)/stubs && MEASURE_DEF=$(ECO_DIR)/6_final.def MEASURE_SPEF=$(ECO_DIR)/stubs/with_stubs.spef \
+	  $(ECO_EXTRACT) > $(ECO_DIR)/stubs/with_stubs.log 2>&1 && \
+	MEASURE_DEF=$(ECO_DIR)/stubs/no_stubs.def MEASURE_SPEF=$(ECO_DIR)/stubs/no_stubs.spef \
+	  $(ECO_EXTRACT) > $(ECO_DIR)/stubs/no_stubs.log 2>&1 && \
+	python3 $(STAGES_DIR)/eco_stub_cap.py --with-stubs $(ECO_DIR)/stubs/with_stubs.spef \
+	  --without-stubs $(ECO_DIR)/stubs/no_stubs.spef --stubs $(ECO_DIR)/eco_stubs.txt --out $@
 
 eco1-synth-netlist: $(ECO_DIR)/eco_synth.v
 
@@ -132,19 +194,30 @@ eco1-views: $(ECO_DIR)/6_final.gds
 	+$(MAKE) --no-print-directory -f $(ROUTE_MK) ROUTE_INNER=1 LAYOUT_INNER=1 LAYOUT_DIR=$(ECO_DIR) \
 	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds views
 
-eco1-layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_masks.txt $(ECO_DIR)/6_final_spare_check.rpt $(ECO_DIR)/eco_synth.v
+eco1-layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_masks.txt $(ECO_DIR)/6_final_spare_check.rpt $(ECO_DIR)/eco_synth.v \
+  $(ECO_DIR)/eco_stub_cap.rpt
 
 # The splice check must fail on a patched DEF in which one other net's wire
-# moved: a copy with the first held net's first coordinate shifted by one
-# track.
-eco1-splice-broken: $(ECO_DIR)/scratch_routed.def
-	python3 $(STAGES_DIR)/eco_def.py shift --def $(ECO_DIR)/eco_apply.def --changed $(ECO_DIR)/eco_changed_nets.txt \
-	  --out $(ECO_DIR)/broken/eco_apply.def
-	@if python3 $(STAGES_DIR)/eco_def.py splice --def $(ECO_DIR)/broken/eco_apply.def --routed $< \
-	    --base $(ECO_BASE_DIR)/6_final.def --changed $(ECO_DIR)/eco_changed_nets.txt \
+# moved (a copy of the cut DEF with the first held net's first coordinate
+# shifted by one track), and on a routed DEF in which one kept segment of a
+# changed net moved by one track.
+eco1-splice-broken: $(ECO_DIR)/scratch_routed.def $(ECO_DIR)/eco_cut.def
+	python3 $(STAGES_DIR)/eco_def.py shift --def $(ECO_DIR)/eco_cut.def --changed $(ECO_DIR)/eco_changed_nets.txt \
+	  --out $(ECO_DIR)/broken/eco_cut.def
+	@if $(ECO_SPLICE) --cut-def $(ECO_DIR)/broken/eco_cut.def \
 	    --report $(ECO_DIR)/broken/eco_splice.rpt --out $(ECO_DIR)/broken/6_final.def; then \
 	  echo "eco1-splice-broken: the splice passed a moved net"; exit 1; fi
 	@grep '^FAULT net .* differs from the base' $(ECO_DIR)/broken/eco_splice.rpt && \
 	  echo "eco1-splice-broken: the splice failed on a moved net, as it must"
+	python3 $(STAGES_DIR)/eco_wires.py move --routed $(ECO_DIR)/scratch_routed.def --base $(ECO_BASE_DIR)/6_final.def \
+	  --changed $(ECO_DIR)/eco_changed_nets.txt --tech-lef $(TECH_LEF) --out $(ECO_DIR)/broken/scratch_routed.def
+	@if python3 $(STAGES_DIR)/eco_wires.py splice --routed $(ECO_DIR)/broken/scratch_routed.def \
+	    --base $(ECO_BASE_DIR)/6_final.def --changed $(ECO_DIR)/eco_changed_nets.txt --cuts $(ECO_DIR)/eco_cuts.txt \
+	    --tech-lef $(TECH_LEF) --top-layer $(ECO_WIRE_TOP_LAYER) $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) \
+	    --cut-def $(ECO_DIR)/eco_cut.def \
+	    --report $(ECO_DIR)/broken/eco_splice_kept.rpt --out $(ECO_DIR)/broken/6_final_kept.def; then \
+	  echo "eco1-splice-broken: the splice passed a moved kept segment"; exit 1; fi
+	@grep '^FAULT changed net .* is not in place' $(ECO_DIR)/broken/eco_splice_kept.rpt && \
+	  echo "eco1-splice-broken: the splice failed on a moved kept segment, as it must"
 
 endif

@@ -5,10 +5,12 @@
 # registers become spare flops of their domain (already on its tree and
 # chain); the ties of every spare used are cut. A hold miss at FF on an
 # endpoint the ECO feeds gets spare delay buffers in front of it. Every net
-# whose pins changed loses its wires, for eco_route.
+# whose pins changed keeps its wires; the pins each net lost are listed for
+# the cut (eco_wires.py), which frees them below the upper masks.
 # Reads ECO_BASE_DIR (its 6_final.odb), ECO_SPARE_LIST, ECO_DELTA (cells of
 # delta_cells.py), ECO_NETMAP; writes into ECO_DIR: eco_apply.odb and .def,
-# eco_changed_nets.txt, eco_spares_used.txt, eco_spares_unused.csv.
+# eco_changed_nets.txt, eco_lost_pins.txt, eco_spares_used.txt,
+# eco_spares_unused.csv.
 source [file join [file dirname [info script]] 4_common.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 
@@ -162,18 +164,19 @@ proc take_spare {key target purpose} {
   return [find_inst $best]
 }
 
-# Changed nets: every net whose pins changed. Those that lost a pin lose
-# their wires and are routed anew; those that only gained pins keep theirs,
-# and the router adds the branches, so that their upper-layer wiring and
-# its masks stay as they were.
+# Changed nets: every net whose pins changed. All keep their wires: a net
+# that lost a pin has that pin's branch cut after this step (eco_wires.py),
+# and the router adds the branches to new pins, so that upper-layer wiring
+# and its masks stay as they were. Each lost pin is recorded before it is
+# disconnected.
 set changed {}
-set lost {}
+set lost_pins {}
 proc mark_changed {net} {
   dict set ::changed [$net getName] 1
 }
-proc mark_lost {net} {
+proc mark_lost {net iterm} {
   mark_changed $net
-  dict set ::lost [$net getName] 1
+  lappend ::lost_pins [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
 # A spare's ties are cut: its inputs leave the island's tie nets, whose
@@ -187,7 +190,7 @@ proc cut_ties {inst} {
     }
     if {[regexp {_tie(hi|lo)$} [$net getName]]} {
       $net setDoNotTouch 0
-      mark_lost $net
+      mark_lost $net $iterm
       $iterm disconnect
     }
   }
@@ -247,7 +250,7 @@ foreach cell [lsort [dict keys $cell_master]] {
       error "eco_apply: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin for $cell"
     }
     if {[$iterm getNet] ne "NULL"} {
-      mark_lost [$iterm getNet]
+      mark_lost [$iterm getNet] $iterm
       $iterm disconnect
     }
     $iterm connect $net
@@ -266,7 +269,7 @@ foreach entry $netmap {
     }
     setd {
       set iterm [[find_inst $object] findITerm D]
-      mark_lost [$iterm getNet]
+      mark_lost [$iterm getNet] $iterm
       $iterm disconnect
       $iterm connect [dict get $delta_net $port]
       mark_changed [dict get $delta_net $port]
@@ -314,21 +317,19 @@ foreach endpoint $endpoints {
     $iterm disconnect
     $iterm connect $fresh
     [$buffer findITerm Y] connect $fresh
-    mark_lost $net
+    mark_lost $net $iterm
     mark_changed $fresh
   }
 }
 
-# wires of every net that lost a pin go; nets that only gained pins, and
-# all the others, keep theirs
-set rerouted 0
-foreach name [dict keys $lost] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+# the lost pins, for the cut
+set file [open [file join $eco_dir eco_lost_pins.txt] w]
+puts $file "# net instance pin: a pin that the net lost, written by eco_apply.tcl"
+foreach entry [lsort -unique $lost_pins] {
+  puts $file [join $entry " "]
 }
+close $file
+set lost_nets [lsort -unique [lmap entry $lost_pins {lindex $entry 0}]]
 
 set file [open [file join $eco_dir eco_changed_nets.txt] w]
 puts $file [join [lsort [dict keys $changed]] \n]
@@ -349,7 +350,7 @@ foreach entry $spares {
   }
 }
 write_spare_list [file join $eco_dir eco_spares_unused.csv] $unused
-puts "eco_apply: [dict size $used] spares used ([dict size $registers] flops, $delay_buffers delay buffers), [dict size $changed] nets changed, $rerouted of them stripped of their wires"
+puts "eco_apply: [dict size $used] spares used ([dict size $registers] flops, $delay_buffers delay buffers), [dict size $changed] nets changed, [llength $lost_nets] of them lost [llength [lsort -unique $lost_pins]] pins"
 
 # The floorplan's properties on the block (the notch), which a DEF does not
 # carry, for the final stage to set again

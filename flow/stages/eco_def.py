@@ -1,21 +1,23 @@
 #!/usr/bin/env python3
 """DEF steps of a metal-only ECO's routing.
 
-hold:   the patched DEF with every net but the changed ones moved to
-        SPECIALNETS, its wiring as special wires (each wire at its layer's
-        width, extended by half of it as regular wires are; vias; patches as
-        rectangles), so that a router holds it fixed and routes the changed
-        nets alone.
-splice: the patched DEF with the changed nets' wiring taken from the routed
-        scratch DEF; then every other net must be, text for text, as in the
-        base DEF, and every changed net of two pins or more must have wiring.
-        Exits 1 otherwise, naming the nets.
+hold:   the cut DEF with every net but those to route moved to SPECIALNETS,
+        its wiring as special wires (each wire at its layer's width, extended
+        by half of it as regular wires are; vias; patches as rectangles), so
+        that a router holds it fixed. Left to route: the changed nets that
+        gained a pin, with their kept wiring, the nets that the cut parted, and
+        the new nets.
 shift:  a broken copy for the splice check: one other net's wire moved.
+The splice and its check are eco_wires.py's.
 """
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_wires  # noqa: E402
 
 
 def fail(message):
@@ -130,6 +132,10 @@ def read_changed(path):
     return set(names)
 
 
+def pins_of(entry):
+    return set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+ ROUTED")[0]))
+
+
 def hold(args):
     text = open(args.def_file).read()
     changed = read_changed(args.changed)
@@ -139,60 +145,60 @@ def hold(args):
     missing = changed - set(items)
     if missing:
         fail(f"changed nets not in the DEF: {sorted(missing)[:5]}")
-    kept = [items[name] for name in order if name in changed]
-    held = [special_wiring(name, items[name], widths) for name in order if name not in changed]
+    # Routed: the changed nets that gained a pin, and the new nets. A net
+    # that only lost pins is complete after its cut, and is held.
+    _, base_items = entries(section(open(args.base).read(), "NETS").group(2))
+    routed = {name for name in changed
+              if name not in base_items or pins_of(items[name]) - pins_of(base_items[name])}
+    # and the nets whose cut parted them, for the router to join again
+    routed |= {line.strip() for line in open(args.rejoin) if line.strip()}
+    open(args.routed_list, "w").write("\n".join(sorted(routed)) + "\n")
+    # A routed net keeps its wiring on ECO_WIRE_TOP_LAYER and below as FIXED
+    # wires of its own, which the router joins and does not move; the
+    # wiring above goes to a held special net of its own name, which the
+    # router can neither join nor move, so that no branch lands above.
+    geometry = eco_wires.Geometry(eco_wires.lef_layers(eco_wires.read_lef_text(args.lef)),
+                                  {**eco_wires.lef_vias(eco_wires.read_lef_text(args.lef), eco_wires.def_units(text)),
+                                   **eco_wires.def_vias(text)}, eco_wires.def_units(text))
+    top_rank = eco_wires.layer_rank(args.top_layer)
+    kept = []
+    uppers = []
+    for number, name in enumerate(sorted(routed, key=order.index)):
+        head = eco_wires.wiring_statements(items[name])[0].rstrip()
+        if args.split_upper:
+            low, high = eco_wires.split_low_high(geometry, items[name], top_rank)
+        else:
+            low, high = [statement.text for statement in eco_wires.wiring_statements(items[name])[1]], []
+        text_low = head + (f"\n      + {args.kept_type} " + "\n      NEW ".join(low) if low else "") + " ;"
+        kept.append(text_low)
+        if high:
+            upper = f"- eco_hold_{number} + USE SIGNAL\n      + ROUTED " + "\n      NEW ".join(high) + " ;"
+            uppers.append(special_wiring(f"eco_hold_{number}", upper, widths))
+    held = [special_wiring(name, items[name], widths) for name in order if name not in routed] + uppers
     text = text[:nets.start()] + f"NETS {len(kept)} ;\n" + "\n".join(kept) + "\nEND NETS\n" + text[nets.end():]
     special = section(text, "SPECIALNETS")
     count = int(special.group(1)) + len(held)
     body = special.group(2).rstrip("\n") + "\n" + "\n".join(held) + "\n"
     text = text[:special.start()] + f"SPECIALNETS {count} ;\n" + body + "END SPECIALNETS\n" + text[special.end():]
-    open(args.out, "w").write(text)
-    print(f"eco_def hold: {len(held)} nets held as special wires, {len(kept)} changed nets left to route")
-
-
-def splice(args):
-    patched = open(args.def_file).read()
-    routed = open(args.routed).read()
-    base = open(args.base).read()
-    changed = read_changed(args.changed)
-    nets = section(patched, "NETS")
-    order, items = entries(nets.group(2))
-    _, routed_items = entries(section(routed, "NETS").group(2))
-    _, base_items = entries(section(base, "NETS").group(2))
-    faults = []
-    for name in sorted(changed):
-        if name not in routed_items:
-            faults.append(f"changed net {name} is not in the routed DEF")
-            continue
-        head_patched = items[name].split("+ ROUTED")[0].rstrip(" ;\n")
-        head_routed = routed_items[name].split("+ ROUTED")[0].rstrip(" ;\n")
-        if head_patched != head_routed:
-            faults.append(f"changed net {name} has other pins in the routed DEF")
-        pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", head_patched))
-        if pins >= 2 and "+ ROUTED" not in routed_items[name]:
-            faults.append(f"changed net {name} ({pins} pins) has no wiring")
-        items[name] = routed_items[name]
-    same = 0
-    for name in order:
-        if name in changed:
-            continue
-        if base_items.get(name) != items[name]:
-            faults.append(f"net {name} differs from the base")
+    # Die-wide blockages on the cut layers above the ECO's wires: the router
+    # keeps every layer in its view, so that wiring above counts for the
+    # nets' connection, but can place no via there, so no branch lands above.
+    if args.block_layers:
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+        if not die:
+            fail("no DIEAREA of two points")
+        x1, y1, x2, y2 = die.groups()
+        rows = [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;" for layer in args.block_layers.split()]
+        blockages = re.search(r"^BLOCKAGES (\d+) ;\n", text, re.M)
+        if blockages:
+            count = int(blockages.group(1)) + len(rows)
+            text = text[:blockages.start()] + f"BLOCKAGES {count} ;\n" + "\n".join(rows) + "\n" + text[blockages.end():]
         else:
-            same += 1
-    for name in base_items:
-        if name not in items:
-            faults.append(f"net {name} of the base is gone")
-    text = patched[:nets.start()] + f"NETS {len(order)} ;\n" + "\n".join(items[name] for name in order) \
-        + "\nEND NETS\n" + patched[nets.end():]
-    lines = [f"eco_def splice: {len(changed)} changed nets spliced, {same} other nets equal to the base, "
-             f"{len(faults)} faults"]
-    lines += [f"FAULT {fault}" for fault in faults]
-    open(args.report, "w").write("\n".join(lines) + "\n")
-    print("\n".join(lines[:21]))
-    if faults:
-        sys.exit(1)
+            end = text.index("\nEND DESIGN")
+            text = text[:end] + f"\nBLOCKAGES {len(rows)} ;\n" + "\n".join(rows) + "\nEND BLOCKAGES" + text[end:]
     open(args.out, "w").write(text)
+    print(f"eco_def hold: {len(held)} nets held as special wires ({len(changed) - len(routed)} of them changed and cut only, "
+          f"{len(uppers)} the upper wiring of routed nets), {len(kept)} changed nets left to route")
 
 
 def shift(args):
@@ -229,20 +235,21 @@ def main():
     step.add_argument("--def", dest="def_file", required=True)
     step.add_argument("--changed", required=True)
     step.add_argument("--lef", required=True, help="technology LEF, for the layers' widths")
-    step.add_argument("--out", required=True)
-    step = sub.add_parser("splice")
-    step.add_argument("--def", dest="def_file", required=True, help="patched DEF, changed nets unrouted")
-    step.add_argument("--routed", required=True, help="scratch DEF after routing")
-    step.add_argument("--base", required=True, help="the base's final DEF")
-    step.add_argument("--changed", required=True)
-    step.add_argument("--report", required=True)
+    step.add_argument("--base", required=True, help="the base's final DEF, for the pins each net had")
+    step.add_argument("--rejoin", required=True, help="nets that the cut parted (eco_wires.py cut)")
+    step.add_argument("--top-layer", default="M4", help="top layer of the ECO's wires")
+    step.add_argument("--split-upper", type=int, default=1, help="1: the wiring above the top layer held apart")
+    step.add_argument("--block-layers", default="", help="layers blocked over the whole die, such as V4")
+    step.add_argument("--kept-type", default="FIXED", choices=["FIXED", "ROUTED"],
+                      help="wiring type of a routed net's kept wiring in the scratch DEF")
+    step.add_argument("--routed-list", required=True, help="written: the nets left to route")
     step.add_argument("--out", required=True)
     step = sub.add_parser("shift")
     step.add_argument("--def", dest="def_file", required=True)
     step.add_argument("--changed", required=True)
     step.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"hold": hold, "splice": splice, "shift": shift}[args.step](args)
+    {"hold": hold, "shift": shift}[args.step](args)
 
 
 if __name__ == "__main__":

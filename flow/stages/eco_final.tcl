@@ -35,6 +35,37 @@ if {$opens > 0 || $markers > 0} {
   error "eco_final: the spliced layout has $opens wiring faults and $markers rule markers"
 }
 
+# Antenna report of the router for each net that keeps stubs of a cut
+# branch (sign-off has no antenna check on this kit); the count is recorded,
+# the ratios read from the report.
+set stub_nets {}
+set file [open [env_value ECO_STUBS]]
+foreach line [split [read $file] \n] {
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    lappend stub_nets [lindex $line 0]
+  }
+}
+close $file
+set report [open [file join $results eco_final_antenna.rpt] w]
+set antenna_total 0
+foreach name [lsort -unique $stub_nets] {
+  set part [file join $results eco_antenna_net.rpt]
+  file delete $part
+  set count [check_antennas -verbose -net $name -report_file $part]
+  incr antenna_total $count
+  puts $report "net $name: $count antenna violations"
+  if {[file exists $part]} {
+    set in [open $part]
+    puts $report [read $in]
+    close $in
+    file delete $part
+  } else {
+    puts $report "(no report written)"
+  }
+}
+close $report
+puts "eco_final: [llength [lsort -unique $stub_nets]] nets with stubs, $antenna_total antenna violations"
+
 # DEF carries no dont_touch: the spares left unused, and their tie nets,
 # get it back as the base had it, so that a later ECO starts alike
 set kept 0

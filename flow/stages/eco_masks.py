@@ -4,8 +4,9 @@ The cells must match: the same child cells with the same content, and the
 same instances in the top cell, so that no front-end shape moved; then each
 layer of the top cell's own shapes is compared by XOR. Writes one line a
 differing layer and fails if a cell or an instance differs, or if a layer
-outside the routing layers (metal and via) differs. Run with a Python that
-has the klayout module."""
+outside the allowed masks (--allowed: mask names such as M1 V1; by default
+every metal and via) differs. Run with a Python that has the klayout
+module."""
 
 import argparse
 import re
@@ -39,8 +40,13 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--lyp", required=True, help="the kit's layer properties, for layer names")
+    parser.add_argument("--allowed", default=None,
+                        help="mask layers that may differ, as names (M1 M2 V1 ...); default every metal and via")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    allowed = None if args.allowed is None else set(args.allowed.split())
+    if allowed is not None and (not allowed or not all(is_routing(f"{name} x") for name in allowed)):
+        fail(f"--allowed names no routing layer: {args.allowed!r}")
     names = layer_names(args.lyp)
 
     base = db.Layout()
@@ -122,7 +128,12 @@ def main():
         lines.append(f"{key[0]}/{key[1]} {name}: {difference.count()} shapes differ, {area:.3f} um2")
         if not is_routing(name):
             faults.append(f"layer {key[0]}/{key[1]} differs and is not a routing layer")
-    report = [f"eco_masks: {len(lines)} layers differ between {args.base} and {args.eco}"] + lines
+        elif allowed is not None and name.split()[0] not in allowed:
+            faults.append(f"layer {key[0]}/{key[1]} {name} differs and is not an allowed mask "
+                          f"({' '.join(sorted(allowed))})")
+    masks = sorted({line.split()[1] for line in lines}, key=lambda m: (m[0], int(m[1:])) if m[1:].isdigit() else (m, 0))
+    report = [f"eco_masks: {len(lines)} layers differ between {args.base} and {args.eco}; masks: {' '.join(masks) or 'none'}"
+              + ("" if allowed is None else f"; allowed: {' '.join(sorted(allowed))}")] + lines
     report += [f"FAULT {fault}" for fault in faults]
     open(args.out, "w").write("\n".join(report) + "\n")
     print("\n".join(report))
