@@ -71,7 +71,9 @@ Sizing
 ------
 
 ``N_COMP`` was set from the first full synthesis (``make synth``, 4 threads,
-RTL of 08:44):
+RTL as of 08:44 on 2026-12-21, the last commit then being ``ff35677``; the
+present RTL's figures, from ``make size-table`` at ``12e39b4``, are in the
+README's size table):
 
 .. list-table::
    :header-rows: 1

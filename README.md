@@ -126,9 +126,13 @@ typical-only views and are estimates.
 
 | N_COMP | Cells | Registers | Area (um2) | Run |
 |---|---|---|---|---|
-| 2 | 57,911 | 15,790 | 12,913 | `make synth N_COMP=2`, RTL of 08:44 |
-| 3 | 60,214 | 16,351 | 13,280 | `make synth N_COMP=3`, same RTL |
-| 4 | 61,592 | 16,587 | 13,467 | `make synth N_COMP=4`, same RTL |
+| 2 | 57,912 | 15,872 | 13,099 | `make size-table` at commit `12e39b4` (RTL `349e8e0`) |
+| 3 | 61,206 | 16,433 | 13,533 | same run |
+| 4 | 61,791 | 16,669 | 13,664 | same run |
+
+Cells and area count the 11 SRAM macros (3,812 um2); registers are flip-flops
+and scan flops of the synthesized netlist (`tools/size_table.py`). The first
+sizing of the plan (`doc/plan.rst`, Sizing) was made on an earlier RTL.
 
 | Spares (counted apart) | Cells | Area (um2) | Share of the synthesized 9,287 um2 | Run |
 |---|---|---|---|---|
