@@ -79,13 +79,19 @@ docs-check-broken:
 	  { echo "docs-check-broken: the check failed without a warning line"; exit 1; }; \
 	echo "docs-check-broken: the check failed on the broken table, as it must"
 
+# the ECO's cut on small nets: upper stubs kept, low branches cut whole, a
+# cut above the allowed layers seen to fail
+.PHONY: eco-wires-test
+eco-wires-test:
+	python3 -m pytest -q tests/eco/test_eco_wires.py
+
 # constraints and taps on the placed design
 early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
 # CI: everything that a landing must pass
 test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim \
-  eco1-model eco1-function docs-check docs-check-broken
+  eco1-model eco1-function docs-check docs-check-broken eco-wires-test
 
 # timing and electrical checks on the routed block
 slack: route

@@ -735,15 +735,27 @@ def cut_net(design, name, lost_pins, top_rank, pitch, report, cut_lines, stub_li
                    for r in shape.rects for f in footprints)
 
     # The cut: what lies on a lost pin, and the branch's pieces on the ECO's
-    # layers, which serve no pin now and would shut the freed pin in; the
-    # branch's pieces that reach above TOP stay as stubs, with the pieces on
-    # TOP that they land on. Then each via left without metal on one side,
-    # and each piece left with no pin. Where metal over a pin carried the
+    # layers from the pin up to the first piece above TOP, which serve no
+    # pin now and would shut the freed pin in; the pieces above TOP stay as
+    # stubs, with the piece they land on and the pieces that join them to
+    # the rest of the net. A branch wholly on the ECO's layers goes whole.
+    # Then each via left without metal on one side, each tail, and each
+    # piece left with no pin. Where metal over a pin carried the
     # net on, its parts are joined again by the router below the upper masks.
     upper = {i for i in branch if max(layer_rank(l) for l in shapes[i].layers()) > top_rank}
-    landing = {i for i in branch - upper if links[i] & upper}
+    # the pin's side of the branch: from the pin's contacts up to the first
+    # piece above TOP; the pieces between that and the rest of the net stay
+    pin_side = set()
+    stack = [i for i in branch if any(lost in pins[i] for lost in lost_rects) and i not in upper]
+    while stack:
+        i = stack.pop()
+        if i in pin_side:
+            continue
+        pin_side.add(i)
+        stack += [j for j in links[i] if j in branch and j not in upper and j not in pin_side]
+    landing = {i for i in pin_side if links[i] & upper}
     cut = {i for i in alive if on_pin(shapes[i]) and not pins[i] & remaining}
-    cut |= branch - upper - landing - {i for i in alive if pins[i] & remaining}
+    cut |= pin_side - landing - {i for i in alive if pins[i] & remaining}
 
     def side_held(rect, live):
         if any(touch(rect, q) for j in live for q in shapes[j].rects):
@@ -771,7 +783,7 @@ def cut_net(design, name, lost_pins, top_rank, pitch, report, cut_lines, stub_li
     progress = True
     while progress:
         progress = False
-        for i in sorted(alive - cut):
+        for i in sorted(alive - cut - upper - landing):
             shape = shapes[i]
             if not links[i] & cut or pins[i] & remaining:
                 continue
