@@ -1,7 +1,9 @@
 ECO-1: commit_done interrupt and REVISION
 =========================================
 
-Change order ECO-1 makes release 1.3 of Etamine-BGS from release 1.2. The
+Change order ECO-1 makes release 1.3 of Etamine-BGS from release 1.2, and,
+with the same function and spares routed below M5 (``runs/eco1-m4.rst``),
+release 1.4, which supersedes 1.3. The
 RTL, reference model and bench of release 1.2 stay frozen; ECO-1 is a patch
 that make applies to copies in the build, so make still rebuilds release
 1.2's database from the frozen files unchanged.

@@ -23,11 +23,11 @@ etamine_bgs_eco1,core_area_um2,29901.8
 etamine_bgs_eco1,die_area_um2,31447.1
 etamine_bgs_eco1,excepted_endpoints,1594
 etamine_bgs_eco1,exceptions,15
-etamine_bgs_eco1,hold_slack_ns,0.012492
+etamine_bgs_eco1,hold_slack_ns,0.012489
 etamine_bgs_eco1,max_delays_ns,6.25
 etamine_bgs_eco1,period_ns,1.25
-etamine_bgs_eco1,power_mw,73.3293
+etamine_bgs_eco1,power_mw,73.3291
 etamine_bgs_eco1,setup_slack_ns,0.242271
 etamine_bgs_eco1,synth_cells,57949
 etamine_bgs_eco1,timed_endpoints,69069
-etamine_bgs_eco1,wire_length_um,577161
+etamine_bgs_eco1,wire_length_um,577253

@@ -181,3 +181,12 @@ cell and tap area, macros and fill excluded.
      - 30
      - 0
      - 11,422
+   * - eco1-e6
+     - ECO-1 routed below M5 on release 1.2's base: lost pins' branches cut, kept wiring held FIXED, branches on M2-M4 (die-wide V4 blockage); masks M1-M4, V1-V3 only; whole ECO sign-off but rebuilt (Liberty views not yet refreshed) passes; runs E1 to E5 did not close (runs/eco1-m4.rst)
+     - GDS
+     - +242
+     - 0
+     - +12
+     - 0
+     - 0
+     - 11,422
