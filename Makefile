@@ -20,6 +20,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 -include eco/eco.mk
 -include tools/equivalence.mk
 -include tests/scan/scan.mk
+-include tests/latency/latency.mk
 -include flow/measure/measure.mk
 
 SIGNOFF_CONFIG := signoff/etamine_bgs.toml
@@ -41,7 +42,10 @@ help:
 	@echo "make route        clock trees, routing, fill and GDS into $(BUILD)/layout"
 	@echo "make views        hand-off views of the routed block into $(BUILD)/layout/views"
 	@echo "make views-refresh copy the six small built views into views/ for committing (LAYOUT_DIR=...)"
-	@echo "make signoff      every level to GDS with its reports and views, then the whole sign-off run and the project's own checks"
+	@echo "make sg1066-place the speed grade at 1066 MHz into $(BUILD)/sg1066 (also sg1066-synth, -route_trial, -route, -path-groups)"
+	@echo "make sg1066-signoff the grade's routed layout, equivalence, scan check and whole sign-off into $(BUILD)/sg1066"
+	@echo "make signoff      every level to GDS with its reports and views, then the whole sign-off run and the project's own checks;"
+	@echo "                  then ECO-1's and the speed grade's"
 	@echo "make vectors      regenerate tests/cases from the reference model"
 
 # reference model
@@ -91,14 +95,15 @@ early-place: place
 
 # CI: everything that a landing must pass
 test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim \
-  eco1-model eco1-function docs-check docs-check-broken eco-wires-test
+  eco1-model eco1-function docs-check docs-check-broken eco-wires-test sg1066-latency
 
 # timing and electrical checks on the routed block
 slack: route
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-slack -j $(THREADS)
 
 # the whole sign-off: routed block, placement reports, hand-off views, every
-# check, and the project's own scripts. The own measurements run even when
+# check, and the project's own scripts; then ECO-1's and the speed grade's,
+# each in its own folder. The own measurements run even when
 # sign-off fails, since they read its parasitics; the goal fails if either does:
 # its recipe exits 1 (sign-off's or the measurement's exit) and make then
 # returns 2.
@@ -110,7 +115,8 @@ signoff: route layout views xcheck
 	$(MAKE) eq-route
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
 	$(MAKE) measure || status=1; \
-	$(MAKE) eco1-signoff || status=1; exit $$status
+	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) sg1066-signoff || status=1; exit $$status
 
 # ECO-1 on the base just built (flow/eco.mk, eco/eco.mk): the metal-only
 # layout, its views, equivalence to the patched RTL, the splice check seen to
@@ -123,6 +129,45 @@ eco1-signoff:
 	$(MAKE) eco1-splice-broken
 	$(MAKE) scan-sim SCAN_INPUT=build/eco1/layout/6_final.v SCAN_BUILD=$(CURDIR)/build/eco1/scan
 	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS)
+
+# speed grade 1066 MHz (flow/grades/sg1066.mk): the same targets, built
+# from ECO-1's patched sources into build/sg1066/ (synth, layout), on the
+# base's outline and with the pins of the base's floorplan, which is built
+# first. make sg1066-synth, sg1066-floorplan ... sg1066-place,
+# sg1066-route_trial, sg1066-route, sg1066-layout-check, sg1066-path-groups,
+# sg1066-vt-area.
+SG1066_LAYOUT_GOALS := $(addprefix sg1066-,floorplan pdn scan_swap global_place spares scan_stitch place route_trial \
+  layout-check layout-reports route cts cts_repair global_route detailed_route route_eco fill final gds route-reports \
+  route-signoff path-groups vt-area worst-paths measure measure-stage-slack)
+.PHONY: sg1066-synth sg1066-design sg1066-signoff $(SG1066_LAYOUT_GOALS)
+sg1066-synth: eco1-sources
+	$(MAKE) GRADE=sg1066 synth
+$(SG1066_LAYOUT_GOALS): sg1066-%: eco1-sources floorplan
+	$(MAKE) GRADE=sg1066 $*
+
+# The grade's design description for sign-off: ECO-1's sources with clk_core
+# at the grade's period, read from its parameter file (flow/grades/sg1066.mk).
+SG1066_DESIGN := build/sg1066/design.json
+sg1066-design: $(SG1066_DESIGN)
+$(SG1066_DESIGN): build/eco1/design.json constraints/grades/sg1066.sdc flow/grades/grade_design.py
+	@mkdir -p $(@D)
+	python3 flow/grades/grade_design.py build/eco1/design.json constraints/grades/sg1066.sdc > $@.tmp
+	mv $@.tmp $@
+
+# The grade's sign-off, the third configuration beside the base and ECO-1,
+# each in its own folder: its routed layout and placement reports, the
+# routed netlist proved equal to its synthesized one (build/sg1066/eq), the
+# scan shift check on the routed netlist (build/sg1066/scan), the whole
+# sign-off run into build/sg1066/signoff, then its own measurements, which
+# read that run's parasitics (build/sg1066/measure). Views are the base's
+# hand-off; the grade builds none.
+SG1066_SIGNOFF_CONFIG := signoff/etamine_bgs_sg1066.toml
+sg1066-signoff: sg1066-design
+	$(MAKE) sg1066-route sg1066-layout-reports
+	$(MAKE) GRADE=sg1066 eq-route
+	$(MAKE) scan-sim SCAN_INPUT=build/sg1066/layout/6_final.v SCAN_BUILD=$(CURDIR)/build/sg1066/scan
+	signoff run $(SG1066_SIGNOFF_CONFIG) --out build/sg1066/signoff --record -j $(SIGNOFF_THREADS); status=$$?; \
+	$(MAKE) sg1066-measure || status=1; exit $$status
 
 # committed hand-off views
 # The six small views of make views, copied from the layout folder into

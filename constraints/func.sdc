@@ -2,8 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
+# grade
+# The period of clk_core, ps: a speed grade's parameter file (constraints/grades/),
+# read ahead of this one, sets ::clk_core_period; the base's 1250 ps otherwise.
+# Every time below that follows the period is worked out from it.
+if {![info exists ::clk_core_period]} {
+  set ::clk_core_period 1250
+}
+set core_period $::clk_core_period
+
 # clocks
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 40 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -58,17 +67,19 @@ set_output_delay {*}$host -min 0 [get_ports -filter {direction == output} {ahb_*
 # scan ports
 # With scan_en at 0 no path leaves scan_in, and scan_out is observed only in
 # shift, where its 4.0 ns budget stands. In this mode both are timed on their
-# chain's clock with half a period outside, so that every port is constrained
-# in both modes; sign-off wants an outside delay above zero.
+# chain's clock with half the clk_core period outside (chain 7 on hclk too), so
+# that every port is constrained in both modes; sign-off wants an outside delay
+# above zero.
+set core_scan_budget [expr {$core_period / 2.0}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 625 $core_scan_in
+set_input_delay {*}$core -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 625 $core_scan_out
+set_output_delay {*}$core -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$host -max 625 [get_ports {scan_in[7]}]
+set_input_delay {*}$host -max $core_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$host -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$host -max 625 [get_ports {scan_out[7]}]
+set_output_delay {*}$host -max $core_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$host -min 0 [get_ports {scan_out[7]}]
 
 # asynchronous resets
@@ -81,7 +92,7 @@ if {[info exists ::synthesis_run] && $::synthesis_run} {
   set_input_delay -clock hclk 0 [get_ports hresetn]
 } else {
   # One destination period bounds the wire to the first stage.
-  set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
   # One destination period bounds the wire to the first stage.
   set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn]
   # An asynchronous pin has no hold requirement.
@@ -92,7 +103,7 @@ if {[info exists ::synthesis_run] && $::synthesis_run} {
 # Between hclk and clk_core only handshake flags into two-flop synchronisers cross, and the shadow words
 # that the handshake holds still. One clk_core period bounds each path, so every word settles well
 # before its request has passed the two stages. Hold is not timed across the asynchronous boundary.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -2,6 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# grade
+# The functional period of clk_core, ps, which bounds the crossings below: a
+# speed grade's parameter file (constraints/grades/), read ahead of this one,
+# sets ::clk_core_period; the base's 1250 ps otherwise.
+if {![info exists ::clk_core_period]} {
+  set ::clk_core_period 1250
+}
+set core_period $::clk_core_period
+
 # clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name hclk -period 10000 [get_ports hclk]
@@ -50,9 +59,9 @@ set_output_delay {*}$host -min 0 $host_outputs
 
 # clock-domain crossings
 # The functional crossings keep their functional bound: handshake flags into two-flop synchronisers and the
-# shadow words that the handshake holds still, one clk_core period of 1250 ps. No scan chain crosses.
+# shadow words that the handshake holds still, one functional clk_core period. No scan chain crosses.
 # Hold is not timed across the boundary.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -359,7 +359,8 @@ Stage margins
 -------------
 
 Slack in ps, or share in % of the slew and capacitance limits, that each
-stage's repair keeps in hand (``flow/layout.mk``, ``flow/route.mk``).
+stage's repair keeps in hand (slack: the grade's file, ``flow/grades/base.mk``;
+shares: ``flow/layout.mk``, ``flow/route.mk``).
 Excess of an endpoint = stage slack less the stage's margin less sign-off
 slack, setup at SS, functional mode; target at most 38 ps. The least margin
 of a run is its worst excess at margin 0, less 38 ps. Derivation:
@@ -382,17 +383,17 @@ variable                value   derived from
                                 least 40 (R7a). Earlier least 56 (R2), 31 (rc1); R3's own
                                 correlation 65.3 ps
 ``CTS_HOLD_MARGIN``     15 ps   hold read up to 25 ps above sign-off after the tree (0 least, R2
-                                and R3, ``flow/route.mk``); leaves at most 10 ps to later repairs
+                                and R3, ``flow/grades/base.mk``); leaves at most 10 ps to later repairs
 ``CTS_SLEW_MARGIN``     20%     a net that met its slew limit on placement estimates missed it
                                 by 11% on extracted wires
 ``GRT_SETUP_MARGIN``    30 ps   least 0 (R7a: worst excess at margin 0 is 3.2 ps under the
                                 bound); 30 stays for the repairs' own aim. Earlier least 1 (R2), 23
                                 (rc1); rc1 at 20 ps missed by 2.5 ps, rc2 at 30 ps met
 ``GRT_HOLD_MARGIN``     10 ps   hold up to 17 ps above sign-off at global route (0 least, R2 and
-                                R3, ``flow/route.mk``)
+                                R3, ``flow/grades/base.mk``)
 ``GRT_SLEW_MARGIN``     10%     the same 11% figure; half the share that the tree's repair keeps
 ``ECO_SETUP_MARGIN``    10 ps   the router's extraction read setup up to 9 ps above sign-off
-                                (``flow/route.mk``)
+                                (``flow/grades/base.mk``)
 ``ECO_HOLD_MARGIN``     5 ps    10 ps padded 1,205 ends for 2.5 ps and cost global route 12 ps
                                 of correlation (R3); 5 ps padded 151 and left +12 ps (R2)
 ======================  ======  =====================================================================
@@ -626,3 +627,21 @@ What a new block measures again
 
 Kit facts that carry over unmeasured: the M8 and M9 resistances, the tap,
 tie and fill lists, and the routing layers.
+
+Speed grades
+------------
+
+- One file a grade, ``flow/grades/NAME.mk``, read for ``GRADE`` (default
+  ``base``) by ``flow/grade.mk``: build folder, design description,
+  constraint parameters, outline and stage margins. Synthesis, floorplan,
+  stages and measurements are the same files for every grade.
+- The clk_core period has one place a grade: ``constraints/grades/NAME.sdc``
+  sets ``::clk_core_period``, read ahead of ``constraints/func.sdc`` and
+  ``constraints/shift.sdc`` by sign-off (``[[mode]] sdc`` list), laypnr
+  (``sdc_files``) and gatesyn (sourced by ``tools/synth.tcl``); the SDCs
+  default to the base's 1250 ps.
+- sg1066 (0.9375 ns): ``make sg1066-synth``, ``sg1066-place``,
+  ``sg1066-route_trial``, ``sg1066-route``, ``sg1066-path-groups``,
+  ``sg1066-vt-area`` into ``build/sg1066/``, from ECO-1's patched sources,
+  on the base's die (``FLOORPLAN_DIE_UM``) and pins (``FLOORPLAN_PINS_DEF``,
+  the base's floorplan, built first). First trial: ``runs/sg1066-trial.rst``.

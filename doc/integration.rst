@@ -63,6 +63,43 @@ Memory map and traffic
 * Full rate needs the latency and acceptance given in the interface
   specification's "Full rate" section.
 
+Memory path at 1066.7 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade sg1066 takes the stream at one beam every two clk_core
+cycles of 0.9375 ns. The limits stay in cycles, so the SoC's memory path
+(fabric and DRAM, from the block's pins) must be 3/4 as long in ns as at
+800 MHz. Figures from the interface specification's "Memory latency by
+grade"; full-rate R and W acceptance, one beat a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - 800 MHz
+     - 1066.7 MHz
+   * - AR handshake to first R beat
+     - 108
+     - 135 ns
+     - 101.2 ns
+   * - AW handshake to B
+     - 129
+     - 161.2 ns
+     - 120.9 ns
+   * - last W beat to B
+     - 110
+     - 137.5 ns
+     - 103.1 ns
+
+* A path of 101.2 to 135 ns (R) or 120.9 to 161.2 ns (AW to B) meets
+  800 MHz and stalls the input at 1066.7 MHz.
+* Past these limits the point input stalls and the results stay exact: the
+  bench's ``dram_slow`` run passes at 534 cycles of read latency and B 267
+  cycles after the last W beat (500.6 ns and 250.3 ns at 1066.7 MHz).
+* Checked by ``make sg1066-latency`` on the grade's sources (run record
+  "Speed grade sg1066: DRAM latency").
+
 Test
 ----
 

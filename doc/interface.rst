@@ -677,11 +677,26 @@ Ring
 Full rate
 ~~~~~~~~~
 
-A column takes at least 256 cycles (128 beams, one new beam every two cycles).
-Per column the master reads and writes 8 bursts of 16 beats, with at most 4
-outstanding in each direction, so each burst may hold its place for about 128
-cycles on average. Prefetch runs up to two columns ahead and absorbs a slow
-burst now and then; the limits below are for a steady stream.
+Full rate is counted in clk_core cycles: the beam rule (one new beam every
+two cycles) holds at every grade, so a faster clk_core takes a faster stream.
+
+* A column takes at least 256 cycles (128 beams, one new beam every two
+  cycles).
+* Per column the master reads 8 bursts of 16 beats (128 records of 16 bytes)
+  and writes 8, with at most 4 outstanding in each direction (``OUTSTANDING``
+  of ``axi_read.sv`` and ``axi_write.sv``).
+* A read burst holds its place from its AR to its last R beat, a write burst
+  from its AW to its B. In a steady stream each burst may therefore hold its
+  place for 4 x 256 / 8 = 128 cycles on average.
+* Read: of those 128 cycles the 16 R beats and the engine's own cycles
+  between a place coming free and the next AR take about 20, which leaves
+  the first R beat at most 108 cycles after the AR handshake (table below).
+* Write: the B at most 129 cycles after the AW handshake, 110 after the last
+  W beat (table below).
+* Read-ahead: the fill runs up to two columns ahead of the firing one (slots
+  c+1 and c+2 while c fires). It absorbs a slow burst now and then, and sets
+  how many columns a small steady deficit takes to reach an input stall; it
+  does not raise the steady limits below.
 
 .. list-table::
    :header-rows: 1
@@ -705,9 +720,52 @@ burst now and then; the limits below are for a steady stream.
 So a read burst needs its last beat within about 124 cycles of its AR, and a
 write burst its B within about 129 cycles of its AW. The figures come from the
 data-movement unit test (``+sweep``): 48 columns of 128 beams with two returns
-each, COLUMNS = 8, one channel slowed at a time, the others at full rate. The
-bench's workload DRAM model meets them with 40 cycles of read latency and
-full-rate W acceptance.
+each, COLUMNS = 8, one channel slowed at a time, the others at full rate,
+latency in steps of 2 cycles. The bench's workload DRAM model meets them with
+40 cycles of read latency and full-rate W acceptance.
+
+Memory latency by grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+DRAM latency is fixed in ns, so the same memory takes 4/3 the cycles at
+1066.7 MHz. The cycle limits above hold at every grade; in ns they are the
+cycles times the clk_core period. Figures are upper bounds, rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Cycles
+     - 800 MHz (1.25 ns)
+     - 1066.7 MHz (0.9375 ns)
+   * - first R beat after the AR handshake, R one beat a cycle
+     - 108
+     - 135 ns
+     - 101.2 ns
+   * - first R beat after the AR handshake, R one beat every two cycles
+     - 94
+     - 117.5 ns
+     - 88.1 ns
+   * - B after the AW handshake, W one beat a cycle
+     - 129
+     - 161.2 ns
+     - 120.9 ns
+   * - B after the last W beat, W one beat a cycle
+     - 110
+     - 137.5 ns
+     - 103.1 ns
+   * - B after the last W beat, W one beat every two cycles
+     - 92
+     - 115 ns
+     - 86.2 ns
+
+* At 1066.7 MHz the bench's workload DRAM model (40 cycles of read latency,
+  B 10 cycles after the last W beat at 800 MHz: 50 ns and 12.5 ns) takes 54
+  and 14 cycles.
+* Shown at 1066.7 MHz (0.9375 ns) on the speed grade's sources, run
+  ``sg1066-latency`` ("Speed grade sg1066: DRAM latency"): every bench run
+  passes at 54 and 14 cycles and at 108 and 110 cycles together, with no
+  input stall in the workload run.
 
 Mixture model
 -------------

@@ -322,6 +322,77 @@ over 20 um). ``make measure-wirecap`` (``flow/measure/``) measures them.
   flops' M2 SE pins, so that estimate and routers take the same layers
   (``runs/scan-enable-study.rst``).
 
+Speed grade sg1066
+------------------
+
+* clk_core at 0.9375 ns (1066.7 MHz) on the base's outline and pins, from
+  ECO-1's sources; the grade's files are ``flow/grades/sg1066.mk`` and
+  ``constraints/grades/sg1066.sdc``, and sign-off reads
+  ``build/sg1066/design.json`` (ECO-1's description with clk_core's
+  ``period_ns`` and ``target_ns`` at the grade's period).
+* Port budgets stay the base's outside delays, so each port path loses the
+  whole 312.5 ps cut: ``s_axis_pt_*`` keep 272.5 ps inside.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Method of "Platform copy, RC table and stage margins", section "Stage
+margins": excess of an endpoint = stage slack less the stage's margin less
+sign-off slack, setup at SS, func; bound 38 ps; least margin of a run =
+worst excess at margin 0 less 38 ps. Runs sg1066-r1 and sg1066-r2
+(``runs/sg1066-r1.rst``, ``runs/sg1066-r2.rst``), each against the SS
+parasitics of its own ``--only slack,electrical`` sign-off run (``make
+sg1066-measure-stage-slack``; 34,602 endpoints; sign-off's worst as read
++46.4 and +42.9 ps), and run sg1066-r3 (``runs/sg1066-r3.rst``, +62.2 ps):
+
+==============  ==================  ======  ============  ===========  ===========  ========
+stage, run      database            margin  worst excess  99th pct ex  worst slack  least
+==============  ==================  ======  ============  ===========  ===========  ========
+placement, R1   ``3_place``         240     +3.8 ps       -117.2 ps    170.9 ps     205.8 ps
+placement, R2   ``3_place``         240     -19.7 ps      -95.0 ps     171.0 ps     182.3 ps
+placement, R3   ``3_place``         240     -7.6 ps       -116.5 ps    171.0 ps     194.4 ps
+tree, R1        ``4_repair``        75      +40.7 ps      -11.1 ps     69.8 ps      77.7 ps
+tree, R2        ``4_repair``        80      +38.1 ps      -9.4 ps      72.7 ps      80.1 ps
+tree, R3        ``4_repair``        85      +11.1 ps      -31.7 ps     69.5 ps      58.1 ps
+global, R1      ``5_global_route``  30      +12.1 ps      -15.5 ps     31.6 ps      4.1 ps
+global, R2      ``5_global_route``  30      +13.6 ps      -18.2 ps     39.5 ps      5.6 ps
+global, R3      ``5_global_route``  30      +7.1 ps       -18.0 ps     60.7 ps      -0.9 ps
+==============  ==================  ======  ============  ===========  ===========  ========
+
+=======================  =======  ======  ==============================================================
+variable                 base     sg1066  derived from runs sg1066-r1 to -r3
+=======================  =======  ======  ==============================================================
+``PLACE_SETUP_MARGIN``   240 ps   240 ps  least 205.8 ps (R1), 182.3 ps (R2): the cluster memories'
+                                          write-data pins lose up to 245 ps after placement (R1
+                                          ``wdata_in[41]``: 291.3 to 53.3 ps) to the hold buffers that
+                                          the tree's repair puts at each pin; 240 keeps 34 ps in hand
+                                          over R1 (base, R7a: least 161)
+``CTS_SETUP_MARGIN``     75 ps    85 ps   least 77.7 ps (R1 at 75), 80.1 ps (R2 at 80): in both
+                                          ``u_clus.u_close.members``, 264 to 270 ps after the tree and
+                                          146 to 154 ps at sign-off, which global route's repair sizes
+                                          down to its own margin (R1: 1,251 cells, 1,004 of them to a
+                                          slower flavour) and pads for hold (R1: 554 buffers); R2 ran
+                                          at 80 and missed the bound by 0.1 ps; R3 at 85: excess
+                                          +11.1 ps, within it
+``GRT_SETUP_MARGIN``     30 ps    30 ps   least 4.1 ps (R1), 5.6 ps (R2), both at
+                                          ``u_axi.u_read.u_r_fifo``; -0.9 ps (R3, input FIFO); 30
+                                          stays for the repairs' own aim
+``CTS_HOLD_MARGIN``      15 ps    15 ps   the base's; sign-off hold +13.2 ps (R1), +13.3 ps (R2),
+                                          +12.7 ps (R3) at FF, both modes, against the base's +12.49 ps
+``GRT_HOLD_MARGIN``      10 ps    10 ps   the base's
+``ECO_SETUP_MARGIN``     10 ps    10 ps   the base's
+``ECO_HOLD_MARGIN``      5 ps     5 ps    the base's
+=======================  =======  ======  ==============================================================
+
+* Placement meets none of its margin: its worst is 171.0 ps against 240,
+  782 endpoints under it, so its repair works on every path under 240 ps
+  (4,053 endpoints; 13,761 threshold swaps, SLVT 9.49% of the placed area).
+* What the margins pay for in the grade: hold buffers at the cluster
+  memories' write-data pins (the 50 ps hold of the macros' view, with the
+  memory clocked 35 ps after its write-data registers at FF) and on the
+  point input's paths (the input FIFO clocked 28 ps after the mean arrival
+  at FF); and global route's sizing for area down to its margin.
+
 Verification
 ------------
 

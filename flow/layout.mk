@@ -27,10 +27,14 @@ export PLATFORM_DIR := $(LAYOUT_ROOT)/build/platform/asap7
 include $(LAYOUT_ROOT)/flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 
+# grade: build folder, constraint parameters, outline and stage margins
+# (flow/grades/GRADE.mk; GRADE=base unless given)
+include $(LAYOUT_ROOT)/flow/grade.mk
+
 # inputs
-SYNTH_NETLIST ?= $(LAYOUT_ROOT)/build/synth/1_2_yosys.v
+SYNTH_NETLIST ?= $(LAYOUT_ROOT)/$(GRADE_DIR)/synth/1_2_yosys.v
 export SYNTH_NETLIST_FILES = $(abspath $(SYNTH_NETLIST))
-LAYOUT_DIR ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_DIR ?= $(LAYOUT_ROOT)/$(GRADE_DIR)/layout
 export RESULTS_DIR = $(abspath $(LAYOUT_DIR))
 export LAYOUT_THREADS = $(THREADS)
 
@@ -80,9 +84,8 @@ export SPARE_ROW_UPPER = nand2:NAND2x1_ASAP7_75t_R:2:hi nor2:NOR2x1_ASAP7_75t_R:
 # free area.
 export PLACE_DENSITY = 0.56
 
-# Setup slack in ps that placement's repair keeps in hand, for what later
-# stages take from its ideal-clock timing (flow/platform/README.rst)
-export PLACE_SETUP_MARGIN = 240
+# PLACE_SETUP_MARGIN, the setup slack that placement's repair keeps in hand,
+# is the grade's (flow/grades/).
 
 # Placement's estimate forecasts extraction from the kit's rules, which see
 # each wire's neighbours; global route keeps the fitted table
@@ -100,7 +103,7 @@ export PLACE_SLEW_MARGIN = 20
 # M2-M7, the whole signal range, leaves them free (control run R8b).
 export SCAN_ENABLE_LAYERS = M2-M3
 
-LAYOUT_VARIABLES = DESIGN_NAME SDC_FILE LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
+LAYOUT_VARIABLES = DESIGN_NAME SDC_FILE SDC_PARAMETERS FLOORPLAN_DIE_UM FLOORPLAN_PINS_DEF LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   PLACE_SITE TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORE_UTILIZATION DIE_ASPECT_RATIO NOTCH_FRACTION \
   CORE_MARGIN RING_CHANNEL_WIDTH RING_STACK_GAP CLUSTER_CHANNEL_WIDTH CLUSTER_CENTER_FRACTION \
@@ -144,7 +147,8 @@ define run_stage
 	set -o pipefail; cd $(RESULTS_DIR) && $(PNR) $(STAGES_DIR)/$(1).tcl 2>&1 | tee $(RESULTS_DIR)/$(1).log
 endef
 
-$(RESULTS_DIR)/2_floorplan.inputs: $(STAGES_DIR)/2_floorplan.tcl $(STAGE_COMMON) $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(PLATFORM_STAMP) FORCE
+$(RESULTS_DIR)/2_floorplan.inputs: $(STAGES_DIR)/2_floorplan.tcl $(STAGE_COMMON) $(SYNTH_NETLIST_FILES) $(SDC_FILE) \
+    $(SDC_PARAMETERS) $(FLOORPLAN_PINS_DEF) $(PLATFORM_STAMP) FORCE
 	$(input_stamp)
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
 	$(call run_stage,2_floorplan)

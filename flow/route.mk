@@ -41,34 +41,9 @@ export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 24
 
 # stage margins
-# Slack in ps that each stage's repair keeps in hand. Each is the least that
-# keeps every endpoint's stage slack, less the margin, within 38 ps of its
-# sign-off slack, from flow/reports/route_correlation.py on route-r2 (runs/).
-# Placement repairs setup alone, on ideal clocks, with the setup margin of
-# flow/layout.mk (240 ps, flow/platform/README.rst): the hold buffers that
-# the tree's repair adds to short paths (input ports, scan chains) and later
-# restructuring take up to that much setup slack from endpoints that keep
-# plenty at sign-off. It repairs no hold, so it has no hold margin.
-# After the tree, on placement estimates with propagated clocks: setup read
-# up to 103 ps above sign-off (65.3 least, route-r3), hold up to 25 ps (0
-# least). The hold margin leaves no more than 10 ps to the later repairs.
-# The base with spare islands (release 1.2's layout) read up to 110.4 ps at
-# the ring macros' write-data pins: least 72.5 ps for the 38 ps bound, so 75.
-# No endpoint comes within 200 ps of it after the tree, so the repair does
-# not act on it and the layout is the same (runs/release-1.2.rst).
-export CTS_SETUP_MARGIN = 75
-export CTS_HOLD_MARGIN = 15
-# On global routes: setup up to 42 ps above sign-off (4 least), hold 17 (0);
-# with the fitted RC table the least margin that holds the target was 30 ps
-# (run rc2, flow/platform/README.rst).
-export GRT_SETUP_MARGIN = 30
-export GRT_HOLD_MARGIN = 10
-# On extracted routes in the ECO: the router's extraction read setup up to
-# 9 ps and hold up to 9 ps above sign-off. A 10 ps hold margin padded 1,205
-# ends for 2.5 ps of sign-off hold and cost global route's correlation 12 ps
-# (route-r3); 5 ps padded 151 and left +12 ps (route-r2).
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# CTS_SETUP_MARGIN, CTS_HOLD_MARGIN, GRT_SETUP_MARGIN, GRT_HOLD_MARGIN,
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN are the grade's, with their derivation
+# (flow/grades/, read by flow/layout.mk).
 
 # Share of each slew and capacitance limit, in percent, that repairs keep in
 # hand for the wires to come: a net that met its slew limit on placement
@@ -86,7 +61,7 @@ ROUTE_VARIABLES = $(LAYOUT_VARIABLES) SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_
   DETAILED_ROUTE_ITERATIONS FILL_CELLS
 
 # Every stage reads both modes' constraints.
-ROUTE_COMMON = $(STAGE_COMMON) $(STAGES_DIR)/4_common.tcl $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
+ROUTE_COMMON = $(STAGE_COMMON) $(STAGES_DIR)/4_common.tcl $(SDC_PARAMETERS) $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
 
 .PHONY: $(ROUTE_TARGETS)
 
@@ -166,7 +141,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb $(STAGES_DIR)/7_abst
 	$(call run_stage,7_abstract)
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: \
-    $(RESULTS_DIR)/6_final.odb $(STAGES_DIR)/7_timing_model.tcl $(STAGE_COMMON) $(FUNC_SDC_FILE)
+    $(RESULTS_DIR)/6_final.odb $(STAGES_DIR)/7_timing_model.tcl $(STAGE_COMMON) $(SDC_PARAMETERS) $(FUNC_SDC_FILE)
 	@mkdir -p $(VIEWS_DIR)
 	set -o pipefail; cd $(RESULTS_DIR) && VIEW_CORNER=$* $(PNR) $(STAGES_DIR)/7_timing_model.tcl 2>&1 \
 	  | tee $(RESULTS_DIR)/7_timing_model_$*.log
@@ -238,9 +213,10 @@ route-reports: $(ROUTE_REPORTS_DIR)/routed.png $(ROUTE_REPORTS_DIR)/congestion.p
 
 # sign-off of the routed design
 # Timing, limits, clocks and routing only: minutes, where a whole run takes twenty.
-ROUTE_SIGNOFF_DIR = $(LAYOUT_ROOT)/build/signoff-route
+# The grade's configuration, into its build folder (build/signoff-route for the base).
+ROUTE_SIGNOFF_DIR = $(LAYOUT_ROOT)/$(GRADE_DIR)/signoff-route
 route-signoff: $(RESULTS_DIR)/6_final.gds
-	cd $(LAYOUT_ROOT) && signoff run signoff/etamine_bgs.toml --only slack,electrical,clocks,routing \
+	cd $(LAYOUT_ROOT) && signoff run $(GRADE_SIGNOFF_CONFIG) --only slack,electrical,clocks,routing \
 	  --out $(ROUTE_SIGNOFF_DIR) -j $(THREADS)
 
 # stage slack correlation

@@ -11,13 +11,17 @@ ifndef SYNTH_NETLIST
 include $(EQUIVALENCE_ROOT)/flow/synth.mk
 endif
 
-EQUIVALENCE_BUILD = $(EQUIVALENCE_ROOT)/build/eq
+# Each grade in its own build folder (build/eq and build/layout for the base).
+EQUIVALENCE_BUILD = $(EQUIVALENCE_ROOT)/$(GRADE_DIR)/eq
 EQUIVALENCE_JOB = python3 $(EQUIVALENCE_ROOT)/tools/eqcheck_job.py
 EQUIVALENCE_NETLIST_SCRIPT = $(EQUIVALENCE_ROOT)/tools/eqcheck_netlist.tcl
 EQUIVALENCE_WALL ?= 300
 # Placement is the last stage of the CI flow; 3_scan_stitch is the first with chains.
 EQUIVALENCE_STAGE ?= 3_place
-EQUIVALENCE_LAYOUT_DIR ?= $(EQUIVALENCE_ROOT)/build/layout
+EQUIVALENCE_LAYOUT_DIR ?= $(EQUIVALENCE_ROOT)/$(GRADE_DIR)/layout
+# A grade with its own design description proves its netlists against that
+# description's RTL; the base's is the job's default, design.json.
+EQUIVALENCE_DESIGN = $(if $(filter-out design.json,$(GRADE_DESIGN)),--design $(EQUIVALENCE_ROOT)/$(GRADE_DESIGN))
 XCHECK_BUILD = $(EQUIVALENCE_ROOT)/build/xcheck
 
 # functional mode
@@ -50,7 +54,7 @@ endef
 # RTL against the synthesized netlist, scan outputs kept
 eq-synth: $(SYNTH_NETLIST)
 	$(equivalence_libraries)
-	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/synth --candidate $(SYNTH_NETLIST) \
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/synth --candidate $(SYNTH_NETLIST) $(EQUIVALENCE_DESIGN) \
 	  --libraries $(EQUIVALENCE_BUILD)/libraries.txt $(EQUIVALENCE_CONSTANTS) --parameter N_COMP=$(N_COMP) \
 	  --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
 	$(call equivalence_run,synth)

@@ -9,6 +9,12 @@ set_design_rules -same_polarity
 # constraints for synthesis
 # The SDC files test this variable for the few lines that only synthesis reads.
 set ::synthesis_run 1
+# A speed grade's constraint parameters (SDC_PARAMETERS, flow/grades/): gatesyn
+# reads each SDC file apart, with copies of this script's globals, so the file
+# that sets them is sourced here and not read as an SDC of its own.
+if {[info exists ::env(SDC_PARAMETERS)] && $::env(SDC_PARAMETERS) ne ""} {
+  source $::env(SDC_PARAMETERS)
+}
 
 # clock gate test enables
 # gatesyn ties each inferred gate's SE low. Shift mode needs the gates open, so SE is moved to

@@ -131,7 +131,9 @@ def final_parasitics(corner):
     signoff_spef = os.path.join(setting("MEASURE_SIGNOFF_DIR"), "parasitics", f"{corner}.spef")
     if _newer(signoff_spef, [database("6_final", "def")]):
         return signoff_spef, f"sign-off's {corner}.spef"
-    return own_extraction(), "OpenRCX of build/measure"
+    # the grade's measure folder, relative to the root (build/measure for the base)
+    folder = os.path.relpath(measure_dir(), os.path.join(HERE, "..", ".."))
+    return own_extraction(), f"OpenRCX of {folder}"
 
 
 def net_lengths():

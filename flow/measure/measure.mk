@@ -1,8 +1,9 @@
 # Measurements of the targets that sign-off does not judge, on the layout's databases.
-# From the repository root: make measure|measure-clocks|measure-wirecap|measure-stage-slack|measure-ir-map|measure-scan-enable
+# From the repository root: make measure|measure-clocks|measure-wirecap|measure-stage-slack|measure-ir-map|measure-scan-enable|path-groups|vt-area|worst-paths
 
 MEASURE_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
-MEASURE_TARGETS := measure-clocks measure-wirecap measure-stage-slack measure-ir-map measure-scan-enable
+MEASURE_TARGETS := measure-clocks measure-wirecap measure-stage-slack measure-ir-map measure-scan-enable path-groups vt-area \
+  worst-paths
 
 ifndef MEASURE_INNER
 
@@ -21,12 +22,13 @@ else
 include $(dir $(MEASURE_MK))../route.mk
 
 MEASURE_SCRIPTS = $(LAYOUT_ROOT)/flow/measure
-export MEASURE_DIR = $(LAYOUT_ROOT)/build/measure
+# Each grade measures into its own build folder (build/measure for the base).
+export MEASURE_DIR = $(LAYOUT_ROOT)/$(GRADE_DIR)/measure
 export MEASURE_PNR = $(PNR)
 # OpenRCX runs in OpenROAD, which reads the layout as DEF.
 export MEASURE_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 # Sign-off's parasitics and IR are read from here when newer than the final DEF.
-export MEASURE_SIGNOFF_DIR ?= $(LAYOUT_ROOT)/build/signoff/etamine_bgs
+export MEASURE_SIGNOFF_DIR ?= $(LAYOUT_ROOT)/$(GRADE_SIGNOFF_DIR)
 
 .PHONY: measure $(MEASURE_TARGETS)
 
@@ -49,5 +51,55 @@ measure-ir-map:
 # not part of make measure.
 measure-scan-enable:
 	cd $(MEASURE_SCRIPTS) && python3 scan_enable/study.py
+
+# Path groups of a placed database (flow/measure/path_groups.tcl): each
+# top-level unit's worst path, and each one-cycle recurrence of the clusterer
+# and mixture units (flow/measure/recurrences.py, from the synthesized
+# netlist) as a group of its own, with failing endpoints, TNS and endpoints
+# under PLACE_SETUP_MARGIN; setup at SS in func on placement's estimate.
+# Default: this grade's 3_place; another placement by PATH_GROUPS_DATABASE
+# and PATH_GROUPS_NETLIST, into PATH_GROUPS_DIR.
+PATH_GROUPS_DATABASE ?= $(RESULTS_DIR)/3_place.odb
+PATH_GROUPS_NETLIST ?= $(SYNTH_NETLIST_FILES)
+PATH_GROUPS_DIR ?= $(RESULTS_DIR)/path_groups
+path-groups:
+	@mkdir -p $(PATH_GROUPS_DIR)
+	python3 $(MEASURE_SCRIPTS)/recurrences.py --netlist $(PATH_GROUPS_NETLIST) --unit u_clus --unit u_mix \
+	  --out $(PATH_GROUPS_DIR)/recurrence_registers.tsv | tee $(PATH_GROUPS_DIR)/recurrence_registers.log
+	set -o pipefail; for kind in units recurrences; do \
+	  (cd $(PATH_GROUPS_DIR) && PATH_GROUPS_KIND=$$kind PATH_GROUPS_DATABASE=$(abspath $(PATH_GROUPS_DATABASE)) \
+	    PATH_GROUPS_RECURRENCES=$(abspath $(PATH_GROUPS_DIR))/recurrence_registers.tsv PATH_GROUPS_DIR=$(abspath $(PATH_GROUPS_DIR)) \
+	    $(PNR) $(MEASURE_SCRIPTS)/path_groups.tcl 2>&1 | tee $(PATH_GROUPS_DIR)/$$kind.log) || exit 1; \
+	done
+
+# Cell area and threshold flavours (flow/measure/vt_area.tcl) of the grade's
+# synthesized netlist and placed database: one row each in
+# RESULTS_DIR/vt_area.tsv, made afresh.
+VT_AREA_INPUTS ?= $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/3_place.odb
+vt-area:
+	@mkdir -p $(RESULTS_DIR)
+	rm -f $(RESULTS_DIR)/vt_area.tsv
+	set -o pipefail; for input in $(VT_AREA_INPUTS); do \
+	  (cd $(RESULTS_DIR) && VT_AREA_INPUT=$$input VT_AREA_LABEL=$$(basename $$input) VT_AREA_OUT=$(RESULTS_DIR)/vt_area.tsv \
+	    $(PNR) $(MEASURE_SCRIPTS)/vt_area.tcl 2>&1 | grep '^vt area') || exit 1; \
+	done
+
+# Worst setup paths of the stages after the tree (flow/measure/worst_paths.tcl),
+# each timed as its stage times it, summed up by worst_paths.py: hold buffers
+# on each path, clock skew, kind of end, and the router's attribution of each
+# endpoint under WORST_SLACK ps to logic, wire or skew. Into
+# RESULTS_DIR/worst_paths; one session a stage.
+WORST_STAGES ?= 4_repair 5_global_route 6_final
+WORST_DIR ?= $(RESULTS_DIR)/worst_paths
+export WORST_SLACK ?= 100
+export WORST_COUNT ?= 300
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	set -o pipefail; for stage in $(WORST_STAGES); do \
+	  (cd $(WORST_DIR) && WORST_STAGE=$$stage WORST_DIR=$(WORST_DIR) $(PNR) $(MEASURE_SCRIPTS)/worst_paths.tcl \
+	    > $(WORST_DIR)/$$stage.log 2>&1) || exit 1; \
+	  python3 $(MEASURE_SCRIPTS)/worst_paths.py --report $(WORST_DIR)/$${stage}_setup.rpt \
+	    --near $(WORST_DIR)/$${stage}_near.tsv | tee $(WORST_DIR)/$${stage}_summary.txt || exit 1; \
+	done
 
 endif

@@ -36,6 +36,10 @@ proc load_database {database corner} {
 # placement stage does (MEASURE_FORECAST 1).
 proc read_functional_constraints {tree_built} {
   set ::clock_tree_built $tree_built
+  # a speed grade's constraint parameters first (SDC_PARAMETERS, flow/grades/)
+  if {[info exists ::env(SDC_PARAMETERS)] && $::env(SDC_PARAMETERS) ne ""} {
+    read_sdc [readable_file $::env(SDC_PARAMETERS)]
+  }
   read_sdc [readable_file [measure_env FUNC_SDC_FILE]]
   source [readable_file [file join [measure_env PLATFORM_DIR] setRC.tcl]]
   if {$tree_built} {

@@ -1,4 +1,4 @@
-"""Figures of a measurement, written as build/measure/NAME.txt and NAME.json."""
+"""Figures of a measurement, written as NAME.txt and NAME.json into the grade's measure folder (build/measure for the base)."""
 
 import json
 import math

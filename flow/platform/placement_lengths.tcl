@@ -10,7 +10,9 @@ if {![file isfile $database] || [file size $database] == 0} {
   error "placement_lengths: cannot read $database"
 }
 read_db $database
-read_sdc [env_value SDC_FILE]
+foreach file [sdc_files SDC_FILE] {
+  read_sdc $file
+}
 
 # The estimate does nothing at zero capacitance, so the other direction gets 1e-9.
 set_wire_rc -signal -resistance 0 -h_capacitance 1 -v_capacitance 1e-9

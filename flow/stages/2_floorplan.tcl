@@ -1,4 +1,4 @@
-# Floorplan: L-shaped die sized from the netlist, macros, pins, taps.
+# Floorplan: L-shaped die sized from the netlist, or given, macros, pins, taps.
 source [file join [file dirname [info script]] common.tcl]
 
 set_thread_count [env_value LAYOUT_THREADS 4]
@@ -80,6 +80,25 @@ set core_height [snap [expr {($height_um - 2.0 * $margin_um) * $dbu}] $y_step]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [snap [expr {$aspect * $die_height - 2 * $margin}] $x_step]
 set die_width [expr {$core_width + 2 * $margin}]
+
+# A given outline (FLOORPLAN_DIE_UM, width and height in um; flow/grades/)
+# replaces the sized one, so that another netlist takes the same slot: the
+# notch, macros and pin edges then follow from it as above. It must lie on
+# the grid steps, so that the snap above would have found it.
+set given_die [env_optional FLOORPLAN_DIE_UM]
+if {$given_die ne ""} {
+  if {[llength $given_die] != 2} {
+    error "floorplan: FLOORPLAN_DIE_UM is width and height in um, not '$given_die'"
+  }
+  set die_width [expr {round([lindex $given_die 0] * $dbu)}]
+  set die_height [expr {round([lindex $given_die 1] * $dbu)}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  if {$core_width % $x_step != 0 || $core_height % $y_step != 0} {
+    error "floorplan: the given die $given_die um leaves a core off the grid steps of [expr {double($x_step) / $dbu}] x [expr {double($y_step) / $dbu}] um"
+  }
+  puts "floorplan: die given, not sized from CORE_UTILIZATION"
+}
 set notch_x [snap [expr {(1.0 - $fraction) * $die_width}] $x_step]
 set notch_y [snap [expr {(1.0 - $fraction) * $die_height}] $y_step]
 set core_l_area [expr {(double($core_width) * $core_height - double($die_width - $notch_x) * ($die_height - $notch_y)) / ($dbu * $dbu)}]
@@ -272,20 +291,77 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set pin_length [expr {round([env_value NOTCH_PIN_LENGTH] * $dbu)}]
-set corner_keepout [expr {round([env_value NOTCH_PIN_KEEPOUT] * $dbu)}]
-place_on_edge $read_ports M6 vertical $notch_x [expr {$notch_y + $corner_keepout}] [expr {$die_height - $corner_keepout}] $pin_length
-place_on_edge $write_ports M5 horizontal $notch_y [expr {$notch_x + $corner_keepout}] [expr {$die_width - $corner_keepout}] $pin_length
+# Pins of another layout (FLOORPLAN_PINS_DEF, flow/grades/): every port at the
+# shape that the DEF gives it, so that a block of the same outline keeps its
+# pins. Each pin there is one rectangle on one layer, placed unrotated.
+proc place_pins_from_def {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_dbu]} {
+    error "floorplan: $path has no UNITS line"
+  }
+  set first [string first "\nPINS " $text]
+  set last [string first "\nEND PINS" $text $first]
+  if {$first < 0 || $last < 0} {
+    error "floorplan: $path has no PINS section"
+  }
+  set section [string range $text $first $last]
+  set section [string range $section [string first ";" $section]+1 end]
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    dict set ports [$bterm getName] 0
+  }
+  set count 0
+  foreach entry [regexp -all -inline {\n\s*- \S+ \+ NET [^;]*;} $section] {
+    regexp {^\s*- (\S+) } [string trimleft $entry] -> name
+    if {![dict exists $ports $name]} {
+      error "floorplan: $path has a pin $name that the netlist lacks"
+    }
+    if {[regexp -all {\+ LAYER } $entry] != 1
+        || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status x y]} {
+      error "floorplan: pin $name in $path is not one unrotated rectangle"
+    }
+    set scale [expr {1.0 / $def_dbu}]
+    set location [list [expr {($x + ($x1 + $x2) / 2.0) * $scale}] [expr {($y + ($y1 + $y2) / 2.0) * $scale}]]
+    set size [list [expr {($x2 - $x1) * $scale}] [expr {($y2 - $y1) * $scale}]]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    # the DEF's status too: the pin placer's pins are PLACED, place_pin's
+    # FIXED, which the database calls FIRM
+    foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+      $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    }
+    dict set ports $name 1
+    incr count
+  }
+  dict for {name done} $ports {
+    if {!$done} {
+      error "floorplan: port $name has no pin in $path"
+    }
+  }
+  puts "floorplan: $count pins placed as in $path"
+}
 
-# West and south: keep pins off the edge stretches behind macros, which
-# block M4 there
-set geometry_box [$geometry_ram getBBox]
-set west_exclude "left:[um [expr {[$geometry_box yMin] - $margin}]]-[um $die_height]"
-set south_exclude "bottom:[um [expr {$cluster_west_x - $margin}]]-[um [expr {$cluster_east_x + $regfile_width + $margin}]]"
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers [env_value IO_PLACER_H] -ver_layers [env_value IO_PLACER_V] \
-  -exclude $west_exclude -exclude $south_exclude
+set pins_def [env_optional FLOORPLAN_PINS_DEF]
+if {$pins_def ne ""} {
+  place_pins_from_def $pins_def
+} else {
+  set pin_length [expr {round([env_value NOTCH_PIN_LENGTH] * $dbu)}]
+  set corner_keepout [expr {round([env_value NOTCH_PIN_KEEPOUT] * $dbu)}]
+  place_on_edge $read_ports M6 vertical $notch_x [expr {$notch_y + $corner_keepout}] [expr {$die_height - $corner_keepout}] $pin_length
+  place_on_edge $write_ports M5 horizontal $notch_y [expr {$notch_x + $corner_keepout}] [expr {$die_width - $corner_keepout}] $pin_length
+
+  # West and south: keep pins off the edge stretches behind macros, which
+  # block M4 there
+  set geometry_box [$geometry_ram getBBox]
+  set west_exclude "left:[um [expr {[$geometry_box yMin] - $margin}]]-[um $die_height]"
+  set south_exclude "bottom:[um [expr {$cluster_west_x - $margin}]]-[um [expr {$cluster_east_x + $regfile_width + $margin}]]"
+  set_io_pin_constraint -pin_names $west_ports -region left:*
+  set_io_pin_constraint -pin_names $south_ports -region bottom:*
+  place_pins -hor_layers [env_value IO_PLACER_H] -ver_layers [env_value IO_PLACER_V] \
+    -exclude $west_exclude -exclude $south_exclude
+}
 
 # Taps and end caps; rows closer than the halo to a macro are cut
 tapcell \

@@ -14,6 +14,25 @@ use_placement_forecast
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Input ports that now reach their logic through one buffer alone, and that
+# buffer's cell: the setup repair below may take such a buffer out as a
+# move (sg1066's placement removed rst_n's, and sign-off's port_buffers
+# failed), and buffered_inputs_lost puts each one back.
+proc buffered_inputs {} {
+  set found {}
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1} {
+      set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $loads]]
+      if {$cell ne "" && [get_property $cell is_buffer]} {
+        lappend found [list [get_full_name $port] [get_name $cell]]
+      }
+    }
+  }
+  return $found
+}
+set port_buffers [buffered_inputs]
+
 # scan_en and test_mode are held by case analysis in the functional SDC,
 # and the repair leaves such nets unbuffered: lift the case for the repair
 # so that their thousands of loads get a tree. The limits keep the share
@@ -29,6 +48,17 @@ route_scan_enable_leaves
 # from paths that look met here (flow/platform/README.rst)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [env_value PLACE_SETUP_MARGIN]
+
+# Each input port that lost its buffer in the repair gets one again, of the
+# cell that buffer_ports gave it; none on the base (release 1.2's layout).
+set kept [lmap entry [buffered_inputs] {lindex $entry 0}]
+foreach entry $port_buffers {
+  lassign $entry port cell
+  if {$port ni $kept} {
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [get_ports $port]]] -buffer_name input_kept
+    puts "place: $port lost its buffer in the repair; a $cell put back"
+  }
+}
 detailed_placement
 check_placement -verbose
 

@@ -34,7 +34,9 @@ proc read_corner_views {} {
 # estimated on the layer of the tree's trunks.
 proc read_mode_constraints {} {
   foreach {mode variable} $::route_modes {
-    read_sdc -mode $mode [env_value $variable]
+    foreach file [sdc_files $variable] {
+      read_sdc -mode $mode $file
+    }
   }
   source [file join [env_value PLATFORM_DIR] setRC.tcl]
   set_wire_rc -clock -layer [env_value CTS_WIRE_LAYER]
@@ -48,7 +50,9 @@ proc load_route_stage {previous {tree_built 1}} {
   read_db [file join [env_value RESULTS_DIR] $previous.odb]
   set ::clock_tree_built $tree_built
   foreach {mode variable} $::route_modes {
-    read_sdc -mode $mode [env_value $variable]
+    foreach file [sdc_files $variable] {
+      read_sdc -mode $mode $file
+    }
     foreach {corner libraries} $::route_corners {
       define_scene ${mode}_$corner -mode $mode -liberty [env_value $libraries]
     }

@@ -22,10 +22,14 @@ file mkdir $views
 set design [env_value DESIGN_NAME]
 
 # func.sdc without its driving cells, written beside the views
-proc write_driver_free_sdc {source_file sdc} {
-  set source [open $source_file]
-  set lines [split [read $source] "\n"]
-  close $source
+proc write_driver_free_sdc {source_files sdc} {
+  # A grade's parameter file comes first, so that the copy stands alone.
+  set lines {}
+  foreach source_file $source_files {
+    set source [open $source_file]
+    lappend lines {*}[split [read $source] "\n"]
+    close $source
+  }
   set kept {}
   set dropped 0
   foreach line $lines {
@@ -36,7 +40,7 @@ proc write_driver_free_sdc {source_file sdc} {
     lappend kept $line
   }
   if {$dropped == 0} {
-    error "views: no set_driving_cell line found in $source_file; the filter is stale"
+    error "views: no set_driving_cell line found in $source_files; the filter is stale"
   }
   set copy [open $sdc w]
   puts -nonewline $copy [join $kept "\n"]
@@ -193,7 +197,7 @@ proc derate_model {file target early late} {
 }
 
 set sdc [file join $views func_no_driving_cell.sdc]
-set derates [constraint_derates [write_driver_free_sdc [env_value FUNC_SDC_FILE] $sdc]]
+set derates [constraint_derates [write_driver_free_sdc [sdc_files FUNC_SDC_FILE] $sdc]]
 
 set_thread_count [env_value LAYOUT_THREADS 4]
 read_physical_views

@@ -10,6 +10,14 @@ proc env_value {name {default ""}} {
   return $default
 }
 
+# A setting that may be absent or empty: its value, else "".
+proc env_optional {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
 proc read_physical_views {} {
   read_lef [env_value TECH_LEF]
   foreach lef [concat [env_value SC_LEF] [env_value ADDITIONAL_LEFS]] {
@@ -23,9 +31,23 @@ proc read_timing_views {} {
   }
 }
 
+# Constraint files of a mode, in reading order: a speed grade's parameter
+# file (SDC_PARAMETERS, flow/grades/), which sets the Tcl variables that the
+# SDC reads, then the SDC named by VARIABLE. The base has no parameter file.
+proc sdc_files {variable} {
+  set files {}
+  if {[info exists ::env(SDC_PARAMETERS)] && $::env(SDC_PARAMETERS) ne ""} {
+    lappend files $::env(SDC_PARAMETERS)
+  }
+  lappend files [env_value $variable]
+  return $files
+}
+
 # Setup at the slow corner, with the parasitics estimate of the platform
 proc read_constraints {} {
-  read_sdc [env_value SDC_FILE]
+  foreach file [sdc_files SDC_FILE] {
+    read_sdc $file
+  }
   source [file join [env_value PLATFORM_DIR] setRC.tcl]
   set_dont_use [env_value DONT_USE_CELLS]
 }

@@ -13,7 +13,9 @@ read_corner_views
 read_def [env_value ECO_FINAL_DEF]
 set ::clock_tree_built 1
 foreach {mode variable} $::route_modes {
-  read_sdc -mode $mode [env_value $variable]
+  foreach file [sdc_files $variable] {
+    read_sdc -mode $mode $file
+  }
   foreach {corner libraries} $::route_corners {
     define_scene ${mode}_$corner -mode $mode -liberty [env_value $libraries]
   }
