@@ -190,3 +190,12 @@ cell and tap area, macros and fill excluded.
      - 0
      - 0
      - 11,422
+   * - release-1.4
+     - release 1.4: make signoff (base, then ECO-1 below M5) from a clean checkout at 9ab7219, then both release runs at ca984f1 (runs/release-1.4.rst); base equal to release 1.2's, ECO-1 equal to eco1-e6; masks M1-M4, V1-V3
+     - GDS
+     - +242
+     - 0
+     - +12
+     - 30
+     - 0
+     - 11,422

@@ -14,17 +14,71 @@ about 58,000 cells and 11 SRAM macros, on an L-shaped floorplan.
 ![Routed layout, route R9: the base with spare islands](runs/route-r9-routed.png)
 
 **Status: not signed off.** Sign-off passes (`SIGNOFF PASS` in the whole
-runs and release runs of release 1.2 and of release 1.3, base and ECO), but
-one project script fails: the placement wire-capacitance correlation misses
-its 90th-percentile target (26.3% against 25%, release 1.2's base, which
-release 1.3 keeps). It is open in `signoff/pending`; see "Closed and open".
+runs and release runs of releases 1.2, 1.3 and 1.4, base and ECO), but one
+project script fails: the placement wire-capacitance correlation misses its
+90th-percentile target (26.3% against 25%, release 1.2's base, which
+releases 1.3 and 1.4 keep). It is open in `signoff/pending`; see "Closed and
+open".
 
-Release 1.3 is the one to integrate: release 1.2's base layers with change
-order ECO-1, a metal-only ECO that adds `IRQ_STATUS`/`IRQ_ENABLE` bit 3
-(commit_done) and `REVISION` at 0x3C.
+Release 1.4 is the one to integrate, and supersedes release 1.3: release
+1.2's base layers with change order ECO-1 (a metal-only ECO that adds
+`IRQ_STATUS`/`IRQ_ENABLE` bit 3, commit_done, and `REVISION` at 0x3C),
+routed so that only M1 to M4 and V1 to V3 change (7 masks; release 1.3
+changed 13).
+
+## Release 1.4
+
+- Commit `ca984f1` (release runs), record in `runs/release-1.4.rst`; figures below name
+  their run.
+- Built from a clean checkout (`9ab7219`) with an empty `build/` by `make
+  signoff SIGNOFF_THREADS=8` (98.6 min, machine shared): `SIGNOFF PASS etamine_bgs: 28
+  passed`, then `SIGNOFF PASS etamine_bgs_eco1: 29 passed`; the base's
+  final DEF equal to release 1.2's (`3042b6ac...`).
+- Release runs on that build from a checkout of `ca984f1` beside the
+  lock: `SIGNOFF PASS etamine_bgs: 30 passed` and `SIGNOFF PASS
+  etamine_bgs_eco1: 31 passed` (`[frozen]`, lock, record among them).
+- ECO-1 below M5 (`runs/eco1-m4.rst`): each lost pin's branch cut at the
+  lowest layer that frees the pin (all 18 branches lie on M1 to M4 and go
+  whole: no stub, 0 fF added); 13 tie nets parted by the cut joined again
+  below M5; every changed net's base wiring kept in place (FIXED in the
+  router), branches on M2 to M4; 94 nets changed, every other net's wiring
+  equal to release 1.2's; no cell added, removed, moved or resized.
+- Mask layers that differ from release 1.2 (`eco_masks.txt`, checked
+  against the allowed list): **M1, V1, M2, V2, M3, V3, M4** (7 masks).
+  V4 to V8, M5 to M9, the front-end layers, every cell and its place are
+  equal.
+- Checks seen to fail on bad input: the mask check on a copy with one M5
+  shape moved; the splice check on a copy with a kept wire of a changed net
+  moved; the cut on a branch that it would have to cut above the allowed
+  layers (`make eco-wires-test`); the documents check on release 1.3's
+  unmended Figures table (`make docs-check-broken`).
+- Views: `make eco1-views`; LEF, Liberty and SDC committed in `views/eco1/`
+  under their own `[[rebuilt]]` (Liberty refreshed; LEF and SDC as 1.3's).
+
+## Speed grade sg1066 (1066.7 MHz), in progress
+
+Not released and not signed off: no whole sign-off run of its layout has
+given a verdict yet. The same function as release 1.4 (the frozen RTL with
+ECO-1's patch), synthesized and laid out from scratch at clk_core 0.9375 ns
+on the base's outline and pins (`make sg1066-route`, `build/sg1066/`).
+
+| Target | Figure | Run | State |
+|---|---|---|---|
+| clk_core 0.9375 ns, setup SS | +62.0 ps, TNS 0 | R3, sign-off slack group (`runs/sg1066-r3.rst`) | met |
+| Hold SS / FF, both modes | +33.1 / +12.7 ps | R3, sign-off slack group | met |
+| Electrical | passes | R3, sign-off electrical group | met |
+| SLVT share | 12.77% of cells | R3 | met |
+| Starting utilization | 53.11% (9,379.7 um2 of cells, 27.8 um2 over 53%) | trial | **missed** |
+| Stage slack less margin | placement -7.6, tree +11.1, global route +7.1 ps | R3 measurements | met |
+| Wire capacitance, global route | 7.3% / 21.0% | R3 measurements | met |
+| Wire capacitance, placement | 8.6% / 25.6% | R3 measurements | **missed** (p90) |
+| IR at the inner corner | VDD 1.76%, VSS 1.64% | R3 measurements | met |
+| Memory latency at 4/3 and at the limit | no stall on RTL; no stall on R2's routed netlist at 4/3 | `make sg1066-latency` (`runs/sg1066-latency.rst`) | met (limit case at gate level not run) |
+| Whole sign-off | R1: 28 passed, electrical (fixed in R2) and record failed; R3: not finished (stopped for memory) | `runs/sg1066-r1.rst` | open |
 
 ## Release 1.3
 
+- Superseded by release 1.4 for integration (13 masks).
 - Commit `5a0f075`, record in `runs/release-1.3.rst`; figures below name
   their run.
 - Built from a clean checkout (`574682f`) with an empty `build/` by `make
@@ -85,11 +139,12 @@ order ECO-1, a metal-only ECO that adds `IRQ_STATUS`/`IRQ_ENABLE` bit 3
 
 Figures are from release 1.2's whole run (`make signoff` at `a5bb45b`) and
 the measurements it ran, on route R10's layout (RTL of commit `349e8e0`);
-the ECO column from release 1.3's whole run of ECO-1 on that base. Earlier
+the ECO column from release 1.4's whole run of ECO-1 on that base (`make
+signoff` at `9ab7219`). Earlier
 layouts and releases: `runs/table.rst`, `runs/release-1.1.rst`,
 `runs/release-1.0.rst`.
 
-| Target (the requirements) | Limit | Base, release 1.2 | ECO-1, release 1.3 | State |
+| Target (the requirements) | Limit | Base, release 1.2 | ECO-1, release 1.4 | State |
 |---|---|---|---|---|
 | Clock, clk_core | 1.25 ns (800 MHz) | setup +242.3 ps at SS, both modes | +242.3 ps | met |
 | Hold at SS and FF | 0 ps | +32.95 ps at SS, +12.49 ps at FF | +32.95 / +12.49 ps | met |
@@ -108,6 +163,7 @@ layouts and releases: `runs/table.rst`, `runs/release-1.1.rst`,
 | DRC, LVS | clean | drc 0 (57,800 stock markers; 66 of 330 windows), lvs pass | drc 0, lvs pass | met |
 | Routing | no marker | 0 markers | 0 | met |
 | Metal-only ECO (ECO-1) | cells added, removed, moved, resized 0; nets rerouted no more than changed | | 0, 0, 0, 0; 94 of 94 changed nets | met |
+| ECO-1's masks | nothing above M4 | | M1 to M4, V1 to V3 (7); release 1.3: 13 | met |
 | Cells | about 50,000 (ceiling 100,000) | 57,901 synthesized; 1,180 spares apart | 48 spares used | N_COMP 2, nearest |
 | Coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% (patched RTL) | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | met |
@@ -137,7 +193,7 @@ sizing of the plan (`doc/plan.rst`, Sizing) was made on an earlier RTL.
 | Spares (counted apart) | Cells | Area (um2) | Share of the synthesized 9,287 um2 | Run |
 |---|---|---|---|---|
 | 59 islands, 20 cells each | 1,180 (118 scan flops) | 146.24 | 1.57% | release 1.2 |
-| used by ECO-1 | 48 (46 gates, 2 flops) | 4.55 | 0.05% | release 1.3 |
+| used by ECO-1 | 48 (46 gates, 2 flops) | 4.55 | 0.05% | releases 1.3 and 1.4 |
 
 N_COMP = 2 is the top's default. From its netlist (9,287 um2 of cells and
 3,812 um2 of macros, floorplan of release 1.2): a die of 217.3 x 144.7 um, a
@@ -148,8 +204,8 @@ with scan flops, repair buffers and spares.
 ## Closed and open
 
 The block is **not signed off**: sign-off passes on release 1.2's base and
-on release 1.3's ECO (whole runs and release runs, `runs/release-1.2.rst`,
-`runs/release-1.3.rst`), but the project's placement wire-capacitance
+on release 1.4's ECO (whole runs and release runs, `runs/release-1.2.rst`,
+`runs/release-1.4.rst`), but the project's placement wire-capacitance
 measurement exits 1, so `make signoff`'s recipe exits 1 and make returns 2.
 `signoff/pending` holds that one row, of the project's own.
 
@@ -175,9 +231,13 @@ Closed
   placement, spare flops on their domain's tree and chain, a final-stage
   spare check (fails on a copy with one spare removed), reach 18.8 um
   (gates), 18.5 um (clk_core flops), 46.9 um (hclk flops).
-- Metal-only ECO-1: 48 spares, 94 nets rerouted, `[frozen]` with no cell
-  added, removed, moved or resized; the splice check fails on a copy with
-  one other net moved, the mask check on a copy with one cell moved.
+- Metal-only ECO-1 below M5 (release 1.4): 48 spares, 94 nets changed,
+  `[frozen]` with no cell added, removed, moved or resized; masks M1 to M4
+  and V1 to V3 only. The splice check fails on a copy with one other net
+  moved and on one with a kept wire of a changed net moved; the mask check
+  on a copy with one cell moved and on one with an M5 shape moved.
+- Documents: every tracked `.rst` parses with docutils without a warning
+  (`make docs-check`, in CI).
 - The four-state reset check, the scan shift check through all 8 chains
   (base and ECO netlists) and the floorplan check pass.
 - Routed to GDS with clock trees, post-tree repair, global and detailed
@@ -189,7 +249,7 @@ Closed
   GDS, LEF abstract cut to the L, Liberty at SS, TT and FF, netlists, SPEF
   and both modes' SDC, each read back by the tool that consumes it. LEF,
   Liberty and SDC are committed in `views/` (release 1.2) and
-  `views/eco1/` (release 1.3), each proven equal to the build by
+  `views/eco1/` (release 1.4), each proven equal to the build by
   sign-off's `rebuilt` check.
 - Flow template for the SoC's other blocks (`doc/flow_template.rst`): kit
   changes, cell lists, RC table, margins, the spare stage, the metal-only
@@ -199,7 +259,8 @@ Closed
 
 Open
 - Placement wire-capacitance correlation: 9.1% / 26.3% against 10% / 25%
-  (release 1.2's base, kept by release 1.3); the 90th percentile misses.
+  (release 1.2's base, kept by releases 1.3 and 1.4); the 90th percentile
+  misses.
   Five attempts: the kit's values (14.3% / 34.7%, R2), the kit's extraction
   rules as the estimate (9.0% / 26.2%, rc1 databases), a per-layer fit
   (15.8% / 29.9%, rc2; 14.1% / 29.2%, R6), the extraction-rules forecast in
@@ -209,7 +270,10 @@ Open
   What limits it: the forecast's bias where wiring is sparse, over every
   class of net (on R8's netlist the other nets alone read 26.0% at the
   90th percentile, +15.7% signed under 3 um/um2 of other nets' wire and
-  +3.1% at 8 to 9).
+  +3.1% at 8 to 9). A study of laypnr's extraction widenings on release
+  1.2's databases (run W1, `runs/widenings-study.rst`) found that they
+  change only the router's own extraction, not the placement forecast, so
+  they cannot remove its excess; nothing was fitted.
 - Scan ports carry a 0.625 ns budget in func, stated in both sign-off
   configurations: the specification budgets them in shift only, and
   sign-off wants every port constrained in every mode.
@@ -217,10 +281,13 @@ Open
   release runs too; other windows only where a `--seed` draw reads them
   (`runs/drc-windows.rst` for release 1.1's layout; no extra draw on
   release 1.2's or 1.3's).
-- ECO-1's mask cost is 13 layers (M1 to M7 and V1 to V6): nets that lost a
-  pin are routed anew and some of their old wiring lay on M5 to M7; an ECO
-  top layer of M4 made the router reroute every kept net with wire above
-  it, so the changed layers did not shrink.
+- The ECO's stubs (pieces of a cut branch above M4) have their
+  capacitance measured and their antenna report read by the flow, but
+  ECO-1 has none, and the kit's LEFs hold no antenna rule, so the router's
+  antenna check gives no ratio on this kit. The stub path is exercised only
+  by `make eco-wires-test` on small nets.
+- The speed grade sg1066 (1066.7 MHz) is not released: its section above
+  lists its figures; release 2.0 (its whole run and release run) is open.
 - After `hresetn` alone the base runs no automatic commit, so ECO-1's
   bench shows commit_done after the automatic commit that follows `rst_n`
   and the power-on reset, not after `hresetn` alone
@@ -232,11 +299,11 @@ Tools the project needs on the machine: the sign-off command `signoff`
 (the project's sign-off; only `SIGNOFF PASS` is signed off), the synthesis,
 place-and-route, simulation and equivalence tools named in `tools/README.rst`
 with their versions, OpenROAD-flow-scripts with its asap7 platform, OpenROAD,
-KLayout, Verilator and Python 3 with pytest.
+KLayout, Verilator and Python 3 with pytest and docutils.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, unit tests, bench with coverage and mutants, synthesis, layout to placement with the spare islands, floorplan check, spare check (and its broken copy), early sign-off on the placed design, equivalence, reset and scan checks, ECO-1's patched model tests and its bench, coverage and mutants |
+| `make test` | what CI runs (`.ci/run`): model tests, unit tests, bench with coverage and mutants, synthesis, layout to placement with the spare islands, floorplan check, spare check (and its broken copy), early sign-off on the placed design, equivalence, reset and scan checks, ECO-1's patched model tests and its bench, coverage and mutants, the ECO cut's tests, the documents check |
 | `make unit` | unit tests of the datapath, control, clusterer and mixture units (1.5 min) |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, grid, scan swap, global placement, spare islands, scan stitch, placement into `build/layout` |
@@ -246,6 +313,10 @@ KLayout, Verilator and Python 3 with pytest.
 | `make eco1-sources`, `eco1-function`, `eco1-model` | ECO-1's patched sources in `build/eco1`, its sign-off function group, its model tests |
 | `make eco1-layout`, `eco1-views` | ECO-1 on `build/layout`'s final database into `build/eco1/layout`, and its hand-off views |
 | `make eq-eco1`, `eco1-splice-broken`, `eco1-masks-broken` | ECO-1's equivalence chain; the splice and mask checks seen to fail on broken copies |
+| `make eco-wires-test` | the ECO's cut on small nets (upper stubs kept, a low branch cut whole, a cut above M4 seen to fail) |
+| `make docs-check`, `docs-check-broken` | every tracked `.rst` parsed by docutils, failing on any warning; the check seen to fail on a broken table |
+| `make size-table` | synthesis at N_COMP 2, 3 and 4 and the size table's figures |
+| `make eco1-views-refresh` | copies ECO-1's six small built views into `views/eco1/` for committing |
 | `make slack` | sign-off's timing and electrical checks on the routed block |
 | `make views` | hand-off views of the routed block into `build/layout/views` |
 | `make views-refresh` | copies the six small built views into `views/` for committing (`LAYOUT_DIR=` for another layout folder) |
