@@ -44,6 +44,7 @@ help:
 	@echo "make views-refresh copy the six small built views into views/ for committing (LAYOUT_DIR=...)"
 	@echo "make sg1066-place the speed grade at 1066 MHz into $(BUILD)/sg1066 (also sg1066-synth, -route_trial, -route, -path-groups)"
 	@echo "make sg1066-signoff the grade's routed layout, equivalence, scan check and whole sign-off into $(BUILD)/sg1066"
+	@echo "make sg1066-dropin the grade's LEF abstract against the base's (both built), report in $(BUILD)/sg1066/dropin.txt"
 	@echo "make signoff      every level to GDS with its reports and views, then the whole sign-off run and the project's own checks;"
 	@echo "                  then ECO-1's and the speed grade's"
 	@echo "make vectors      regenerate tests/cases from the reference model"
@@ -89,13 +90,20 @@ docs-check-broken:
 eco-wires-test:
 	python3 -m pytest -q tests/eco/test_eco_wires.py
 
+# the drop-in check (tools/lef_dropin.py) on altered copies of the committed
+# base abstract: a pin moved, a pin's layer, a pin removed, the size, an OBS
+# rectangle, an M9 strap each fail; the identical copy passes
+.PHONY: dropin-test
+dropin-test:
+	python3 -m pytest -q tests/dropin/test_lef_dropin.py
+
 # constraints and taps on the placed design
 early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
 # CI: everything that a landing must pass
 test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim \
-  eco1-model eco1-function docs-check docs-check-broken eco-wires-test sg1066-latency
+  eco1-model eco1-function docs-check docs-check-broken eco-wires-test sg1066-latency dropin-test
 
 # timing and electrical checks on the routed block
 slack: route
@@ -103,31 +111,50 @@ slack: route
 
 # the whole sign-off: routed block, placement reports, hand-off views, every
 # check, and the project's own scripts; then ECO-1's and the speed grade's,
-# each in its own folder. The own measurements run even when
-# sign-off fails, since they read its parasitics; the goal fails if either does:
-# its recipe exits 1 (sign-off's or the measurement's exit) and make then
-# returns 2.
-# The run's figures go to runs/signoff.csv (--record).
+# each in its own folder. Layout work comes first, one configuration at a
+# time, so that no layout runs beside a whole sign-off run; then the three
+# whole runs, at most two at once (about 10 GB each; three at once were
+# stopped by the kernel's out-of-memory killer): the speed grade's beside the
+# base's, ECO-1's once the base's is done. The speed grade's branch writes its
+# output to build/sg1066/signoff-run.log, printed at the end.
+# The own measurements run even when sign-off fails, since they read its
+# parasitics; the goal fails if any run or measurement does: its recipe exits
+# 1 and make then returns 2.
+# The runs' figures go to runs/signoff.csv (--record).
 # scan-sim runs in a make of its own, which finds the routed netlist that
 # this one builds.
 signoff: route layout views xcheck
 	$(MAKE) scan-sim
 	$(MAKE) eq-route
+	$(MAKE) eco1-prepare
+	$(MAKE) sg1066-prepare
+	@mkdir -p build/sg1066
+	$(MAKE) sg1066-signoff-run > build/sg1066/signoff-run.log 2>&1 & grade=$$!; status=0; \
+	$(MAKE) base-signoff-run || status=1; \
+	$(MAKE) eco1-signoff-run || status=1; \
+	wait $$grade || status=1; \
+	echo "== speed grade sg1066 (build/sg1066/signoff-run.log)"; cat build/sg1066/signoff-run.log; exit $$status
+
+# the base's whole run, then its own measurements
+.PHONY: base-signoff-run
+base-signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
-	$(MAKE) measure || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) sg1066-signoff || status=1; exit $$status
+	$(MAKE) measure || status=1; exit $$status
 
 # ECO-1 on the base just built (flow/eco.mk, eco/eco.mk): the metal-only
 # layout, its views, equivalence to the patched RTL, the splice check seen to
 # fail, the scan shift check on its netlist, then its whole sign-off run.
 ECO1_SIGNOFF_CONFIG := signoff/etamine_bgs_eco1.toml
-.PHONY: eco1-signoff
-eco1-signoff:
+# eco1-prepare is the layout work, eco1-signoff-run the whole run.
+.PHONY: eco1-signoff eco1-prepare eco1-signoff-run
+eco1-signoff: eco1-prepare
+	$(MAKE) eco1-signoff-run
+eco1-prepare:
 	$(MAKE) eco1-layout eco1-views
 	$(MAKE) eq-eco1
 	$(MAKE) eco1-splice-broken
 	$(MAKE) scan-sim SCAN_INPUT=build/eco1/layout/6_final.v SCAN_BUILD=$(CURDIR)/build/eco1/scan
+eco1-signoff-run:
 	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS)
 
 # speed grade 1066 MHz (flow/grades/sg1066.mk): the same targets, built
@@ -138,7 +165,7 @@ eco1-signoff:
 # sg1066-vt-area.
 SG1066_LAYOUT_GOALS := $(addprefix sg1066-,floorplan pdn scan_swap global_place spares scan_stitch place route_trial \
   layout-check layout-reports route cts cts_repair global_route detailed_route route_eco fill final gds route-reports \
-  route-signoff path-groups vt-area worst-paths measure measure-stage-slack)
+  route-signoff path-groups vt-area worst-paths measure measure-stage-slack views)
 .PHONY: sg1066-synth sg1066-design sg1066-signoff $(SG1066_LAYOUT_GOALS)
 sg1066-synth: eco1-sources
 	$(MAKE) GRADE=sg1066 synth
@@ -155,19 +182,39 @@ $(SG1066_DESIGN): build/eco1/design.json constraints/grades/sg1066.sdc flow/grad
 	mv $@.tmp $@
 
 # The grade's sign-off, the third configuration beside the base and ECO-1,
-# each in its own folder: its routed layout and placement reports, the
-# routed netlist proved equal to its synthesized one (build/sg1066/eq), the
-# scan shift check on the routed netlist (build/sg1066/scan), the whole
-# sign-off run into build/sg1066/signoff, then its own measurements, which
-# read that run's parasitics (build/sg1066/measure). Views are the base's
-# hand-off; the grade builds none.
+# each in its own folder. sg1066-prepare: its routed layout and placement
+# reports, its hand-off views read back (build/sg1066/layout/views), the
+# drop-in check of its LEF abstract against the base's, the routed netlist
+# proved equal to its synthesized one (build/sg1066/eq), the scan shift check
+# on the routed netlist (build/sg1066/scan). sg1066-signoff-run: the whole
+# sign-off run into build/sg1066/signoff, its own measurements, which read
+# that run's parasitics (build/sg1066/measure), and the memory-latency cases
+# on its routed netlist (tests/latency/latency.mk).
 SG1066_SIGNOFF_CONFIG := signoff/etamine_bgs_sg1066.toml
-sg1066-signoff: sg1066-design
+.PHONY: sg1066-prepare sg1066-signoff-run
+sg1066-signoff: sg1066-prepare
+	$(MAKE) sg1066-signoff-run
+sg1066-prepare: sg1066-design
 	$(MAKE) sg1066-route sg1066-layout-reports
+	$(MAKE) sg1066-views
+	$(MAKE) sg1066-dropin
 	$(MAKE) GRADE=sg1066 eq-route
 	$(MAKE) scan-sim SCAN_INPUT=build/sg1066/layout/6_final.v SCAN_BUILD=$(CURDIR)/build/sg1066/scan
+sg1066-signoff-run: sg1066-design
 	signoff run $(SG1066_SIGNOFF_CONFIG) --out build/sg1066/signoff --record -j $(SIGNOFF_THREADS); status=$$?; \
-	$(MAKE) sg1066-measure || status=1; exit $$status
+	$(MAKE) sg1066-measure || status=1; \
+	$(MAKE) sg1066-latency-gates || status=1; exit $$status
+
+# The grade in the base's slot: its LEF abstract against the base's, both
+# built (tools/lef_dropin.py: macro, pins, OBS, M9 straps); the report in
+# build/sg1066/dropin.txt, the goal failing with the check. Builds neither
+# abstract: a missing one fails the check.
+SG1066_DROPIN := build/sg1066/dropin.txt
+.PHONY: sg1066-dropin
+sg1066-dropin:
+	@mkdir -p $(dir $(SG1066_DROPIN))
+	python3 tools/lef_dropin.py $(BUILD)/layout/views/etamine_bgs.lef $(BUILD)/sg1066/layout/views/etamine_bgs.lef \
+	  > $(SG1066_DROPIN); status=$$?; cat $(SG1066_DROPIN); exit $$status
 
 # committed hand-off views
 # The six small views of make views, copied from the layout folder into
@@ -188,6 +235,22 @@ size-table:
 	python3 tools/size_table.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  2=build/synth/1_2_yosys.v 3=build/synth/n_comp_3/1_2_yosys.v 4=build/synth/n_comp_4/1_2_yosys.v
+
+# The speed grade's starting-utilization table: its synthesized netlist
+# against the base's, by unit and by class (tools/area_table.py);
+# runs/sg1066-utilization.rst.
+.PHONY: sg1066-area-table
+sg1066-area-table:
+	$(MAKE) synth
+	$(MAKE) sg1066-synth
+	python3 tools/area_table.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  base=build/synth/1_2_yosys.v sg1066=build/sg1066/synth/1_2_yosys.v
+
+# the same for the speed grade's views, into views/sg1066/
+.PHONY: sg1066-views-refresh
+sg1066-views-refresh:
+	cp $(addprefix $(BUILD)/sg1066/layout/views/,$(COMMITTED_VIEWS)) views/sg1066/
 
 # the same for ECO-1's views, into views/eco1/
 .PHONY: eco1-views-refresh

@@ -11,6 +11,10 @@ from the bench at commit ``4cb878d`` (all 12 runs pass), the equivalence runs
 of ``make eq-place``, and the layouts and sign-off runs R2, S1, R6, R7a and
 release 1.1 (``runs/signoff-r2.rst``, ``runs/signoff-s1.rst``,
 ``runs/signoff-r6.rst``, ``runs/route-r7.rst``, ``runs/release-1.1.rst``).
+The speed grade's rows are from its trial, its closure runs R1 (whole
+sign-off) and R3, its latency runs and its utilization runs
+(``runs/sg1066-trial.rst``, ``runs/sg1066-r1.rst``, ``runs/sg1066-r3.rst``,
+``runs/sg1066-latency.rst``, ``runs/sg1066-utilization.rst``).
 
 First review
 ------------
@@ -320,3 +324,67 @@ above M4 changes (release 1.4, ``runs/release-1.4.rst``; runs E1 to E6 in
      - A documents check parses every tracked ``.rst`` with docutils and fails on any warning; it runs in CI.
      - ``make docs-check`` in ``make test``; ``make docs-check-broken`` sees it fail on the unmended Figures table of release 1.3's record (``runs/docs-check.rst``)
      - shown
+
+Speed grade sg1066, plan review
+-------------------------------
+
+Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
+1066.7 MHz; build folder ``build/sg1066``, grade file
+``flow/grades/sg1066.mk``, constraints parameter file
+``constraints/grades/sg1066.sdc``, sign-off configuration
+``signoff/etamine_bgs_sg1066.toml``). SG-4 waits on layout R4
+(``runs/sg1066-r4.rst``), SG-5 on the drop-in check of
+the grade's final layout, SG-7 on release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Shown by
+     - State
+   * - SG-1
+     - The ring's memory-latency tolerance is fixed in cycles (first R beat within 108 cycles of the AR handshake, B within 129 of the AW handshake), so at 0.9375 ns a memory that met it at 1.25 ns (135 ns and 161.2 ns) misses: the limits are 101.2 ns and 120.9 ns, and the same DRAM takes 4/3 the cycles.
+     - high
+     - The limits stay in cycles (ring and two-column read-ahead unchanged); the interface specification states them in ns for each grade ("Memory latency by grade"); the locked bench runs the grade at 4/3 the base's DRAM latencies (read 54, B 14 cycles) and at the stated limits (read 108, B 110 cycles after the last W beat, 129 after AW).
+     - ``make sg1066-latency`` (``runs/sg1066-latency.rst``): on the RTL every run of both sets passes, ``stall_cycles`` 0, ``fg_latency_max`` 11; beyond the limits (read 120, B 120) the workload stalls (106 and 162 cycles), as it must. Routed netlist of route sg1066-r2: the workload at 4/3 passes, stall 0; the limit set is not run (``make sg1066-latency-gates``).
+     - shown (RTL, netlist at 4/3); open (netlist at the limit)
+   * - SG-2
+     - Port budgets scaled with the period would relax the requirements' outside delays: the SoC's flops and wires do not get faster with clk_core.
+     - high
+     - Outside delays kept as the locked limits give them in func: 440 ps (``m_axi_``), 625 ps (``s_axis_pt_``), 560 ps (``m_axis_fg_``, ``m_axis_box_``), 2.5 ns (AHB and ``irq``, on hclk); the whole 312.5 ps cut comes off the block's share.
+     - sign-off's ``sdc`` check against the grade's configuration in R1's whole run (``runs/sg1066-r1.rst``; ``make sg1066-signoff`` runs it with ``--record``): 21 of 21, input and output delays in func and shift at 3 corners; ``constrained`` 19 of 19. The cost shows in R3 (``runs/sg1066-r3.rst``): the point input into the input FIFO is the worst path, +62.0 ps at SS.
+     - shown
+   * - SG-3
+     - One-cycle recurrences (the clusterer's label loop, the mixture lanes) take nothing from skew: release 1.2's placement read at 0.9375 ns misses in the label loop by 26.4 ps (3 endpoints) and in ``u_clus.u_close`` by 25.2 ps.
+     - medium
+     - Each recurrence is timed as a path group of its own, from its registers to its registers and their clock gates (``flow/measure/path_groups.tcl``, ``flow/measure/recurrences.py``), after synthesis to the period and before any RTL change; only a recurrence that misses is restructured.
+     - the trial's per-unit and recurrence groups (``runs/sg1066-trial.rst``, ``make sg1066-path-groups``): 2,678 recurrence bits found, every recurrence +225.3 ps or more at placement (label loop +233.0 ps); the mixture lanes hold none (e1 to e4 a pipeline), the mixture unit's two recurrences over +520 ps; no RTL restructuring. R3 (``runs/sg1066-r3.rst``) meets 0.9375 ns at +62.0 ps, SS, on the same sources.
+     - shown
+   * - SG-4
+     - The 53% starting utilization on the same core: 53% of the L's core (24,837.8 um2) leaves 9,351.9 um2 for cells; the grade's netlist at gatesyn's default effort was 9,379.7 um2 (53.11%, 27.8 um2 over).
+     - medium
+     - An area table by unit and class (``tools/area_table.py``) parts the period's growth from ECO-1's patch; attempts ``-goal area`` (the default's netlist byte for byte) and ``-effort high`` (9,235.3 um2, 52.53%, met); the grade synthesizes at high effort (``GRADE_SYNTH_ARGS`` in ``flow/grades/sg1066.mk``).
+     - ``make sg1066-area-table`` and the attempts (``runs/sg1066-utilization.rst``): 9,235.3 um2, 52.53%, gatesyn's estimate +3 ps; layout R4 on that netlist (``make sg1066-place`` onwards, ``runs/sg1066-r4.rst``).
+     - shown (synthesis); open (layout R4)
+   * - SG-5
+     - A drop-in that nothing proves: the grade takes the base's slot in the SoC, but no check compares its outline, pins, ports and LEF abstract with the base's, so a moved pin or a changed blockage reaches integration.
+     - high
+     - ``[frozen]`` outline, pins and ports in ``signoff/etamine_bgs_sg1066.toml`` against the base's final DEF (``build/layout/6_final.def``); the outline given, not sized, and each pin placed at the base's shape; the LEF abstract compared with the base's by ``tools/lef_dropin.py`` (``make sg1066-dropin``), seen to fail on altered copies (``make dropin-test``).
+     - sign-off's ``frozen`` in R1's whole run (``runs/sg1066-r1.rst``): outline, pins and ports 0 changes; 3 of 3 in R3's killed whole run (``runs/sg1066-r3.rst``). The LEF comparison (``runs/dropin-check.rst``): ``make dropin-test`` sees it fail on altered copies of the base's abstract; ``make sg1066-dropin`` on the grade's final abstract not run (no abstract built).
+     - shown (frozen on R1, R3; dropin-test); open (``sg1066-dropin`` on the grade's final layout)
+   * - SG-6
+     - Constraints copied per grade keep the 800 MHz figures: a copy of the func SDC edited for the period keeps the scan ports' 625 ps (half of 1.25 ns) and the ``rst_n`` and crossing bounds of 1,250 ps.
+     - high
+     - One constraints source: ``constraints/func.sdc`` and ``constraints/shift.sdc`` read the period from the grade's parameter file (``constraints/grades/sg1066.sdc``, 937.5 ps, its one place; the base's 1250 ps by default) and work out what follows it: the scan ports' func budget (half the period, 468.75 ps), the ``rst_n`` bound and the crossing bounds. Every tool reads the parameter file first (sign-off's mode list, laypnr's ``sdc_files``, gatesyn by ``source``).
+     - R1's whole run (``runs/sg1066-r1.rst``): ``sdc`` 21 of 21 (clk_core 0.9375 ns against the design's target), ``constrained`` 19 of 19; the trial's early run (``runs/sg1066-trial.rst``): clk_core 0.9375 ns and ``scan_in[0]`` -max 0.46875 ns as read; the base's synthesized netlist and DEFs to ``6_final`` equal release 1.2's byte for byte (trial, Base unchanged).
+     - shown
+   * - SG-7
+     - A locked bench with no pending row blocks ``signoff/pending``: a locked ``tb/`` without a pending list counts as an empty one, and the project's list may then add only ``tool:`` rows, so what the grade misses has no row to stand in.
+     - medium
+     - The lock carries ``tb/pending`` with the one row ``*``, so that ``signoff/pending`` can list what the grade misses.
+     - the lock check (item ``pending``: rows not on the locked list) in release 2.0's whole run and release run, with the grade's rows in ``signoff/pending``. R1's whole run (``runs/sg1066-r1.rst``): lock 3 of 3, before any row for the grade.
+     - open

@@ -16,11 +16,13 @@ ECO1_INPUTS := $(ECO1_PATCH) eco/eco_design.py design.json $(ECO1_TOUCHED)
 .PHONY: eco1-sources eco1-bench eco1-function eco1-model eco1-gates eco1-force
 
 # Stage 1, content stamp: rewritten only when an input's content changes, so
-# that a checkout, which renews every time stamp, rebuilds nothing.
+# that a checkout, which renews every time stamp, rebuilds nothing. The
+# scratch file is the process's own, since makes side by side (make signoff's
+# branches) each check the stamp.
 $(ECO1_DIR)/inputs.sha256: eco1-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO1_INPUTS) > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Stage 2, patched copies: fresh copies of the changed frozen files, then the
 # patch with no fuzz; a hunk that does not apply exactly fails the target.

@@ -12,14 +12,16 @@ SYNTH_NETLIST = $(SYNTH_DIR)/1_2_yosys.v
 EARLY_DIR ?= build/signoff-early
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN))
-SYNTH_INPUTS = $(GRADE_DESIGN) $(RTL_FILES) $(wildcard rtl/*.svh) flow/config.mk constraints/func.sdc \
+SYNTH_INPUTS = $(GRADE_DESIGN) $(GRADE_ROOT)/flow/grades/$(GRADE).mk $(RTL_FILES) $(wildcard rtl/*.svh) flow/config.mk constraints/func.sdc \
                $(SDC_PARAMETERS) $(wildcard tools/*.mk tools/*.tcl)
 
 # A grade with its own design description names its files; the base's come
 # from design.json in flow/config.mk. A grade's constraint parameters reach
 # gatesyn by tools/synth.tcl.
 SYNTH_GRADE_ARGS = $(if $(filter-out design.json,$(GRADE_DESIGN)),VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))") \
-                   $(if $(SDC_PARAMETERS),SDC_PARAMETERS=$(SDC_PARAMETERS))
+                   $(if $(SDC_PARAMETERS),SDC_PARAMETERS=$(SDC_PARAMETERS)) \
+                   $(if $(GRADE_SYNTH_ARGS),SYNTH_GATESYN_ARGS="$(GRADE_SYNTH_ARGS)") \
+                   $(if $(GRADE_SYNTH_PERIOD),SYNTH_CLK_CORE_PERIOD=$(GRADE_SYNTH_PERIOD))
 
 .PHONY: synth early
 

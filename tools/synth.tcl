@@ -15,6 +15,12 @@ set ::synthesis_run 1
 if {[info exists ::env(SDC_PARAMETERS)] && $::env(SDC_PARAMETERS) ne ""} {
   source $::env(SDC_PARAMETERS)
 }
+# A grade's synthesis target (GRADE_SYNTH_PERIOD, flow/grades/): the clk_core
+# period, ps, that synthesis alone aims at, where it differs from the
+# constraints'; every later stage and sign-off time the constraints' period.
+if {[info exists ::env(SYNTH_CLK_CORE_PERIOD)] && $::env(SYNTH_CLK_CORE_PERIOD) ne ""} {
+  set ::clk_core_period $::env(SYNTH_CLK_CORE_PERIOD)
+}
 
 # clock gate test enables
 # gatesyn ties each inferred gate's SE low. Shift mode needs the gates open, so SE is moved to

@@ -16,6 +16,13 @@ GRADE_DESIGN = design.json
 GRADE_SIGNOFF_CONFIG = signoff/etamine_bgs.toml
 GRADE_SIGNOFF_DIR = build/signoff/etamine_bgs
 
+# Synthesis: gatesyn's options of synthesize (GRADE_SYNTH_ARGS) and a period
+# that synthesis alone aims at (GRADE_SYNTH_PERIOD, ps; tools/synth.tcl).
+# None here: the base synthesizes at the default effort against its
+# constraints.
+GRADE_SYNTH_ARGS =
+GRADE_SYNTH_PERIOD =
+
 # Constraint parameters: a file read ahead of constraints/func.sdc and
 # shift.sdc in every tool, which sets the Tcl variables that they read (the
 # clk_core period). None here, so that the SDCs' own values, the base's,

@@ -11,7 +11,11 @@ closed boxes on two AXI4-Stream outputs. An AHB-Lite slave on its own clock
 sets thresholds, rates and geometry. It is built on ASAP7 at 800 MHz:
 about 58,000 cells and 11 SRAM macros, on an L-shaped floorplan.
 
-![Routed layout, route R9: the base with spare islands](runs/route-r9-routed.png)
+![Routed layout of release 1.2, route R10](runs/route-r10-routed.png)
+
+*Release 1.2's base, route R10: final DEF sha256 `3042b6ac...`, cells and
+signal wires, supplies left out (`flow/reports/route_image.tcl`, resolution
+0.5).*
 
 **Status: not signed off.** Sign-off passes (`SIGNOFF PASS` in the whole
 runs and release runs of releases 1.2, 1.3 and 1.4, base and ECO), but one
