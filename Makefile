@@ -101,9 +101,37 @@ dropin-test:
 early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
-# CI: everything that a landing must pass
-test: test-model unit function place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim \
-  eco1-model eco1-function docs-check docs-check-broken eco-wires-test sg1066-latency dropin-test
+# CI: everything that a landing must pass, in four groups side by side
+# (make -j4 -k -Otarget), each group's steps in order and each step in a make
+# of its own without parallel jobs, timed. The groups share no build folder;
+# the sources and the synthesized netlist that several read are made first.
+# Step times alone on an idle machine: runs/ci-time.rst.
+TEST_LAYOUT := place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
+TEST_FUNCTION := function
+TEST_ECO1 := eco1-function
+TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken eco-wires-test dropin-test sg1066-latency
+TEST_GROUPS := test-layout test-function test-eco1 test-checks
+.PHONY: test test-prepare $(TEST_GROUPS)
+test: test-prepare
+	$(MAKE) -j4 -k -Otarget $(TEST_GROUPS)
+test-prepare:
+	$(MAKE) -j1 eco1-sources synth
+# a group: its steps in order, stopping at the first that fails
+define test_group
+	@for step in $(1); do \
+	  start=$$(date +%s); \
+	  $(MAKE) -j1 $$step || { echo "ci step $$step: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci step $$step: $$(( $$(date +%s) - start )) s"; \
+	done
+endef
+test-layout:
+	$(call test_group,$(TEST_LAYOUT))
+test-function:
+	$(call test_group,$(TEST_FUNCTION))
+test-eco1:
+	$(call test_group,$(TEST_ECO1))
+test-checks:
+	$(call test_group,$(TEST_CHECKS))
 
 # timing and electrical checks on the routed block
 slack: route

@@ -37,7 +37,20 @@ Sets
 Latencies in clk_core cycles; the knob counts from the AR handshake to the
 first R beat and from the last W beat to B, as the data-movement unit test's.
 
-========  ==========.. list-table::
+=========  ====  ===  ==========================================
+set        read  B    runs
+=========  ====  ===  ==========================================
+x4_3       54    14   all 12 (the committed latencies times 4/3)
+limit      108   110  11: ``dram_slow`` left out (its own 400 and
+                      200 lie past the limits by design)
+beyond_r   120   14   ``workload``, must stall
+beyond_b   54    120  ``workload``, must stall
+=========  ====  ===  ==========================================
+
+The limits, from the data-movement unit test's sweep (the interface
+specification's figures):
+
+.. list-table::
    :header-rows: 1
 
    * - Channel
