@@ -123,3 +123,29 @@ reason = "reserved bits of the point format, which the specification says are ig
 what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "the read engine counts the 16 beats of each burst; rlast is only checked by an assertion"
+
+# committed hand-off views of the grade (make sg1066-views-refresh): each
+# equals the one that make sg1066-views builds from the layout signed off
+[[rebuilt]]
+committed = "views/sg1066/etamine_bgs.lef"
+built = "build/sg1066/layout/views/etamine_bgs.lef"
+
+[[rebuilt]]
+committed = "views/sg1066/etamine_bgs_slow.lib"
+built = "build/sg1066/layout/views/etamine_bgs_slow.lib"
+
+[[rebuilt]]
+committed = "views/sg1066/etamine_bgs_typical.lib"
+built = "build/sg1066/layout/views/etamine_bgs_typical.lib"
+
+[[rebuilt]]
+committed = "views/sg1066/etamine_bgs_fast.lib"
+built = "build/sg1066/layout/views/etamine_bgs_fast.lib"
+
+[[rebuilt]]
+committed = "views/sg1066/etamine_bgs_func.sdc"
+built = "build/sg1066/layout/views/etamine_bgs_func.sdc"
+
+[[rebuilt]]
+committed = "views/sg1066/etamine_bgs_shift.sdc"
+built = "build/sg1066/layout/views/etamine_bgs_shift.sdc"

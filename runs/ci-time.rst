@@ -1,0 +1,101 @@
+CI time, step by step
+=====================
+
+The requirements aim CI at 20 minutes; the last landing's CI took 31.2 min
+on a shared machine (release 1.4). ``make test`` ran its steps one after
+another with 4 threads.
+
+Serial, step by step
+--------------------
+
+- Clean clone of ``8c98875`` in ``/var/cache/etamine/ci-time``, HOME a new
+  empty folder, each step as ``make STEP THREADS=4`` in the order of
+  ``make test`` (script ``ci-time.sh`` beside the clone, not committed),
+  2026-12-22 23:14 to 23:44, 15 cores, 47 GB.
+- Beside it: the speed grade's synthesis attempts (three runs of 16 to 34 s,
+  4 threads) and R4's placement and routing (``make sg1066-place``,
+  ``make sg1066-route``, 4 threads, 23:22 to 23:44). Not an idle machine:
+  a third of the cores were taken for most of the run.
+
+===================  ========  ====================================
+step                 time (s)  what
+===================  ========  ====================================
+pip, tools-check     3
+test-model           9         reference model tests
+unit                 199       unit benches, one after another
+function             375       sign-off lock, design, bench,
+                               coverage, mutants
+place                49        synthesis and placement
+layout-check         5
+spare-check          1
+spare-check-broken   2
+early-place          376       ``signoff run --early`` on the
+                               placed DEF
+eq-place             140       eqcheck, RTL to placed netlist
+xcheck               1
+scan-sim             75        scan shift on the placed netlist
+eco1-model           8
+eco1-function        424       ECO-1's function group
+docs-check, -broken  4
+eco-wires-test       1
+sg1066-latency       99        locked bench at 4/3 and the limit
+total                1,771     29.5 min
+===================  ========  ====================================
+
+- Three steps are 66% of the time: early-place, eco1-function and function
+  (1,175 s); none reads another's results.
+- ``dropin-test`` (3 s) came after this clone.
+
+Side by side
+------------
+
+``make test`` now runs four groups with ``make -j4 -k -Otarget``, each
+group's steps in order, each step in a make of its own without parallel
+jobs; the sources and the synthesized netlist that several groups read are
+made first (``test-prepare``). No step left CI.
+
+==========  ==============================================  ==============
+group       steps                                           serial sum (s)
+==========  ==============================================  ==============
+layout      place, layout-check, spare-check,               649
+            spare-check-broken, early-place, eq-place,
+            xcheck, scan-sim
+function    function                                        375
+eco1        eco1-function                                   424
+checks      test-model, unit, eco1-model, docs-check,       326
+            docs-check-broken, eco-wires-test,
+            dropin-test, sg1066-latency
+==========  ==============================================  ==============
+
+Measured side by side
+---------------------
+
+- Clean clone of ``94649a2`` in ``/var/cache/etamine/ci-par``, ``env -u
+  HOME .ci/run``, 2026-12-22 23:49 to 00:02: passed, 13 min 18 s
+  (user 94 min on 15 cores).
+- Beside it until 23:58: the speed grade's ``signoff run --only
+  slack,electrical -j 4`` on R4; then ``make sg1066-vt-area`` and ``make
+  sg1066-worst-paths`` (2 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - steps (s)
+     - sum (s)
+   * - layout
+     - place 77, layout-check 5, spare-check 2, spare-check-broken 2, early-place 444, eq-place 139, xcheck 1, scan-sim 101
+     - 771
+   * - function
+     - function 461
+     - 461
+   * - eco1
+     - eco1-function 485
+     - 485
+   * - checks
+     - test-model 11, unit 273, eco1-model 8, docs-check 4, docs-check-broken 0, eco-wires-test 2, dropin-test 5, sg1066-latency 105
+     - 408
+
+- The layout group binds: 771 s of the 798 s run; each step is 18 to 57%
+  slower than alone, from the shared cores.
+- 13.3 min against the serial 29.5 min; every step of the serial list ran.
