@@ -332,9 +332,8 @@ Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
 1066.7 MHz; build folder ``build/sg1066``, grade file
 ``flow/grades/sg1066.mk``, constraints parameter file
 ``constraints/grades/sg1066.sdc``, sign-off configuration
-``signoff/etamine_bgs_sg1066.toml``). SG-4 waits on layout R4
-(``runs/sg1066-r4.rst``), SG-5 on the drop-in check of
-the grade's final layout, SG-7 on release 2.0.
+``signoff/etamine_bgs_sg1066.toml``). SG-4 and SG-5 are shown on layout R4
+(``runs/sg1066-r4.rst``), SG-7 waits on release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -368,14 +367,14 @@ the grade's final layout, SG-7 on release 2.0.
      - The 53% starting utilization on the same core: 53% of the L's core (24,837.8 um2) leaves 9,351.9 um2 for cells; the grade's netlist at gatesyn's default effort was 9,379.7 um2 (53.11%, 27.8 um2 over).
      - medium
      - An area table by unit and class (``tools/area_table.py``) parts the period's growth from ECO-1's patch; attempts ``-goal area`` (the default's netlist byte for byte) and ``-effort high`` (9,235.3 um2, 52.53%, met); the grade synthesizes at high effort (``GRADE_SYNTH_ARGS`` in ``flow/grades/sg1066.mk``).
-     - ``make sg1066-area-table`` and the attempts (``runs/sg1066-utilization.rst``): 9,235.3 um2, 52.53%, gatesyn's estimate +3 ps; layout R4 on that netlist (``make sg1066-place`` onwards, ``runs/sg1066-r4.rst``).
-     - shown (synthesis); open (layout R4)
+     - ``make sg1066-area-table`` and the attempts (``runs/sg1066-utilization.rst``): 9,235.3 um2, 52.53%, gatesyn's estimate +3 ps; layout R4 on that netlist (``runs/sg1066-r4.rst``): setup +58.78 ps at SS, hold +12.25 ps at FF, ``SIGNOFF PASS`` in its whole run (30 passed), every stage within 38 ps of sign-off, both wire-capacitance targets met.
+     - shown
    * - SG-5
      - A drop-in that nothing proves: the grade takes the base's slot in the SoC, but no check compares its outline, pins, ports and LEF abstract with the base's, so a moved pin or a changed blockage reaches integration.
      - high
      - ``[frozen]`` outline, pins and ports in ``signoff/etamine_bgs_sg1066.toml`` against the base's final DEF (``build/layout/6_final.def``); the outline given, not sized, and each pin placed at the base's shape; the LEF abstract compared with the base's by ``tools/lef_dropin.py`` (``make sg1066-dropin``), seen to fail on altered copies (``make dropin-test``).
-     - sign-off's ``frozen`` in R1's whole run (``runs/sg1066-r1.rst``): outline, pins and ports 0 changes; 3 of 3 in R3's killed whole run (``runs/sg1066-r3.rst``). The LEF comparison (``runs/dropin-check.rst``): ``make dropin-test`` sees it fail on altered copies of the base's abstract; ``make sg1066-dropin`` on the grade's final abstract not run (no abstract built).
-     - shown (frozen on R1, R3; dropin-test); open (``sg1066-dropin`` on the grade's final layout)
+     - sign-off's ``frozen`` in R1's whole run (``runs/sg1066-r1.rst``): outline, pins and ports 0 changes; 3 of 3 in R3's killed whole run (``runs/sg1066-r3.rst``). The LEF comparison (``runs/dropin-check.rst``): ``make dropin-test`` sees it fail on altered copies of the base's abstract; R4's abstract against the committed base abstract (``python3 tools/lef_dropin.py views/etamine_bgs.lef build/sg1066/layout/views/etamine_bgs.lef``): ``DROPIN: PASS`` (795 pins, 872 shapes, 32 obstructions on 16 layers, 79 M9 straps); R4's whole run: ``frozen`` 3 of 3 (``runs/sg1066-r4.rst``); ``make sg1066-dropin`` against the base's abstract built in the same run: release 2.0 (``runs/release-2.0.rst``).
+     - shown
    * - SG-6
      - Constraints copied per grade keep the 800 MHz figures: a copy of the func SDC edited for the period keeps the scan ports' 625 ps (half of 1.25 ns) and the ``rst_n`` and crossing bounds of 1,250 ps.
      - high

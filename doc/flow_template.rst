@@ -645,3 +645,36 @@ Speed grades
   ``sg1066-vt-area`` into ``build/sg1066/``, from ECO-1's patched sources,
   on the base's die (``FLOORPLAN_DIE_UM``) and pins (``FLOORPLAN_PINS_DEF``,
   the base's floorplan, built first). First trial: ``runs/sg1066-trial.rst``.
+
+What the faster clock changed in the flow, sg1066 against the base, each
+with the run that showed it:
+
+- One constraints source: ``constraints/func.sdc`` and ``shift.sdc`` read
+  ``::clk_core_period`` from the parameter file
+  (``constraints/grades/sg1066.sdc``); what follows the period (scan ports'
+  budget, half the period, 0.46875 ns; the ``rst_n`` and crossing bounds)
+  is worked out from it; port budgets (outside delays) stay in ns
+  (``runs/sg1066-trial.rst``).
+- Grade file ``flow/grades/sg1066.mk``: build folder, sources, constraint
+  parameters, given outline and pins (the base's floorplan), stage
+  margins; everything else is shared (``runs/sg1066-trial.rst``).
+- Synthesis: at 0.9375 ns gatesyn's default effort grew the netlist by
+  104 um2 over the same sources at 1250 ps, in other logic and x2 buffers,
+  27.8 um2 over the 53% starting utilization. ``synthesize -effort high``
+  (``GRADE_SYNTH_ARGS``) gave 9,235.3 um2 (52.53%), the speed taken in Vt
+  rather than structure; ``-goal area`` gave the default's netlist
+  (``runs/sg1066-utilization.rst``).
+- Stage margins derived again, by the base's method on R1 to R3:
+  ``PLACE_SETUP_MARGIN`` 240 ps, ``CTS_SETUP_MARGIN`` 85 ps (base 75),
+  ``CTS_HOLD_MARGIN`` 15 ps, ``GRT_`` 30 / 10 ps, ``ECO_`` 10 / 5 ps
+  (setup / hold); derivation in ``flow/grades/sg1066.mk``'s comments
+  (``runs/sg1066-r1.rst`` to ``runs/sg1066-r3.rst``).
+- Closure: the binding paths are input ports into the input FIFO
+  (``s_axis_pt_`` at 625 ps outside, hold buffers on them;
+  ``runs/sg1066-r3.rst``). Congestion fell with the high-effort netlist:
+  27 / 28 gcell edges over capacity at global route (before / after its
+  repair) in R4 against 205 / 194 in R3 (``runs/sg1066-r4.rst``).
+- ``make signoff``: layouts first, then whole runs at most two at once
+  (base beside grade, ECO-1 after base); three whole runs at once were
+  killed by the kernel's out-of-memory killer (``runs/sg1066-r3.rst``,
+  whole sign-off).

@@ -8,7 +8,12 @@ and SDC; ``make views`` builds them from the routed block.
 Release to integrate
 --------------------
 
-* Chip integration takes release 1.4: release 1.2's base layers with
+* The SoC takes release 1.4 for its 800 MHz parts and release 2.0 for its
+  1066.7 MHz parts.
+* Release 2.0 is the speed grade sg1066 (clk_core 0.9375 ns, 1066.7 MHz):
+  layout route sg1066-r4 (``runs/sg1066-r4.rst``), release record
+  ``runs/release-2.0.rst``.
+* Release 1.4, for the 800 MHz parts: release 1.2's base layers with
   change order ECO-1 routed below M5 (``runs/release-1.4.rst``). It
   supersedes release 1.3, whose ECO-1 remade 13 masks (M1 to M7, V1 to
   V6); release 1.4 remakes seven (M1 to M4, V1 to V3). Function, cells,
@@ -29,11 +34,101 @@ Release to integrate
   database is read from its DEF); the Liberty views differ in table
   indexes and values where the changed nets' loads moved.
 
+Release 2.0 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (800 MHz)
+     - Release 2.0 (1066.7 MHz)
+   * - Function
+     - frozen RTL with ECO-1's patch, ``REVISION`` 0x0000_0102
+     - the same
+   * - Masks
+     - release 1.2's base layers; ECO-1 remakes M1 to M4, V1 to V3
+     - new tape-out, every mask new; no ECO on release 1.2's layers
+   * - Outline
+     - 217.296 x 144.72 um
+     - the same
+   * - Pins, obstructions, M9 straps
+     - release 1.2's
+     - the same: name, layer, shape and place of each pin
+   * - Timing views
+     - ``views/eco1/`` (``make eco1-views``)
+     - ``views/sg1066/`` (``make sg1066-views`` from R4)
+   * - ``clk_core``
+     - 1.25 ns
+     - 0.9375 ns
+   * - ``hclk``; both clocks in scan shift
+     - 5 ns; 10 ns
+     - the same
+   * - Port budgets outside the block
+     - ``m_axi_`` 440 ps, ``s_axis_pt_`` 625 ps, ``m_axis_fg_`` and
+       ``m_axis_box_`` 560 ps, AHB and ``irq`` 2.5 ns
+     - the same in ns
+   * - Port budgets inside, after 40 ps setup uncertainty
+     - ``m_axi_`` 770 ps, ``s_axis_pt_`` 585 ps, ``m_axis_fg_`` and
+       ``m_axis_box_`` 650 ps
+     - 457.5 ps, 272.5 ps, 337.5 ps
+   * - Scan ports' func budget, half the period
+     - 0.625 ns
+     - 0.46875 ns
+   * - AR handshake to first R beat, 108 cycles
+     - 135 ns
+     - 101.2 ns
+   * - AW handshake to B, 129 cycles
+     - 161.2 ns
+     - 120.9 ns
+   * - Power, bench's workload, TT
+     - 73.33 mW: ECO-1's whole run 73.3291, release 1.2's 73.3261
+       (``runs/signoff.csv``, ``power_mw``)
+     - 96.82 mW: sg1066-r4 whole run (``runs/signoff.csv``,
+       ``power_mw`` 96.8205)
+   * - Cells, spares and taps apart (``6_eco``, ``make vt-area``)
+     - 66,637 (release 1.2)
+     - 67,571
+   * - Cell area, spares and taps apart
+     - 11,275.9 um2 (release 1.2)
+     - 11,387.9 um2
+   * - SLVT cells (share of cells; of area)
+     - 3,973 (5.96%; 6.43%) (release 1.2)
+     - 11,046 (16.35%; 12.71%)
+   * - Sign-off setup, func SS; hold, worst (FF)
+     - +242.3 ps; +12.49 ps
+     - +58.78 ps; +12.25 ps
+
+* Drop-in: ``make sg1066-dropin`` (``tools/lef_dropin.py``,
+  ``runs/dropin-check.rst``) passes on R4's abstract against the base's:
+  macro, pin names, directions, pin shapes, 32 obstructions on 16 layers,
+  79 M9 straps. Sign-off's ``[frozen]`` (outline, pins, ports) compares the
+  grade's layout with the base's final DEF.
+* Views of release 2.0: LEF, Liberty slow, typical and fast, func and
+  shift SDC, each Liberty written in a session of its own corner; read back
+  within 5 ps of the flat block, worst 0.18, 0.20 and 0.50 ps (slow,
+  typical, fast; 5 arcs each). Committed under the grade's ``[[rebuilt]]``
+  (``signoff/etamine_bgs_sg1066.toml``).
+* Hold: a top that integrates release 2.0 times hold on the fast view. The
+  block's least hold is at FF (+12.25 ps), and the fast view was written in
+  a session of the FF corner alone.
+* Speed cost, release 2.0 less release 1.2: +934 cells, +112.0 um2
+  (+1.0%), SLVT +10.4 points of the cells.
+* Power of release 2.0 on the bench's workload: 96.82 mW (sg1066-r4 whole
+  run, ``runs/signoff.csv``), +23.49 mW (+32%) against release 1.4's
+  73.33 mW at 4/3 the clock; sign-off adds the locked limits' power of
+  each of the 11 SRAM macros, 4.0 mW at 1066.7 MHz (44.0 mW) against 3.0
+  mW at 800 MHz (33.0 mW), so the rest is 52.82 against 40.33 mW.
+* Setup and hold: sign-off's slack group, release 2.0 on R4
+  (``runs/sg1066-r4.rst``); release 1.4's equal release 1.2's
+  (``runs/release-1.4.rst``).
+
 Clocks
 ------
 
 * ``clk_core`` must be the memory-fabric clock of the instance's AXI port,
-  800 MHz, so that background traffic crosses no clock domain.
+  800 MHz (release 2.0: 1066.7 MHz), so that background traffic crosses no
+  clock domain.
 * ``hclk`` is the AHB fabric clock, 200 MHz, asynchronous to clk_core.
 * In scan shift both clocks run at 100 MHz from the tester.
 * The block's port budgets count from the mean clock arrival at its port
@@ -66,10 +161,10 @@ Memory map and traffic
 Memory path at 1066.7 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The speed grade sg1066 takes the stream at one beam every two clk_core
-cycles of 0.9375 ns. The limits stay in cycles, so the SoC's memory path
-(fabric and DRAM, from the block's pins) must be 3/4 as long in ns as at
-800 MHz. Figures from the interface specification's "Memory latency by
+Release 2.0 (the speed grade sg1066) takes the stream at one beam every
+two clk_core cycles of 0.9375 ns. The limits stay in cycles, so the SoC's
+memory path (fabric and DRAM, from the block's pins) must be 3/4 as long in
+ns as at 800 MHz. Figures from the interface specification's "Memory latency by
 grade"; full-rate R and W acceptance, one beat a cycle.
 
 .. list-table::
@@ -92,6 +187,10 @@ grade"; full-rate R and W acceptance, one beat a cycle.
      - 137.5 ns
      - 103.1 ns
 
+* The SoC's memory path meets the 800 MHz column for its release 1.4
+  parts and the 1066.7 MHz column for its release 2.0 parts: first R beat
+  within 108 cycles of AR (101.2 ns) and B within 129 cycles of AW
+  (120.9 ns).
 * A path of 101.2 to 135 ns (R) or 120.9 to 161.2 ns (AW to B) meets
   800 MHz and stalls the input at 1066.7 MHz.
 * Past these limits the point input stalls and the results stay exact: the

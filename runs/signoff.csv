@@ -31,3 +31,19 @@ etamine_bgs_eco1,setup_slack_ns,0.242271
 etamine_bgs_eco1,synth_cells,57949
 etamine_bgs_eco1,timed_endpoints,69069
 etamine_bgs_eco1,wire_length_um,577253
+etamine_bgs_sg1066,bench_cycles,15184
+etamine_bgs_sg1066,bench_fg_latency_max,11
+etamine_bgs_sg1066,bench_stall_cycles,0
+etamine_bgs_sg1066,cell_area_um2,11531.7
+etamine_bgs_sg1066,core_area_um2,29901.8
+etamine_bgs_sg1066,die_area_um2,31447.1
+etamine_bgs_sg1066,excepted_endpoints,1592
+etamine_bgs_sg1066,exceptions,15
+etamine_bgs_sg1066,hold_slack_ns,0.012254
+etamine_bgs_sg1066,max_delays_ns,5.9375
+etamine_bgs_sg1066,period_ns,0.9375
+etamine_bgs_sg1066,power_mw,96.8205
+etamine_bgs_sg1066,setup_slack_ns,0.05878
+etamine_bgs_sg1066,synth_cells,56642
+etamine_bgs_sg1066,timed_endpoints,69054
+etamine_bgs_sg1066,wire_length_um,585203

@@ -199,3 +199,39 @@ cell and tap area, macros and fill excluded.
      - 30
      - 0
      - 11,422
+   * - sg1066-r1
+     - speed grade sg1066 (clk_core 0.9375 ns), first closure run on the base's outline and pins; whole sign-off: 28 passed, electrical (rst_n buffer) and record failed (runs/sg1066-r1.rst)
+     - GDS
+     - +47
+     - 0
+     - +13
+     - 226
+     - 0
+     - 11,780
+   * - sg1066-r2
+     - port buffers put back after placement's repair (rst_n), CTS_SETUP_MARGIN 80 ps (runs/sg1066-r2.rst)
+     - GDS
+     - +47
+     - 0
+     - +13
+     - 188
+     - 0
+     - 11,763
+   * - sg1066-r3
+     - CTS_SETUP_MARGIN 85 ps; whole sign-off killed for memory (runs/sg1066-r3.rst)
+     - GDS
+     - +62
+     - 0
+     - +13
+     - 194
+     - 0
+     - 11,762
+   * - sg1066-r4
+     - synthesis at gatesyn's high effort: starting utilization 52.53% (runs/sg1066-utilization.rst); whole sign-off SIGNOFF PASS, 30 passed; every project measurement met (runs/sg1066-r4.rst)
+     - GDS
+     - +59
+     - 0
+     - +12
+     - 28
+     - 0
+     - 11,630

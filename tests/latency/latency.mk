@@ -76,9 +76,13 @@ $(LAT_DIR)/gates/obj/Vetamine_tb: $(LAT_DIR)/gates/netlist.v $(ECO1_DIR)/design.
 	  $$(python3 $(LAT_SCRIPTS)/files.py $(ECO1_DIR)/design.json --netlist $< --cells $(LAT_CELLS)) \
 	  > $(LAT_DIR)/gates-build.log 2>&1 || { tail -20 $(LAT_DIR)/gates-build.log; exit 1; }
 
-# Stage 6, gate-level runs: the short case, the workload run, from random seed 1
+# Stage 6, gate-level runs: the short case, the workload run, from random seed 1.
+# A run gets 30 minutes: at -O0 the x4_3 workload took 545 s beside a whole
+# sign-off run, and the limit run (more cycles) passed run.py's default 600 s
+# (runs/sg1066-latency.rst); a time-out still fails the run.
+LAT_GATES_TIMEOUT ?= 1800
 sg1066-latency-gates: $(LAT_SETS)/.written $(LAT_DIR)/gates/obj/Vetamine_tb
 	for set in x4_3 limit; do \
 	  $(LAT_RUN) --bench $(LAT_DIR)/gates/obj/Vetamine_tb --set $(LAT_SETS)/$$set --logs $(LAT_DIR)/gates/logs/$$set \
-	    --runs workload --plusargs +verilator+rand+reset+2 +verilator+seed+1 || exit 1; \
+	    --runs workload --timeout $(LAT_GATES_TIMEOUT) --plusargs +verilator+rand+reset+2 +verilator+seed+1 || exit 1; \
 	done

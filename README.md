@@ -17,20 +17,69 @@ about 58,000 cells and 11 SRAM macros, on an L-shaped floorplan.
 signal wires, supplies left out (`flow/reports/route_image.tcl`, resolution
 0.5).*
 
-**Status: not signed off.** Sign-off passes (`SIGNOFF PASS` in the whole
-runs and release runs of releases 1.2, 1.3 and 1.4, base and ECO), but one
-project script fails: the placement wire-capacitance correlation misses its
-90th-percentile target (26.3% against 25%, release 1.2's base, which
-releases 1.3 and 1.4 keep). It is open in `signoff/pending`; see "Closed and
-open".
+**Status, by grade** (the requirements: signed off when one `make signoff`
+run gives `SIGNOFF PASS` at every level and the project's own scripts pass):
 
-Release 1.4 is the one to integrate, and supersedes release 1.3: release
-1.2's base layers with change order ECO-1 (a metal-only ECO that adds
+| Grade | Release | Sign-off | Project scripts | Signed off |
+|---|---|---|---|---|---|---|
+| base, 800 MHz | 1.2 (base layers), 1.4 (ECO-1 below M5) | `SIGNOFF PASS` (whole runs and release runs) | placement wire-capacitance p90 26.3% against 25%: **missed** | **no** |
+| sg1066, 1066.7 MHz | 2.0 | `SIGNOFF PASS` (R4's whole run; release 2.0: see its section) | all met (placement wire capacitance 8.9% / 24.9%) | see "Release 2.0" |
+
+The base's miss is open in `signoff/pending`; see "Closed and open".
+
+Release 1.4 is the one to integrate for the 800 MHz parts: release 1.2's
+base layers with change order ECO-1 (a metal-only ECO that adds
 `IRQ_STATUS`/`IRQ_ENABLE` bit 3, commit_done, and `REVISION` at 0x3C),
 routed so that only M1 to M4 and V1 to V3 change (7 masks; release 1.3
-changed 13).
+changed 13). Release 2.0 is the one for the 1066.7 MHz parts: the same
+function, a new tape-out at clk_core 0.9375 ns in the base's slot
+(`doc/integration.rst`, "Release to integrate").
+
+## Release 2.0
+
+- The speed grade sg1066's release: its layout is route sg1066-r4
+  (`runs/sg1066-r4.rst`), rebuilt by `make signoff` from a clean checkout
+  with an empty `build/`, with the base and ECO-1, then the release run of
+  each configuration beside the lock; record in `runs/release-2.0.rst`.
+- Not yet recorded at this commit: the release's whole build and release
+  runs are in progress.
+
+## Speed grade sg1066 (1066.7 MHz)
+
+The function of release 1.4 (the frozen RTL with ECO-1's patch),
+synthesized and laid out from scratch at clk_core 0.9375 ns on the base's
+outline and pins (`make sg1066-route`, `build/sg1066/`, grade file
+`flow/grades/sg1066.mk`). The layout is route sg1066-r4
+(`runs/sg1066-r4.rst`): synthesis at gatesyn's high effort, which meets the
+starting utilization (`runs/sg1066-utilization.rst`).
+
+![Routed layout of the speed grade, route sg1066-r4](runs/sg1066-r4-routed.png)
+
+*Speed grade sg1066, route sg1066-r4: final DEF sha256 `02d6945a...`,
+cells and signal wires, supplies left out (`flow/reports/route_image.tcl`,
+resolution 0.5).*
+
+| Target | Figure | Run | State |
+|---|---|---|---|
+| Whole sign-off | `SIGNOFF PASS etamine_bgs_sg1066: 30 passed` | R4 whole run (`runs/sg1066-r4.rst`) | met |
+| clk_core 0.9375 ns, setup SS | +58.78 ps, TNS 0 | R4 whole run | met |
+| Hold SS / FF, both modes | +25.63 / +12.25 ps | R4 whole run | met |
+| Starting utilization | 52.53% (9,235.3 um2 of cells) | `make sg1066-area-table` | met | 52.53% (9,235.3 um2 of cells) | met |
+| SLVT share | 16.35% of cells (11,046 of 67,571) | R4, `6_eco` | met | 11,046 of 67,571 cells, 16.35% (`6_eco`, spares and taps apart) | met |
+| Static IR per rail | 2.49% (limit 2.5%) | R4 whole run | met |
+| IR at the inner corner | VDD 0.96%, VSS 0.99% | R4 measurements | met |
+| Stage slack less margin | placement -9.7, tree +24.5, global route -0.1 ps | R4 measurements | met |
+| Wire capacitance, placement | 8.9% / 24.9% | R4 measurements | met |
+| Wire capacitance, global route | 7.4% / 21.6% | R4 measurements | met |
+| Drop-in (LEF abstract against the base's) | `DROPIN: PASS` | `tools/lef_dropin.py` on R4 (`runs/dropin-check.rst`) | met |
+| `[frozen]` outline, pins, ports | 3 of 3 | R4 whole run | met |
+| Memory latency at 4/3 and at the limit | no stall on RTL and on R4's routed netlist | `make sg1066-latency`, `make sg1066-latency-gates` (`runs/sg1066-latency.rst`) | met |
+| Power on the workload | 96.82 mW (base 73.33 mW) | R4 whole run | - |
+| Cost against the base (final database) | +934 cells, +112.0 um2 (+1.0%), SLVT +10.4 points | `make vt-area`, `make sg1066-vt-area` | - |
 
 ## Release 1.4
+
+- The release to integrate for the 800 MHz parts.
 
 - Commit `ca984f1` (release runs), record in `runs/release-1.4.rst`; figures below name
   their run.
@@ -58,27 +107,6 @@ changed 13).
   unmended Figures table (`make docs-check-broken`).
 - Views: `make eco1-views`; LEF, Liberty and SDC committed in `views/eco1/`
   under their own `[[rebuilt]]` (Liberty refreshed; LEF and SDC as 1.3's).
-
-## Speed grade sg1066 (1066.7 MHz), in progress
-
-Not released and not signed off: no whole sign-off run of its layout has
-given a verdict yet. The same function as release 1.4 (the frozen RTL with
-ECO-1's patch), synthesized and laid out from scratch at clk_core 0.9375 ns
-on the base's outline and pins (`make sg1066-route`, `build/sg1066/`).
-
-| Target | Figure | Run | State |
-|---|---|---|---|
-| clk_core 0.9375 ns, setup SS | +62.0 ps, TNS 0 | R3, sign-off slack group (`runs/sg1066-r3.rst`) | met |
-| Hold SS / FF, both modes | +33.1 / +12.7 ps | R3, sign-off slack group | met |
-| Electrical | passes | R3, sign-off electrical group | met |
-| SLVT share | 12.77% of cells | R3 | met |
-| Starting utilization | 53.11% (9,379.7 um2 of cells, 27.8 um2 over 53%) | trial | **missed** |
-| Stage slack less margin | placement -7.6, tree +11.1, global route +7.1 ps | R3 measurements | met |
-| Wire capacitance, global route | 7.3% / 21.0% | R3 measurements | met |
-| Wire capacitance, placement | 8.6% / 25.6% | R3 measurements | **missed** (p90) |
-| IR at the inner corner | VDD 1.76%, VSS 1.64% | R3 measurements | met |
-| Memory latency at 4/3 and at the limit | no stall on RTL; no stall on R2's routed netlist at 4/3 | `make sg1066-latency` (`runs/sg1066-latency.rst`) | met (limit case at gate level not run) |
-| Whole sign-off | R1: 28 passed, electrical (fixed in R2) and record failed; R3: not finished (stopped for memory) | `runs/sg1066-r1.rst` | open |
 
 ## Release 1.3
 
@@ -144,33 +172,35 @@ on the base's outline and pins (`make sg1066-route`, `build/sg1066/`).
 Figures are from release 1.2's whole run (`make signoff` at `a5bb45b`) and
 the measurements it ran, on route R10's layout (RTL of commit `349e8e0`);
 the ECO column from release 1.4's whole run of ECO-1 on that base (`make
-signoff` at `9ab7219`). Earlier
+signoff` at `9ab7219`); the sg1066 column from route sg1066-r4's whole run
+and measurements (`runs/sg1066-r4.rst`, commit `5606702`), which release
+2.0 rebuilds. Earlier
 layouts and releases: `runs/table.rst`, `runs/release-1.1.rst`,
 `runs/release-1.0.rst`.
 
-| Target (the requirements) | Limit | Base, release 1.2 | ECO-1, release 1.4 | State |
-|---|---|---|---|---|
-| Clock, clk_core | 1.25 ns (800 MHz) | setup +242.3 ps at SS, both modes | +242.3 ps | met |
-| Hold at SS and FF | 0 ps | +32.95 ps at SS, +12.49 ps at FF | +32.95 / +12.49 ps | met |
-| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | pass | met |
-| Slew, capacitance, fanout | Liberty's limits | electrical passes | passes | met |
-| SLVT share | at most 35% of cells | 2,301 of 63,555 placed cells, 3.62% (spares included) | no cell changed | met |
-| Starting utilization | 53% of the L | 52.7% at the floorplan | same | met |
-| Outline (locked goal) | at most 31,750 um2 | 31,447 um2 (217.3 x 144.7 um) | same (`[frozen]` outline) | met |
-| Static IR drop per rail | at most 2.5% | 1.70% | 1.70% | met |
-| Foreground flag latency | at most 11 cycles | 11 (every foreground point) | 11 | met |
-| Throughput, one point a cycle | 0 stall cycles | 0 | 0 | met |
-| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.3% | base's placement | **missed** (p90) |
-| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.1% | base's | met |
-| Stage slack less margin against sign-off | at most 38 ps over | placement -13.8, CTS +35.5, global route +1.8 ps | base's stages | met |
-| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.75% | | met |
-| DRC, LVS | clean | drc 0 (57,800 stock markers; 66 of 330 windows), lvs pass | drc 0, lvs pass | met |
-| Routing | no marker | 0 markers | 0 | met |
-| Metal-only ECO (ECO-1) | cells added, removed, moved, resized 0; nets rerouted no more than changed | | 0, 0, 0, 0; 94 of 94 changed nets | met |
-| ECO-1's masks | nothing above M4 | | M1 to M4, V1 to V3 (7); release 1.3: 13 | met |
-| Cells | about 50,000 (ceiling 100,000) | 57,901 synthesized; 1,180 spares apart | 48 spares used | N_COMP 2, nearest |
-| Coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% (patched RTL) | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | met |
+| Target (the requirements) | Limit | Base, release 1.2 | ECO-1, release 1.4 | State | sg1066, R4 (release 2.0) | State |
+|---|---|---|---|---|---|---|
+| Clock, clk_core | 1.25 ns (800 MHz) | setup +242.3 ps at SS, both modes | +242.3 ps | met | 0.9375 ns: setup +58.78 ps at SS, both modes | met |
+| Hold at SS and FF | 0 ps | +32.95 ps at SS, +12.49 ps at FF | +32.95 / +12.49 ps | met | +25.63 ps at SS, +12.25 ps at FF | met |
+| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass | pass | met | sdc 21 of 21, constrained 19 of 19 | met |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes | passes | met | electrical 13 of 13 | met |
+| SLVT share | at most 35% of cells | 2,301 of 63,555 placed cells, 3.62% (spares included) | no cell changed | met | 11,046 of 67,571 cells, 16.35% (`6_eco`, spares and taps apart) | met |
+| Starting utilization | 53% of the L | 52.7% at the floorplan | same | met | 52.53% (9,235.3 um2 of cells) | met |
+| Outline (locked goal) | at most 31,750 um2 | 31,447 um2 (217.3 x 144.7 um) | same (`[frozen]` outline) | met | 31,447 um2, given (`[frozen]` outline) | met |
+| Static IR drop per rail | at most 2.5% | 1.70% | 1.70% | met | 2.49% | met |
+| Foreground flag latency | at most 11 cycles | 11 (every foreground point) | 11 | met | 11 | met |
+| Throughput, one point a cycle | 0 stall cycles | 0 | 0 | met | 0 | met |
+| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.3% | base's placement | **missed** (p90) | 8.9% / 24.9% | met |
+| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.1% | base's | met | 7.4% / 21.6% | met |
+| Stage slack less margin against sign-off | at most 38 ps over | placement -13.8, CTS +35.5, global route +1.8 ps | base's stages | met | placement -9.7, CTS +24.5, global route -0.1 ps | met |
+| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.75% | | met | VDD 0.96%, VSS 0.99% | met |
+| DRC, LVS | clean | drc 0 (57,800 stock markers; 66 of 330 windows), lvs pass | drc 0, lvs pass | met | drc 0 (58,640 stock markers; 66 of 330 windows), lvs pass | met |
+| Routing | no marker | 0 markers | 0 | met | 0 markers | met |
+| Metal-only ECO (ECO-1) | cells added, removed, moved, resized 0; nets rerouted no more than changed | | 0, 0, 0, 0; 94 of 94 changed nets | met | built whole: ECO-1's function in its sources | - |
+| ECO-1's masks | nothing above M4 | | M1 to M4, V1 to V3 (7); release 1.3: 13 | met | every mask new (a tape-out of its own) | - |
+| Cells | about 50,000 (ceiling 100,000) | 57,901 synthesized; 1,180 spares apart | 48 spares used | N_COMP 2, nearest | 56,642 synthesized; 1,160 spares apart | N_COMP 2 |
+| Coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% (patched RTL) | met | 99.8% / 99.5% (patched RTL) | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | met | 30 of 30, 20 of 20 (patched RTL) | met |
 
 Wire capacitance is judged over the nets whose driver and loads are the
 same in the stage's database and the final one (`doc/plan.rst`); over every
@@ -185,7 +215,7 @@ typical-only views and are estimates.
 ## Size
 
 | N_COMP | Cells | Registers | Area (um2) | Run |
-|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | 2 | 57,912 | 15,872 | 13,099 | `make size-table` at commit `12e39b4` (RTL `349e8e0`) |
 | 3 | 61,206 | 16,433 | 13,533 | same run |
 | 4 | 61,791 | 16,669 | 13,664 | same run |
@@ -195,7 +225,7 @@ and scan flops of the synthesized netlist (`tools/size_table.py`). The first
 sizing of the plan (`doc/plan.rst`, Sizing) was made on an earlier RTL.
 
 | Spares (counted apart) | Cells | Area (um2) | Share of the synthesized 9,287 um2 | Run |
-|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | 59 islands, 20 cells each | 1,180 (118 scan flops) | 146.24 | 1.57% | release 1.2 |
 | used by ECO-1 | 48 (46 gates, 2 flops) | 4.55 | 0.05% | releases 1.3 and 1.4 |
 
@@ -207,11 +237,13 @@ with scan flops, repair buffers and spares.
 
 ## Closed and open
 
-The block is **not signed off**: sign-off passes on release 1.2's base and
-on release 1.4's ECO (whole runs and release runs, `runs/release-1.2.rst`,
+The base grade is **not signed off**: sign-off passes on release 1.2's base
+and on release 1.4's ECO (whole runs and release runs, `runs/release-1.2.rst`,
 `runs/release-1.4.rst`), but the project's placement wire-capacitance
-measurement exits 1, so `make signoff`'s recipe exits 1 and make returns 2.
-`signoff/pending` holds that one row, of the project's own.
+measurement exits 1 on the base, so `make signoff`'s recipe exits 1 and make
+returns 2. `signoff/pending` holds that one row, of the project's own. The
+speed grade sg1066 passes sign-off and every project script on its own
+(R4, `runs/sg1066-r4.rst`; release 2.0 in its section).
 
 Closed
 - Specification (`doc/interface.rst`, with ECO-1's registers beside the
@@ -260,6 +292,18 @@ Closed
   ECO, what a new block measures again.
 - Stage slack correlation and global-route wire capacitance meet their
   targets.
+- Speed grade sg1066 (clk_core 0.9375 ns) on the base's outline and pins:
+  one constraints source (period parameter file), grade file
+  `flow/grades/sg1066.mk`, its own build folder; starting utilization met by
+  synthesis at gatesyn's high effort (area table by unit and class,
+  `make sg1066-area-table`); R4 closes every target, placement wire
+  capacitance included (8.9% / 24.9%); views in `views/sg1066/` under its
+  `[[rebuilt]]`; drop-in shown by `[frozen]` and the LEF abstract
+  comparison (`make sg1066-dropin`, seen to fail on six altered copies in
+  `make dropin-test`); memory-latency cases at 4/3 and at the limit on RTL
+  and on R4's routed netlist; review rows SG-1 to SG-7.
+- CI runs in four groups side by side: 13.3 min against 29.5 min one step
+  after another (`runs/ci-time.rst`).
 
 Open
 - Placement wire-capacitance correlation: 9.1% / 26.3% against 10% / 25%
@@ -290,8 +334,11 @@ Open
   ECO-1 has none, and the kit's LEFs hold no antenna rule, so the router's
   antenna check gives no ratio on this kit. The stub path is exercised only
   by `make eco-wires-test` on small nets.
-- The speed grade sg1066 (1066.7 MHz) is not released: its section above
-  lists its figures; release 2.0 (its whole run and release run) is open.
+- The speed grade's static IR drop is 2.49% against the 2.5% limit (R4's
+  whole run, 4.0 mW a macro from the locked limits): 0.01 point of room.
+- The speed grade's placement wire capacitance meets its 90th percentile
+  by 0.1 point (24.9%); R3's layout missed it at 25.6%, so the margin rests
+  on the netlist.
 - After `hresetn` alone the base runs no automatic commit, so ECO-1's
   bench shows commit_done after the automatic commit that follows `rst_n`
   and the power-on reset, not after `hresetn` alone
@@ -307,7 +354,7 @@ KLayout, Verilator and Python 3 with pytest and docutils.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, unit tests, bench with coverage and mutants, synthesis, layout to placement with the spare islands, floorplan check, spare check (and its broken copy), early sign-off on the placed design, equivalence, reset and scan checks, ECO-1's patched model tests and its bench, coverage and mutants, the ECO cut's tests, the documents check |
+| `make test` | what CI runs (`.ci/run`), in four groups side by side (layout, function, ECO-1 function, checks; `runs/ci-time.rst`): model tests, unit tests, bench with coverage and mutants, synthesis, layout to placement with the spare islands, floorplan check, spare check (and its broken copy), early sign-off on the placed design, equivalence, reset and scan checks, ECO-1's patched model tests and its bench, coverage and mutants, the ECO cut's tests, the documents check, the drop-in check's test, the speed grade's memory-latency cases on RTL |
 | `make unit` | unit tests of the datapath, control, clusterer and mixture units (1.5 min) |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, grid, scan swap, global placement, spare islands, scan stitch, placement into `build/layout` |
@@ -326,7 +373,13 @@ KLayout, Verilator and Python 3 with pytest and docutils.
 | `make views-refresh` | copies the six small built views into `views/` for committing (`LAYOUT_DIR=` for another layout folder) |
 | `make measure` | the project's own measurements on the routed block: clocks, wire capacitance, stage slack, IR map (exits 1 while placement wire capacitance misses) |
 | `make measure-scan-enable` | the scan-enable study's tables (`runs/scan-enable-study.rst`), after `make measure` |
-| `make signoff` | one command for every result: the routed block, placement reports, hand-off views with their read-back, the whole sign-off run and the project's own scripts, then ECO-1's layout, views, checks and whole sign-off run (`SIGNOFF_THREADS=8` for sign-off's own runs); make returns 2 when a check or a measurement fails |
+| `make signoff` | one command for every result: the base's routed block, placement reports, hand-off views with their read-back, ECO-1's layout, views and checks, the speed grade's layout, views and checks; then the whole sign-off runs, at most two at once (the grade's beside the base's, ECO-1's after the base's), each with the project's own scripts (`SIGNOFF_THREADS` for sign-off's own runs); make returns 2 when a check or a measurement fails |
+| `make sg1066-synth`, `sg1066-place`, `sg1066-route`, `sg1066-views` | the speed grade's synthesis, layout and views into `build/sg1066/` (grade file `flow/grades/sg1066.mk`) |
+| `make sg1066-signoff` | the speed grade's layout, views, drop-in check, equivalence, scan check, whole sign-off run, measurements and gate-level latency cases (`sg1066-prepare`, then `sg1066-signoff-run`) |
+| `make sg1066-dropin`, `dropin-test` | the grade's LEF abstract against the base's (`tools/lef_dropin.py`); the check seen to fail on altered copies |
+| `make sg1066-latency`, `sg1066-latency-gates` | the locked bench at 4/3 the DRAM latencies and at the limits, on RTL (with cases past the limits that must stall) and on the routed netlist |
+| `make sg1066-area-table` | both grades' synthesized netlists by unit and class (`tools/area_table.py`) |
+| `make sg1066-views-refresh` | copies the grade's six small built views into `views/sg1066/` for committing |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
@@ -342,8 +395,9 @@ the committed files.
 | `model/` | the bit-accurate reference model and the vector generator |
 | `tb/` | the self-checking top-level testbench and the macro models |
 | `tests/` | vectors (`cases/`), model tests, unit tests, scan shift check, reset check, floorplan check |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift`; a speed grade's period in `constraints/grades/` |
 | `flow/` | synthesis settings, platform copy, layout stages, reports, measurements |
 | `tools/` | everything that names the tools: make variables, presence check (`make tools-check`), synthesis script, equivalence fragment and job |
-| `signoff/` | the sign-off configurations (base and ECO-1), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (base, ECO-1 and the speed grade sg1066), the locked limits and the pending list |
+| `views/` | committed hand-off views: the base (`views/`), ECO-1 (`views/eco1/`), the speed grade (`views/sg1066/`) |
 | `runs/` | the table of runs and a record of each run that decided something |
