@@ -349,8 +349,8 @@ Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
      - The ring's memory-latency tolerance is fixed in cycles (first R beat within 108 cycles of the AR handshake, B within 129 of the AW handshake), so at 0.9375 ns a memory that met it at 1.25 ns (135 ns and 161.2 ns) misses: the limits are 101.2 ns and 120.9 ns, and the same DRAM takes 4/3 the cycles.
      - high
      - The limits stay in cycles (ring and two-column read-ahead unchanged); the interface specification states them in ns for each grade ("Memory latency by grade"); the locked bench runs the grade at 4/3 the base's DRAM latencies (read 54, B 14 cycles) and at the stated limits (read 108, B 110 cycles after the last W beat, 129 after AW).
-     - ``make sg1066-latency`` (``runs/sg1066-latency.rst``): on the RTL every run of both sets passes, ``stall_cycles`` 0, ``fg_latency_max`` 11; beyond the limits (read 120, B 120) the workload stalls (106 and 162 cycles), as it must. Routed netlist of route sg1066-r2: the workload at 4/3 passes, stall 0; the limit set is not run (``make sg1066-latency-gates``).
-     - shown (RTL, netlist at 4/3); open (netlist at the limit)
+     - ``make sg1066-latency`` (``runs/sg1066-latency.rst``): on the RTL every run of both sets passes, ``stall_cycles`` 0, ``fg_latency_max`` 11; beyond the limits (read 120, B 120) the workload stalls (106 and 162 cycles), as it must. Routed netlist of route sg1066-r4, release 2.0's layout (``make sg1066-latency-gates``): the workload at 4/3 and at the limits passes, stall 0, ``fg_latency_max`` 11 (the limit run once stopped at a 600 s time-out, now 1,800 s).
+     - shown
    * - SG-2
      - Port budgets scaled with the period would relax the requirements' outside delays: the SoC's flops and wires do not get faster with clk_core.
      - high

@@ -147,39 +147,58 @@ spare; a miss of the limit by less than that shows only in the unit sweep.
 Results on the routed netlist
 -----------------------------
 
-- Netlist: ``build/sg1066/layout-r2/6_final.v`` (route sg1066-r2, 18:57,
-  sha256 ``99268588...``), the L and SL cell names mapped to the RVT models
-  of the kit's ``verilog/stdcell`` (same function), macros as their
-  ``tb/models``; Verilator with ``-DFUNCTIONAL -DUNIT_DELAY=``, ``--x-initial
-  unique --x-assign unique``, run from a random start
-  (``+verilator+rand+reset+2 +verilator+seed+1``).
-- Build: Verilator front end 7 min; C++ at -O0 3 min 8 s (at the default
-  -Os two units had not compiled after 12 min).
+- Netlists: route sg1066-r2's ``6_final.v`` (sha256 ``99268588...``,
+  earlier) and route sg1066-r4's, the layout of release 2.0
+  (``build/sg1066/layout/6_final.v``, sha256 ``d8f73af6...``); the L and SL
+  cell names mapped to the RVT models of the kit's ``verilog/stdcell``
+  (same function), macros as their ``tb/models``; Verilator with
+  ``-DFUNCTIONAL -DUNIT_DELAY=``, ``--x-initial unique --x-assign unique``,
+  run from a random start (``+verilator+rand+reset+2 +verilator+seed+1``).
+- Build: Verilator front end about 7 min; C++ at -O0 about 3 min (at the
+  default -Os two units had not compiled after 12 min).
+- R4: ``make sg1066-latency-gates`` inside ``make sg1066-signoff-run``
+  (2026-12-23, beside a whole sign-off run of the release build): x4_3
+  passed; the limit run stopped at run.py's default time-out of 600 s, which
+  the check counts as a failure (``FAIL ... wall 600.11 s NOT AS
+  EXPECTED``, make exit 2). The runs now get 1,800 s
+  (``LAT_GATES_TIMEOUT``, ``tests/latency/latency.mk``); the limit run was
+  then made alone on the same binary with ``--timeout 1800``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Set
-     - Run
+   * - Netlist
+     - Set
      - Result
      - Stall cycles
      - Cycles
      - Wall (s)
-   * - x4_3 (read 54, B 14)
-     - ``workload``
+   * - sg1066-r2
+     - x4_3 (read 54, B 14)
      - pass
      - 0
      - 15,195 (as RTL)
      - 467
-   * - limit (read 108, B 110)
-     - ``workload``
-     - not run (time)
-     -
-     -
-     -
+   * - sg1066-r4
+     - x4_3 (read 54, B 14)
+     - pass
+     - 0
+     - 15,195 (as RTL)
+     - 545
+   * - sg1066-r4
+     - limit (read 108, B 110), 600 s budget
+     - time-out
+     - -
+     - -
+     - 600
+   * - sg1066-r4
+     - limit (read 108, B 110), 1,800 s budget
+     - pass
+     - 0
+     - 15,493 (as RTL)
+     - 632
 
-- ``fg_latency_max`` 11 on the netlist too. The limit set runs with
-  ``make sg1066-latency-gates`` (about 8 min a run at -O0).
+- The workload's ``fg_latency_max`` is 11 on the netlists too.
 
 Misses
 ------
@@ -187,4 +206,5 @@ Misses
 - None on the RTL: no stall and no failure at 4/3 the base's latencies or
   at the limits; no deeper read-ahead is needed for the grade at these
   latencies.
-- Open: the limit set on the routed netlist (not run).
+- None on the routed netlist of release 2.0's layout (R4), at 4/3 and at
+  the limits.
