@@ -333,7 +333,7 @@ Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
 ``flow/grades/sg1066.mk``, constraints parameter file
 ``constraints/grades/sg1066.sdc``, sign-off configuration
 ``signoff/etamine_bgs_sg1066.toml``). SG-4 and SG-5 are shown on layout R4
-(``runs/sg1066-r4.rst``), SG-7 waits on release 2.0.
+(``runs/sg1066-r4.rst``), SG-7 in release 2.0 (``runs/release-2.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -385,5 +385,5 @@ Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
      - A locked bench with no pending row blocks ``signoff/pending``: a locked ``tb/`` without a pending list counts as an empty one, and the project's list may then add only ``tool:`` rows, so what the grade misses has no row to stand in.
      - medium
      - The lock carries ``tb/pending`` with the one row ``*``, so that ``signoff/pending`` can list what the grade misses.
-     - the lock check (item ``pending``: rows not on the locked list) in release 2.0's whole run and release run, with the grade's rows in ``signoff/pending``. R1's whole run (``runs/sg1066-r1.rst``): lock 3 of 3, before any row for the grade.
-     - open
+     - the lock check in release 2.0's whole build and release runs (``runs/release-2.0.rst``): lock 3 of 3 in each of the three configurations, with ``signoff/pending`` as committed; R1's whole run (``runs/sg1066-r1.rst``): lock 3 of 3. The grade closed every target in R4, so it has no row of its own in ``signoff/pending``.
+     - shown

@@ -235,3 +235,12 @@ cell and tap area, macros and fill excluded.
      - 28
      - 0
      - 11,630
+   * - release-2.0
+     - release 2.0: make signoff (base, ECO-1, speed grade sg1066) from a clean checkout at 5606702, then the three release runs at 0d680d5 (runs/release-2.0.rst); base, ECO-1 and sg1066-r4 equal byte for byte
+     - GDS
+     - +59
+     - 0
+     - +12
+     - 28
+     - 0
+     - 11,630

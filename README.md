@@ -23,7 +23,7 @@ run gives `SIGNOFF PASS` at every level and the project's own scripts pass):
 | Grade | Release | Sign-off | Project scripts | Signed off |
 |---|---|---|---|---|---|---|
 | base, 800 MHz | 1.2 (base layers), 1.4 (ECO-1 below M5) | `SIGNOFF PASS` (whole runs and release runs) | placement wire-capacitance p90 26.3% against 25%: **missed** | **no** |
-| sg1066, 1066.7 MHz | 2.0 | `SIGNOFF PASS` (R4's whole run; release 2.0: see its section) | all met (placement wire capacitance 8.9% / 24.9%) | see "Release 2.0" |
+| sg1066, 1066.7 MHz | 2.0 | `SIGNOFF PASS` (release 2.0's whole run and release run) | all met (placement wire capacitance 8.9% / 24.9%) | **yes** |
 
 The base's miss is open in `signoff/pending`; see "Closed and open".
 
@@ -37,12 +37,28 @@ function, a new tape-out at clk_core 0.9375 ns in the base's slot
 
 ## Release 2.0
 
-- The speed grade sg1066's release: its layout is route sg1066-r4
-  (`runs/sg1066-r4.rst`), rebuilt by `make signoff` from a clean checkout
-  with an empty `build/`, with the base and ECO-1, then the release run of
-  each configuration beside the lock; record in `runs/release-2.0.rst`.
-- Not yet recorded at this commit: the release's whole build and release
-  runs are in progress.
+- The speed grade sg1066 (clk_core 0.9375 ns, 1066.7 MHz), layout route
+  sg1066-r4; release runs at commit `0d680d5`, record in
+  `runs/release-2.0.rst`.
+- Built from a clean checkout (`5606702`) with an empty `build/` by `make
+  signoff SIGNOFF_THREADS=7` (156.1 min): `SIGNOFF PASS etamine_bgs: 29
+  passed`, `SIGNOFF PASS etamine_bgs_eco1: 30 passed`, `SIGNOFF PASS
+  etamine_bgs_sg1066: 30 passed`; final DEFs equal to release 1.2's
+  (`3042b6ac...`), release 1.4's (`c070b6fb...`) and R4's (`02d6945a...`).
+- Release runs on that build from a checkout of `0d680d5` beside the lock:
+  `SIGNOFF PASS etamine_bgs: 30 passed`, `SIGNOFF PASS etamine_bgs_eco1: 31
+  passed`, `SIGNOFF PASS etamine_bgs_sg1066: 31 passed` (lock, record,
+  rebuilt, `[frozen]` among them).
+- The grade's project scripts pass: measurements, drop-in (`DROPIN:
+  PASS`), equivalence, scan check, and the gate-level memory-latency cases
+  (the whole build's limit run hit the old 600 s time-out; `0d680d5` gives
+  1,800 s and the cases passed on the same build). **The speed grade is
+  signed off** by the requirements' definition on these runs. `make
+  signoff` itself returned 2 on the base's placement wire capacitance
+  (`signoff/pending`).
+- Integration: release 2.0 for the 1066.7 MHz parts, release 1.4 for the
+  800 MHz parts (`doc/integration.rst`: timing views, power 96.82 against
+  73.33 mW, memory latency 101.2 / 120.9 ns against 135 / 161.2 ns).
 
 ## Speed grade sg1066 (1066.7 MHz)
 
