@@ -99,3 +99,31 @@ Measured side by side
 - The layout group binds: 771 s of the 798 s run; each step is 18 to 57%
   slower than alone, from the shared cores.
 - 13.3 min against the serial 29.5 min; every step of the serial list ran.
+
+Alone on an idle machine
+------------------------
+
+- Clean clone of ``48306e2`` in ``/var/cache/etamine/ci-final2``, ``env -u
+  HOME .ci/run``, 2026-12-23 03:48:51 to 04:01:30, nothing else running:
+  passed, 12 min 39 s (user 93 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - steps (s)
+     - sum (s)
+   * - layout
+     - place 53, layout-check 8, spare-check 1, spare-check-broken 3, early-place 452, eq-place 130, xcheck 2, scan-sim 91
+     - 740
+   * - function
+     - function 428
+     - 428
+   * - eco1
+     - eco1-function 436
+     - 436
+   * - checks
+     - test-model 9, unit 233, eco1-model 9, docs-check 3, docs-check-broken 1, eco-wires-test 2, dropin-test 3, sg1066-latency 123
+     - 383
+
+- The layout group binds (740 s); early-place alone is 452 s, 61% of it.

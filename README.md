@@ -318,8 +318,9 @@ Closed
   comparison (`make sg1066-dropin`, seen to fail on six altered copies in
   `make dropin-test`); memory-latency cases at 4/3 and at the limit on RTL
   and on R4's routed netlist; review rows SG-1 to SG-7.
-- CI runs in four groups side by side: 13.3 min against 29.5 min one step
-  after another (`runs/ci-time.rst`).
+- CI runs in four groups side by side: 12.7 min alone on an idle machine
+  (clean clone of `48306e2`), against 29.5 min one step after another
+  (`runs/ci-time.rst`).
 
 Open
 - Placement wire-capacitance correlation: 9.1% / 26.3% against 10% / 25%
