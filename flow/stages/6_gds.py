@@ -48,5 +48,10 @@ if unexpected:
     fail(f"cells without GDS: {' '.join(unexpected)}")
 print(f"gds: {len(drawn)} cells from the kit's GDS; LEF views only: {' '.join(allowed)}")
 
-layout.write(out)
+# No write time in the library and cell headers: two streams of one DEF
+# are then equal byte for byte, so that a released GDS can be named by its
+# sha256.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"gds: wrote {out}")
