@@ -124,6 +124,7 @@ layout: place route_trial layout-reports
 # FILE.inputs holds the hashes of a step's inputs and its settings, and is
 # rewritten only when they differ, so make's times follow content.
 define input_stamp
+	$(if $(GRADE_FROZEN),$(error $(GRADE): $(@F): $(GRADE_FROZEN)))
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(foreach name,$(LAYOUT_VARIABLES),$(name)=$($(name)))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
@@ -143,6 +144,7 @@ layout-platform: $(PLATFORM_DIR)/config.mk
 # stages
 # Each stage reads the last one's database and writes NAME.odb, NAME.def and NAME.log.
 define run_stage
+	$(if $(GRADE_FROZEN),$(error $(GRADE): $(1): $(GRADE_FROZEN)))
 	@mkdir -p $(RESULTS_DIR)
 	set -o pipefail; cd $(RESULTS_DIR) && $(PNR) $(STAGES_DIR)/$(1).tcl 2>&1 | tee $(RESULTS_DIR)/$(1).log
 endef

@@ -69,6 +69,7 @@ route: gds route-reports $(RESULTS_DIR)/6_final_spare_check.rpt
 
 # content stamps
 define route_stamp
+	$(if $(GRADE_FROZEN),$(error $(GRADE): $(@F): $(GRADE_FROZEN)))
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(foreach name,$(ROUTE_VARIABLES),$(name)=$($(name)))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
@@ -133,18 +134,23 @@ gds: $(RESULTS_DIR)/6_final.gds
 # For the chip's integration, in $(RESULTS_DIR)/views: GDS, LEF abstract,
 # netlists, SPEF, both modes' SDC, and a Liberty view per corner, each corner
 # in a session of its own. The kit has one extraction rule set, so one SPEF
-# serves every corner.
-VIEWS_DIR = $(RESULTS_DIR)/views
+# serves every corner. A grade that reads another's layout gives its own
+# VIEWS_DIR and VIEWS_LOG_DIR (flow/grades/sg1066_800.mk).
+VIEWS_DIR ?= $(RESULTS_DIR)/views
+VIEWS_LOG_DIR ?= $(RESULTS_DIR)
+export VIEWS_DIR
+export READBACK_VIEWS = $(VIEWS_DIR)
 VIEW_CORNERS = slow typical fast
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb $(STAGES_DIR)/7_abstract.tcl $(ROUTE_COMMON)
-	$(call run_stage,7_abstract)
+	@mkdir -p $(VIEWS_DIR)
+	set -o pipefail; cd $(RESULTS_DIR) && $(PNR) $(STAGES_DIR)/7_abstract.tcl 2>&1 | tee $(VIEWS_LOG_DIR)/7_abstract.log
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: \
     $(RESULTS_DIR)/6_final.odb $(STAGES_DIR)/7_timing_model.tcl $(STAGE_COMMON) $(SDC_PARAMETERS) $(FUNC_SDC_FILE)
 	@mkdir -p $(VIEWS_DIR)
 	set -o pipefail; cd $(RESULTS_DIR) && VIEW_CORNER=$* $(PNR) $(STAGES_DIR)/7_timing_model.tcl 2>&1 \
-	  | tee $(RESULTS_DIR)/7_timing_model_$*.log
+	  | tee $(VIEWS_LOG_DIR)/7_timing_model_$*.log
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -164,7 +170,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).gds $(V
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 define run_readback
 	set -o pipefail; cd $(RESULTS_DIR) && $(strip $(2) $(PNR)) $(STAGES_DIR)/7_readback_$(1).tcl 2>&1 \
-	  | tee $(RESULTS_DIR)/7_readback_$(1)$(3).log
+	  | tee $(VIEWS_LOG_DIR)/7_readback_$(1)$(3).log
 endef
 
 # The abstract writer also writes the netlists and the SDC.

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] 4_common.tcl]
 
 load_route_stage 6_final
 
-set views [file join [env_value RESULTS_DIR] views]
+set views [env_value VIEWS_DIR [file join [env_value RESULTS_DIR] views]]
 file mkdir $views
 set design [env_value DESIGN_NAME]
 

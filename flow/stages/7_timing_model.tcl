@@ -17,7 +17,7 @@ if {![dict exists $variables $corner]} {
 }
 
 set results [env_value RESULTS_DIR]
-set views [file join $results views]
+set views [env_value VIEWS_DIR [file join $results views]]
 file mkdir $views
 set design [env_value DESIGN_NAME]
 
