@@ -101,21 +101,36 @@ dropin-test:
 early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
+# Early sign-off of the other levels on what CI builds for them: the speed
+# grade and the 800 MHz level on the grade's synthesized netlist (CI places
+# the base alone); ECO-1, a metal change of the routed base that CI does not
+# build, on the base's synthesized netlist, which holds every port and
+# register of the base under ECO-1's constraints (the base's files).
+.PHONY: early-sg1066 early-sg1066_800 early-eco1
+early-sg1066: sg1066-synth
+	signoff run $(SG1066_SIGNOFF_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066 -j $(THREADS)
+early-sg1066_800: sg1066-synth
+	signoff run $(SG800_SIGNOFF_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066_800 \
+	  -j $(THREADS)
+early-eco1: synth eco1-sources
+	signoff run $(ECO1_SIGNOFF_CONFIG) --early $(BUILD)/synth/1_2_yosys.v --out $(BUILD)/signoff-early-eco1 -j $(THREADS)
+
 # CI: everything that a landing must pass, in four groups side by side
 # (make -j4 -k -Otarget), each group's steps in order and each step in a make
 # of its own without parallel jobs, timed. The groups share no build folder;
 # the sources and the synthesized netlist that several read are made first.
 # Step times alone on an idle machine: runs/ci-time.rst.
 TEST_LAYOUT := place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
-TEST_FUNCTION := function
-TEST_ECO1 := eco1-function
-TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken eco-wires-test dropin-test sg1066-latency
+TEST_FUNCTION := function early-sg1066
+TEST_ECO1 := eco1-function early-eco1
+TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken eco-wires-test dropin-test sg1066-latency \
+  early-sg1066_800
 TEST_GROUPS := test-layout test-function test-eco1 test-checks
 .PHONY: test test-prepare $(TEST_GROUPS)
 test: test-prepare
 	$(MAKE) -j4 -k -Otarget $(TEST_GROUPS)
 test-prepare:
-	$(MAKE) -j1 eco1-sources synth
+	$(MAKE) -j1 eco1-sources synth sg1066-synth
 # a group: its steps in order, stopping at the first that fails
 define test_group
 	@for step in $(1); do \
@@ -138,30 +153,62 @@ slack: route
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-slack -j $(THREADS)
 
 # the whole sign-off: routed block, placement reports, hand-off views, every
-# check, and the project's own scripts; then ECO-1's and the speed grade's,
-# each in its own folder. Layout work comes first, one configuration at a
-# time, so that no layout runs beside a whole sign-off run; then the three
-# whole runs, at most two at once (about 10 GB each; three at once were
-# stopped by the kernel's out-of-memory killer): the speed grade's beside the
-# base's, ECO-1's once the base's is done. The speed grade's branch writes its
-# output to build/sg1066/signoff-run.log, printed at the end.
-# The own measurements run even when sign-off fails, since they read its
-# parasitics; the goal fails if any run or measurement does: its recipe exits
-# 1 and make then returns 2.
+# check, and the project's own scripts, for the base, ECO-1, the speed grade
+# and the level etamine_bgs_sg1066_800, each in its own folder. Layout work
+# comes first, one configuration at a time, so that no layout runs beside a
+# whole sign-off run; then the four whole runs and the project's scripts
+# that read them, as steps of a make -j2 (signoff-steps), so that at most two
+# whole runs are ever at once (about 10 GB each; three at once were stopped
+# by the kernel's out-of-memory killer): the base's beside the grade's,
+# ECO-1's after the base's, the 800 MHz level's after the grade's; the
+# grade's measurements and both grades' gate-level latency cases, which need
+# no whole run's memory, fill the lane that ECO-1 leaves.
+# Each step writes build/signoff-logs/STEP.log and its exit status, and
+# exits 0 itself, so that a failed step stops none after it; the goal prints
+# every log and fails if any step did: its recipe exits 1 and make then
+# returns 2. The own measurements run even when sign-off fails, since they
+# read its parasitics.
 # The runs' figures go to runs/signoff.csv (--record).
 # scan-sim runs in a make of its own, which finds the routed netlist that
 # this one builds.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_STEPS := base eco1 sg1066 sg1066-after sg1066_800 sg1066_800-measure sg1066_800-latency
 signoff: route layout views xcheck
 	$(MAKE) scan-sim
 	$(MAKE) eq-route
 	$(MAKE) eco1-prepare
 	$(MAKE) sg1066-prepare
-	@mkdir -p build/sg1066
-	$(MAKE) sg1066-signoff-run > build/sg1066/signoff-run.log 2>&1 & grade=$$!; status=0; \
-	$(MAKE) base-signoff-run || status=1; \
-	$(MAKE) eco1-signoff-run || status=1; \
-	wait $$grade || status=1; \
-	echo "== speed grade sg1066 (build/sg1066/signoff-run.log)"; cat build/sg1066/signoff-run.log; exit $$status
+	$(MAKE) sg1066_800-prepare
+	rm -rf $(SIGNOFF_LOGS)
+	$(MAKE) -j2 $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step ($(SIGNOFF_LOGS)/$$step.log)"; cat $(SIGNOFF_LOGS)/$$step.log; \
+	  code=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing); \
+	  echo "== $$step: exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
+
+# one step: its log, its exit status, its time
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff step $(1): started $$(date +%H:%M:%S)"
+	@start=$$(date +%s); { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; code=$$?; echo $$code > $(SIGNOFF_LOGS)/$(1).status; \
+	  echo "signoff step $(1): exit $$code after $$(( $$(date +%s) - start )) s"
+endef
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff-step-base:
+	$(call signoff_step,base,$(MAKE) base-signoff-run)
+signoff-step-eco1: signoff-step-base
+	$(call signoff_step,eco1,$(MAKE) eco1-signoff-run)
+signoff-step-sg1066:
+	$(call signoff_step,sg1066,$(MAKE) sg1066-signoff-whole)
+signoff-step-sg1066-after: signoff-step-sg1066 signoff-step-eco1
+	$(call signoff_step,sg1066-after,$(MAKE) sg1066-signoff-after)
+signoff-step-sg1066_800: signoff-step-sg1066
+	$(call signoff_step,sg1066_800,$(MAKE) sg1066_800-signoff-whole)
+signoff-step-sg1066_800-measure: signoff-step-sg1066_800
+	$(call signoff_step,sg1066_800-measure,$(MAKE) sg1066_800-measure)
+signoff-step-sg1066_800-latency: signoff-step-sg1066-after
+	$(call signoff_step,sg1066_800-latency,$(MAKE) sg1066_800-latency-gates)
 
 # the base's whole run, then its own measurements
 .PHONY: base-signoff-run
@@ -229,8 +276,14 @@ sg1066-prepare: sg1066-design
 	$(MAKE) GRADE=sg1066 eq-route
 	$(MAKE) scan-sim SCAN_INPUT=build/sg1066/layout/6_final.v SCAN_BUILD=$(CURDIR)/build/sg1066/scan
 sg1066-signoff-run: sg1066-design
-	signoff run $(SG1066_SIGNOFF_CONFIG) --out build/sg1066/signoff --record -j $(SIGNOFF_THREADS); status=$$?; \
-	$(MAKE) sg1066-measure || status=1; \
+	$(MAKE) sg1066-signoff-whole; status=$$?; \
+	$(MAKE) sg1066-signoff-after || status=1; exit $$status
+# the whole run alone, and what reads it
+.PHONY: sg1066-signoff-whole sg1066-signoff-after
+sg1066-signoff-whole: sg1066-design
+	signoff run $(SG1066_SIGNOFF_CONFIG) --out build/sg1066/signoff --record -j $(SIGNOFF_THREADS)
+sg1066-signoff-after:
+	$(MAKE) sg1066-measure; status=$$?; \
 	$(MAKE) sg1066-latency-gates || status=1; exit $$status
 
 # The grade in the base's slot: its LEF abstract against the base's, both
@@ -243,6 +296,84 @@ sg1066-dropin:
 	@mkdir -p $(dir $(SG1066_DROPIN))
 	python3 tools/lef_dropin.py $(BUILD)/layout/views/etamine_bgs.lef $(BUILD)/sg1066/layout/views/etamine_bgs.lef \
 	  > $(SG1066_DROPIN); status=$$?; cat $(SG1066_DROPIN); exit $$status
+
+# Level etamine_bgs_sg1066_800: release 2.0's die at 800 MHz
+# (flow/grades/sg1066_800.mk). It reads the grade's synthesized netlist and
+# routed layout in build/sg1066 as they stand, and builds none of them: each
+# goal below starts from the tie check, which fails when any of them differs
+# by sha256 from release 2.0's (flow/grades/sg1066_800.sha256), and the
+# grade's final database, GDS and netlist are never remade under it (make -o).
+# A later change that moves the grade's files leaves this level failing; it
+# is then built from release 2.0's commit.
+SG800_SIGNOFF_CONFIG := signoff/etamine_bgs_sg1066_800.toml
+SG800_DIR := build/sg1066_800
+SG800_TIE := flow/grades/sg1066_800.sha256
+SG800_KEEP := -o build/sg1066/synth/1_2_yosys.v $(addprefix -o $(CURDIR)/build/sg1066/layout/,6_final.odb 6_final.gds)
+SG800_INNER = --no-print-directory GRADE=sg1066_800 ROUTE_INNER=1 LAYOUT_INNER=1
+.PHONY: sg1066_800-tie sg1066_800-tie-broken sg1066_800-views sg1066_800-views-refresh sg1066_800-prepare \
+  sg1066_800-signoff sg1066_800-signoff-run sg1066_800-measure sg1066_800-early
+
+# The tie: every file that the level reads, against release 2.0's sha256.
+sg1066_800-tie:
+	sha256sum --strict --check $(SG800_TIE)
+
+# The tie seen to fail: the same list checked in a scratch folder, where
+# each file is a link to the real one but the DEF is a copy with one cell
+# moved by one database unit; the check must fail on the DEF's line alone.
+SG800_TIE_BROKEN := $(SG800_DIR)/tie-broken
+sg1066_800-tie-broken:
+	rm -rf $(SG800_TIE_BROKEN)
+	while read -r sum path; do \
+	  mkdir -p $(SG800_TIE_BROKEN)/$$(dirname $$path); ln -s $(CURDIR)/$$path $(SG800_TIE_BROKEN)/$$path; \
+	done < $(SG800_TIE)
+	def=$(SG800_TIE_BROKEN)/build/sg1066/layout/6_final.def; rm $$def; \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  sys.stdout.write(re.sub(r" PLACED \( (\d+) ", lambda m: " PLACED ( %d " % (int(m.group(1)) + 1), text, count=1))' \
+	  build/sg1066/layout/6_final.def > $$def; \
+	! cmp -s $$def build/sg1066/layout/6_final.def || { echo "sg1066_800-tie-broken: the copy is not altered"; exit 1; }
+	out=$$(cd $(SG800_TIE_BROKEN) && sha256sum --strict --check $(CURDIR)/$(SG800_TIE) 2>&1); status=$$?; echo "$$out"; \
+	[ $$status -ne 0 ] || { echo "sg1066_800-tie-broken: the tie passed an altered DEF"; exit 1; }; \
+	[ "$$(grep -c ': FAILED$$' <<< "$$out")" = 1 ] && grep -q '6_final.def: FAILED$$' <<< "$$out" || \
+	  { echo "sg1066_800-tie-broken: the tie did not fail on the DEF alone"; exit 1; }; \
+	echo "sg1066_800-tie-broken: the tie failed on the altered DEF, as it must"
+
+# Views at 1.25 ns from the grade's routed database, into build/sg1066_800/views.
+sg1066_800-views: sg1066_800-tie
+	$(MAKE) $(SG800_INNER) $(SG800_KEEP) -f flow/route.mk views
+
+# committed copies of the level's views (the LEF stays the grade's)
+SG800_COMMITTED_VIEWS := $(addprefix etamine_bgs,_slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
+sg1066_800-views-refresh:
+	@mkdir -p views/sg1066_800
+	cp $(addprefix $(SG800_DIR)/views/,$(SG800_COMMITTED_VIEWS)) views/sg1066_800/
+
+# Layout work of the level: none, only its views, equivalence of the same
+# netlists into build/sg1066_800/eq and the scan shift check of the same
+# routed netlist into build/sg1066_800/scan, each after the tie.
+sg1066_800-prepare: sg1066_800-tie eco1-sources
+	$(MAKE) sg1066_800-tie-broken
+	$(MAKE) sg1066_800-views
+	$(MAKE) --no-print-directory GRADE=sg1066_800 $(SG800_KEEP) eq-route
+	$(MAKE) scan-sim SCAN_INPUT=build/sg1066/layout/6_final.v SCAN_BUILD=$(CURDIR)/$(SG800_DIR)/scan
+
+# The project's measurements at 1.25 ns on the grade's databases, against
+# this level's sign-off run (its parasitics and IR); into build/sg1066_800/measure.
+sg1066_800-measure: sg1066_800-tie
+	$(MAKE) $(SG800_INNER) MEASURE_INNER=1 -k -f flow/measure/measure.mk measure
+
+# The whole run, its measurements and the memory-latency cases at 800 MHz on
+# the routed netlist (tests/latency/latency.mk); the tie again at the end, so
+# that nothing moved the files while they were read.
+sg1066_800-signoff: sg1066_800-prepare
+	$(MAKE) sg1066_800-signoff-run
+sg1066_800-signoff-run: sg1066_800-tie eco1-sources
+	$(MAKE) sg1066_800-signoff-whole; status=$$?; \
+	$(MAKE) sg1066_800-measure || status=1; \
+	$(MAKE) sg1066_800-latency-gates || status=1; exit $$status
+.PHONY: sg1066_800-signoff-whole
+sg1066_800-signoff-whole: sg1066_800-tie eco1-sources
+	signoff run $(SG800_SIGNOFF_CONFIG) --out $(SG800_DIR)/signoff --record -j $(SIGNOFF_THREADS); status=$$?; \
+	$(MAKE) sg1066_800-tie || status=1; exit $$status
 
 # committed hand-off views
 # The six small views of make views, copied from the layout folder into
