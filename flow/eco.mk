@@ -74,10 +74,11 @@ ECO_SCRIPTS = $(STAGES_DIR)/eco_map.py $(LAYOUT_ROOT)/eco/delta_cells.py
 .DELETE_ON_ERROR:
 
 # delta onto spare types
-$(ECO_DIR)/delta.v: $(ECO_DELTA_SOURCE) $(STAGES_DIR)/eco_map.py $(LAYOUT_ROOT)/flow/layout.mk
+# (synthesis by $(SYNTH_MAP) of tools/tools.mk)
+$(ECO_DIR)/delta.v: $(ECO_DELTA_SOURCE) $(STAGES_DIR)/eco_map.py $(firstword $(SYNTH_MAP)) $(LAYOUT_ROOT)/flow/layout.mk
 	@mkdir -p $(ECO_DIR)
 	python3 $(STAGES_DIR)/eco_map.py --delta $< --top $(ECO_NAME)_delta $(addprefix --lib ,$(ECO_LIBS)) \
-	  --masters "$(ECO_MASTERS)" --out $@ --log $(ECO_DIR)/delta.log
+	  --masters "$(ECO_MASTERS)" --map "$(SYNTH_MAP)" --out $@ --log $(ECO_DIR)/delta.log
 $(ECO_DIR)/delta.tsv: $(ECO_DIR)/delta.v $(LAYOUT_ROOT)/eco/delta_cells.py
 	python3 $(LAYOUT_ROOT)/eco/delta_cells.py --netlist $< --masters "$(ECO_MASTERS)" --out $@
 

@@ -17,10 +17,11 @@ SYNTH_INPUTS = $(GRADE_DESIGN) $(GRADE_ROOT)/flow/grades/$(GRADE).mk $(RTL_FILES
 
 # A grade with its own design description names its files; the base's come
 # from design.json in flow/config.mk. A grade's constraint parameters reach
-# gatesyn by tools/synth.tcl.
+# synthesis by tools/synth.tcl; its effort becomes the tool's option in
+# tools/tools.mk (SYNTH_EFFORT_SETTING).
 SYNTH_GRADE_ARGS = $(if $(filter-out design.json,$(GRADE_DESIGN)),VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))") \
                    $(if $(SDC_PARAMETERS),SDC_PARAMETERS=$(SDC_PARAMETERS)) \
-                   $(if $(GRADE_SYNTH_ARGS),SYNTH_GATESYN_ARGS="$(GRADE_SYNTH_ARGS)") \
+                   $(call SYNTH_EFFORT_SETTING,$(GRADE_SYNTH_EFFORT)) \
                    $(if $(GRADE_SYNTH_PERIOD),SYNTH_CLK_CORE_PERIOD=$(GRADE_SYNTH_PERIOD))
 
 .PHONY: synth early

@@ -16,11 +16,12 @@ GRADE_DESIGN = design.json
 GRADE_SIGNOFF_CONFIG = signoff/etamine_bgs.toml
 GRADE_SIGNOFF_DIR = build/signoff/etamine_bgs
 
-# Synthesis: gatesyn's options of synthesize (GRADE_SYNTH_ARGS) and a period
-# that synthesis alone aims at (GRADE_SYNTH_PERIOD, ps; tools/synth.tcl).
+# Synthesis: its effort (GRADE_SYNTH_EFFORT, one of SYNTH_EFFORTS in
+# tools/tools.mk, which makes it the tool's option) and a period that
+# synthesis alone aims at (GRADE_SYNTH_PERIOD, ps; tools/synth.tcl).
 # None here: the base synthesizes at the default effort against its
 # constraints.
-GRADE_SYNTH_ARGS =
+GRADE_SYNTH_EFFORT =
 GRADE_SYNTH_PERIOD =
 
 # Constraint parameters: a file read ahead of constraints/func.sdc and

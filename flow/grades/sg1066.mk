@@ -8,15 +8,16 @@ GRADE_DIR = build/sg1066
 # the patched copies of eco1-sources; the frozen RTL is only read
 GRADE_DESIGN = build/eco1/design.json
 
-# Synthesis at gatesyn's high effort (synthesize -effort high), against the
-# same constraints and period: at the default effort the grade's netlist was
-# 9,379.7 um2, 27.8 um2 over the 53% starting utilization of the L's core;
-# its growth over the base (+92.5 um2) is the period's (the same sources at
-# 1250 ps give 9,275.6 um2), in other logic and x2 buffers. High effort
-# searches longer for the same period and gives 9,235.3 um2 (52.53%), with
-# 3 ps to spare by gatesyn's estimate (1 ps at the default). -goal area gave
-# the default's netlist byte for byte. runs/sg1066-utilization.rst.
-GRADE_SYNTH_ARGS = -effort high
+# Synthesis at high effort (tools/tools.mk turns the word into the tool's
+# option), against the same constraints and period: at the default effort
+# the grade's netlist was 9,379.7 um2, 27.8 um2 over the 53% starting
+# utilization of the L's core; its growth over the base (+92.5 um2) is the
+# period's (the same sources at 1250 ps give 9,275.6 um2), in other logic and
+# x2 buffers. High effort searches longer for the same period and gives
+# 9,235.3 um2 (52.53%), with 3 ps to spare by the synthesis estimate (1 ps
+# at the default). The area goal gave the default's netlist byte for byte.
+# runs/sg1066-utilization.rst.
+GRADE_SYNTH_EFFORT = high
 
 # Sign-off reads the grade's own description (make sg1066-design): the
 # sources above with clk_core's period_ns and target_ns at the grade's period

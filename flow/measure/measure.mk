@@ -1,5 +1,5 @@
 # Measurements of the targets that sign-off does not judge, on the layout's databases.
-# From the repository root: make measure|measure-clocks|measure-wirecap|measure-stage-slack|measure-ir-map|measure-scan-enable|path-groups|vt-area|worst-paths
+# From the repository root: make measure|measure-clocks|measure-wirecap|measure-stage-slack|measure-ir-map|measure-scan-enable|path-groups|vt-area|worst-paths|measure-widenings
 
 MEASURE_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 MEASURE_TARGETS := measure-clocks measure-wirecap measure-stage-slack measure-ir-map measure-scan-enable path-groups vt-area \
@@ -16,6 +16,21 @@ $(MEASURE_TARGETS):
 # All four run, and the target fails after them, when one misses.
 measure:
 	+$(MAKE) --no-print-directory -k -f $(MEASURE_MK) MEASURE_INNER=1 ROUTE_INNER=1 LAYOUT_INNER=1 $@
+
+# The widenings study (runs/widenings-study.rst) on saved copies of a run's
+# databases (WIDENINGS_LAYOUT), into WIDENINGS_WORK, one try per NAME=FILE of
+# WIDENINGS_TRIES, the first the reference; the router is $(PNR).
+ifndef PNR
+include $(dir $(MEASURE_MK))../../tools/tools.mk
+endif
+WIDENINGS_PLATFORM ?= build/platform/asap7
+.PHONY: measure-widenings
+measure-widenings:
+	@[ -n "$(WIDENINGS_LAYOUT)" ] && [ -n "$(WIDENINGS_WORK)" ] && [ -n "$(WIDENINGS_TRIES)" ] || \
+	  { echo "measure-widenings: give WIDENINGS_LAYOUT, WIDENINGS_WORK and WIDENINGS_TRIES" >&2; exit 2; }
+	python3 $(dir $(MEASURE_MK))widenings/study.py --router "$(PNR)" --threads $(THREADS) \
+	  --layout $(WIDENINGS_LAYOUT) --platform $(WIDENINGS_PLATFORM) --work $(WIDENINGS_WORK) \
+	  $(addprefix --try ,$(WIDENINGS_TRIES))
 
 else
 

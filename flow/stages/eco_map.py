@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """Maps an ECO delta module onto the spare cells' masters with the flow's
 synthesis tool: every cell of the given Liberty files that is not a spare
-master is barred, so the netlist holds spare types alone."""
+master is barred, so the netlist holds spare types alone.
+
+The mapping command is $(SYNTH_MAP) of tools/tools.mk (--map), called as
+COMMAND TOP OUT.v SOURCE.v BARRED.txt LIBERTY..."""
 
 import argparse
 import gzip
+import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -28,6 +33,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="Liberty file holding spare masters")
     parser.add_argument("--masters", required=True, help="spare masters allowed, space-separated")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--map", required=True, help="mapping command, $(SYNTH_MAP) of tools/tools.mk")
     parser.add_argument("--log", required=True)
     args = parser.parse_args()
 
@@ -38,16 +44,15 @@ def main():
     missing = masters - names
     if missing:
         fail(f"masters in no library given: {sorted(missing)}")
-    command = ["gatesyn", "--top", args.top]
-    for lib in args.lib:
-        command += ["--lib", lib]
-    for name in sorted(names - masters):
-        command += ["--dont-use", name]
-    command += ["-o", args.out, args.delta]
+    # barred cells, one a line, beside the log
+    barred = os.path.splitext(args.log)[0] + "_barred.txt"
+    with open(barred, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(names - masters)))
+    command = shlex.split(args.map) + [args.top, args.out, args.delta, barred] + args.lib
     result = subprocess.run(command, capture_output=True, text=True)
     open(args.log, "w").write(" ".join(command) + "\n" + result.stdout + result.stderr)
     if result.returncode != 0:
-        fail(f"gatesyn exit {result.returncode}, see {args.log}")
+        fail(f"synthesis exit {result.returncode}, see {args.log}")
     used = re.findall(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s", open(args.out).read(), re.M)
     counts = {}
     for master in used:

@@ -3,7 +3,8 @@ a saved layout with each widenings file, measured by measure-wirecap's own
 script, and the router's extraction of the final database with the same
 files, to show where widenings act.
 
-python3 study.py --layout DIR --platform DIR --work DIR --try NAME=FILE ...
+python3 study.py --router COMMAND --layout DIR --platform DIR --work DIR --try NAME=FILE ...
+(make measure-widenings gives the router, $(PNR) of tools/tools.mk)
 
 DIR holds copies of a run's databases from 3_place to 6_final with their
 .inputs stamps (measure-wirecap's chain check) and 6_final.def. The settings
@@ -12,6 +13,7 @@ reference; an empty file names no widening."""
 
 import argparse
 import os
+import shlex
 import shutil
 import subprocess
 import sys
@@ -62,7 +64,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--try", dest="tries", action="append", required=True, metavar="NAME=FILE")
-    parser.add_argument("--threads", default="4")
+    parser.add_argument("--router", required=True, help="router command, $(PNR) of tools/tools.mk")
+    parser.add_argument("--threads", default="4", help="threads of the OpenROAD runs")
     arguments = parser.parse_args()
 
     layout, work = os.path.abspath(arguments.layout), os.path.abspath(arguments.work)
@@ -80,10 +83,11 @@ def main():
         # the platform's config.mk names the same rules file for OpenRCX
         "RCX_RULES": os.path.join(platform, "rcx_patterns.rules"),
         "RESULTS_DIR": layout, "MEASURE_DIR": measure_dir, "LAYOUT_THREADS": arguments.threads,
+        "WIDENED_ROUTER": arguments.router,
         "MEASURE_PNR": f"/bin/sh {os.path.join(HERE, 'widened_pnr.sh')}",
         "MEASURE_OPENROAD": f"openroad -exit -no_init -no_splash -threads {arguments.threads}",
     })
-    plain_pnr = ["laypnr", "-exit", "-no_init", "-threads", arguments.threads]
+    plain_pnr = shlex.split(arguments.router)
 
     # Once: other nets' wire density around each net of the final database
     # and the Steiner lengths at placement, as the scan-enable study takes them
