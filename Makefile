@@ -75,10 +75,10 @@ function:
 # seen to fail on a copy of a table that did not parse (exit 1 and a warning line)
 .PHONY: docs-check docs-check-broken
 docs-check:
-	python3 tools/check_docs.py
+	python3 tests/docs/check_docs.py
 
 docs-check-broken:
-	@out=$$(python3 tools/check_docs.py --files tests/docs/broken_table.rst.txt); status=$$?; echo "$$out"; \
+	@out=$$(python3 tests/docs/check_docs.py --files tests/docs/broken_table.rst.txt); status=$$?; echo "$$out"; \
 	if [ $$status -ne 1 ]; then echo "docs-check-broken: the check exited $$status on the broken table, not 1"; exit 1; fi; \
 	grep -qE '^tests/docs/broken_table\.rst\.txt:[0-9]+: \((WARNING|ERROR|SEVERE)/[234]\) ' <<< "$$out" || \
 	  { echo "docs-check-broken: the check failed without a warning line"; exit 1; }; \
@@ -90,7 +90,7 @@ docs-check-broken:
 eco-wires-test:
 	python3 -m pytest -q tests/eco/test_eco_wires.py
 
-# the drop-in check (tools/lef_dropin.py) on altered copies of the committed
+# the drop-in check (tests/dropin/lef_dropin.py) on altered copies of the committed
 # base abstract: a pin moved, a pin's layer, a pin removed, the size, an OBS
 # rectangle, an M9 strap each fail; the identical copy passes
 .PHONY: dropin-test
@@ -234,14 +234,14 @@ sg1066-signoff-run: sg1066-design
 	$(MAKE) sg1066-latency-gates || status=1; exit $$status
 
 # The grade in the base's slot: its LEF abstract against the base's, both
-# built (tools/lef_dropin.py: macro, pins, OBS, M9 straps); the report in
+# built (tests/dropin/lef_dropin.py: macro, pins, OBS, M9 straps); the report in
 # build/sg1066/dropin.txt, the goal failing with the check. Builds neither
 # abstract: a missing one fails the check.
 SG1066_DROPIN := build/sg1066/dropin.txt
 .PHONY: sg1066-dropin
 sg1066-dropin:
 	@mkdir -p $(dir $(SG1066_DROPIN))
-	python3 tools/lef_dropin.py $(BUILD)/layout/views/etamine_bgs.lef $(BUILD)/sg1066/layout/views/etamine_bgs.lef \
+	python3 tests/dropin/lef_dropin.py $(BUILD)/layout/views/etamine_bgs.lef $(BUILD)/sg1066/layout/views/etamine_bgs.lef \
 	  > $(SG1066_DROPIN); status=$$?; cat $(SG1066_DROPIN); exit $$status
 
 # committed hand-off views
@@ -254,24 +254,24 @@ COMMITTED_VIEWS := $(addprefix etamine_bgs,.lef _slow.lib _typical.lib _fast.lib
 views-refresh:
 	cp $(addprefix $(or $(LAYOUT_DIR),$(BUILD)/layout)/views/,$(COMMITTED_VIEWS)) views/
 # The README's size table: synthesis at N_COMP 2, 3 and 4, counted by
-# tools/size_table.py (cells and area with the 11 macros, registers).
+# flow/reports/size_table.py (cells and area with the 11 macros, registers).
 .PHONY: size-table
 size-table:
 	$(MAKE) synth N_COMP=2
 	$(MAKE) synth N_COMP=3
 	$(MAKE) synth N_COMP=4
-	python3 tools/size_table.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	python3 flow/reports/size_table.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  2=build/synth/1_2_yosys.v 3=build/synth/n_comp_3/1_2_yosys.v 4=build/synth/n_comp_4/1_2_yosys.v
 
 # The speed grade's starting-utilization table: its synthesized netlist
-# against the base's, by unit and by class (tools/area_table.py);
+# against the base's, by unit and by class (flow/reports/area_table.py);
 # runs/sg1066-utilization.rst.
 .PHONY: sg1066-area-table
 sg1066-area-table:
 	$(MAKE) synth
 	$(MAKE) sg1066-synth
-	python3 tools/area_table.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	python3 flow/reports/area_table.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  base=build/synth/1_2_yosys.v sg1066=build/sg1066/synth/1_2_yosys.v
 

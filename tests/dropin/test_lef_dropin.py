@@ -1,4 +1,4 @@
-"""tools/lef_dropin.py on altered copies of the committed base abstract
+"""tests/dropin/lef_dropin.py on altered copies of the committed base abstract
 views/etamine_bgs.lef (CI has no layouts): each alteration fails exactly its
 item class with exit 1; the identical copy and a copy with the pins in
 another order pass; a missing file, an unknown line inside the MACRO and a
@@ -15,7 +15,7 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
-SCRIPT = ROOT / "tools" / "lef_dropin.py"
+SCRIPT = ROOT / "tests" / "dropin" / "lef_dropin.py"
 BASE = ROOT / "views" / "etamine_bgs.lef"
 CLASSES = ("MACRO", "PIN names", "PIN DIRECTION/USE", "PIN PORT shapes", "OBS", "M9 straps")
 
