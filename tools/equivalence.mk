@@ -14,7 +14,7 @@ endif
 # Each grade in its own build folder (build/eq and build/layout for the base).
 EQUIVALENCE_BUILD = $(EQUIVALENCE_ROOT)/$(GRADE_DIR)/eq
 EQUIVALENCE_JOB = python3 $(EQUIVALENCE_ROOT)/tools/eqcheck_job.py
-EQUIVALENCE_NETLIST_SCRIPT = $(EQUIVALENCE_ROOT)/tools/eqcheck_netlist.tcl
+EQUIVALENCE_NETLIST_SCRIPT = $(EQUIVALENCE_ROOT)/flow/stages/stage_netlist.tcl
 EQUIVALENCE_WALL ?= 300
 # Placement is the last stage of the CI flow; 3_scan_stitch is the first with chains.
 EQUIVALENCE_STAGE ?= 3_place
