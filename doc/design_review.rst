@@ -364,21 +364,21 @@ Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
      - the trial's per-unit and recurrence groups (``runs/sg1066-trial.rst``, ``make sg1066-path-groups``): 2,678 recurrence bits found, every recurrence +225.3 ps or more at placement (label loop +233.0 ps); the mixture lanes hold none (e1 to e4 a pipeline), the mixture unit's two recurrences over +520 ps; no RTL restructuring. R3 (``runs/sg1066-r3.rst``) meets 0.9375 ns at +62.0 ps, SS, on the same sources.
      - shown
    * - SG-4
-     - The 53% starting utilization on the same core: 53% of the L's core (24,837.8 um2) leaves 9,351.9 um2 for cells; the grade's netlist at gatesyn's default effort was 9,379.7 um2 (53.11%, 27.8 um2 over).
+     - The 53% starting utilization on the same core: 53% of the L's core (24,837.8 um2) leaves 9,351.9 um2 for cells; the grade's netlist at the default synthesis effort was 9,379.7 um2 (53.11%, 27.8 um2 over).
      - medium
-     - An area table by unit and class (``tools/area_table.py``) parts the period's growth from ECO-1's patch; attempts ``-goal area`` (the default's netlist byte for byte) and ``-effort high`` (9,235.3 um2, 52.53%, met); the grade synthesizes at high effort (``GRADE_SYNTH_ARGS`` in ``flow/grades/sg1066.mk``).
-     - ``make sg1066-area-table`` and the attempts (``runs/sg1066-utilization.rst``): 9,235.3 um2, 52.53%, gatesyn's estimate +3 ps; layout R4 on that netlist (``runs/sg1066-r4.rst``): setup +58.78 ps at SS, hold +12.25 ps at FF, ``SIGNOFF PASS`` in its whole run (30 passed), every stage within 38 ps of sign-off, both wire-capacitance targets met.
+     - An area table by unit and class (``flow/reports/area_table.py``) parts the period's growth from ECO-1's patch; attempts at the area goal (the default's netlist byte for byte) and at high effort (9,235.3 um2, 52.53%, met); the grade synthesizes at high effort (``GRADE_SYNTH_EFFORT = high`` in ``flow/grades/sg1066.mk``).
+     - ``make sg1066-area-table`` and the attempts (``runs/sg1066-utilization.rst``): 9,235.3 um2, 52.53%, synthesis estimate +3 ps; layout R4 on that netlist (``runs/sg1066-r4.rst``): setup +58.78 ps at SS, hold +12.25 ps at FF, ``SIGNOFF PASS`` in its whole run (30 passed), every stage within 38 ps of sign-off, both wire-capacitance targets met.
      - shown
    * - SG-5
      - A drop-in that nothing proves: the grade takes the base's slot in the SoC, but no check compares its outline, pins, ports and LEF abstract with the base's, so a moved pin or a changed blockage reaches integration.
      - high
-     - ``[frozen]`` outline, pins and ports in ``signoff/etamine_bgs_sg1066.toml`` against the base's final DEF (``build/layout/6_final.def``); the outline given, not sized, and each pin placed at the base's shape; the LEF abstract compared with the base's by ``tools/lef_dropin.py`` (``make sg1066-dropin``), seen to fail on altered copies (``make dropin-test``).
-     - sign-off's ``frozen`` in R1's whole run (``runs/sg1066-r1.rst``): outline, pins and ports 0 changes; 3 of 3 in R3's killed whole run (``runs/sg1066-r3.rst``). The LEF comparison (``runs/dropin-check.rst``): ``make dropin-test`` sees it fail on altered copies of the base's abstract; R4's abstract against the committed base abstract (``python3 tools/lef_dropin.py views/etamine_bgs.lef build/sg1066/layout/views/etamine_bgs.lef``): ``DROPIN: PASS`` (795 pins, 872 shapes, 32 obstructions on 16 layers, 79 M9 straps); R4's whole run: ``frozen`` 3 of 3 (``runs/sg1066-r4.rst``); ``make sg1066-dropin`` against the base's abstract built in the same run: release 2.0 (``runs/release-2.0.rst``).
+     - ``[frozen]`` outline, pins and ports in ``signoff/etamine_bgs_sg1066.toml`` against the base's final DEF (``build/layout/6_final.def``); the outline given, not sized, and each pin placed at the base's shape; the LEF abstract compared with the base's by ``tests/dropin/lef_dropin.py`` (``make sg1066-dropin``), seen to fail on altered copies (``make dropin-test``).
+     - sign-off's ``frozen`` in R1's whole run (``runs/sg1066-r1.rst``): outline, pins and ports 0 changes; 3 of 3 in R3's killed whole run (``runs/sg1066-r3.rst``). The LEF comparison (``runs/dropin-check.rst``): ``make dropin-test`` sees it fail on altered copies of the base's abstract; R4's abstract against the committed base abstract (``python3 tests/dropin/lef_dropin.py views/etamine_bgs.lef build/sg1066/layout/views/etamine_bgs.lef``; run when the script stood in ``tools/``): ``DROPIN: PASS`` (795 pins, 872 shapes, 32 obstructions on 16 layers, 79 M9 straps); R4's whole run: ``frozen`` 3 of 3 (``runs/sg1066-r4.rst``); ``make sg1066-dropin`` against the base's abstract built in the same run: release 2.0 (``runs/release-2.0.rst``).
      - shown
    * - SG-6
      - Constraints copied per grade keep the 800 MHz figures: a copy of the func SDC edited for the period keeps the scan ports' 625 ps (half of 1.25 ns) and the ``rst_n`` and crossing bounds of 1,250 ps.
      - high
-     - One constraints source: ``constraints/func.sdc`` and ``constraints/shift.sdc`` read the period from the grade's parameter file (``constraints/grades/sg1066.sdc``, 937.5 ps, its one place; the base's 1250 ps by default) and work out what follows it: the scan ports' func budget (half the period, 468.75 ps), the ``rst_n`` bound and the crossing bounds. Every tool reads the parameter file first (sign-off's mode list, laypnr's ``sdc_files``, gatesyn by ``source``).
+     - One constraints source: ``constraints/func.sdc`` and ``constraints/shift.sdc`` read the period from the grade's parameter file (``constraints/grades/sg1066.sdc``, 937.5 ps, its one place; the base's 1250 ps by default) and work out what follows it: the scan ports' func budget (half the period, 468.75 ps), the ``rst_n`` bound and the crossing bounds. Every tool reads the parameter file first (sign-off's mode list, the router's ``sdc_files``, synthesis by ``source``).
      - R1's whole run (``runs/sg1066-r1.rst``): ``sdc`` 21 of 21 (clk_core 0.9375 ns against the design's target), ``constrained`` 19 of 19; the trial's early run (``runs/sg1066-trial.rst``): clk_core 0.9375 ns and ``scan_in[0]`` -max 0.46875 ns as read; the base's synthesized netlist and DEFs to ``6_final`` equal release 1.2's byte for byte (trial, Base unchanged).
      - shown
    * - SG-7

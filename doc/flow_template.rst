@@ -462,7 +462,7 @@ variable               meaning                                               Eta
 - Checks the template carries: ``make spare-check`` (list against a later
   database; in ``make route`` at ``6_final``), ``make spare-check-broken``
   (one spare removed from a copy must fail it), and ``eq-place`` /
-  ``eq-route`` with ``--drop-spares`` (``tools/eqcheck_notes.rst``).
+  ``eq-route`` with ``--drop-spares`` (equivalence notes, "Spare cells").
 - A new block measures again: the share (1% to 2% of its standard-cell
   area) and the reach from its registers, both in the check's report.
 
@@ -481,7 +481,7 @@ base's folder is only read. Change order ECO-1 is the first
 |                        | (``eco/ECO.patch``); ``design.json`` of the copies           |
 +------------------------+--------------------------------------------------------------+
 | delta (``eco_map.py``) | ``eco/ECO_delta.v``, the patch's next-state functions over   |
-|                        | base nets, mapped by gatesyn onto the spare masters alone    |
+|                        | base nets, mapped by synthesis onto the spare masters alone  |
 +------------------------+--------------------------------------------------------------+
 | apply                  | each delta cell on the nearest free spare of its master, new |
 | (``eco_apply.tcl``)    | registers on spare flops of their domain, ties of the used   |
@@ -496,7 +496,7 @@ base's folder is only read. Change order ECO-1 is the first
 | route (``eco_def.py``  | every other net held as special wires in a scratch DEF; the  |
 | hold, ``eco_route``)   | nets that gained a pin, the parted nets and the new nets     |
 |                        | keep their whole wiring as FIXED wires; die-wide V4          |
-|                        | blockage; new wires on M2-M4 (laypnr)                        |
+|                        | blockage; new wires on M2-M4 (the router)                    |
 +------------------------+--------------------------------------------------------------+
 | splice                 | the new wires onto the cut DEF; fails if another net differs |
 | (``eco_wires.py``)     | from the base, a kept shape is not in place, a new shape     |
@@ -518,9 +518,9 @@ base's folder is only read. Change order ECO-1 is the first
 - Equivalence chains: patched RTL = the base's synthesized netlist with the
   same delta (``eco_netlist.py``; new registers named as their spare
   flops) = the ECO's routed netlist, unused spares dropped
-  (``tools/eqcheck_notes.rst``). A fresh synthesis of the patched RTL has
-  another register structure, and eqcheck found no register relation
-  against it.
+  (equivalence notes, "ECO-1"). A fresh synthesis of the patched RTL has
+  another register structure, and the equivalence checker found no
+  register relation against it.
 - Layers an ECO may use: M1 to M4 and V1 to V3 (``ECO_WIRE_TOP_LAYER``,
   ``ECO_ALLOWED_MASKS``), so that a metal fix remakes at most seven masks
   and never the upper metal. ECO-1 changes exactly these seven
@@ -532,7 +532,7 @@ base's folder is only read. Change order ECO-1 is the first
   or above stay as stubs, with their landing on M4; a cut above M4 is a
   fault. Metal over a freed pin goes even where it carries the net on; the
   parted net is joined again below M5.
-- How a branch joins kept wiring: laypnr's ``detailed_route`` loads a net's
+- How a branch joins kept wiring: the router's ``detailed_route`` loads a net's
   sound wires and routes only what is missing, joining the new pin to the
   net's nearest metal in its range. Kept wiring held FIXED is not moved.
   Wire above the router's top layer does not count for the net's
@@ -637,8 +637,8 @@ Speed grades
   stages and measurements are the same files for every grade.
 - The clk_core period has one place a grade: ``constraints/grades/NAME.sdc``
   sets ``::clk_core_period``, read ahead of ``constraints/func.sdc`` and
-  ``constraints/shift.sdc`` by sign-off (``[[mode]] sdc`` list), laypnr
-  (``sdc_files``) and gatesyn (sourced by ``tools/synth.tcl``); the SDCs
+  ``constraints/shift.sdc`` by sign-off (``[[mode]] sdc`` list), the router
+  (``sdc_files``) and synthesis (sourced by ``tools/synth.tcl``); the SDCs
   default to the base's 1250 ps.
 - sg1066 (0.9375 ns): ``make sg1066-synth``, ``sg1066-place``,
   ``sg1066-route_trial``, ``sg1066-route``, ``sg1066-path-groups``,
@@ -658,11 +658,11 @@ with the run that showed it:
 - Grade file ``flow/grades/sg1066.mk``: build folder, sources, constraint
   parameters, given outline and pins (the base's floorplan), stage
   margins; everything else is shared (``runs/sg1066-trial.rst``).
-- Synthesis: at 0.9375 ns gatesyn's default effort grew the netlist by
-  104 um2 over the same sources at 1250 ps, in other logic and x2 buffers,
-  27.8 um2 over the 53% starting utilization. ``synthesize -effort high``
-  (``GRADE_SYNTH_ARGS``) gave 9,235.3 um2 (52.53%), the speed taken in Vt
-  rather than structure; ``-goal area`` gave the default's netlist
+- Synthesis: at 0.9375 ns the default effort grew the netlist by 104 um2
+  over the same sources at 1250 ps, in other logic and x2 buffers, 27.8 um2
+  over the 53% starting utilization. High effort
+  (``GRADE_SYNTH_EFFORT = high``) gave 9,235.3 um2 (52.53%), the speed taken
+  in Vt rather than structure; the area goal gave the default's netlist
   (``runs/sg1066-utilization.rst``).
 - Stage margins derived again, by the base's method on R1 to R3:
   ``PLACE_SETUP_MARGIN`` 240 ps, ``CTS_SETUP_MARGIN`` 85 ps (base 75),

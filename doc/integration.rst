@@ -99,7 +99,7 @@ Release 2.0 against release 1.4
      - +242.3 ps; +12.49 ps
      - +58.78 ps; +12.25 ps
 
-* Drop-in: ``make sg1066-dropin`` (``tools/lef_dropin.py``,
+* Drop-in: ``make sg1066-dropin`` (``tests/dropin/lef_dropin.py``,
   ``runs/dropin-check.rst``) passes on R4's abstract against the base's:
   macro, pin names, directions, pin shapes, 32 obstructions on 16 layers,
   79 M9 straps. Sign-off's ``[frozen]`` (outline, pins, ports) compares the
@@ -311,8 +311,9 @@ Reproducible: no date, no absolute path.
 * The six files of R7a's views equal byte for byte those of release 1.0's
   build (``make signoff`` at ``beff90f`` from a clean checkout in another
   folder, runs/release-1.0.rst): ``cmp``, 6 of 6.
-* First line of each: ``generated-by: laypnr 0.25.0
-  source=a6fef608b6be`` (LEF and SDC ``#``, Liberty ``/* */``). The SDC's
+* First line of each: the router's own ``generated-by`` line, with its
+  version and source (LEF and SDC ``#``, Liberty ``/* */``; the version in
+  Tools, section "Versions"). The SDC's
   second line names the libraries without their folders. Liberty
   ``comment`` is empty.
 * No match in the six for ``/work``, ``/var``, ``/tmp``, ``/home``,

@@ -287,7 +287,7 @@ Checks
   ``eq-route`` take every listed spare cell off the candidate copy and tie
   to 0 the nets that a removed output drove into a kept cell (the next
   flop's SI, unread with ``scan_en`` = 0); the run fails unless the removed
-  cells are exactly the list (``tools/eqcheck_notes.rst``). Registers
+  cells are exactly the list (equivalence notes, "Spare cells"). Registers
   compared: 17,386 on each side, as many as the synthesized netlist has.
   Sign-off's own ``equiv`` and ``rtl`` checks read the whole netlist, spares
   in.

@@ -31,7 +31,8 @@ spare-check          1
 spare-check-broken   2
 early-place          376       ``signoff run --early`` on the
                                placed DEF
-eq-place             140       eqcheck, RTL to placed netlist
+eq-place             140       equivalence checker, RTL to placed
+                               netlist
 xcheck               1
 scan-sim             75        scan shift on the placed netlist
 eco1-model           8

@@ -26,18 +26,19 @@ What it checks
 Commands
 --------
 
-- ``make docs-check``: ``python3 tools/check_docs.py``, the repository.
+- ``make docs-check``: ``python3 tests/docs/check_docs.py``, the repository
+  (the script stood in ``tools/`` when the runs below were made).
 - ``make docs-check-broken``: the check on ``tests/docs/broken_table.rst.txt``,
   the Figures section of the Release 1.3 record before mending; passes only
   on exit 1 with a warning line.
-- ``python3 tools/check_docs.py --files FILE...``: the given files only.
+- ``python3 tests/docs/check_docs.py --files FILE...``: the given files only.
 - Both targets are prerequisites of ``make test``; CI installs docutils next
   to pytest.
 
 Seen to fail
 ------------
 
-Before mending, ``python3 tools/check_docs.py --files runs/release-1.3.rst``,
+Before mending, ``python3 tests/docs/check_docs.py --files runs/release-1.3.rst``,
 exit 1:
 
 ::

@@ -9,8 +9,9 @@ pytest 9.2.0, 2026-12-22.
 What it compares
 ----------------
 
-Script ``tools/lef_dropin.py BASE GRADE``; one line per item class, PASS or
-FAIL with a count, at most 20 differences listed under a FAIL.
+Script ``tests/dropin/lef_dropin.py BASE GRADE`` (in ``tools/`` when the
+runs below were made; same script); one line per item class, PASS or FAIL
+with a count, at most 20 differences listed under a FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ Seen to fail
 ------------
 
 Copies written by ``python3 tests/dropin/test_lef_dropin.py
-/tmp/dropin-cases``; each run as ``python3 tools/lef_dropin.py
+/tmp/dropin-cases``; each run as ``python3 tests/dropin/lef_dropin.py
 views/etamine_bgs.lef /tmp/dropin-cases/CASE.lef``. Every other class
 printed PASS.
 
@@ -141,7 +142,7 @@ printed PASS.
 ECO-1 against the base
 ----------------------
 
-``python3 tools/lef_dropin.py views/etamine_bgs.lef
+``python3 tests/dropin/lef_dropin.py views/etamine_bgs.lef
 views/eco1/etamine_bgs.lef``: exit 0.
 
 ::

@@ -4,7 +4,7 @@ ECO-1 below M5: routing runs E1 to E6
 Change order ECO-1 on release 1.2's final database (DEF ``3042b6ac...``),
 routed again so that no mask above M4 changes. Function, cells, ties, the
 changed-net list (94 nets) and the base are release 1.3's. All runs in
-``build/eco1/layout`` at 4 threads, laypnr 0.25.0, 2026-12-22.
+``build/eco1/layout`` at 4 threads, the router 0.25.0, 2026-12-22.
 
 Stages (``flow/eco.mk``)
 ------------------------
@@ -25,7 +25,7 @@ branches               need) and the layers it touches, before any cut
                        the nets that gained a pin, the parted nets and the new
                        nets keep their whole wiring as FIXED wires; die-wide
                        blockage on V4
-``eco_route.tcl``      laypnr: ``set_net_routing -layers M2-M4`` on the 93 nets,
+``eco_route.tcl``      router: ``set_net_routing -layers M2-M4`` on the 93 nets,
                        global and detailed route with the router's range M2-M7
 eco_wires.py           the routed nets' new wires spliced onto the cut DEF; the
 splice                 splice check (below)
@@ -127,7 +127,7 @@ E6     whole wiring FIXED; router M2-M7;            kept in place; every branch 
   cut shorts (44,503 markers on V4 in ``eco_route.log``); they are no
   shapes of the ECO's and the read-back of the spliced DEF, without the
   blockage, has 0 markers.
-- Every step ran in laypnr; none failed there, so no step went to
+- Every step ran in the router; none failed there, so no step went to
   OpenROAD. OpenROAD's OpenRCX serves only the stubs' capacitance (as for
   the wire-capacitance measurement), and had nothing to extract.
 

@@ -41,7 +41,7 @@ ECO-1
 -----
 
 - Delta: 46 gates (13 INVx1, 10 NAND2x1, 14 NOR2x1, 4 AOI21x1, 3 AO22x1,
-  2 OAI22x1, all RVT) and 2 registers, mapped by gatesyn with every other
+  2 OAI22x1, all RVT) and 2 registers, mapped by synthesis with every other
   cell barred.
 - Spares used: 48, in islands 00, 01, 02, 04, 05 (host, hclk) and 29, 35
   (grid beside ``u_regs``): ``commit_irq`` on ``spare_i01_sdff1``,
@@ -52,7 +52,7 @@ ECO-1
   buffer used.
 - Nets: 94 changed (18 that lost a pin routed anew, the rest kept their
   wires and gained branches, new nets routed); 69,218 other nets equal to
-  release 1.2's DEF (``eco_splice.rpt``). Routed by laypnr in the scratch
+  release 1.2's DEF (``eco_splice.rpt``). Routed by the router in the scratch
   session with every other net held as special wires: every step ran in the
   place-and-route tool, none needed OpenROAD.
 - Splice check seen to fail: ``make eco1-splice-broken``, a copy with
@@ -148,9 +148,9 @@ What failed or went unchecked
 - slack, power, ir: paths and power through the SRAM macros rest on their
   typical-only views.
 - rtl: not a full proof, points on random cycles as above.
-- Equivalence by eqcheck goes through the delta-patched synthesized
-  netlist: a fresh synthesis of the patched RTL found no register relation
-  against the ECO's netlist (``tools/eqcheck_notes.rst``, ECO-1).
+- Equivalence by the equivalence checker goes through the delta-patched
+  synthesized netlist: a fresh synthesis of the patched RTL found no
+  register relation against the ECO's netlist (equivalence notes, "ECO-1").
 - After ``hresetn`` alone the base runs no automatic commit; the bench
   shows commit_done after the automatic commit of ``rst_n`` and the
   power-on reset (``eco/README.rst``).

@@ -1,8 +1,9 @@
 Speed grade sg1066, closure run R4
 ==================================
 
-R3 (``runs/sg1066-r3.rst``) with the grade's synthesis at gatesyn's high
-effort (``GRADE_SYNTH_ARGS = -effort high``, ``flow/grades/sg1066.mk``),
+R3 (``runs/sg1066-r3.rst``) with the grade's synthesis at high effort
+(``GRADE_SYNTH_EFFORT = high``, ``flow/grades/sg1066.mk``; written
+``GRADE_SYNTH_ARGS`` with the tool's option at the time of the run),
 which meets the starting utilization (``runs/sg1066-utilization.rst``); no
 other change. The layout to be released as release 2.0.
 

@@ -29,11 +29,12 @@ Set-up
   tool       how
   =========  ====================================================================
   sign-off   ``[[mode]] sdc = ["constraints/grades/sg1066.sdc", "constraints/func.sdc"]``
-  laypnr     ``sdc_files`` in ``flow/stages/common.tcl``: one ``read_sdc`` each,
+  router     ``sdc_files`` in ``flow/stages/common.tcl``: one ``read_sdc`` each,
              in order; variables carry over
-  gatesyn    ``source`` in ``tools/synth.tcl``: ``read_sdc`` sees copies of the
-             script's globals only; two ``--sdc`` files or two ``read_sdc``
-             calls do not share a variable (seen: the second file read 1250)
+  synthesis  ``source`` in ``tools/synth.tcl``: ``read_sdc`` sees copies of the
+             script's globals only; two SDC files on its command line or two
+             ``read_sdc`` calls do not share a variable (seen: the second file
+             read 1250)
   =========  ====================================================================
 
 - Sources: ``build/eco1/design.json`` of ``make eco1-sources`` (REVISION
@@ -112,7 +113,7 @@ Figures
 =======================================  ======================  ======================
 figure                                   trial, 0.9375 ns        release 1.2, 1.25 ns
 =======================================  ======================  ======================
-synthesis, gatesyn's estimate            met, 1 ps to spare      met, 8 ps to spare
+synthesis, its own estimate              met, 1 ps to spare      met, 8 ps to spare
 synthesized cells (LEF area)             59,003 (9,379.7 um2)    57,901 (9,287.2 um2)
 synthesized registers                    15,874                  15,872
 SLVT, synthesized: cells / area          4.60% / 2.73%           1.14% / 0.66%

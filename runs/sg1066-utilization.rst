@@ -3,15 +3,17 @@ Speed grade sg1066, starting utilization
 
 The requirements' starting utilization is 53% of the L's core (24,837.8
 um2): 9,351.9 um2 of cells beside the macros' 3,812.2 um2. The grade's
-netlist at gatesyn's default effort was 9,379.7 um2 (53.11%, 27.8 um2
+netlist at the default synthesis effort was 9,379.7 um2 (53.11%, 27.8 um2
 over; runs/sg1066-trial.rst).
 
-- Table: ``make sg1066-area-table`` (``tools/area_table.py``): LEF area of
+- Table: ``make sg1066-area-table`` (``flow/reports/area_table.py``, in
+  ``tools/`` at the time of the run): LEF area of
   each instance; registers, macros and clock gates by their names' unit,
   each anonymous logic cell by the unit of most of its loads.
 - Attempts: ``make GRADE=sg1066 synth SYNTH_DIR=build/sg1066/synth-aN
-  THREADS=4`` with ``GRADE_SYNTH_PERIOD`` or ``GRADE_SYNTH_ARGS``
-  (``flow/synth.mk``, ``tools/synth.tcl``), 16 to 34 s each, 2026-12-22.
+  THREADS=4`` with ``GRADE_SYNTH_PERIOD`` or the grade's synthesis options
+  (then ``GRADE_SYNTH_ARGS``, now ``GRADE_SYNTH_EFFORT``; ``flow/synth.mk``,
+  ``tools/synth.tcl``), 16 to 34 s each, 2026-12-22.
 - Netlists (sha256, first 16): base ``41761f3aeb5a4b1b`` (release 1.2's
   synthesis), same sources at 1250 ps ``5b9963102e498378``, default
   ``79895f1888004386``, high effort ``cf4a0314b6f84d62``.
@@ -42,7 +44,7 @@ LVT and SLVT share of  3.0%      2.9%          9.1%      10.3%
 logic, buffers and
 registers (area)
 SLVT alone             0.7%      0.7%          2.9%      2.1%
-gatesyn's estimate     +8 ps     +7 ps         +1 ps     +3 ps
+synthesis estimate     +8 ps     +7 ps         +1 ps     +3 ps
 =====================  ========  ============  ========  ===========
 
 - The patch is not the cause: the same sources at 1250 ps are 11.5 um2
@@ -59,26 +61,26 @@ Attempts
 =====  ======================  =========  ======  =====================================
 run    change                  area       util.   outcome
 =====  ======================  =========  ======  =====================================
-a1     ``synthesize -goal      9,379.7    53.11%  the default's netlist byte for byte:
-       area``                                      gatesyn built balanced and kept it
+a1     area goal               9,379.7    53.11%  the default's netlist byte for byte:
+                                                   synthesis built balanced and kept it
                                                    (clock met, so area mode gains nothing)
-a2     ``synthesize -effort    9,235.3    52.53%  fits; 51.8 um2 below the base; the
-       high``                                      speed comes in Vt (L and SLVT 24.2%
+a2     high effort             9,235.3    52.53%  fits; 51.8 um2 below the base; the
+                                                   speed comes in Vt (L and SLVT 24.2%
                                                    of the area, 19.2% at default) rather
                                                    than structure: 1,015 fewer buffers
                                                    and inverters, 1,346 fewer logic cells
 =====  ======================  =========  ======  =====================================
 
-- a1 first: the growth is in other logic, which an area goal weighs;
-  gatesyn's manual says area mode "pays less for a clock that is missed"
-  and keeps the balanced build where that is smaller or faster; here the
-  clock is met, so it kept it.
-- a2: gatesyn's high effort searches longer on the same period (its manual:
-  about 2.5% in period x area). The requirements ask that speed be bought in
-  SLVT (same footprint) before upsizing; the high-effort netlist does that
-  at synthesis.
+- a1 first: the growth is in other logic, which an area goal weighs; by the
+  synthesis tool's manual the area goal weighs a missed clock less and
+  keeps the balanced build where that is smaller or faster; here the clock
+  is met, so it kept it.
+- a2: high effort searches longer on the same period (the synthesis tool's
+  manual: about 2.5% in period x area). The requirements ask that speed be
+  bought in SLVT (same footprint) before upsizing; the high-effort netlist
+  does that at synthesis.
 - A third attempt was not needed; a2 is the grade's synthesis
-  (``GRADE_SYNTH_ARGS = -effort high``, ``flow/grades/sg1066.mk``).
+  (``GRADE_SYNTH_EFFORT = high``, ``flow/grades/sg1066.mk``).
 
 Judged at placement
 -------------------

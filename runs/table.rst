@@ -227,7 +227,7 @@ cell and tap area, macros and fill excluded.
      - 0
      - 11,762
    * - sg1066-r4
-     - synthesis at gatesyn's high effort: starting utilization 52.53% (runs/sg1066-utilization.rst); whole sign-off SIGNOFF PASS, 30 passed; every project measurement met (runs/sg1066-r4.rst)
+     - synthesis at high effort: starting utilization 52.53% (runs/sg1066-utilization.rst); whole sign-off SIGNOFF PASS, 30 passed; every project measurement met (runs/sg1066-r4.rst)
      - GDS
      - +59
      - 0

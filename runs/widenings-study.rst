@@ -1,5 +1,5 @@
-Widenings study: the placement forecast with laypnr's extraction-rule widenings
-===============================================================================
+Widenings study: the placement forecast with the router's extraction-rule widenings
+====================================================================================
 
 A study of the placement wire-capacitance target (10% median, 25% at the
 90th percentile, nets over 20 um, against OpenRCX of ``6_final``) by
@@ -17,7 +17,7 @@ run        what                                                               ma
 W1         16 widenings files on release 1.2's ``3_place.odb``: placement     ``flow/measure/widenings/``,
            forecast measured by ``flow/measure/wirecap.py`` as it stands;     command below
            the router's extraction of ``6_final.odb`` with each file
-probes     format and scope of the widenings: parse, placement and            laypnr scripts in
+probes     format and scope of the widenings: parse, placement and            router scripts in
            global-route estimates, extraction, order of the calls             ``/var/cache/etamine/widen/probe``
 =========  =================================================================  ===============================
 
@@ -27,6 +27,13 @@ the lines of the tries table::
    python3 /work/main/flow/measure/widenings/study.py --layout layout \
      --platform /work/main/build/platform/asap7 --work work \
      --try none=tries_in/none.txt --try M2_M3_1000=tries_in/M2_M3_1000.txt ...
+
+The study now takes the router command from the tools' make variables
+(``--router``, ``$(PNR)``); the same run from the repository root::
+
+   make measure-widenings WIDENINGS_LAYOUT=/var/cache/etamine/widen/layout \
+     WIDENINGS_WORK=/var/cache/etamine/widen/work \
+     WIDENINGS_TRIES="none=/var/cache/etamine/widen/tries_in/none.txt ..."
 
 - Databases: release 1.2's base, rebuilt in ``build/layout``
   (``/var/cache/etamine/route_base.log``, ``done 0``); final DEF SHA-256
@@ -40,7 +47,7 @@ the lines of the tries table::
 - Reference: OpenRCX of ``6_final.def`` with the kit's rules, made by
   ``wirecap.py`` (``extract.tcl`` in OpenROAD). OpenROAD reads no
   widenings: the reference is the same for every try.
-- laypnr 0.25.0, 4 threads; W1 took 10 min for 16 tries (17:54 to 18:04).
+- The router 0.25.0, 4 threads; W1 took 10 min for 16 tries (17:54 to 18:04).
 
 Generator: ``flow/measure/widenings/``.
 
@@ -48,8 +55,9 @@ Generator: ``flow/measure/widenings/``.
   lengths once (``scan_enable/facts.py``, ``scan_enable/estimates.tcl``),
   then per try ``wirecap.py`` and the router's extraction.
 - ``widened_pnr.sh`` is ``MEASURE_PNR`` for ``wirecap.py``: it runs each
-  measurement script under ``widened.tcl``, which adds ``-widenings_file``
-  to every ``set_extraction_rules_file`` call. ``estimate.tcl`` and
+  measurement script, in the router that ``study.py`` was given, under
+  ``widened.tcl``, which adds ``-widenings_file`` to every
+  ``set_extraction_rules_file`` call. ``estimate.tcl`` and
   ``wirecap.py`` run unchanged.
 - ``extract.tcl``: the router's extraction of ``6_final.odb`` with the kit's
   rules and the try's file.

@@ -9,7 +9,7 @@ patience = 2
 
 [files]
 # The base's synthesized netlist with the ECO's delta (flow/stages/eco_netlist.py),
-# proven equal to the patched RTL by eqcheck (make eq-eco1-synth)
+# proven equal to the patched RTL by the equivalence checker (make eq-eco1-synth)
 synth = "build/eco1/layout/eco_synth.v"
 def = "build/eco1/layout/6_final.def"
 gds = "build/eco1/layout/6_final.gds"
