@@ -332,6 +332,9 @@ Speed grade sg1066
   ``period_ns`` and ``target_ns`` at the grade's period).
 * Port budgets stay the base's outside delays, so each port path loses the
   whole 312.5 ps cut: ``s_axis_pt_*`` keep 272.5 ps inside.
+* The 53% starting utilization of the same core leaves about 9,350 um2 for
+  cells against the base's 9,287 um2: speed is bought with SLVT cells (same
+  footprint) before upsizing, and synthesis gets that area budget.
 
 Stage margins
 ~~~~~~~~~~~~~

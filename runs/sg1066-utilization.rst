@@ -76,9 +76,10 @@ a2     high effort             9,235.3    52.53%  fits; 51.8 um2 below the base;
   keeps the balanced build where that is smaller or faster; here the clock
   is met, so it kept it.
 - a2: high effort searches longer on the same period (the synthesis tool's
-  manual: about 2.5% in period x area). The requirements ask that speed be
-  bought in SLVT (same footprint) before upsizing; the high-effort netlist
-  does that at synthesis.
+  manual: about 2.5% in period x area). Buying speed in SLVT (same
+  footprint) before upsizing is the implementation plan's rule ("Speed
+  grade sg1066"), not the requirements'; the high-effort netlist does that
+  at synthesis.
 - A third attempt was not needed; a2 is the grade's synthesis
   (``GRADE_SYNTH_EFFORT = high``, ``flow/grades/sg1066.mk``).
 
