@@ -287,7 +287,7 @@ Checks
   ``eq-route`` take every listed spare cell off the candidate copy and tie
   to 0 the nets that a removed output drove into a kept cell (the next
   flop's SI, unread with ``scan_en`` = 0); the run fails unless the removed
-  cells are exactly the list (``tools/eqcheck_notes.rst``). Registers
+  cells are exactly the list (equivalence notes, "Spare cells"). Registers
   compared: 17,386 on each side, as many as the synthesized netlist has.
   Sign-off's own ``equiv`` and ``rtl`` checks read the whole netlist, spares
   in.
@@ -332,6 +332,9 @@ Speed grade sg1066
   ``period_ns`` and ``target_ns`` at the grade's period).
 * Port budgets stay the base's outside delays, so each port path loses the
   whole 312.5 ps cut: ``s_axis_pt_*`` keep 272.5 ps inside.
+* The 53% starting utilization of the same core leaves about 9,350 um2 for
+  cells against the base's 9,287 um2: speed is bought with SLVT cells (same
+  footprint) before upsizing, and synthesis gets that area budget.
 
 Stage margins
 ~~~~~~~~~~~~~

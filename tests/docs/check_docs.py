@@ -16,7 +16,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[1]
+ROOT = Path(__file__).resolve().parents[2]
 WARNING = 2
 # One message in the warning stream: "source:line: (TYPE/level) text".
 MESSAGE = re.compile(r"^(?P<source>.*?):(?P<line>\d*): \((?P<type>[A-Z]+)/(?P<level>\d)\) (?P<text>.*)$")
