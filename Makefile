@@ -84,6 +84,23 @@ docs-check-broken:
 	  { echo "docs-check-broken: the check failed without a warning line"; exit 1; }; \
 	echo "docs-check-broken: the check failed on the broken table, as it must"
 
+# every tracked .md's tables: header, delimiter and each row with the same
+# number of cells (tests/docs/check_markdown_tables.py); and the check seen to
+# fail on a copy of the unmended status table and a row with extra cells, the
+# whole table beside them (pipes in code spans) not counted
+.PHONY: md-check md-check-broken
+md-check:
+	python3 tests/docs/check_markdown_tables.py
+
+md-check-broken:
+	@out=$$(python3 tests/docs/check_markdown_tables.py --files tests/docs/broken_table.md.txt); status=$$?; echo "$$out"; \
+	if [ $$status -ne 1 ]; then echo "md-check-broken: the check exited $$status on the broken tables, not 1"; exit 1; fi; \
+	grep -q '^tests/docs/broken_table\.md\.txt:7: delimiter row has 7 cells' <<< "$$out" && \
+	grep -q '^tests/docs/broken_table\.md\.txt:14: row has 6 cells' <<< "$$out" && \
+	grep -q ' 3 tables, 2 faults$$' <<< "$$out" || \
+	  { echo "md-check-broken: the check did not report the two broken tables alone"; exit 1; }; \
+	echo "md-check-broken: the check failed on the broken tables, as it must"
+
 # the ECO's cut on small nets: upper stubs kept, low branches cut whole, a
 # cut above the allowed layers seen to fail
 .PHONY: eco-wires-test
@@ -109,7 +126,7 @@ early-place: place
 TEST_LAYOUT := place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
 TEST_FUNCTION := function
 TEST_ECO1 := eco1-function
-TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken eco-wires-test dropin-test sg1066-latency
+TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken md-check md-check-broken eco-wires-test dropin-test sg1066-latency
 TEST_GROUPS := test-layout test-function test-eco1 test-checks
 .PHONY: test test-prepare $(TEST_GROUPS)
 test: test-prepare

@@ -21,7 +21,7 @@ signal wires, supplies left out (`flow/reports/route_image.tcl`, resolution
 run gives `SIGNOFF PASS` at every level and the project's own scripts pass):
 
 | Grade | Release | Sign-off | Project scripts | Signed off |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|
 | base, 800 MHz | 1.2 (base layers), 1.4 (ECO-1 below M5) | `SIGNOFF PASS` (whole runs and release runs) | placement wire-capacitance p90 26.3% against 25%: **missed** | **no** |
 | sg1066, 1066.7 MHz | 2.0 | `SIGNOFF PASS` (release 2.0's whole run and release run) | all met (placement wire capacitance 8.9% / 24.9%) | **yes** |
 
@@ -80,8 +80,8 @@ resolution 0.5).*
 | Whole sign-off | `SIGNOFF PASS etamine_bgs_sg1066: 30 passed` | R4 whole run (`runs/sg1066-r4.rst`) | met |
 | clk_core 0.9375 ns, setup SS | +58.78 ps, TNS 0 | R4 whole run | met |
 | Hold SS / FF, both modes | +25.63 / +12.25 ps | R4 whole run | met |
-| Starting utilization | 52.53% (9,235.3 um2 of cells) | `make sg1066-area-table` | met | 52.53% (9,235.3 um2 of cells) | met |
-| SLVT share | 16.35% of cells (11,046 of 67,571) | R4, `6_eco` | met | 11,046 of 67,571 cells, 16.35% (`6_eco`, spares and taps apart) | met |
+| Starting utilization | 52.53% (9,235.3 um2 of cells) | `make sg1066-area-table` | met |
+| SLVT share | 16.35% of cells (11,046 of 67,571) | R4, `6_eco` (spares and taps apart) | met |
 | Static IR per rail | 2.49% (limit 2.5%) | R4 whole run | met |
 | IR at the inner corner | VDD 0.96%, VSS 0.99% | R4 measurements | met |
 | Stage slack less margin | placement -9.7, tree +24.5, global route -0.1 ps | R4 measurements | met |
@@ -231,7 +231,7 @@ typical-only views and are estimates.
 ## Size
 
 | N_COMP | Cells | Registers | Area (um2) | Run |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 2 | 57,912 | 15,872 | 13,099 | `make size-table` at commit `12e39b4` (RTL `349e8e0`) |
 | 3 | 61,206 | 16,433 | 13,533 | same run |
 | 4 | 61,791 | 16,669 | 13,664 | same run |
@@ -241,7 +241,7 @@ and scan flops of the synthesized netlist (`tools/size_table.py`). The first
 sizing of the plan (`doc/plan.rst`, Sizing) was made on an earlier RTL.
 
 | Spares (counted apart) | Cells | Area (um2) | Share of the synthesized 9,287 um2 | Run |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 59 islands, 20 cells each | 1,180 (118 scan flops) | 146.24 | 1.57% | release 1.2 |
 | used by ECO-1 | 48 (46 gates, 2 flops) | 4.55 | 0.05% | releases 1.3 and 1.4 |
 
