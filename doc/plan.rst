@@ -73,7 +73,7 @@ Sizing
 ``N_COMP`` was set from the first full synthesis (``make synth``, 4 threads,
 RTL as of 08:44 on 2026-12-21, the last commit then being ``ff35677``; the
 present RTL's figures, from ``make size-table`` at ``12e39b4``, are in the
-README's size table):
+release notes, "Size"):
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,125 @@
+Running the flow
+================
+
+Every command of the repository's make, from a checkout. ``build/`` may be
+a link to a folder elsewhere; every result is rebuilt from the committed
+files.
+
+Tools
+-----
+
+- The sign-off command ``signoff``: the project's sign-off; only
+  ``SIGNOFF PASS`` is signed off.
+- Synthesis, the router, the simulator and the equivalence checker: named,
+  with their versions and the step each runs, in "Tools" (``tools/``).
+- OpenROAD-flow-scripts with its asap7 platform, OpenROAD, KLayout,
+  Verilator, Python 3 with pytest and docutils.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make test``
+     - what CI runs (``.ci/run``), in four groups side by side (layout,
+       function, ECO-1 function, checks; run record "CI time, step by
+       step"): model tests, unit tests, bench with coverage and mutants,
+       synthesis, layout to placement with the spare islands, floorplan
+       check, spare check (and its broken copy), early sign-off on the
+       placed design, equivalence, reset and scan checks, ECO-1's patched
+       model tests and its bench, coverage and mutants, the ECO cut's
+       tests, the documents and Markdown table checks, the drop-in check's
+       test, the speed grade's memory-latency cases on RTL
+   * - ``make unit``
+     - unit tests of the datapath, control, clusterer and mixture units
+       (1.5 min)
+   * - ``make synth``
+     - synthesis into ``build/synth``
+   * - ``make place``
+     - floorplan, grid, scan swap, global placement, spare islands, scan
+       stitch, placement into ``build/layout``
+   * - ``make route``
+     - clock trees, routing, ECO, fill, final database, GDS and the final
+       spare check into ``build/layout``
+   * - ``make spare-check``, ``make spare-check-broken``
+     - spare check of a stage's database (``SPARE_STAGE=``, default
+       ``3_place``) against the spare list; the second must see it fail on
+       a copy with one spare removed
+   * - ``make eq-place``, ``make eq-route``
+     - the equivalence checker: synthesized against placed or routed
+       netlist, spares dropped by list
+   * - ``make eco1-sources``, ``eco1-function``, ``eco1-model``
+     - ECO-1's patched sources in ``build/eco1``, its sign-off function
+       group, its model tests
+   * - ``make eco1-layout``, ``eco1-views``
+     - ECO-1 on ``build/layout``'s final database into
+       ``build/eco1/layout``, and its hand-off views
+   * - ``make eq-eco1``, ``eco1-splice-broken``, ``eco1-masks-broken``
+     - ECO-1's equivalence chain; the splice and mask checks seen to fail
+       on broken copies
+   * - ``make eco-wires-test``
+     - the ECO's cut on small nets (upper stubs kept, a low branch cut
+       whole, a cut above M4 seen to fail)
+   * - ``make docs-check``, ``docs-check-broken``
+     - every tracked ``.rst`` parsed by docutils, failing on any warning;
+       the check seen to fail on a broken table
+   * - ``make md-check``, ``md-check-broken``
+     - every tracked ``.md`` table: header, delimiter and each row with the
+       same number of cells; the check seen to fail on broken tables
+   * - ``make size-table``
+     - synthesis at N_COMP 2, 3 and 4 and the size table's figures
+   * - ``make eco1-views-refresh``
+     - copies ECO-1's six small built views into ``views/eco1/`` for
+       committing
+   * - ``make slack``
+     - sign-off's timing and electrical checks on the routed block
+   * - ``make views``
+     - hand-off views of the routed block into ``build/layout/views``
+   * - ``make views-refresh``
+     - copies the six small built views into ``views/`` for committing
+       (``LAYOUT_DIR=`` for another layout folder)
+   * - ``make measure``
+     - the project's own measurements on the routed block: clocks, wire
+       capacitance, stage slack, IR map (exits 1 while placement wire
+       capacitance misses)
+   * - ``make measure-scan-enable``
+     - the scan-enable study's tables (run record "Routes R8 and R8b: the
+       scan-enable tree's placement estimate"), after ``make measure``
+   * - ``make signoff``
+     - one command for every result: the base's routed block, placement
+       reports, hand-off views with their read-back, ECO-1's layout, views
+       and checks, the speed grade's layout, views and checks; then the
+       whole sign-off runs, at most two at once (the grade's beside the
+       base's, ECO-1's after the base's), each with the project's own
+       scripts (``SIGNOFF_THREADS`` for sign-off's own runs); make returns
+       2 when a check or a measurement fails
+   * - ``make sg1066-synth``, ``sg1066-place``, ``sg1066-route``,
+       ``sg1066-views``
+     - the speed grade's synthesis, layout and views into ``build/sg1066/``
+       (grade file ``flow/grades/sg1066.mk``)
+   * - ``make sg1066-signoff``
+     - the speed grade's layout, views, drop-in check, equivalence, scan
+       check, whole sign-off run, measurements and gate-level latency cases
+       (``sg1066-prepare``, then ``sg1066-signoff-run``)
+   * - ``make sg1066-dropin``, ``dropin-test``
+     - the grade's LEF abstract against the base's; the check seen to fail
+       on altered copies
+   * - ``make sg1066-latency``, ``sg1066-latency-gates``
+     - the locked bench at 4/3 the DRAM latencies and at the limits, on RTL
+       (with cases past the limits that must stall) and on the routed
+       netlist
+   * - ``make sg1066-area-table``
+     - both grades' synthesized netlists by unit and class
+   * - ``make sg1066-views-refresh``
+     - copies the grade's six small built views into ``views/sg1066/`` for
+       committing
+   * - ``make sg1066_800-signoff``
+     - release 2.1's level ``etamine_bgs_sg1066_800``: release 2.0's die
+       signed off at clk_core 1.25 ns against the 800 MHz limits
+   * - ``make sg1066_800-tie``
+     - release 2.1's level: its die tied to route sg1066-r4 by sha256
+   * - ``make vectors``
+     - regenerates ``tests/cases`` from the reference model
