@@ -334,6 +334,14 @@ SG800_INNER = --no-print-directory GRADE=sg1066_800 ROUTE_INNER=1 LAYOUT_INNER=1
 sg1066_800-tie:
 	sha256sum --strict --check $(SG800_TIE)
 
+# The tie's figures, written from a build of release 2.0's die (sha256sum
+# format, no comment lines, so that --strict reads every line); committed
+# once, from a build whose final DEF is release 2.0's (02d6945a...).
+SG800_TIED_FILES := build/sg1066/synth/1_2_yosys.v $(addprefix build/sg1066/layout/6_final.,def v gds)
+.PHONY: sg1066_800-tie-record
+sg1066_800-tie-record:
+	sha256sum $(SG800_TIED_FILES) > $(SG800_TIE)
+
 # The tie seen to fail: the same list checked in a scratch folder, where
 # each file is a link to the real one but the DEF is a copy with one cell
 # moved by one database unit; the check must fail on the DEF's line alone.
