@@ -384,7 +384,11 @@ sg1066_800-prepare: sg1066_800-tie eco1-sources
 # The project's measurements at 1.25 ns on the grade's databases, against
 # this level's sign-off run (its parasitics and IR); into build/sg1066_800/measure.
 sg1066_800-measure: sg1066_800-tie
-	$(MAKE) $(SG800_INNER) MEASURE_INNER=1 -k -f flow/measure/measure.mk measure
+	@mkdir -p $(SG800_DIR)/measure
+	$(MAKE) $(SG800_INNER) MEASURE_INNER=1 -k -f flow/measure/measure.mk measure vt-area; status=$$?; \
+	python3 -c 'import json, sys; print("starting utilization %.2f%% (release 2.0 floorplan record %s)" % \
+	  (json.load(open(sys.argv[1]))["utilization_pct"], sys.argv[1]))' build/sg1066/layout/2_floorplan.json \
+	  | tee $(SG800_DIR)/measure/utilization.txt || status=1; exit $$status
 
 # The whole run, its measurements and the memory-latency cases at 800 MHz on
 # the routed netlist (tests/latency/latency.mk); the tie again at the end, so

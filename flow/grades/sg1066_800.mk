@@ -14,6 +14,7 @@ GRADE_DIR = build/sg1066_800
 
 # the grade's netlist and databases, read in place
 SYNTH_DIR = build/sg1066/synth
+SYNTH_NETLIST = $(GRADE_ROOT)/build/sg1066/synth/1_2_yosys.v
 LAYOUT_DIR = $(GRADE_ROOT)/build/sg1066/layout
 EQUIVALENCE_LAYOUT_DIR = $(GRADE_ROOT)/build/sg1066/layout
 
@@ -21,6 +22,11 @@ EQUIVALENCE_LAYOUT_DIR = $(GRADE_ROOT)/build/sg1066/layout
 # is only read.
 VIEWS_DIR = $(GRADE_ROOT)/build/sg1066_800/views
 VIEWS_LOG_DIR = $(GRADE_ROOT)/build/sg1066_800/views
+
+# Threshold flavours of the synthesized netlist, the placed database and the
+# database after the last repair (6_eco), into the level's measurement folder
+VT_AREA_DIR = $(GRADE_ROOT)/build/sg1066_800/measure
+VT_AREA_INPUTS = $(SYNTH_NETLIST_FILES) $(addprefix $(LAYOUT_DIR)/,3_place.odb 6_eco.odb)
 
 GRADE_SIGNOFF_CONFIG = signoff/etamine_bgs_sg1066_800.toml
 GRADE_SIGNOFF_DIR = build/sg1066_800/signoff

@@ -89,13 +89,15 @@ path-groups:
 
 # Cell area and threshold flavours (flow/measure/vt_area.tcl) of the grade's
 # synthesized netlist and placed database: one row each in
-# RESULTS_DIR/vt_area.tsv, made afresh.
+# VT_AREA_DIR/vt_area.tsv (RESULTS_DIR unless the grade gives another), made
+# afresh.
 VT_AREA_INPUTS ?= $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/3_place.odb
+VT_AREA_DIR ?= $(RESULTS_DIR)
 vt-area:
-	@mkdir -p $(RESULTS_DIR)
-	rm -f $(RESULTS_DIR)/vt_area.tsv
+	@mkdir -p $(VT_AREA_DIR)
+	rm -f $(VT_AREA_DIR)/vt_area.tsv
 	set -o pipefail; for input in $(VT_AREA_INPUTS); do \
-	  (cd $(RESULTS_DIR) && VT_AREA_INPUT=$$input VT_AREA_LABEL=$$(basename $$input) VT_AREA_OUT=$(RESULTS_DIR)/vt_area.tsv \
+	  (cd $(VT_AREA_DIR) && VT_AREA_INPUT=$$input VT_AREA_LABEL=$$(basename $$input) VT_AREA_OUT=$(VT_AREA_DIR)/vt_area.tsv \
 	    $(PNR) $(MEASURE_SCRIPTS)/vt_area.tcl 2>&1 | grep '^vt area') || exit 1; \
 	done
 
