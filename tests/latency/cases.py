@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the speed grade's DRAM latency cases of the locked bench.
+"""Write the DRAM latency cases of the locked bench, by speed grade and level.
 
 Each set is a folder that holds tests/cases/NAME/ for the bench to read from
 its working directory: every file of the committed case, linked, except
@@ -11,6 +11,9 @@ committed cases and the base's runs are not touched.
 Sets (cycles of clk_core; the bench's knob is cycles from the AR handshake to
 the first R beat, and from the last W beat to B, as in the data-movement unit
 test that gives the interface specification's figures):
+- base: every case with its committed latencies (the bench's own DRAM), all
+  runs as the bench has them; at 800 MHz (level etamine_bgs_sg1066_800) a
+  DRAM fixed in ns takes the base's cycles.
 - x4_3: every case with both latencies times 4/3, rounded up (DRAM latency
   is fixed in ns: 800 MHz to 1066.7 MHz).
 - limit: every full-rate case at the specification's limits, read 108 and
@@ -47,6 +50,7 @@ def latencies(name, knobs):
     """The set's (read, B) latency for one committed case, or None to leave it out."""
     read, b = knobs[0], knobs[3]
     return {
+        "base": lambda case: (read, b),
         "x4_3": lambda case: (scaled(read), scaled(b)),
         "limit": lambda case: None if case == "dram_slow" else (READ_LIMIT, B_LIMIT),
         "beyond_r": lambda case: (READ_BEYOND, scaled(b)) if case == "workload" else None,
@@ -54,6 +58,7 @@ def latencies(name, knobs):
     }[name]
 
 
+# the grade's sets, written by default; base is written when named
 SETS = ["x4_3", "limit", "beyond_r", "beyond_b"]
 
 
@@ -93,8 +98,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--root", default=".", help="project root, which holds tests/cases")
     parser.add_argument("--out", required=True, help="folder for the sets")
-    parser.add_argument("sets", nargs="*", default=SETS, help="sets to write (default: all)")
+    parser.add_argument("sets", nargs="*", default=SETS, help="sets to write (default: the grade's, all but base)")
     args = parser.parse_args()
+    # every name checked before any set is written
+    unknown = [name for name in args.sets if name not in ["base"] + SETS]
+    if unknown:
+        parser.error(f"unknown set {' '.join(unknown)}; sets: base {' '.join(SETS)}")
     for name in args.sets:
         write_set(args.root, args.out, name)
 
