@@ -109,7 +109,7 @@ early-place: place
 TEST_LAYOUT := place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
 TEST_FUNCTION := function
 TEST_ECO1 := eco1-function
-TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken eco-wires-test dropin-test sg1066-latency
+TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken eco-wires-test dropin-test sg1066-latency sg1066_800-latency
 TEST_GROUPS := test-layout test-function test-eco1 test-checks
 .PHONY: test test-prepare $(TEST_GROUPS)
 test: test-prepare
