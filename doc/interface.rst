@@ -766,6 +766,10 @@ cycles times the clk_core period. Figures are upper bounds, rounded down.
   ``sg1066-latency`` ("Speed grade sg1066: DRAM latency"): every bench run
   passes at 54 and 14 cycles and at 108 and 110 cycles together, with no
   input stall in the workload run.
+* At 800 MHz (clk_core 1.25 ns, release 2.0's die as level
+  ``etamine_bgs_sg1066_800``) the tolerance is 108 and 129 cycles, 135 ns and
+  161.25 ns, and a DRAM fixed in ns takes the base's cycles, so the 4/3 case
+  does not apply.
 
 Mixture model
 -------------
