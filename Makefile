@@ -141,7 +141,7 @@ TEST_LAYOUT := place layout-check spare-check spare-check-broken early-place eq-
 TEST_FUNCTION := function early-sg1066
 TEST_ECO1 := eco1-function early-eco1
 TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken md-check md-check-broken tools-check-broken \
-  eco-wires-test dropin-test sg1066-latency early-sg1066_800
+  eco-wires-test dropin-test sg1066-latency sg1066_800-latency early-sg1066_800
 TEST_GROUPS := test-layout test-function test-eco1 test-checks
 .PHONY: test test-prepare $(TEST_GROUPS)
 test: test-prepare
