@@ -124,7 +124,7 @@ early-place: place
 # build, on the base's synthesized netlist, which holds every port and
 # register of the base under ECO-1's constraints (the base's files).
 .PHONY: early-sg1066 early-sg1066_800 early-eco1
-early-sg1066: sg1066-synth
+early-sg1066: sg1066-synth sg1066-design
 	signoff run $(SG1066_SIGNOFF_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066 -j $(THREADS)
 early-sg1066_800: sg1066-synth
 	signoff run $(SG800_SIGNOFF_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066_800 \

@@ -387,3 +387,88 @@ Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
      - The lock carries ``tb/pending`` with the one row ``*``, so that ``signoff/pending`` can list what the grade misses.
      - the lock check in release 2.0's whole build and release runs (``runs/release-2.0.rst``): lock 3 of 3 in each of the three configurations, with ``signoff/pending`` as committed; R1's whole run (``runs/sg1066-r1.rst``): lock 3 of 3. The grade closed every target in R4, so it has no row of its own in ``signoff/pending``.
      - shown
+
+Release 2.0's die at 800 MHz, plan review
+-----------------------------------------
+
+Findings on the plan to sign release 2.0's die off at 800 MHz as the level
+``etamine_bgs_sg1066_800`` (release 2.1; grade file
+``flow/grades/sg1066_800.mk``, sign-off configuration
+``signoff/etamine_bgs_sg1066_800.toml``, run record
+``runs/sg1066-800.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Shown by
+     - State
+   * - DR-32
+     - The memory-latency cases at 800 MHz were written as the grade's: a DRAM latency fixed in ns takes the base's cycles at 1.25 ns, and the 4/3 scale puts the first R beat at 144 cycles (180 ns), past the ring's 108-cycle tolerance, so the ring stalls on a part that meets its 135 ns.
+     - medium
+     - The level runs the base's cases at 1.25 ns: set ``base`` (the bench's own DRAM latency, every case and reset run) and set ``limit`` (read 108, B 110 cycles after the last W beat, 129 after AW), no stall allowed; past the limits the workload must stall. The interface specification states 108 and 129 cycles, 135 ns and 161.25 ns, at 800 MHz.
+     - ``make sg1066_800-latency`` on RTL (in CI) and ``make sg1066_800-latency-gates`` on R4's routed netlist (``runs/sg1066-800-latency.rst``; release 2.1's whole build, ``runs/release-2.1.rst``).
+     - open
+   * - DR-33
+     - Nothing tied the level to the released die: it reads the grade's build folder, which ``make signoff`` rebuilds from the current checkout, so a later change to the grade's inputs would have it sign a layout that no mask set holds.
+     - high
+     - ``make sg1066_800-tie`` checks the synthesized netlist, final DEF, routed netlist and GDS against ``flow/grades/sg1066_800.sha256`` before and after every goal of the level; the GDS stage writes no date, so a GDS has one sha256; the level's grade file builds nothing (``GRADE_FROZEN``, make's ``-o``).
+     - ``make sg1066_800-tie`` on the development build (DEF ``02d6945a...``, netlists equal to release 2.0's build, GDS equal to it with the header dates zeroed) and in release 2.1's whole build; ``make sg1066_800-tie-broken``: the check fails on a DEF copy with one cell moved by one database unit, on that line alone (``runs/sg1066-800.rst``).
+     - open
+   * - DR-34
+     - The plan claimed that the level halves views, runs and ECO bases: the timing views belong to the operating point, so Liberty and SDC sets go from two to three and sign-off levels from three to four, and silicon on release 1.2's layers keeps release 1.4.
+     - medium
+     - The integration notes state the true gain (one GDS and LEF abstract, and one ECO base, for both parts' new silicon; the correlation target met; the setup margin at 1.25 ns) and the cost (a third view set, a fourth level, the power at 800 MHz against release 1.4's).
+     - integration notes, "Release 2.0's die for the 800 MHz parts", with the figures of ``runs/sg1066-800.rst``.
+     - open
+
+Review of release 2.0
+---------------------
+
+Findings on the repository and records of release 2.0
+(``runs/release-2.0.rst``), fixed in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Shown by
+     - State
+   * - R6-1
+     - The README's status, size and spares tables had five header cells and seven in the delimiter row, so Markdown showed them as text.
+     - low
+     - Tables mended; ``tests/docs/check_markdown_tables.py`` (``make md-check``, in CI) fails on any tracked Markdown table whose rows differ in cell count.
+     - ``make md-check`` (0 faults); ``make md-check-broken`` sees it fail on a copy of the unmended table.
+     - shown
+   * - R6-2
+     - The README had 420 lines; the requirements ask for a short one that opens with the design, one small picture and the targets table.
+     - low
+     - README of about 120 lines: design, one picture, status by part, targets by part, open items, running, map; release notes in ``doc/releases.rst``, commands in ``doc/running.rst``.
+     - ``make docs-check`` and ``make md-check`` on the new documents.
+     - shown
+   * - R6-3
+     - The tools' names had slipped out of ``tools/``: the ECO mapping script and the widenings study called tools by name, grade files held a synthesis option under its name, documents named the tools, and four scripts in ``tools/`` named none.
+     - medium
+     - Commands and options reached through ``tools/`` make variables (``SYNTH_EFFORT_SETTING``, ``SYNTH_MAP``, ``PNR``); the four scripts moved to ``flow/reports/`` and ``tests/``; ``make tools-check`` fails on any tracked file outside ``tools/`` that names a tool (the generated views' first lines exempt).
+     - ``make tools-check`` passes; ``make tools-check-broken`` (in CI) sees it fail on a planted file; both synthesized netlists byte for byte as before the move.
+     - shown
+   * - R6-4
+     - The grade's "signed off" rested on two runs: in release 2.0's ``make signoff`` its gate-level latency limit case stopped at the 600 s time-out and passed only on a rerun.
+     - medium
+     - Release 2.1's one ``make signoff`` is the run that each part's status rests on; the README names it per part.
+     - release 2.1's whole build (``runs/release-2.1.rst``).
+     - open
+   * - R6-5
+     - ``runs/sg1066-utilization.rst`` said that the requirements ask for speed in SLVT before upsizing; that was the plan's choice.
+     - low
+     - The record says whose rule it is, and the implementation plan states it.
+     - ``runs/sg1066-utilization.rst``; implementation plan, "Speed grade sg1066".
+     - shown

@@ -396,6 +396,54 @@ variable                 base     sg1066  derived from runs sg1066-r1 to -r3
   point input's paths (the input FIFO clocked 28 ps after the mean arrival
   at FF); and global route's sizing for area down to its margin.
 
+Release 2.0's die at 800 MHz
+----------------------------
+
+The 800 MHz parts' next full-mask tape-out can take release 2.0's die
+instead of release 1.2's base layers, which miss the placement
+wire-capacitance 90th percentile. The level ``etamine_bgs_sg1066_800``
+signs that die off, unchanged, against the 800 MHz limits.
+
+* What is signed: the grade's synthesized netlist, final DEF, routed
+  netlist and GDS in ``build/sg1066``, as release 2.0 built them. No RTL,
+  netlist, placement or wiring change is made under this level; a check
+  that fails at 800 MHz is listed with its figure and cause.
+* The tie: ``make sg1066_800-tie`` checks those four files against
+  ``flow/grades/sg1066_800.sha256`` and every goal of the level starts
+  from it. When a later change moves the grade's files, the level fails
+  and is built from release 2.0's commit. ``make sg1066_800-tie-broken``
+  shows the check failing on a DEF copy with one cell moved.
+* The grade file ``flow/grades/sg1066_800.mk`` reads the grade's netlist
+  and databases in place and writes to ``build/sg1066_800``. Synthesis,
+  the layout stages and their content stamps stop with an error under it
+  (``GRADE_FROZEN``), and its make goals never remake the grade's final
+  database, GDS or netlist (make's ``-o``).
+* Constraints: ``constraints/func.sdc`` and ``shift.sdc`` with no
+  parameter file, so clk_core is their own 1250 ps and what they work out
+  from it follows: the scan ports' func budget (625 ps), the ``rst_n``
+  bound (1,250 ps) and the crossing bounds (1,250 ps). Sign-off reads
+  ECO-1's design description, whose clk_core is 1.25 ns.
+* Limits: the 800 MHz part's (3 mW per SRAM macro, the port budgets of
+  440, 625 and 560 ps and 2.5 ns for AHB). The die was closed at
+  0.9375 ns against the same outside delays, so every clk_core path gains
+  312.5 ps.
+* Stage margins: the grade's 240, 85 and 30 ps, which built the layout.
+  Every clk_core endpoint gains the same 312.5 ps at a stage and at
+  sign-off, so the stage slack correlation is expected to repeat the
+  grade's figures; both wire-capacitance correlations read the same
+  databases and extraction and must repeat them exactly.
+* Memory latency: the ring's tolerance stays 108 cycles to the first R
+  beat and 129 cycles to B, 135 ns and 161.25 ns at 1.25 ns. The level
+  runs the base's cases at that period: the bench's own DRAM latency and
+  exactly the limits (``make sg1066_800-latency``, on RTL, and
+  ``make sg1066_800-latency-gates``, on the grade's routed netlist). The
+  4/3 scale of the grade does not apply: it puts the first R beat at 144
+  cycles.
+* Views: func and shift SDC and Liberty at SS, TT and FF written from the
+  grade's routed database under those constraints (``make
+  sg1066_800-views``), committed in ``views/sg1066_800``; the LEF abstract
+  and GDS are release 2.0's.
+
 Verification
 ------------
 
