@@ -10,6 +10,10 @@ Release to integrate
 
 * The SoC takes release 1.4 for its 800 MHz parts and release 2.0 for its
   1066.7 MHz parts.
+* The 800 MHz parts' next full-mask tape-out takes release 2.0's die,
+  signed off at 800 MHz in release 2.1 (level ``etamine_bgs_sg1066_800``,
+  section "Release 2.0's die for the 800 MHz parts"). Silicon already built
+  on release 1.2's layers keeps release 1.4 and its base for metal ECOs.
 * Release 2.0 is the speed grade sg1066 (clk_core 0.9375 ns, 1066.7 MHz):
   layout route sg1066-r4 (``runs/sg1066-r4.rst``), release record
   ``runs/release-2.0.rst``.
@@ -122,6 +126,78 @@ Release 2.0 against release 1.4
 * Setup and hold: sign-off's slack group, release 2.0 on R4
   (``runs/sg1066-r4.rst``); release 1.4's equal release 1.2's
   (``runs/release-1.4.rst``).
+
+Release 2.0's die for the 800 MHz parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 signs release 2.0's die (route sg1066-r4) off at clk_core
+1.25 ns against the 800 MHz part's limits, unchanged: the same GDS, DEF and
+netlists, tied to release 2.0's by sha256 (``make sg1066_800-tie``). The
+800 MHz parts' next full-mask tape-out takes it. Figures from the level's
+whole run on the development build (``runs/sg1066-800.rst``, SIGNOFF PASS,
+30 passed) against release 1.4's whole run in release 2.0's build (ECO-1,
+``make signoff`` at ``5606702``); release 2.1's runs repeat them
+(``runs/release-2.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (800 MHz)
+     - Release 2.0's die at 800 MHz (release 2.1)
+   * - Masks
+     - release 1.2's base layers; ECO-1 remakes M1 to M4, V1 to V3
+     - release 2.0's, every mask; the same GDS as the 1066.7 MHz part
+   * - LEF abstract
+     - ``views/eco1/etamine_bgs.lef``
+     - ``views/sg1066/etamine_bgs.lef`` (built again from R4's database,
+       equal byte for byte; equal to the base's ``views/etamine_bgs.lef``
+       too)
+   * - Timing views
+     - ``views/eco1/``
+     - ``views/sg1066_800/``: func and shift SDC at 1.25 ns; Liberty at
+       TT and FF equal to the grade's byte for byte, at SS equal but for
+       clk_core's ``minimum_period`` (862.82831 against 862.82843 ps)
+   * - Setup at SS, func; hold, worst (FF)
+     - +242.3 ps; +12.49 ps
+     - +351.9 ps (``scan_in[1]``, whose func budget is half the period);
+       +12.25 ps. The point input, +371.3 ps, gains the whole 312.5 ps
+   * - Placement wire capacitance, median / 90th percentile
+     - 9.1% / 26.3% (missed)
+     - 8.9% / 24.9% (met)
+   * - Static IR drop, 3 mW per SRAM macro
+     - 1.70%
+     - 1.87%
+   * - Power, bench's workload, TT
+     - 73.33 mW
+     - 73.46 mW (+0.13 mW)
+   * - Leakage part of that power
+     - 1.532 mW
+     - 1.626 mW (+0.094 mW, +6.1%)
+   * - SLVT cells at ``6_eco``, spares and taps apart
+     - 3,973 of 66,637, 5.96% (release 1.2)
+     - 11,046 of 67,571, 16.35%
+   * - Cell area, sign-off
+     - 11,422.1 um2
+     - 11,531.7 um2 (+109.6 um2, +1.0%)
+
+* Gain: one GDS and one LEF abstract for both parts' new silicon, and one
+  base for a later metal ECO of that silicon; the placement
+  wire-capacitance target met (24.9% against 26.3%), so the 800 MHz part
+  is signed off by the requirements' definition; setup at 1.25 ns
+  +351.9 ps against +242.3 ps.
+* Cost: a third set of Liberty and SDC (the timing views belong to the
+  operating point, and release 1.4's stay for silicon on release 1.2's
+  layers), a fourth sign-off level that runs after the grade's whole run,
+  and the power: +0.13 mW on the workload, of it +0.094 mW leakage, from
+  the grade's SLVT cells (16.35% against 5.96%) and 1% more cell area.
+* Not a saving: sign-off levels go from three to four, view sets from two
+  to three, ECO bases stay two (release 1.2's layers for silicon already
+  built, release 2.0's for new silicon).
+* Memory path at 800 MHz on this die: the base's tolerance, 108 cycles
+  (135 ns) to the first R beat and 129 cycles (161.25 ns) to B; the bench
+  at 1.25 ns with its own DRAM latency and at exactly those limits shows no
+  stall on RTL and on the routed netlist (``runs/sg1066-800-latency.rst``).
 
 Clocks
 ------

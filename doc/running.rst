@@ -31,8 +31,9 @@ Commands
        check, spare check (and its broken copy), early sign-off on the
        placed design, equivalence, reset and scan checks, ECO-1's patched
        model tests and its bench, coverage and mutants, the ECO cut's
-       tests, the documents and Markdown table checks, the drop-in check's
-       test, the speed grade's memory-latency cases on RTL
+       tests, the documents, Markdown table and tool-name checks, the
+       drop-in check's test, both grades' memory-latency cases on RTL, early
+       sign-off of the grade, the 800 MHz level and ECO-1
    * - ``make unit``
      - unit tests of the datapath, control, clusterer and mixture units
        (1.5 min)
@@ -91,11 +92,14 @@ Commands
    * - ``make signoff``
      - one command for every result: the base's routed block, placement
        reports, hand-off views with their read-back, ECO-1's layout, views
-       and checks, the speed grade's layout, views and checks; then the
-       whole sign-off runs, at most two at once (the grade's beside the
-       base's, ECO-1's after the base's), each with the project's own
-       scripts (``SIGNOFF_THREADS`` for sign-off's own runs); make returns
-       2 when a check or a measurement fails
+       and checks, the speed grade's layout, views and checks, the 800 MHz
+       level's tie, views, equivalence and scan check; then the four whole
+       sign-off runs and the project's own scripts as steps of a make -j2,
+       at most two whole runs at once (the grade's beside the base's,
+       ECO-1's after the base's, the 800 MHz level's after the grade's),
+       each step's log and exit status in ``build/signoff-logs``
+       (``SIGNOFF_THREADS`` for sign-off's own runs); make returns 2 when a
+       check or a measurement fails
    * - ``make sg1066-synth``, ``sg1066-place``, ``sg1066-route``,
        ``sg1066-views``
      - the speed grade's synthesis, layout and views into ``build/sg1066/``
@@ -119,7 +123,33 @@ Commands
    * - ``make sg1066_800-signoff``
      - release 2.1's level ``etamine_bgs_sg1066_800``: release 2.0's die
        signed off at clk_core 1.25 ns against the 800 MHz limits
-   * - ``make sg1066_800-tie``
-     - release 2.1's level: its die tied to route sg1066-r4 by sha256
+       (``sg1066_800-prepare``: tie, its broken copy, views, equivalence,
+       scan check; then ``sg1066_800-signoff-run``: whole run, measurements,
+       gate-level latency cases)
+   * - ``make sg1066_800-tie``, ``sg1066_800-tie-broken``
+     - the grade's synthesized netlist, final DEF, routed netlist and GDS
+       against release 2.0's sha256 (``flow/grades/sg1066_800.sha256``);
+       the check seen to fail on a DEF copy with one cell moved
+   * - ``make sg1066_800-tie-record``
+     - writes ``flow/grades/sg1066_800.sha256`` from a build of release
+       2.0's die (run once, for release 2.1)
+   * - ``make sg1066_800-views``, ``sg1066_800-views-refresh``
+     - the level's SDC and Liberty at 1.25 ns from the grade's routed
+       database into ``build/sg1066_800/views``, read back; the copies into
+       ``views/sg1066_800/`` for committing
+   * - ``make sg1066_800-measure``
+     - the project's measurements at 1.25 ns on the grade's databases
+       against the level's own sign-off run, threshold flavours, starting
+       utilization, into ``build/sg1066_800/measure``
+   * - ``make sg1066_800-latency``, ``sg1066_800-latency-gates``
+     - the locked bench at 1.25 ns with its own DRAM latency and at the
+       limits, on RTL (cases past the limits must stall) and on the
+       grade's routed netlist
+   * - ``make early-sg1066``, ``early-sg1066_800``, ``early-eco1``
+     - early sign-off of the grade and the 800 MHz level on the grade's
+       synthesized netlist, and of ECO-1 on the base's (in CI)
+   * - ``make tools-check``, ``tools-check-broken``
+     - each tool on ``PATH``, and no tracked file outside ``tools/`` naming
+       one; the names check seen to fail on a planted file
    * - ``make vectors``
      - regenerates ``tests/cases`` from the reference model

@@ -47,3 +47,19 @@ etamine_bgs_sg1066,setup_slack_ns,0.05878
 etamine_bgs_sg1066,synth_cells,56642
 etamine_bgs_sg1066,timed_endpoints,69054
 etamine_bgs_sg1066,wire_length_um,585203
+etamine_bgs_sg1066_800,bench_cycles,13070
+etamine_bgs_sg1066_800,bench_fg_latency_max,11
+etamine_bgs_sg1066_800,bench_stall_cycles,0
+etamine_bgs_sg1066_800,cell_area_um2,11531.7
+etamine_bgs_sg1066_800,core_area_um2,29901.8
+etamine_bgs_sg1066_800,die_area_um2,31447.1
+etamine_bgs_sg1066_800,excepted_endpoints,1592
+etamine_bgs_sg1066_800,exceptions,15
+etamine_bgs_sg1066_800,hold_slack_ns,0.012254
+etamine_bgs_sg1066_800,max_delays_ns,6.25
+etamine_bgs_sg1066_800,period_ns,1.25
+etamine_bgs_sg1066_800,power_mw,73.459
+etamine_bgs_sg1066_800,setup_slack_ns,0.351921
+etamine_bgs_sg1066_800,synth_cells,56642
+etamine_bgs_sg1066_800,timed_endpoints,69054
+etamine_bgs_sg1066_800,wire_length_um,585203

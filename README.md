@@ -113,10 +113,10 @@ Every other command: [Running the flow](doc/running.rst).
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | the bit-accurate reference model and the vector generator |
 | `tb/` | the self-checking top-level testbench and the macro models |
-| `tests/` | vectors (`cases/`), model tests, unit tests, scan shift check, reset check, floorplan check, the Markdown table check |
+| `tests/` | vectors (`cases/`), model tests, unit tests, scan shift check, reset check, floorplan check, latency cases, the documents and Markdown table checks, the drop-in check |
 | `constraints/` | SDC for the modes `func` and `shift`; a speed grade's period in `constraints/grades/` |
-| `flow/` | synthesis settings, platform copy, layout stages, reports, measurements |
-| `tools/` | everything that names the tools: make variables, presence check (`make tools-check`), synthesis script, equivalence fragment and job; also the documents check, the drop-in check and the size and area table scripts |
-| `signoff/` | the sign-off configurations (base, ECO-1, the speed grade sg1066), the locked limits and the pending list |
-| `views/` | committed hand-off views: the base (`views/`), ECO-1 (`views/eco1/`), the speed grade (`views/sg1066/`) |
+| `flow/` | synthesis settings, grade files (`flow/grades/`), platform copy, layout stages, reports, measurements |
+| `tools/` | everything that names the tools: make variables, presence and names check (`make tools-check`), synthesis script, equivalence fragment and job |
+| `signoff/` | the sign-off configurations (base, ECO-1, the speed grade sg1066, release 2.0's die at 800 MHz), the locked limits and the pending list |
+| `views/` | committed hand-off views: the base (`views/`), ECO-1 (`views/eco1/`), the speed grade (`views/sg1066/`), release 2.0's die at 800 MHz (`views/sg1066_800/`) |
 | `runs/` | the table of runs and a record of each run that decided something |
