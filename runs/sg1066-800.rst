@@ -115,14 +115,14 @@ Worst paths
 
 Setup at SS, func (``timing/func/SS/setup.rpt``):
 
-=========  ==========================  ===========================================
-slack      start                       end
-=========  ==========================  ===========================================
-+351.9 ps  ``scan_in[1]``              ``u_clus.u_line.line_label[40][3]``
-+371.3 ps  ``s_axis_pt_tvalid``        ``clockgate$_963``
-+377.2 ps  ``s_axis_pt_tdata[0]``      ``u_ingest.u_input_fifo.entry[0][0]``
-+909.3 ps  ``u_regs.u_core.snap_enabled``  ``u_regs.u_host.copy_enabled`` (crossing bound)
-=========  ==========================  ===========================================
+=========  ==================================  =============================================
+slack      start                               end
+=========  ==================================  =============================================
++351.9 ps  ``scan_in[1]``                      ``u_clus.u_line.line_label[40][3]``
++371.3 ps  ``s_axis_pt_tvalid``                ``clockgate$_963``
++377.2 ps  ``s_axis_pt_tdata[0]``              ``u_ingest.u_input_fifo.entry[0][0]``
++909.3 ps  ``u_regs.u_core.snap_enabled``      ``u_regs.u_host.copy_enabled`` (crossing bound)
+=========  ==================================  =============================================
 
 - The point input's paths keep the grade's +58.78 ps plus the whole
   312.5 ps of the longer period. The scan inputs' func budget is half the
