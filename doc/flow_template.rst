@@ -678,3 +678,31 @@ with the run that showed it:
   (base beside grade, ECO-1 after base); three whole runs at once were
   killed by the kernel's out-of-memory killer (``runs/sg1066-r3.rst``,
   whole sign-off).
+
+A released die at another operating point
+-----------------------------------------
+
+Release 2.1 signs release 2.0's die off at 800 MHz as a level of its own
+(``etamine_bgs_sg1066_800``, ``runs/sg1066-800.rst``). What a block that
+reuses a released die needs:
+
+- A grade file that builds nothing (``flow/grades/sg1066_800.mk``): it
+  reads the other grade's netlist and databases in place
+  (``SYNTH_DIR``, ``LAYOUT_DIR``), writes views, measurements and
+  equivalence to its own folder (``VIEWS_DIR``, ``VIEWS_LOG_DIR``,
+  ``VT_AREA_DIR``, ``GRADE_DIR``), and sets ``GRADE_FROZEN``, which stops
+  synthesis, every layout stage and every content stamp with an error.
+  The top Makefile calls its goals with make's ``-o`` on the final
+  database, GDS and netlist, so that no newer input can remake them.
+- A tie by sha256 of every file that sign-off and the project's checks
+  read (``make sg1066_800-tie``), before and after each goal, seen to fail
+  on an altered copy. A GDS can only be tied once its stream carries no
+  write date (``flow/stages/6_gds.py``).
+- Constraints at the new period from the one source: here no parameter
+  file, so the SDCs' own 1250 ps and what follows it (scan ports' budget,
+  ``rst_n`` and crossing bounds).
+- The stage margins that built the layout, not new ones: the measurement
+  of stage slack then shows that the margins hold at the new period.
+- Timing views written again under the new constraints: the Liberty
+  arcs do not carry the period (TT and FF came out equal to the grade's,
+  SS but for clk_core's ``minimum_period``), the SDC does.

@@ -24,7 +24,7 @@ level gives `SIGNOFF PASS` and the project's own scripts pass.
 | Part | Level, release | Signed off | Run |
 |---|---|---|---|
 | 800 MHz on release 1.4 (current silicon) | `etamine_bgs` (release 1.2's base layers) with `etamine_bgs_eco1` (release 1.4, metal-only ECO-1) | **no**: `SIGNOFF PASS` at both levels, but the base's placement wire-capacitance p90 misses (26.3% against 25%) | release 1.4's whole run, `make signoff` at `9ab7219` (`SIGNOFF PASS` 28 and 29); 26.3% again in release 2.0's whole build, `make signoff` at `5606702` |
-| 800 MHz on release 2.0's die (next full-mask tape-out) | `etamine_bgs_sg1066_800`, release 2.1: release 2.0's die (sg1066-r4, tied by sha256) at clk_core 1.25 ns against the 800 MHz limits | **not yet**: no run | release 2.1's `make signoff`: TBD-2.1 |
+| 800 MHz on release 2.0's die (next full-mask tape-out) | `etamine_bgs_sg1066_800`, release 2.1: release 2.0's die (sg1066-r4, tied by sha256) at clk_core 1.25 ns against the 800 MHz limits | **not yet**: `SIGNOFF PASS` (30 passed) and every project script on the development build, not in one `make signoff` | the development runs (g, h, i, below); release 2.1's `make signoff`: TBD-2.1 |
 | 1066.7 MHz on release 2.0 | `etamine_bgs_sg1066`, release 2.0 (clk_core 0.9375 ns, route sg1066-r4) | **yes** in release 2.0, resting on two runs, not on one | release 2.0's whole build, `make signoff` at `5606702` (`SIGNOFF PASS etamine_bgs_sg1066: 30 passed`; every project script of the level passed but the gate-level memory-latency limit case, stopped at the 600 s time-out), plus a rerun of that case on the same build at `0d680d5` with 1,800 s (passed); release 2.1's `make signoff`, one run, is to replace both: TBD-2.1 |
 
 Releases, their runs and what each closed: [Release notes](doc/releases.rst).
@@ -39,27 +39,27 @@ letter after a figure names its run (below the table).
 
 | Target | Limit | 800 MHz: base / ECO-1, release 1.2 / 1.4 | 1066.7 MHz: sg1066 R4, release 2.0 | 800 MHz: sg1066_800, release 2.1 |
 |---|---|---|---|---|
-| Clock, clk_core | 1.25 ns (800 MHz) | setup +242.3 ps at SS, both modes (a, b) | 0.9375 ns: setup +58.78 ps at SS, both modes, TNS 0 (c) | TBD-2.1 |
-| Hold at SS and FF | 0 ps | +32.95 ps at SS, +12.49 ps at FF (a, b) | +25.63 ps at SS, +12.25 ps at FF (c) | TBD-2.1 |
-| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass (a, b) | sdc 21 of 21, constrained 19 of 19 (c) | TBD-2.1 |
-| Slew, capacitance, fanout | Liberty's limits | electrical passes (a, b) | electrical 13 of 13 (c) | TBD-2.1 |
-| SLVT share | at most 35% of cells | 3.62% of 63,555 placed cells, spares in (a); 5.96% at `6_eco` (d); ECO-1 changes no cell (b) | 16.35% at `6_eco`, 11,046 of 67,571 (d) | TBD-2.1 |
-| Starting utilization | 53% of the L | 52.7% at the floorplan (a) | 52.53%, 9,235.3 um2 of cells (e) | TBD-2.1 |
-| Outline (locked goal) | at most 31,750 um2 | 31,447 um2, 217.3 x 144.7 um (a); `[frozen]` (b) | 31,447 um2, `[frozen]` (c) | TBD-2.1 |
-| Static IR drop per rail | at most 2.5% | 1.70% (a, b) | 2.49% (c) | TBD-2.1 |
-| Foreground flag latency | at most 11 cycles | 11 (a, b) | 11 (c) | TBD-2.1 |
-| Throughput, one point a cycle | 0 stall cycles | 0 (a, b) | 0 (c) | TBD-2.1 |
-| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.3%, **missed** (a); ECO-1 keeps the base's placement | 8.9% / 24.9% (c) | TBD-2.1 |
-| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.1% (a) | 7.4% / 21.6% (c) | TBD-2.1 |
-| Stage slack less margin against sign-off | at most 38 ps over | placement -13.8, tree +35.5, global route +1.8 ps (a) | -9.7, +24.5, -0.1 ps (c) | TBD-2.1 |
-| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.75% (a) | VDD 0.96%, VSS 0.99% (c) | TBD-2.1 |
-| DRC, LVS | clean | DRC 0 on 66 of 330 windows, LVS pass (a, b) | DRC 0 on 66 of 330 windows, LVS pass (c) | TBD-2.1 |
-| Routing | no marker | 0 (a, b) | 0 (c) | TBD-2.1 |
-| Metal-only ECO-1 | no cell added, removed, moved, resized; nets rerouted no more than changed | 0, 0, 0, 0; 94 of 94 changed nets (b) | built whole, ECO-1's function in its sources | TBD-2.1 |
-| ECO-1's masks | nothing above M4 | M1 to M4, V1 to V3: 7 (b) | every mask new | TBD-2.1 |
-| Cells | about 50,000 (ceiling 100,000) | 57,901 synthesized, N_COMP 2, the nearest; 1,180 spares apart (a) | 56,642 synthesized (c); 1,160 spares apart (f) | TBD-2.1 |
-| Coverage | 90% lines and branches | 99.8% / 99.5% (a, b) | 99.8% / 99.5% (c) | TBD-2.1 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (a, b) | 30 of 30, 20 of 20 (c) | TBD-2.1 |
+| Clock, clk_core | 1.25 ns (800 MHz) | setup +242.3 ps at SS, both modes (a, b) | 0.9375 ns: setup +58.78 ps at SS, both modes, TNS 0 (c) | 1.25 ns: setup +351.9 ps at SS, both modes, TNS 0 (g) |
+| Hold at SS and FF | 0 ps | +32.95 ps at SS, +12.49 ps at FF (a, b) | +25.63 ps at SS, +12.25 ps at FF (c) | +25.63 ps at SS, +12.25 ps at FF (g) |
+| Uncertainty, derates, port budgets, drivers, loads | as specified | sdc and constrained pass (a, b) | sdc 21 of 21, constrained 19 of 19 (c) | sdc 21 of 21, constrained 19 of 19; scan ports' func budget 0.625 ns (g) |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes (a, b) | electrical 13 of 13 (c) | electrical 13 of 13 (g) |
+| SLVT share | at most 35% of cells | 3.62% of 63,555 placed cells, spares in (a); 5.96% at `6_eco` (d); ECO-1 changes no cell (b) | 16.35% at `6_eco`, 11,046 of 67,571 (d) | 16.35% at `6_eco`, the same die (h) |
+| Starting utilization | 53% of the L | 52.7% at the floorplan (a) | 52.53%, 9,235.3 um2 of cells (e) | 52.53%, release 2.0's floorplan (h) |
+| Outline (locked goal) | at most 31,750 um2 | 31,447 um2, 217.3 x 144.7 um (a); `[frozen]` (b) | 31,447 um2, `[frozen]` (c) | 31,447 um2, `[frozen]` 3 of 3 (g) |
+| Static IR drop per rail | at most 2.5% | 1.70% (a, b) | 2.49% (c) | 1.87% at 3 mW a macro (g) |
+| Foreground flag latency | at most 11 cycles | 11 (a, b) | 11 (c) | 11 (g) |
+| Throughput, one point a cycle | 0 stall cycles | 0 (a, b) | 0 (c) | 0 (g); memory latency at the limits, no stall (i) |
+| Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.3%, **missed** (a); ECO-1 keeps the base's placement | 8.9% / 24.9% (c) | 8.9% / 24.9% (h) |
+| Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.1% (a) | 7.4% / 21.6% (c) | 7.4% / 21.6% (h) |
+| Stage slack less margin against sign-off | at most 38 ps over | placement -13.8, tree +35.5, global route +1.8 ps (a) | -9.7, +24.5, -0.1 ps (c) | -9.7, +24.5, -0.1 ps (h) |
+| IR drop at the inner corner | at most 2.5% | VDD 0.73%, VSS 0.75% (a) | VDD 0.96%, VSS 0.99% (c) | VDD 0.73%, VSS 0.74% (h) |
+| DRC, LVS | clean | DRC 0 on 66 of 330 windows, LVS pass (a, b) | DRC 0 on 66 of 330 windows, LVS pass (c) | DRC 0 on 66 of 330 windows, LVS pass (g) |
+| Routing | no marker | 0 (a, b) | 0 (c) | 0 (g) |
+| Metal-only ECO-1 | no cell added, removed, moved, resized; nets rerouted no more than changed | 0, 0, 0, 0; 94 of 94 changed nets (b) | built whole, ECO-1's function in its sources | release 2.0's die, ECO-1's function in its sources |
+| ECO-1's masks | nothing above M4 | M1 to M4, V1 to V3: 7 (b) | every mask new | release 2.0's masks, unchanged (tie by sha256) |
+| Cells | about 50,000 (ceiling 100,000) | 57,901 synthesized, N_COMP 2, the nearest; 1,180 spares apart (a) | 56,642 synthesized (c); 1,160 spares apart (f) | 56,642 synthesized, release 2.0's netlist (g) |
+| Coverage | 90% lines and branches | 99.8% / 99.5% (a, b) | 99.8% / 99.5% (c) | 99.8% / 99.5% (g) |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (a, b) | 30 of 30, 20 of 20 (c) | 30 of 30, 20 of 20 (g) |
 
 - (a) release 1.2's whole run, `make signoff` at `a5bb45b`, with its measurements and placement report (route R10, RTL `349e8e0`).
 - (b) release 1.4's whole run of ECO-1 on that base, `make signoff` at `9ab7219`.
@@ -67,7 +67,9 @@ letter after a figure names its run (below the table).
 - (d) `make vt-area` on release 1.2's `6_eco` database and `make sg1066-vt-area` on R4's, spares and taps apart.
 - (e) `make sg1066-area-table` on R4's synthesized netlist (`cf4a0314...`).
 - (f) placement report of release 2.0's whole build, `make signoff` at `5606702`.
-- TBD-2.1: release 2.1's `make signoff` on `etamine_bgs_sg1066_800`; its figures fill the column.
+- (g) the level's whole run on the development build, `make sg1066_800-signoff-whole` at `9a6fef6` on route sg1066-r4 rebuilt and tied to release 2.0 (`runs/sg1066-800.rst`).
+- (h) `make sg1066_800-measure` at `9a6fef6` against run (g): the grade's databases at 1.25 ns.
+- (i) `make sg1066_800-latency` and `make sg1066_800-latency-gates` (`runs/sg1066-800-latency.rst`).
 
 Wire capacitance is judged over the nets with the same driver and loads in
 the stage's database and the final one. Power on the workload: 73.33 mW (a),
@@ -77,7 +79,7 @@ the stage's database and the final one. Power on the workload: 73.33 mW (a),
 
 - 800 MHz parts' current silicon: the base's placement wire-capacitance p90, 26.3% against 25% (releases 1.2 to 2.0); the one row of `signoff/pending`; five attempts missed it, and the router's extraction widenings do not reach the placement forecast (release notes, "Open in detail").
 - 1066.7 MHz part: its sign-off rests on two runs of release 2.0; release 2.1's one `make signoff` is to replace them (TBD-2.1).
-- `etamine_bgs_sg1066_800`: no figures yet; release 2.1's runs fill its column (TBD-2.1).
+- `etamine_bgs_sg1066_800`: its figures come from the development runs (g, h, i); release 2.1's whole build is to repeat them in one `make signoff` (TBD-2.1).
 - 1066.7 MHz part's static IR: 2.49% against 2.5%, 0.01 point of room (c).
 - 1066.7 MHz part's placement wire-capacitance p90: 24.9%, 0.1 point of room; R3's layout missed at 25.6%.
 - Scan ports carry a func budget of half the period in every sign-off configuration; the specification budgets them in shift only.
