@@ -244,3 +244,12 @@ cell and tap area, macros and fill excluded.
      - 28
      - 0
      - 11,630
+   * - sg1066-800
+     - level etamine_bgs_sg1066_800: release 2.0's die (sg1066-r4, rebuilt and tied by sha256) at clk_core 1.25 ns; whole sign-off SIGNOFF PASS, 30 passed; every project measurement met (runs/sg1066-800.rst)
+     - GDS (no layout run; the grade's)
+     - +352
+     - 0
+     - +12
+     - 28
+     - 0
+     - 11,630
