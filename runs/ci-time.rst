@@ -128,3 +128,56 @@ Alone on an idle machine
      - 383
 
 - The layout group binds (740 s); early-place alone is 452 s, 61% of it.
+
+Release 2.1: early sign-off of every level
+------------------------------------------
+
+The requirements have CI run ``signoff run --early`` on every level. CI
+now runs it on four:
+
+- the base on its placed DEF (``early-place``, as before);
+- the speed grade (``early-sg1066``) and the 800 MHz level
+  (``early-sg1066_800``) on the grade's synthesized netlist, which
+  ``test-prepare`` now builds (``make sg1066-synth``); CI places the base
+  alone;
+- ECO-1 (``early-eco1``) on the base's synthesized netlist: ECO-1 is a
+  metal change of the routed base, and CI builds neither the routed base
+  nor the ECO's netlist (``make eco1-layout`` needs the base's final
+  database). The base's netlist holds every port and register that ECO-1's
+  constraints name (the same SDC files), so its constraints are judged;
+  what the ECO's two flops and 46 gates change is not.
+
+Also new in CI: ``md-check``, ``md-check-broken``, ``tools-check-broken``,
+``sg1066_800-latency``.
+
+- Clean clone of ``e23be83`` in ``/var/cache/etamine/ci21b``, ``env -u
+  HOME .ci/run``, 2026-12-23 06:25 to 06:41: passed, 953 s (15.9 min).
+  Beside it: release 2.1's whole build in its layout stages (4 threads);
+  not an idle machine.
+- The first try, a clean clone of ``9a6fef6`` beside a whole sign-off run
+  and release 2.1's layouts, failed after 3 s in ``early-sg1066``: the
+  grade's design description (``build/sg1066/design.json``) was not made;
+  ``early-sg1066`` now depends on ``sg1066-design`` (``91a2e5b``). That
+  step alone then passed in the same clone (156 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - steps (s)
+     - sum (s)
+   * - layout
+     - place 80, layout-check 6, spare-check 1, spare-check-broken 3, early-place 568, eq-place 125, xcheck 1, scan-sim 85
+     - 869
+   * - function
+     - function 473, early-sg1066 195
+     - 668
+   * - eco1
+     - eco1-function 499, early-eco1 198
+     - 697
+   * - checks
+     - test-model 15, unit 305, eco1-model 10, docs-check 6, docs-check-broken 1, md-check 1, md-check-broken 1, tools-check-broken 0, eco-wires-test 2, dropin-test 5, sg1066-latency 141, sg1066_800-latency 127, early-sg1066_800 176
+     - 790
+
+- The layout group still binds (869 s beside the build); each new early
+  run takes 176 to 198 s and sits in a group with room.
