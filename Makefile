@@ -45,8 +45,10 @@ help:
 	@echo "make sg1066-place the speed grade at 1066 MHz into $(BUILD)/sg1066 (also sg1066-synth, -route_trial, -route, -path-groups)"
 	@echo "make sg1066-signoff the grade's routed layout, equivalence, scan check and whole sign-off into $(BUILD)/sg1066"
 	@echo "make sg1066-dropin the grade's LEF abstract against the base's (both built), report in $(BUILD)/sg1066/dropin.txt"
-	@echo "make signoff      every level to GDS with its reports and views, then the whole sign-off run and the project's own checks;"
-	@echo "                  then ECO-1's and the speed grade's"
+	@echo "make signoff      every level to GDS with its reports and views, then the four whole sign-off runs (base, ECO-1,"
+	@echo "                  the speed grade, release 2.0's die at 800 MHz) and the project's own checks, logs in build/signoff-logs"
+	@echo "make sg1066_800-signoff release 2.0's die at 800 MHz: tie by sha256, views, equivalence, scan check, whole run"
+	@echo "make sg1066_800-tie the grade's netlist, DEF and GDS against release 2.0's sha256"
 	@echo "make vectors      regenerate tests/cases from the reference model"
 
 # reference model
