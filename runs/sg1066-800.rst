@@ -110,6 +110,25 @@ Verdict
 Slowest checks, seconds from the start: ir 3,221, mutants 3,071, power
 3,022, drc 2,960, gatesim 2,711, sdc 2,371, rtl 2,161.
 
+What follows the period
+-----------------------
+
+As sign-off read the func constraints at SS (``timing/func/SS/effective.sdc``
+of the whole run), each worked out from the constraints' own 1250 ps:
+
+======================================================  ==========  =========
+constraint                                              this level  sg1066
+======================================================  ==========  =========
+``create_clock clk_core -period``                       1.250 ns    0.9375 ns
+``scan_in[0..6]``, ``scan_out[0..7]`` -max, func        0.625 ns    0.46875 ns
+``set_max_delay -from rst_n``                           1.250 ns    0.9375 ns
+``set_max_delay`` clk_core to hclk, hclk to clk_core    1.250 ns    0.9375 ns
+``set_max_delay -from hresetn`` (hclk's)                5.000 ns    5.000 ns
+======================================================  ==========  =========
+
+sign-off's ``sdc`` (21 of 21), ``constrained`` (19 of 19), ``exceptions``
+(3 of 3) and ``crossings`` (7 of 7) passed on them.
+
 Worst paths
 -----------
 
