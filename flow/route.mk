@@ -135,9 +135,12 @@ gds: $(RESULTS_DIR)/6_final.gds
 # netlists, SPEF, both modes' SDC, and a Liberty view per corner, each corner
 # in a session of its own. The kit has one extraction rule set, so one SPEF
 # serves every corner. A grade that reads another's layout gives its own
-# VIEWS_DIR and VIEWS_LOG_DIR (flow/grades/sg1066_800.mk).
-VIEWS_DIR ?= $(RESULTS_DIR)/views
-VIEWS_LOG_DIR ?= $(RESULTS_DIR)
+# folders, GRADE_VIEWS_DIR and GRADE_VIEWS_LOG_DIR (flow/grades/sg1066_800.mk).
+# Set here, never taken from the environment: VIEWS_DIR is exported to the
+# view stages, and a make of another layout folder started from this one
+# (ECO-1's views) must not inherit this folder's views.
+VIEWS_DIR = $(or $(GRADE_VIEWS_DIR),$(RESULTS_DIR)/views)
+VIEWS_LOG_DIR = $(or $(GRADE_VIEWS_LOG_DIR),$(RESULTS_DIR))
 export VIEWS_DIR
 export READBACK_VIEWS = $(VIEWS_DIR)
 VIEW_CORNERS = slow typical fast

@@ -20,12 +20,12 @@ EQUIVALENCE_LAYOUT_DIR = $(GRADE_ROOT)/build/sg1066/layout
 
 # Views go to the level's folder, with their logs: the grade's layout folder
 # is only read.
-VIEWS_DIR = $(GRADE_ROOT)/build/sg1066_800/views
-VIEWS_LOG_DIR = $(GRADE_ROOT)/build/sg1066_800/views
+GRADE_VIEWS_DIR = $(GRADE_ROOT)/build/sg1066_800/views
+GRADE_VIEWS_LOG_DIR = $(GRADE_ROOT)/build/sg1066_800/views
 
 # Threshold flavours of the synthesized netlist, the placed database and the
 # database after the last repair (6_eco), into the level's measurement folder
-VT_AREA_DIR = $(GRADE_ROOT)/build/sg1066_800/measure
+GRADE_VT_AREA_DIR = $(GRADE_ROOT)/build/sg1066_800/measure
 VT_AREA_INPUTS = $(SYNTH_NETLIST_FILES) $(addprefix $(LAYOUT_DIR)/,3_place.odb 6_eco.odb)
 
 GRADE_SIGNOFF_CONFIG = signoff/etamine_bgs_sg1066_800.toml

@@ -89,10 +89,10 @@ path-groups:
 
 # Cell area and threshold flavours (flow/measure/vt_area.tcl) of the grade's
 # synthesized netlist and placed database: one row each in
-# VT_AREA_DIR/vt_area.tsv (RESULTS_DIR unless the grade gives another), made
-# afresh.
+# VT_AREA_DIR/vt_area.tsv (RESULTS_DIR unless the grade gives
+# GRADE_VT_AREA_DIR), made afresh.
 VT_AREA_INPUTS ?= $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/3_place.odb
-VT_AREA_DIR ?= $(RESULTS_DIR)
+VT_AREA_DIR = $(or $(GRADE_VT_AREA_DIR),$(RESULTS_DIR))
 vt-area:
 	@mkdir -p $(VT_AREA_DIR)
 	rm -f $(VT_AREA_DIR)/vt_area.tsv
