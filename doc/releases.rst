@@ -10,7 +10,30 @@ project's own scripts pass.
 Release 2.1
 -----------
 
-Recorded in runs/release-2.1.rst.
+- Release 2.0's die (route sg1066-r4), unchanged, signed off at
+  clk_core 1.25 ns as the level ``etamine_bgs_sg1066_800`` for the 800 MHz
+  parts' next full-mask tape-out; run record "Release 2.1" and, for the
+  level's development runs, "Level etamine_bgs_sg1066_800: release 2.0's
+  die at 800 MHz".
+- Tied to release 2.0 by sha256 (``make sg1066_800-tie``): synthesized
+  netlist, final DEF, routed netlist and GDS; the GDS stage writes no
+  date, so that a GDS has one sha256.
+- Whole build: clean checkout of ``9a6fef6``, empty ``build/``, ``make
+  signoff SIGNOFF_THREADS=7``: base ``SIGNOFF PASS`` 29, ECO-1 ``SIGNOFF
+  FAIL`` on ``rebuilt`` alone (its views were not written, a fault of
+  ``9a6fef6`` fixed in ``da7af4c``), speed grade ``SIGNOFF PASS`` 30, 800
+  MHz level ``SIGNOFF PASS`` 30. Final DEFs equal releases 1.2, 1.4 and
+  2.0's.
+- Release runs on that build from a checkout of ``c2a8962`` beside the
+  lock, ECO-1's after its views were built by the fixed rules: see the run
+  record.
+- Views of the 800 MHz level in ``views/sg1066_800/`` (SDC and Liberty at
+  1.25 ns); LEF and GDS are release 2.0's.
+- Integration notes: the 800 MHz parts' next tape-out takes release 2.0's
+  die; silicon on release 1.2's layers keeps release 1.4.
+- Also: CI runs early sign-off on every level; the tools' names back under
+  ``tools/`` with a check; the README cut to its summary, these notes and
+  "Running the flow" beside it; Markdown tables checked.
 
 Release 2.0
 -----------
