@@ -411,20 +411,20 @@ Findings on the plan to sign release 2.0's die off at 800 MHz as the level
      - The memory-latency cases at 800 MHz were written as the grade's: a DRAM latency fixed in ns takes the base's cycles at 1.25 ns, and the 4/3 scale puts the first R beat at 144 cycles (180 ns), past the ring's 108-cycle tolerance, so the ring stalls on a part that meets its 135 ns.
      - medium
      - The level runs the base's cases at 1.25 ns: set ``base`` (the bench's own DRAM latency, every case and reset run) and set ``limit`` (read 108, B 110 cycles after the last W beat, 129 after AW), no stall allowed; past the limits the workload must stall. The interface specification states 108 and 129 cycles, 135 ns and 161.25 ns, at 800 MHz.
-     - ``make sg1066_800-latency`` on RTL (in CI) and ``make sg1066_800-latency-gates`` on R4's routed netlist (``runs/sg1066-800-latency.rst``; release 2.1's whole build, ``runs/release-2.1.rst``).
-     - open
+     - ``make sg1066_800-latency`` on RTL (in CI): base 12 of 12 and limit 11 of 11 pass, stall 0, ``fg_latency_max`` 11; past the limits the workload stalls (106 and 162 cycles) (``runs/sg1066-800-latency.rst``). ``make sg1066_800-latency-gates`` on R4's routed netlist: base and limit workloads pass, stall 0, in the development run and in release 2.1's ``make signoff`` (``runs/release-2.1.rst``).
+     - shown
    * - DR-33
      - Nothing tied the level to the released die: it reads the grade's build folder, which ``make signoff`` rebuilds from the current checkout, so a later change to the grade's inputs would have it sign a layout that no mask set holds.
      - high
      - ``make sg1066_800-tie`` checks the synthesized netlist, final DEF, routed netlist and GDS against ``flow/grades/sg1066_800.sha256`` before and after every goal of the level; the GDS stage writes no date, so a GDS has one sha256; the level's grade file builds nothing (``GRADE_FROZEN``, make's ``-o``).
-     - ``make sg1066_800-tie`` on the development build (DEF ``02d6945a...``, netlists equal to release 2.0's build, GDS equal to it with the header dates zeroed) and in release 2.1's whole build; ``make sg1066_800-tie-broken``: the check fails on a DEF copy with one cell moved by one database unit, on that line alone (``runs/sg1066-800.rst``).
-     - open
+     - ``make sg1066_800-tie`` on the development build (DEF ``02d6945a...``, netlists equal to release 2.0's build, GDS equal to it with the header dates zeroed) and in release 2.1's ``make signoff``, before and after the level's whole run; ``make sg1066_800-tie-broken`` in both: the check fails on a DEF copy with one cell moved by one database unit, on that line alone (``runs/sg1066-800.rst``, ``runs/release-2.1.rst``).
+     - shown
    * - DR-34
      - The plan claimed that the level halves views, runs and ECO bases: the timing views belong to the operating point, so Liberty and SDC sets go from two to three and sign-off levels from three to four, and silicon on release 1.2's layers keeps release 1.4.
      - medium
      - The integration notes state the true gain (one GDS and LEF abstract, and one ECO base, for both parts' new silicon; the correlation target met; the setup margin at 1.25 ns) and the cost (a third view set, a fourth level, the power at 800 MHz against release 1.4's).
-     - integration notes, "Release 2.0's die for the 800 MHz parts", with the figures of ``runs/sg1066-800.rst``.
-     - open
+     - integration notes, "Release 2.0's die for the 800 MHz parts", with the figures of ``runs/sg1066-800.rst``, which release 2.1's whole build repeats (``runs/release-2.1.rst``).
+     - shown
 
 Review of release 2.0
 ---------------------
@@ -464,8 +464,8 @@ Findings on the repository and records of release 2.0
      - The grade's "signed off" rested on two runs: in release 2.0's ``make signoff`` its gate-level latency limit case stopped at the 600 s time-out and passed only on a rerun.
      - medium
      - Release 2.1's one ``make signoff`` is the run that each part's status rests on; the README names it per part.
-     - release 2.1's whole build (``runs/release-2.1.rst``).
-     - open
+     - release 2.1's ``make signoff`` (``runs/release-2.1.rst``): every step of the grade passed in it, the gate-level latency cases included (560 s and 534 s against the 1,800 s budget); the README's status names that run for each part.
+     - shown
    * - R6-5
      - ``runs/sg1066-utilization.rst`` said that the requirements ask for speed in SLVT before upsizing; that was the plan's choice.
      - low

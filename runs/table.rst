@@ -253,3 +253,12 @@ cell and tap area, macros and fill excluded.
      - 28
      - 0
      - 11,630
+   * - release-2.1
+     - release 2.1: make signoff (base, ECO-1, speed grade, 800 MHz level) from a clean checkout at 9a6fef6, then the four release runs at c2a8962 (runs/release-2.1.rst); every final DEF equal to release 2.0's build; ECO-1 failed rebuilt in the whole build (views not written), passed in its release run
+     - GDS
+     - +352 (800 MHz), +59 (sg1066)
+     - 0
+     - +12
+     - 28
+     - 0
+     - 11,630

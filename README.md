@@ -23,9 +23,9 @@ level gives `SIGNOFF PASS` and the project's own scripts pass.
 
 | Part | Level, release | Signed off | Run |
 |---|---|---|---|
-| 800 MHz on release 1.4 (current silicon) | `etamine_bgs` (release 1.2's base layers) with `etamine_bgs_eco1` (release 1.4, metal-only ECO-1) | **no**: `SIGNOFF PASS` at both levels, but the base's placement wire-capacitance p90 misses (26.3% against 25%) | release 1.4's whole run, `make signoff` at `9ab7219` (`SIGNOFF PASS` 28 and 29); 26.3% again in release 2.0's whole build, `make signoff` at `5606702` |
-| 800 MHz on release 2.0's die (next full-mask tape-out) | `etamine_bgs_sg1066_800`, release 2.1: release 2.0's die (sg1066-r4, tied by sha256) at clk_core 1.25 ns against the 800 MHz limits | **not yet**: `SIGNOFF PASS` (30 passed) and every project script on the development build, not in one `make signoff` | the development runs (g, h, i, below); release 2.1's `make signoff`: TBD-2.1 |
-| 1066.7 MHz on release 2.0 | `etamine_bgs_sg1066`, release 2.0 (clk_core 0.9375 ns, route sg1066-r4) | **yes** in release 2.0, resting on two runs, not on one | release 2.0's whole build, `make signoff` at `5606702` (`SIGNOFF PASS etamine_bgs_sg1066: 30 passed`; every project script of the level passed but the gate-level memory-latency limit case, stopped at the 600 s time-out), plus a rerun of that case on the same build at `0d680d5` with 1,800 s (passed); release 2.1's `make signoff`, one run, is to replace both: TBD-2.1 |
+| 800 MHz on release 1.4 (current silicon) | `etamine_bgs` (release 1.2's base layers) with `etamine_bgs_eco1` (release 1.4, metal-only ECO-1) | **no**: the base's placement wire-capacitance p90 misses (26.3% against 25%); in release 2.1's `make signoff` ECO-1 also failed `rebuilt` (its views were not written, fixed in `da7af4c`) | release 2.1's `make signoff` at `9a6fef6` (base `SIGNOFF PASS` 29, 26.3% again; ECO-1 `SIGNOFF FAIL` on `rebuilt` alone); release runs at `c2a8962`: base `SIGNOFF PASS` 30, ECO-1 `SIGNOFF PASS` 31 after its views were built by the fixed rules (k) |
+| 800 MHz on release 2.0's die (next full-mask tape-out) | `etamine_bgs_sg1066_800`, release 2.1: release 2.0's die (sg1066-r4, tied by sha256) at clk_core 1.25 ns against the 800 MHz limits | **yes**: every step of the level passed in one `make signoff` run | release 2.1's `make signoff` at `9a6fef6`: tie, views, equivalence, scan check, `SIGNOFF PASS etamine_bgs_sg1066_800: 30 passed`, measurements, gate-level latency cases (j); release run at `c2a8962`: `SIGNOFF PASS` 31 (k) |
+| 1066.7 MHz on release 2.0 | `etamine_bgs_sg1066`, release 2.0 (clk_core 0.9375 ns, route sg1066-r4) | **yes**: every step of the level passed in one `make signoff` run, the gate-level latency cases included (release 2.0's status rested on two runs) | release 2.1's `make signoff` at `9a6fef6`: `SIGNOFF PASS etamine_bgs_sg1066: 30 passed`, measurements, drop-in, equivalence, scan check, latency cases at 4/3 and at the limit (j); release run at `c2a8962`: `SIGNOFF PASS` 31 (k) |
 
 Releases, their runs and what each closed: [Release notes](doc/releases.rst).
 Which release the SoC takes for which part: [Integration notes](doc/integration.rst),
@@ -67,9 +67,11 @@ letter after a figure names its run (below the table).
 - (d) `make vt-area` on release 1.2's `6_eco` database and `make sg1066-vt-area` on R4's, spares and taps apart.
 - (e) `make sg1066-area-table` on R4's synthesized netlist (`cf4a0314...`).
 - (f) placement report of release 2.0's whole build, `make signoff` at `5606702`.
-- (g) the level's whole run on the development build, `make sg1066_800-signoff-whole` at `9a6fef6` on route sg1066-r4 rebuilt and tied to release 2.0 (`runs/sg1066-800.rst`).
-- (h) `make sg1066_800-measure` at `9a6fef6` against run (g): the grade's databases at 1.25 ns.
-- (i) `make sg1066_800-latency` and `make sg1066_800-latency-gates` (`runs/sg1066-800-latency.rst`).
+- (g) the level's whole run in release 2.1's `make signoff` at `9a6fef6` (`runs/release-2.1.rst`); the development run at the same commit gave the same figures (`runs/sg1066-800.rst`).
+- (h) `make sg1066_800-measure` in that `make signoff`, against run (g): the grade's databases at 1.25 ns.
+- (i) `make sg1066_800-latency` (RTL, in CI) and `make sg1066_800-latency-gates` in that `make signoff` (`runs/sg1066-800-latency.rst`, `runs/release-2.1.rst`).
+- (j) release 2.1's `make signoff`, clean checkout of `9a6fef6`, empty `build/` (`runs/release-2.1.rst`).
+- (k) release runs of release 2.1 on that build, from a checkout of `c2a8962` beside the lock (`runs/release-2.1.rst`).
 
 Wire capacitance is judged over the nets with the same driver and loads in
 the stage's database and the final one. Power on the workload: 73.33 mW (a),
@@ -77,9 +79,8 @@ the stage's database and the final one. Power on the workload: 73.33 mW (a),
 
 ## Open
 
-- 800 MHz parts' current silicon: the base's placement wire-capacitance p90, 26.3% against 25% (releases 1.2 to 2.0); the one row of `signoff/pending`; five attempts missed it, and the router's extraction widenings do not reach the placement forecast (release notes, "Open in detail").
-- 1066.7 MHz part: its sign-off rests on two runs of release 2.0; release 2.1's one `make signoff` is to replace them (TBD-2.1).
-- `etamine_bgs_sg1066_800`: its figures come from the development runs (g, h, i); release 2.1's whole build is to repeat them in one `make signoff` (TBD-2.1).
+- 800 MHz parts' current silicon: the base's placement wire-capacitance p90, 26.3% against 25% (releases 1.2 to 2.1); the one row of `signoff/pending`; five attempts missed it, and the router's extraction widenings do not reach the placement forecast (release notes, "Open in detail"). Their next full-mask tape-out takes release 2.0's die, which meets it (24.9%).
+- ECO-1 failed `rebuilt` in release 2.1's `make signoff` (views not written, a fault of `9a6fef6`); fixed in `da7af4c` and passed in its release run on the same build, not in the one `make signoff` run.
 - 1066.7 MHz part's static IR: 2.49% against 2.5%, 0.01 point of room (c).
 - 1066.7 MHz part's placement wire-capacitance p90: 24.9%, 0.1 point of room; R3's layout missed at 25.6%.
 - Scan ports carry a func budget of half the period in every sign-off configuration; the specification budgets them in shift only.
