@@ -139,22 +139,22 @@ ECO-1's failure
 Figures
 -------
 
-=========================  ==================  ==================  ==================  ==================
-figure                     800 MHz level       speed grade sg1066  ECO-1 (release 1.4) base (release 1.2)
-=========================  ==================  ==================  ==================  ==================
-clk_core                   1.25 ns             0.9375 ns           1.25 ns             1.25 ns
-setup slack, SS            +351.92 ps          +58.78 ps           +242.27 ps          +242.27 ps
-hold slack, FF             +12.25 ps           +12.25 ps           +12.49 ps           +12.49 ps
-static IR drop             1.87%               2.49%               1.70%               1.70%
-power (workload)           73.46 mW            96.82 mW            73.33 mW            73.33 mW
-cell area (sign-off)       11,531.7 um2        11,531.7 um2        11,422.1 um2        11,422.1 um2
-synthesized cells          56,642              56,642              57,949              57,901
-placement wirecap p90      24.9%               24.9%               base's              26.3% (missed)
-stage excess, worst        +24.5 ps            +24.5 ps            base's              +35.5 ps
-IR at the inner corner     0.73% / 0.74%       0.96% / 0.99%       base's              0.73% / 0.75%
-DRC violations             0 (66 windows)      0                   0                   0
-lines, branches            99.8%, 99.5%        99.8%, 99.5%        99.8%, 99.5%        99.8%, 99.5%
-=========================  ==================  ==================  ==================  ==================
+=========================  =====================  =====================  =====================  =====================
+figure                     800 MHz level          speed grade sg1066     ECO-1 (release 1.4)    base (release 1.2)
+=========================  =====================  =====================  =====================  =====================
+clk_core                   1.25 ns                0.9375 ns              1.25 ns                1.25 ns
+setup slack, SS            +351.92 ps             +58.78 ps              +242.27 ps             +242.27 ps
+hold slack, FF             +12.25 ps              +12.25 ps              +12.49 ps              +12.49 ps
+static IR drop             1.87%                  2.49%                  1.70%                  1.70%
+power (workload)           73.46 mW               96.82 mW               73.33 mW               73.33 mW
+cell area (sign-off)       11,531.7 um2           11,531.7 um2           11,422.1 um2           11,422.1 um2
+synthesized cells          56,642                 56,642                 57,949                 57,901
+placement wirecap p90      24.9%                  24.9%                  base's                 26.3% (missed)
+stage excess, worst        +24.5 ps               +24.5 ps               base's                 +35.5 ps
+IR at the inner corner     0.73% / 0.74%          0.96% / 0.99%          base's                 0.73% / 0.75%
+DRC violations             0 (66 windows)         0                      0                      0
+lines, branches            99.8%, 99.5%           99.8%, 99.5%           99.8%, 99.5%           99.8%, 99.5%
+=========================  =====================  =====================  =====================  =====================
 
 - Each figure of ``runs/signoff.csv`` equals release 2.0's for the base,
   ECO-1 and the grade, and the level's development run for the level.
