@@ -246,9 +246,10 @@ module tb_scoreboard #(
     end
   endfunction
 
-  // The rule of the specification's output attribution: a point's label was a
-  // root when it left; merge notices of its column and later ones lead to the
-  // surviving root, whose closed box is the point's box.
+  // The rule of the specification's output attribution, by stream position:
+  // the column-end counts give each point's column; merge notices of that
+  // column and later ones lead to the surviving root, whose closed box is the
+  // point's box.
   function automatic void attribute();
     int unsigned start [$];
     int unsigned column_of_point;
