@@ -1,17 +1,19 @@
-# ECO-1 (release 1.3): the frozen RTL, model and bench of release 1.2, with
-# eco/eco1.patch applied to copies in build/eco1. The frozen files are only
-# read, so make still rebuilds release 1.2 from them unchanged.
+# ECO-1 and ECO-2: the frozen RTL, model and bench of release 1.2, with
+# eco/eco1.patch and then eco/eco2.patch applied to copies in build/eco1. The
+# frozen files are only read, so make still rebuilds release 1.2 from them
+# unchanged.
 # Included by the top Makefile, or run alone: make -f eco/eco.mk eco1-function
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCH := eco/eco1.patch
+# ECO-2 is written against ECO-1's copies, so the order matters
+ECO1_PATCHES := eco/eco1.patch eco/eco2.patch
 ECO1_CONFIG := signoff/etamine_bgs_eco1.toml
 ECO1_THREADS ?= 4
 
-# the frozen files that the patch changes, from its '+++ b/' lines
-ECO1_TOUCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO1_PATCH))
-ECO1_INPUTS := $(ECO1_PATCH) eco/eco_design.py design.json $(ECO1_TOUCHED)
+# the frozen files that the patches change, from their '+++ b/' lines
+ECO1_TOUCHED := $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO1_PATCHES)))
+ECO1_INPUTS := $(ECO1_PATCHES) eco/eco_design.py design.json $(ECO1_TOUCHED)
 
 .PHONY: eco1-sources eco1-bench eco1-function eco1-model eco1-gates eco1-force
 
@@ -25,18 +27,23 @@ $(ECO1_DIR)/inputs.sha256: eco1-force
 	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Stage 2, patched copies: fresh copies of the changed frozen files, then the
-# patch with no fuzz; a hunk that does not apply exactly fails the target.
+# patches in order with no fuzz; a hunk that does not apply exactly fails the
+# target. A file that a patch creates has no frozen original to copy.
 $(ECO1_SRC)/.applied: $(ECO1_DIR)/inputs.sha256
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp --parents $(ECO1_TOUCHED) $(ECO1_SRC)/
-	patch -p1 -d $(ECO1_SRC) --fuzz=0 --forward --batch --no-backup-if-mismatch < $(ECO1_PATCH)
+	cp --parents $(wildcard $(ECO1_TOUCHED)) $(ECO1_SRC)/
+	for patch_file in $(ECO1_PATCHES); do \
+	  patch -p1 -d $(ECO1_SRC) --fuzz=0 --forward --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
 	touch $@
 
-# Stage 3, design description: design.json with the changed files pointing
-# at the copies, the others at the frozen originals.
+# Stage 3, design description: design.json (the patched copy, where a patch
+# adds a bench run) with the changed files pointing at the copies, the others
+# at the frozen originals.
+ECO1_DESIGN_SOURCE := $(if $(filter design.json,$(ECO1_TOUCHED)),$(ECO1_SRC)/design.json,design.json)
 $(ECO1_DIR)/design.json: $(ECO1_SRC)/.applied
-	python3 eco/eco_design.py design.json $(ECO1_PATCH) $(ECO1_SRC) > $@.tmp
+	python3 eco/eco_design.py $(ECO1_DESIGN_SOURCE) $(ECO1_SRC) $(ECO1_PATCHES) > $@.tmp
 	mv $@.tmp $@
 
 eco1-sources: $(ECO1_DIR)/design.json
