@@ -36,8 +36,14 @@ include $(dir $(ECO_MK))route.mk
 ECO_NAME = eco1
 ECO_BASE_DIR := $(RESULTS_DIR)
 ECO_DIR = $(LAYOUT_ROOT)/build/$(ECO_NAME)/layout
-ECO_DELTA_SOURCE = $(LAYOUT_ROOT)/eco/$(ECO_NAME)_delta.v
-ECO_NETMAP = $(LAYOUT_ROOT)/eco/$(ECO_NAME)_nets.txt
+# The change orders on the base's layers, applied in this order, each with
+# its delta module eco/NAME_delta.v and net map eco/NAME_nets.txt: ECO-1's
+# cells take the same spares as in release 1.4, ECO-2's the nearest free
+# ones to its own registers.
+ECO_CHANGES = eco1 eco2
+ECO_DELTA_SOURCES = $(foreach change,$(ECO_CHANGES),$(LAYOUT_ROOT)/eco/$(change)_delta.v)
+ECO_NETMAPS = $(foreach change,$(ECO_CHANGES),$(LAYOUT_ROOT)/eco/$(change)_nets.txt)
+ECO_DELTAS = $(foreach change,$(ECO_CHANGES),$(ECO_DIR)/delta_$(change).tsv)
 # Hold slack in ps that each endpoint the ECO feeds must keep at FF on
 # placement estimates, else it gets spare delay buffers; the base keeps
 # ECO_HOLD_MARGIN (5 ps) on its own extraction.
@@ -72,21 +78,23 @@ ECO_LIBS = $(foreach lib,$(SLOW_LIB_FILES),$(if $(findstring _RVT_SS_,$(lib)),$(
 ECO_SCRIPTS = $(STAGES_DIR)/eco_map.py $(LAYOUT_ROOT)/eco/delta_cells.py
 
 .DELETE_ON_ERROR:
+# the mapped deltas are read again by the netlist stage
+.PRECIOUS: $(ECO_DIR)/delta_%.v
 
-# delta onto spare types
+# each delta onto spare types
 # (synthesis by $(SYNTH_MAP) of tools/tools.mk)
-$(ECO_DIR)/delta.v: $(ECO_DELTA_SOURCE) $(STAGES_DIR)/eco_map.py $(firstword $(SYNTH_MAP)) $(LAYOUT_ROOT)/flow/layout.mk
+$(ECO_DIR)/delta_%.v: $(LAYOUT_ROOT)/eco/%_delta.v $(STAGES_DIR)/eco_map.py $(firstword $(SYNTH_MAP)) $(LAYOUT_ROOT)/flow/layout.mk
 	@mkdir -p $(ECO_DIR)
-	python3 $(STAGES_DIR)/eco_map.py --delta $< --top $(ECO_NAME)_delta $(addprefix --lib ,$(ECO_LIBS)) \
-	  --masters "$(ECO_MASTERS)" --map "$(SYNTH_MAP)" --out $@ --log $(ECO_DIR)/delta.log
-$(ECO_DIR)/delta.tsv: $(ECO_DIR)/delta.v $(LAYOUT_ROOT)/eco/delta_cells.py
+	python3 $(STAGES_DIR)/eco_map.py --delta $< --top $*_delta $(addprefix --lib ,$(ECO_LIBS)) \
+	  --masters "$(ECO_MASTERS)" --map "$(SYNTH_MAP)" --out $@ --log $(ECO_DIR)/delta_$*.log
+$(ECO_DIR)/delta_%.tsv: $(ECO_DIR)/delta_%.v $(LAYOUT_ROOT)/eco/delta_cells.py
 	python3 $(LAYOUT_ROOT)/eco/delta_cells.py --netlist $< --masters "$(ECO_MASTERS)" --out $@
 
 # apply on the base's final database
-$(ECO_DIR)/eco_apply.def: $(ECO_DIR)/delta.tsv $(ECO_NETMAP) $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/3_spares.odb \
+$(ECO_DIR)/eco_apply.def: $(ECO_DELTAS) $(ECO_NETMAPS) $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/3_spares.odb \
     $(STAGES_DIR)/eco_apply.tcl $(STAGES_DIR)/spares.tcl $(ROUTE_COMMON)
 	set -o pipefail; cd $(ECO_DIR) && ECO_DIR=$(ECO_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR) \
-	  ECO_SPARE_LIST=$(ECO_BASE_DIR)/3_spares.csv ECO_DELTA=$(ECO_DIR)/delta.tsv ECO_NETMAP=$(ECO_NETMAP) \
+	  ECO_SPARE_LIST=$(ECO_BASE_DIR)/3_spares.csv ECO_DELTA="$(ECO_DELTAS)" ECO_NETMAP="$(ECO_NETMAPS)" \
 	  $(PNR) $(STAGES_DIR)/eco_apply.tcl 2>&1 | tee $(ECO_DIR)/eco_apply.log
 eco1-apply: $(ECO_DIR)/eco_apply.def
 
@@ -129,9 +137,10 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def $(STAGES_DIR)/eco_final.tcl $(ROU
 # The base's synthesized netlist with the same delta: new registers named as
 # their spare flops. Equivalence chains through it (patched RTL = it = the
 # ECO's routed netlist), and sign-off takes it as files.synth.
-$(ECO_DIR)/eco_synth.v: $(ECO_DIR)/eco_apply.def $(SYNTH_NETLIST_FILES) $(STAGES_DIR)/eco_netlist.py
-	python3 $(STAGES_DIR)/eco_netlist.py --netlist $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME) --delta $(ECO_DIR)/delta.tsv \
-	  --netmap $(ECO_NETMAP) --flop DFFHQNx1_ASAP7_75t_R --used $(ECO_DIR)/eco_spares_used.txt --out $@
+$(ECO_DIR)/eco_synth.v: $(ECO_DIR)/eco_apply.def $(SYNTH_NETLIST_FILES) $(STAGES_DIR)/eco_netlist.py $(ECO_NETMAPS)
+	python3 $(STAGES_DIR)/eco_netlist.py --netlist $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME) \
+	  $(foreach change,$(ECO_CHANGES),--delta $(ECO_DIR)/delta_$(change).tsv --netmap $(LAYOUT_ROOT)/eco/$(change)_nets.txt) \
+	  --flop DFFHQNx1_ASAP7_75t_R --used $(ECO_DIR)/eco_spares_used.txt --out $@
 
 # GDS, as the base's
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(STAGES_DIR)/6_gds.py

@@ -1,14 +1,15 @@
-# Etamine-BGS change order ECO-1 (release 1.3) sign-off configuration: the
-# implementation's part. Limits are in the locked file. The patched sources
-# come from 'make eco1-sources'; the layout is the metal-only ECO of
-# 'make eco1-layout' on the base's final database (flow/eco.mk).
+# Etamine-BGS change orders ECO-1 and ECO-2 on release 1.2's layers (release
+# 1.5) sign-off configuration: the implementation's part. Limits are in the
+# locked file. The patched sources come from 'make eco1-sources'; the layout
+# is the metal-only ECO of 'make eco1-layout' on the base's final database
+# (flow/eco.mk), both change orders in one.
 include = "signoff/etamine_bgs_eco1.limits.toml"
 design = "build/eco1/design.json"
 # About 62,000 placed cells: the tools get twice their usual time.
 patience = 2
 
 [files]
-# The base's synthesized netlist with the ECO's delta (flow/stages/eco_netlist.py),
+# The base's synthesized netlist with the ECO's deltas (flow/stages/eco_netlist.py),
 # proven equal to the patched RTL by the equivalence checker (make eq-eco1-synth)
 synth = "build/eco1/layout/eco_synth.v"
 def = "build/eco1/layout/6_final.def"
@@ -19,7 +20,7 @@ gds = "build/eco1/layout/6_final.gds"
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-reason = "ECO-1 reconnects spare cells of the base layers and reroutes only the changed nets"
+reason = "ECO-1 and ECO-2 reconnect spare cells of the base layers and reroute only the changed nets"
 
 [[goal]]
 figure = "cells_added"
@@ -37,10 +38,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the changed nets of the apply stage (build/eco1/layout/eco_changed_nets.txt)
+# the changed nets of the apply stage (build/eco1/layout/eco_changed_nets.txt):
+# 113 with ECO-2 (release 1.4, ECO-1 alone: 94)
 [[goal]]
 figure = "nets_rerouted"
-max = 94
+max = 113
 
 # modes
 [[mode]]

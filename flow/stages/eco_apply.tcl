@@ -8,7 +8,9 @@
 # whose pins changed keeps its wires; the pins each net lost are listed for
 # the cut (eco_wires.py), which frees them below the upper masks.
 # Reads ECO_BASE_DIR (its 6_final.odb), ECO_SPARE_LIST, ECO_DELTA (cells of
-# delta_cells.py), ECO_NETMAP; writes into ECO_DIR: eco_apply.odb and .def,
+# delta_cells.py) and ECO_NETMAP, each a list with one entry per change
+# order, applied in order, each near its own registers; writes into ECO_DIR:
+# eco_apply.odb and .def,
 # eco_changed_nets.txt, eco_lost_pins.txt, eco_spares_used.txt,
 # eco_spares_unused.csv.
 source [file join [file dirname [info script]] 4_common.tcl]
@@ -22,25 +24,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # inputs
 set spares [read_spare_list [env_value ECO_SPARE_LIST]]
-set cell_master {}
-set cell_pins {}
-set file [open [env_value ECO_DELTA]]
-foreach line [split [string trim [read $file]] \n] {
-  lassign $line cell master pin net
-  dict set cell_master $cell $master
-  dict lappend cell_pins $cell [list $pin $net]
+set delta_files [env_value ECO_DELTA]
+set netmap_files [env_value ECO_NETMAP]
+if {[llength $delta_files] != [llength $netmap_files]} {
+  error "eco_apply: [llength $delta_files] deltas against [llength $netmap_files] net maps"
 }
-close $file
-set netmap {}
-set file [open [env_value ECO_NETMAP]]
-foreach line [split [read $file] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lappend netmap [list {*}$line]
-}
-close $file
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -88,48 +76,6 @@ proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-
-# base objects, resolved before any change
-set base_net {}
-set anchor_points {}
-foreach entry $netmap {
-  lassign $entry port kind object domain
-  switch -- $kind {
-    qn {
-      set inst [find_inst $object]
-      dict set base_net $port [pin_net $inst QN]
-      lappend anchor_points [centre $inst]
-    }
-    d {
-      set inst [find_inst $object]
-      dict set base_net $port [pin_net $inst D]
-      lappend anchor_points [centre $inst]
-    }
-    port {
-      dict set base_net $port [buffered_port_net $object]
-    }
-    setd {
-      lappend anchor_points [centre [find_inst $object]]
-    }
-    newqn - newd {
-      if {$domain eq ""} {
-        error "eco_apply: $port ($kind $object) names no domain"
-      }
-    }
-    default {
-      error "eco_apply: $port has kind '$kind', not qn, d, port, newqn, newd or setd"
-    }
-  }
-}
-set sum_x 0
-set sum_y 0
-foreach point $anchor_points {
-  set sum_x [expr {$sum_x + [lindex $point 0]}]
-  set sum_y [expr {$sum_y + [lindex $point 1]}]
-}
-set anchor [list [expr {$sum_x / [llength $anchor_points]}] [expr {$sum_y / [llength $anchor_points]}]]
-puts [format "eco_apply: anchor at %.2f %.2f um, centre of %d base registers" \
-  [expr {double([lindex $anchor 0]) / $dbu}] [expr {double([lindex $anchor 1]) / $dbu}] [llength $anchor_points]]
 
 # spare pools: free spares by master (combinational) and by domain (flops)
 set free {}
@@ -205,77 +151,146 @@ proc new_net {name} {
   return [odb::dbNet_create $block $net_name]
 }
 
-# new registers on spare flops of their domain
-set registers {}
-foreach entry $netmap {
-  lassign $entry port kind object domain
-  if {$kind in {newqn newd} && ![dict exists $registers $object]} {
-    set flop [take_spare "flop $domain" $anchor "register $object"]
-    cut_ties $flop
-    dict set registers $object $flop
-  }
-}
-foreach entry $netmap {
-  lassign $entry port kind object domain
-  if {$kind eq "newqn"} {
-    dict set base_net $port [pin_net [dict get $registers $object] QN]
-  }
-}
-
-# nets of the delta: inputs are base nets, outputs and inner nets are new
-set delta_net $base_net
-foreach entry $netmap {
-  lassign $entry port kind object domain
-  if {$kind in {newd setd}} {
-    dict set delta_net $port [new_net $port]
-  }
-}
+# Each change order in turn: its delta's cells and its net map. Inner nets
+# take the change order's name (its net map's file name up to '_').
 proc delta_db_net {name} {
   if {![dict exists $::delta_net $name]} {
-    dict set ::delta_net $name [new_net "eco1$name"]
+    dict set ::delta_net $name [new_net "$::group$name"]
   }
   return [dict get $::delta_net $name]
 }
-
-# cells on spares, in name order, each the nearest free one of its master
-foreach cell [lsort [dict keys $cell_master]] {
-  set master [dict get $cell_master $cell]
-  set inst [take_spare $master $anchor "cell $cell"]
-  cut_ties $inst
-  foreach pair [dict get $cell_pins $cell] {
-    lassign $pair pin name
-    set net [delta_db_net $name]
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "eco_apply: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin for $cell"
-    }
-    if {[$iterm getNet] ne "NULL"} {
-      mark_lost [$iterm getNet] $iterm
-      $iterm disconnect
-    }
-    $iterm connect $net
-    mark_changed $net
+set registers {}
+set all_netmap {}
+foreach delta_file $delta_files netmap_file $netmap_files {
+  set group [lindex [split [file tail $netmap_file] _] 0]
+  set cell_master {}
+  set cell_pins {}
+  set file [open $delta_file]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line cell master pin net
+    dict set cell_master $cell $master
+    dict lappend cell_pins $cell [list $pin $net]
   }
-}
+  close $file
+  set netmap {}
+  set file [open $netmap_file]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lappend netmap [list {*}$line]
+  }
+  close $file
+  lappend all_netmap {*}$netmap
 
-# registers: new ones take their D from the delta, widened ones move their D
-foreach entry $netmap {
-  lassign $entry port kind object domain
-  switch -- $kind {
-    newd {
-      set iterm [[dict get $registers $object] findITerm D]
-      $iterm connect [dict get $delta_net $port]
-      mark_changed [dict get $delta_net $port]
+  # base objects, resolved before any change
+  set base_net {}
+  set anchor_points {}
+  foreach entry $netmap {
+    lassign $entry port kind object domain
+    switch -- $kind {
+      qn {
+        set inst [find_inst $object]
+        dict set base_net $port [pin_net $inst QN]
+        lappend anchor_points [centre $inst]
+      }
+      d {
+        set inst [find_inst $object]
+        dict set base_net $port [pin_net $inst D]
+        lappend anchor_points [centre $inst]
+      }
+      port {
+        dict set base_net $port [buffered_port_net $object]
+      }
+      setd {
+        lappend anchor_points [centre [find_inst $object]]
+      }
+      newqn - newd {
+        if {$domain eq ""} {
+          error "eco_apply: $port ($kind $object) names no domain"
+        }
+      }
+      default {
+        error "eco_apply: $port has kind '$kind', not qn, d, port, newqn, newd or setd"
+      }
     }
-    setd {
-      set iterm [[find_inst $object] findITerm D]
-      mark_lost [$iterm getNet] $iterm
-      $iterm disconnect
-      $iterm connect [dict get $delta_net $port]
-      mark_changed [dict get $delta_net $port]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $anchor_points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set anchor [list [expr {$sum_x / [llength $anchor_points]}] [expr {$sum_y / [llength $anchor_points]}]]
+  puts [format "eco_apply: %s anchor at %.2f %.2f um, centre of %d base registers" $group \
+    [expr {double([lindex $anchor 0]) / $dbu}] [expr {double([lindex $anchor 1]) / $dbu}] [llength $anchor_points]]
+
+  # new registers on spare flops of their domain
+  foreach entry $netmap {
+    lassign $entry port kind object domain
+    if {$kind in {newqn newd} && ![dict exists $registers $object]} {
+      set flop [take_spare "flop $domain" $anchor "register $object"]
+      cut_ties $flop
+      dict set registers $object $flop
     }
-    qn - d - port - newqn {
-      mark_changed [dict get $delta_net $port]
+  }
+  foreach entry $netmap {
+    lassign $entry port kind object domain
+    if {$kind eq "newqn"} {
+      dict set base_net $port [pin_net [dict get $registers $object] QN]
+    }
+  }
+
+  # nets of the delta: inputs are base nets, outputs and inner nets are new
+  set delta_net $base_net
+  foreach entry $netmap {
+    lassign $entry port kind object domain
+    if {$kind in {newd setd}} {
+      dict set delta_net $port [new_net $port]
+    }
+  }
+
+  # cells on spares, in name order, each the nearest free one of its master
+  foreach cell [lsort [dict keys $cell_master]] {
+    set master [dict get $cell_master $cell]
+    set inst [take_spare $master $anchor "cell $group$cell"]
+    cut_ties $inst
+    foreach pair [dict get $cell_pins $cell] {
+      lassign $pair pin name
+      set net [delta_db_net $name]
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco_apply: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin for $cell"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        mark_lost [$iterm getNet] $iterm
+        $iterm disconnect
+      }
+      $iterm connect $net
+      mark_changed $net
+    }
+  }
+
+  # registers: new ones take their D from the delta, widened ones move their D
+  foreach entry $netmap {
+    lassign $entry port kind object domain
+    switch -- $kind {
+      newd {
+        set iterm [[dict get $registers $object] findITerm D]
+        $iterm connect [dict get $delta_net $port]
+        mark_changed [dict get $delta_net $port]
+      }
+      setd {
+        set iterm [[find_inst $object] findITerm D]
+        mark_lost [$iterm getNet] $iterm
+        $iterm disconnect
+        $iterm connect [dict get $delta_net $port]
+        mark_changed [dict get $delta_net $port]
+      }
+      qn - d - port - newqn {
+        mark_changed [dict get $delta_net $port]
+      }
     }
   }
 }
@@ -287,7 +302,7 @@ proc hold_slack {pin} {
   return [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] slack_min]
 }
 set endpoints {}
-foreach entry $netmap {
+foreach entry $all_netmap {
   lassign $entry port kind object domain
   if {$kind eq "newd"} {
     lappend endpoints "[[dict get $registers $object] getName]/D"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""The base's synthesized netlist with an ECO's delta applied, as the ECO
-applies it to the layout: the delta's cells added, each new register a flop
+"""The base's synthesized netlist with an ECO's deltas applied (one --delta
+and --netmap pair per change order, in order), as the ECO applies them to
+the layout: the delta's cells added, each new register a flop
 of the given master on its domain's clock, each widened register's D moved
 to the delta's output. Equivalence then chains: patched RTL = this netlist
 (same structure as the base's synthesis), this netlist = the ECO's routed
@@ -27,8 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--delta", required=True, help="cells of delta_cells.py")
-    parser.add_argument("--netmap", required=True)
+    parser.add_argument("--delta", action="append", required=True, help="cells of delta_cells.py")
+    parser.add_argument("--netmap", action="append", required=True)
     parser.add_argument("--flop", required=True, help="master of new registers, with pins QN, CLK, D")
     parser.add_argument("--used", help="the apply stage's spares used: a new register takes the name of its spare flop")
     parser.add_argument("--out", required=True)
@@ -61,16 +62,28 @@ def main():
             fail(f"no instance {name}")
         return instances[name]
 
+    if len(args.delta) != len(args.netmap):
+        fail(f"{len(args.delta)} deltas against {len(args.netmap)} net maps")
+    new_wires = []
+    new_flops = {}
+    moves = {}
+    added = []
+    cell_count = 0
+    for delta_file, netmap_file in zip(args.delta, args.netmap):
+        # inner nets and cells take the change order's name (net map's file name up to '_')
+        group = netmap_file.split("/")[-1].split("_")[0]
+        cell_count += apply_delta(delta_file, netmap_file, group, instance, new_wires, new_flops, moves, added)
+    finish(args, text, module, end, body, instance, new_wires, new_flops, moves, added, register_names, cell_count)
+
+
+def apply_delta(delta_file, netmap_file, group, instance, new_wires, new_flops, moves, added):
     netmap = []
-    for line in open(args.netmap):
+    for line in open(netmap_file):
         line = line.strip()
         if line and not line.startswith("#"):
             netmap.append(line.split())
 
     nets = {}
-    new_wires = []
-    new_flops = {}
-    moves = {}
     for entry in netmap:
         port, kind, target = entry[0], entry[1], entry[2]
         if kind == "qn":
@@ -95,19 +108,22 @@ def main():
             fail(f"{port}: unknown kind {kind}")
 
     cells = {}
-    for line in open(args.delta):
+    for line in open(delta_file):
         cell, master, pin, net = line.split()
         cells.setdefault(cell, [master, []])[1].append((pin, net))
-    added = []
     for cell, (master, pins) in sorted(cells.items()):
         connections = []
         for pin, net in pins:
             if net not in nets:
-                wire = "eco_n" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+                wire = f"{group}_n" + re.sub(r"[^A-Za-z0-9_]", "_", net)
                 nets[net] = wire
                 new_wires.append(wire)
             connections.append(f".{pin}({nets[net]})")
-        added.append(f"  {master} eco_{cell.strip('_')} ({', '.join(connections)});")
+        added.append(f"  {master} {group}_{cell.strip('_')} ({', '.join(connections)});")
+    return len(cells)
+
+
+def finish(args, text, module, end, body, instance, new_wires, new_flops, moves, added, register_names, cell_count):
     for name, flop in sorted(new_flops.items()):
         if "qn" not in flop or "d" not in flop:
             fail(f"new register {name} lacks its QN or D")
@@ -133,7 +149,7 @@ def main():
         + "\n".join(added) + "\n"
     text = text[:module.end()] + body + text[end:]
     open(args.out, "w").write(text)
-    print(f"eco_netlist: {len(cells)} cells and {len(new_flops)} registers added, {len(moves)} registers widened")
+    print(f"eco_netlist: {cell_count} cells and {len(new_flops)} registers added, {len(moves)} registers changed")
 
 
 if __name__ == "__main__":
