@@ -346,9 +346,9 @@ Findings on the plan for the speed grade sg1066 (clk_core 0.9375 ns,
      - Shown by
      - State
    * - SG-1
-     - The ring's memory-latency tolerance is fixed in cycles (first R beat within 108 cycles of the AR handshake, B within 129 of the AW handshake), so at 0.9375 ns a memory that met it at 1.25 ns (135 ns and 161.2 ns) misses: the limits are 101.2 ns and 120.9 ns, and the same DRAM takes 4/3 the cycles.
+     - The ring's memory-latency tolerance is fixed in cycles (first R beat within 108 cycles of the AR handshake, B within 125 of the AW handshake), so at 0.9375 ns a memory that met it at 1.25 ns (135 ns and 156.2 ns) misses: the limits are 101.2 ns and 117.1 ns, and the same DRAM takes 4/3 the cycles.
      - high
-     - The limits stay in cycles (ring and two-column read-ahead unchanged); the interface specification states them in ns for each grade ("Memory latency by grade"); the locked bench runs the grade at 4/3 the base's DRAM latencies (read 54, B 14 cycles) and at the stated limits (read 108, B 110 cycles after the last W beat, 129 after AW).
+     - The limits stay in cycles (ring and two-column read-ahead unchanged); the interface specification states them in ns for each grade ("Memory latency by grade"); the locked bench runs the grade at 4/3 the base's DRAM latencies (read 54, B 14 cycles) and at the stated limits (read 108, B 107 cycles after the last W beat, 125 after AW).
      - ``make sg1066-latency`` (``runs/sg1066-latency.rst``): on the RTL every run of both sets passes, ``stall_cycles`` 0, ``fg_latency_max`` 11; beyond the limits (read 120, B 120) the workload stalls (106 and 162 cycles), as it must. Routed netlist of route sg1066-r4, release 2.0's layout (``make sg1066-latency-gates``): the workload at 4/3 and at the limits passes, stall 0, ``fg_latency_max`` 11 (the limit run once stopped at a 600 s time-out, now 1,800 s).
      - shown
    * - SG-2
@@ -410,7 +410,7 @@ Findings on the plan to sign release 2.0's die off at 800 MHz as the level
    * - DR-32
      - The memory-latency cases at 800 MHz were written as the grade's: a DRAM latency fixed in ns takes the base's cycles at 1.25 ns, and the 4/3 scale puts the first R beat at 144 cycles (180 ns), past the ring's 108-cycle tolerance, so the ring stalls on a part that meets its 135 ns.
      - medium
-     - The level runs the base's cases at 1.25 ns: set ``base`` (the bench's own DRAM latency, every case and reset run) and set ``limit`` (read 108, B 110 cycles after the last W beat, 129 after AW), no stall allowed; past the limits the workload must stall. The interface specification states 108 and 129 cycles, 135 ns and 161.25 ns, at 800 MHz.
+     - The level runs the base's cases at 1.25 ns: set ``base`` (the bench's own DRAM latency, every case and reset run) and set ``limit`` (read 108, B 107 cycles after the last W beat, 125 after AW), no stall allowed; past the limits the workload must stall. The interface specification states 108 and 125 cycles, 135 ns and 156.25 ns, at 800 MHz.
      - ``make sg1066_800-latency`` on RTL (in CI): base 12 of 12 and limit 11 of 11 pass, stall 0, ``fg_latency_max`` 11; past the limits the workload stalls (106 and 162 cycles) (``runs/sg1066-800-latency.rst``). ``make sg1066_800-latency-gates`` on R4's routed netlist: base and limit workloads pass, stall 0, in the development run and in release 2.1's ``make signoff`` (``runs/release-2.1.rst``).
      - shown
    * - DR-33

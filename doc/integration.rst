@@ -82,9 +82,9 @@ Release 2.0 against release 1.4
    * - AR handshake to first R beat, 108 cycles
      - 135 ns
      - 101.2 ns
-   * - AW handshake to B, 129 cycles
-     - 161.2 ns
-     - 120.9 ns
+   * - AW handshake to B, 125 cycles
+     - 156.2 ns
+     - 117.1 ns
    * - Power, bench's workload, TT
      - 73.33 mW: ECO-1's whole run 73.3291, release 1.2's 73.3261
        (``runs/signoff.csv``, ``power_mw``)
@@ -195,9 +195,12 @@ whole run on the development build (``runs/sg1066-800.rst``, SIGNOFF PASS,
   to three, ECO bases stay two (release 1.2's layers for silicon already
   built, release 2.0's for new silicon).
 * Memory path at 800 MHz on this die: the base's tolerance, 108 cycles
-  (135 ns) to the first R beat and 129 cycles (161.25 ns) to B; the bench
-  at 1.25 ns with its own DRAM latency and at exactly those limits shows no
-  stall on RTL and on the routed netlist (``runs/sg1066-800-latency.rst``).
+  (135 ns) to the first R beat and 125 cycles (156.25 ns) to B. The bench
+  at 1.25 ns with its own DRAM latency and at read 108 and B 107 cycles
+  after the last W beat shows no stall on RTL (run record "Document
+  corrections"); on the routed netlist its workload ran at read 108 and
+  B 110 with no stall (run record "Level etamine_bgs_sg1066_800: DRAM
+  latency").
 
 Clocks
 ------
@@ -255,25 +258,27 @@ grade"; full-rate R and W acceptance, one beat a cycle.
      - 135 ns
      - 101.2 ns
    * - AW handshake to B
-     - 129
-     - 161.2 ns
-     - 120.9 ns
+     - 125
+     - 156.2 ns
+     - 117.1 ns
    * - last W beat to B
-     - 110
-     - 137.5 ns
-     - 103.1 ns
+     - 107
+     - 133.7 ns
+     - 100.3 ns
 
 * The SoC's memory path meets the 800 MHz column for its release 1.4
   parts and the 1066.7 MHz column for its release 2.0 parts: first R beat
-  within 108 cycles of AR (101.2 ns) and B within 129 cycles of AW
-  (120.9 ns).
-* A path of 101.2 to 135 ns (R) or 120.9 to 161.2 ns (AW to B) meets
+  within 108 cycles of AR (101.2 ns) and B within 125 cycles of AW
+  (117.1 ns).
+* A path of 101.2 to 135 ns (R) or 117.1 to 156.2 ns (AW to B) meets
   800 MHz and stalls the input at 1066.7 MHz.
 * Past these limits the point input stalls and the results stay exact: the
   bench's ``dram_slow`` run passes at 534 cycles of read latency and B 267
   cycles after the last W beat (500.6 ns and 250.3 ns at 1066.7 MHz).
-* Checked by ``make sg1066-latency`` on the grade's sources (run record
-  "Speed grade sg1066: DRAM latency").
+* Checked by ``make sg1066-latency`` on the grade's sources: every bench
+  run passes at read 108 and B 107 together, with no input stall in the
+  workload run (run record "Document corrections"). The limits themselves
+  come from the interface specification's "Full rate".
 
 Test
 ----

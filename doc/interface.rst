@@ -21,7 +21,7 @@ Parameters
      - Range
      - Meaning
    * - ``N_COMP``
-     - 3
+     - 2
      - 2 to 4
      - mixture components per record
 
@@ -61,7 +61,11 @@ Reset protocol
   hclk shadows keep their values. After ``rst_n`` rises, the hclk side copies
   every shadow to the core again (an automatic commit), so an enabled block
   restarts enabled at column 0. Software should set ``CTRL.start_empty``
-  first if the DRAM table may hold half-written columns.
+  first if the DRAM table may hold half-written columns. A commit still
+  pending then is carried out after the reset with the automatic commit;
+  ``CTRL.commit`` reads 1 until both are done, and ``commit_done`` (ECO-1)
+  sets once. A geometry word in flight at ``rst_n`` is written after the
+  reset; one in flight at ``hresetn`` may or may not be written.
 * ``hresetn`` alone: every hclk register returns to its reset value, so the
   shadows read disabled. The core sees the host reset through a synchroniser
   and acts as if a commit with ``enable = 0`` had arrived at once: any
@@ -77,10 +81,11 @@ Reset protocol
   ``CTRL``, ``GEOM_DATA_HI``) completes at once with an ERROR response and has
   no effect. Every ``CTRL`` write is refused then, not only one with
   ``commit`` set, because the response is decided in the address phase and
-  the write data comes later. Other shadow registers stay readable and
-  writable, ``BG_BASE_*`` and ``COLUMNS`` included. ``STATUS`` then reads
-  core_enabled 0 and core_idle 1, and the counters and ``COLUMN`` read 0 once
-  the reset has ended, until the first snapshot. The core holds its reset
+  the write data comes later. Other shadow registers stay readable, and
+  writable unless a commit is pending, ``BG_BASE_*`` and ``COLUMNS``
+  included. ``STATUS`` then reads core_enabled 0 and core_idle 1, and the
+  counters and ``COLUMN`` read 0 once the reset has ended, until the first
+  snapshot. The core holds its reset
   indication for 16 clk_core cycles after its synchronised reset ends.
 * No port accepts a transfer while the logic behind it is in reset:
   ``s_axis_pt_tready`` and ``m_axi_rready``/``bready`` are low during a core
@@ -251,9 +256,9 @@ Point in (``s_axis_pt_tdata``)
      - unsigned, 1/65536 of a turn; equal for every point of a column
 
 The source keeps the beam rule: the first point of a new beam comes at least
-two cycles after the first point of the previous beam. A beam's returns are
-consecutive. Every beam should arrive in every column; a missing beam keeps
-its record unchanged.
+two cycles after the first point of the previous beam (counted between their
+input handshakes). A beam's returns are consecutive. Every beam should arrive
+in every column; a missing beam keeps its record unchanged.
 
 Background record (128 bits, one per beam and column)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,10 +395,10 @@ Register map
 ------------
 
 AHB-Lite, 32-bit words, ``haddr[7:0]`` decoded, other bits ignored. Only word
-accesses (``hsize`` = 2) are defined; others complete OKAY and are ignored.
-Unmapped addresses read zero and ignore writes. Each access completes in its
-data phase with no wait state, except an ERROR, which takes the usual two
-cycles. A read returns the value after every earlier write, also the write
+accesses (``hsize`` = 2) are defined; others complete OKAY, have no effect
+and read 0. Unmapped addresses read zero and ignore writes. Bits not listed
+read 0 and ignore writes. Each access completes in its data phase with no
+wait state, except an ERROR, which takes the usual two cycles. A read returns the value after every earlier write, also the write
 whose data phase ends at the read's address phase. Shadows are hclk
 registers; the core uses its own copies, loaded by a commit. ``STATUS``
 bit 3 (mailbox_busy) and bit 4 are kept in hclk: mailbox_busy is 1 from a
@@ -417,7 +422,7 @@ fallen.
      - STATUS
      - [0] core_enabled, [1] core_idle, [2] core_reset, [3] mailbox_busy, [4] commit_pending
      - 0
-     - read only; bits 0, 1 and 3 from the core, sampled continuously
+     - read only; bits 0 to 2 from the core, bits 0 and 1 by the status snapshot (core_idle in ECO-2: also the last closing done while disabled; configuration crossing). commit_pending reads as ``CTRL.commit``
    * - 0x08
      - IRQ_STATUS
      - [0] axi_error, [1] order_error, [2] slot_exhausted, [3] commit_done
@@ -492,12 +497,12 @@ fallen.
      - GEOM_DATA_LO
      - [31:0]
      - 0
-     - geometry word bits 31:0
+     - read/write; geometry word bits 31:0
    * - 0x48
      - GEOM_DATA_HI
      - [31:0]
      - 0
-     - geometry word bits 63:32; the write sends the word to the geometry RAM. Locked as BG_BASE_LO, and ERROR while mailbox_busy
+     - read/write; geometry word bits 63:32; the write sends the word to the geometry RAM. Locked as BG_BASE_LO, and ERROR while mailbox_busy
    * - 0x50
      - POINTS
      - [31:0]
@@ -507,12 +512,12 @@ fallen.
      - FG_POINTS
      - [31:0]
      - 0
-     - foreground points emitted
+     - foreground points emitted, counted at the output handshake
    * - 0x58
      - UNCLUSTERED
      - [31:0]
      - 0
-     - points emitted unclustered
+     - points emitted unclustered, counted when the point is labeled
    * - 0x5C
      - ORDER_ERRORS
      - [31:0]
@@ -527,7 +532,7 @@ fallen.
      - COLUMN
      - [11:0]
      - 0
-     - column index now firing
+     - column index now firing; between columns and while disabled, the next one; 0 after ``rst_n`` and at enable
 
 Counters count in clk_core and saturate at all ones; they clear on ``rst_n``
 and on every commit that sets enable from 0 to 1. Their hclk copies are
@@ -556,6 +561,17 @@ Configuration crossing
   word in flight. A commit applied while the core runs keeps ``bg_base``,
   ``COLUMNS`` and ``start_empty`` as they are, because the columns in flight
   must be written back where they were read.
+* ECO-2 (releases 1.5 and 2.2): while the core is disabled, a commit, an
+  enabling one included, also waits until the clusterer has finished the
+  closing of the last column advance, that is until every merge notice, the
+  column-end record and every closed box of that advance is in the box
+  FIFO; ``CTRL.commit`` reads 1 until then. The FIFO keeps the records
+  across the start, so they leave the box stream before any record of the
+  next run. While the core runs nothing changes: a commit lands at the
+  column boundary and the closing runs on beside the next column. Releases
+  1.2 to 1.4, 2.0 and 2.1 lack this wait: an enabling commit can be applied
+  while that closing still waits for room in the box FIFO, and the records
+  not yet in it are lost.
 * After ``rst_n`` the hclk side requests the automatic commit when it sees
   the core reset end; ``commit`` reads 1 and the shadows are held until it
   is done. It is left out when no shadow has been written since the last
@@ -577,7 +593,14 @@ Configuration crossing
   request, the core takes the snapshot into a register that it holds until
   the next request, and hclk copies it when the acknowledge arrives. The
   hclk copies change only then, or at a reset.
-  core_idle in the snapshot is ingest idle and memory master idle.
+  core_idle in the snapshot is ingest idle and memory master idle and, in
+  ECO-2 while the core is disabled, the closing of the last advance done.
+  So in ECO-2, after a disabling commit or a host reset that stops the core,
+  core_idle reads 1, and the lock of ``BG_BASE_*``, ``COLUMNS`` and
+  ``GEOM_DATA_HI`` that follows it opens, only once the last advance's
+  records are in the box FIFO; with the box stream held, core_idle stays 0
+  (and an enabling commit stays pending) until the box sink has taken
+  enough records.
 * No other signal crosses between the clocks.
 
 Operation
@@ -588,7 +611,8 @@ Enable and start-up
 
 * A commit with enable = 1 while the core is disabled starts it at column 0
   with every cluster slot free, the label line cleared and the dither
-  generator at its seed.
+  generator at its seed. In ECO-2 it waits until the previous run's last
+  closing is in the box FIFO (configuration crossing).
 * With start_empty = 1 the first rotation (columns 0 to COLUMNS-1) starts from
   empty records and reads no DRAM; every fired column is written back. From
   the second rotation on, every column is read.
@@ -670,9 +694,15 @@ Ring
   that carried it, counts once per such beat in AXI_ERRORS and sets
   ``axi_error``. A BRESP other
   than OKAY counts and sets ``axi_error``; the data is not sent again.
+* A disabling commit takes effect only once the column's points have left
+  the input stage (ingest idle). Before that, the advance at which it lands
+  starts the fill of the column three ahead: up to four read bursts, their AR
+  handshakes 5 to 11 cycles after the ``tlast`` handshake, whose R beats are
+  received and dropped once the commit has taken effect.
 * After a disabling commit no new burst starts; write-backs finish, R beats
-  still due are received and dropped, and the master then reports idle. A
-  commit that enables the core waits until it is idle.
+  still due are received and dropped (an RRESP error on a dropped beat still
+  counts and sets ``axi_error``), and the master then reports idle. A commit
+  that enables the core waits until it is idle.
 
 Full rate
 ~~~~~~~~~
@@ -685,44 +715,57 @@ two cycles) holds at every grade, so a faster clk_core takes a faster stream.
 * Per column the master reads 8 bursts of 16 beats (128 records of 16 bytes)
   and writes 8, with at most 4 outstanding in each direction (``OUTSTANDING``
   of ``axi_read.sv`` and ``axi_write.sv``).
-* A read burst holds its place from its AR to its last R beat, a write burst
-  from its AW to its B. In a steady stream each burst may therefore hold its
-  place for 4 x 256 / 8 = 128 cycles on average.
-* Read: of those 128 cycles the 16 R beats and the engine's own cycles
-  between a place coming free and the next AR take about 20, which leaves
-  the first R beat at most 108 cycles after the AR handshake (table below).
-* Write: the B at most 129 cycles after the AW handshake, 110 after the last
-  W beat (table below).
+* A read burst holds its place from its AR handshake to its last R beat, a
+  write burst from its AW handshake to its B; a freed place reaches the next
+  AR or AW handshake at most 3 cycles later. In a steady stream each burst
+  may hold its place, those 3 cycles included, for 4 x 256 / 8 = 128 cycles
+  on average.
+* Read: the 15 cycles from the first R beat to the last and those 3 cycles
+  leave the first R beat at most 110 cycles after the AR handshake; the
+  limit, 108, keeps 2 cycles in hand.
+* Write: the B at most 125 cycles after the AW handshake. With W one beat a
+  cycle that is 107 cycles after the last W beat; with W one beat every two
+  cycles, 92 (125 after the AW handshake on average).
 * Read-ahead: the fill runs up to two columns ahead of the firing one (slots
   c+1 and c+2 while c fires). It absorbs a slow burst now and then, and sets
-  how many columns a small steady deficit takes to reach an input stall; it
-  does not raise the steady limits below.
+  how many columns a small steady deficit takes to reach an input stall
+  (W one beat a cycle, B 126 to 129 cycles after the AW handshake: first
+  stall at column 188 to 44); it does not raise the steady limits.
+* Past a limit the input stalls and the results stay exact. A point already
+  in the input buffer then waits there, so its flag leaves later than 11
+  cycles after its input handshake (17 cycles with B 128 cycles after the AW
+  handshake and R at 108).
 
 .. list-table::
    :header-rows: 1
 
    * - Channel rate
-     - Full rate up to
-     - Input stalls from
+     - Limit
+     - No input stall at
+     - First input stall
    * - R, one beat a cycle
      - first R beat 108 cycles after the AR handshake
-     - 110
+     - 110 (600 columns)
+     - 111: column 16
    * - R, one beat every two cycles
      - first R beat 94 cycles after the AR handshake
-     - 96
+     - 95
+     - 96: column 11
    * - W, one beat a cycle
-     - B 110 cycles after the last W beat (129 after the AW handshake)
-     - 112
+     - B 107 cycles after the last W beat (125 after the AW handshake)
+     - 107, with R at 40 or 108 (1,000 columns)
+     - 108 (126 after AW): column 188
    * - W, one beat every two cycles
-     - B 92 cycles after the last W beat (130 after the AW handshake)
-     - 94
+     - B 92 cycles after the last W beat (125 after the AW handshake on average)
+     - 92 (600 columns)
+     - 93: column 82
 
-So a read burst needs its last beat within about 124 cycles of its AR, and a
-write burst its B within about 129 cycles of its AW. The figures come from the
-data-movement unit test (``+sweep``): 48 columns of 128 beams with two returns
-each, COLUMNS = 8, one channel slowed at a time, the others at full rate,
-latency in steps of 2 cycles. The bench's workload DRAM model meets them with
-40 cycles of read latency and full-rate W acceptance.
+So a read burst needs its last beat within about 125 cycles of its AR, and a
+write burst its B within about 125 cycles of its AW. The figures hold in a
+steady stream. They come from bench runs of 600 to 1,000 columns at
+COLUMNS = 8, two returns per beam, one point per cycle, both sinks ready, one
+channel slowed and the others at full rate. The bench's workload DRAM model
+meets the limits with 40 cycles of read latency and full-rate W acceptance.
 
 Memory latency by grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,14 +789,14 @@ cycles times the clk_core period. Figures are upper bounds, rounded down.
      - 94
      - 117.5 ns
      - 88.1 ns
-   * - B after the AW handshake, W one beat a cycle
-     - 129
-     - 161.2 ns
-     - 120.9 ns
+   * - B after the AW handshake
+     - 125
+     - 156.2 ns
+     - 117.1 ns
    * - B after the last W beat, W one beat a cycle
-     - 110
-     - 137.5 ns
-     - 103.1 ns
+     - 107
+     - 133.7 ns
+     - 100.3 ns
    * - B after the last W beat, W one beat every two cycles
      - 92
      - 115 ns
@@ -762,13 +805,15 @@ cycles times the clk_core period. Figures are upper bounds, rounded down.
 * At 1066.7 MHz the bench's workload DRAM model (40 cycles of read latency,
   B 10 cycles after the last W beat at 800 MHz: 50 ns and 12.5 ns) takes 54
   and 14 cycles.
-* Shown at 1066.7 MHz (0.9375 ns) on the speed grade's sources, run
-  ``sg1066-latency`` ("Speed grade sg1066: DRAM latency"): every bench run
-  passes at 54 and 14 cycles and at 108 and 110 cycles together, with no
-  input stall in the workload run.
+* The bench's memory-latency cases run at read 108 and B 107 cycles together
+  at 0.9375 ns (run ``sg1066-latency``, with 54 and 14 cycles too) and at
+  1.25 ns (run ``sg1066_800-latency``, with the bench's own latencies too):
+  every bench run passes, with no input stall in the workload run (run
+  record "Document corrections"). The workload's 24 columns check the block
+  at the limits; they are too few to show a deficit of a few cycles a burst.
 * At 800 MHz (clk_core 1.25 ns, release 2.0's die as level
-  ``etamine_bgs_sg1066_800``) the tolerance is 108 and 129 cycles, 135 ns and
-  161.25 ns, and a DRAM fixed in ns takes the base's cycles, so the 4/3 case
+  ``etamine_bgs_sg1066_800``) the tolerance is 108 and 125 cycles, 135 ns and
+  156.25 ns, and a DRAM fixed in ns takes the base's cycles, so the 4/3 case
   does not apply.
 
 Mixture model
@@ -901,8 +946,9 @@ Labels
   cycle, and a merge notice for A is sent before the column-end record of
   the column. The notice names A, A's root when the notice is sent, and the
   column. Notices of one column may leave in any order, and may name a root
-  that absorbed the merge's survivor later in the same column; the
-  attribution rule below holds either way.
+  that absorbed the merge's survivor later in the same column or in the
+  next (notices of column c can wait for room in the box FIFO while points
+  of column c+1 merge); the attribution rule below holds either way.
 * The point's slot data (box extents, count, first column) is added to the
   slot of its label. The root's last column becomes the current column.
 * Each label is assigned in the cycle after its column predecessor's.
@@ -915,7 +961,8 @@ Closing and freeing
   is not c (compared as column indices, so modulo COLUMNS) closes: one
   closed-box record is sent with the union of the box data of the root and
   every slot absorbed into it, the total count and the earliest first column
-  (the one furthest back from c, counted modulo COLUMNS).
+  (the one furthest back from c, counted modulo COLUMNS; free for a cluster
+  open longer than COLUMNS columns).
 * Closed boxes of column c follow its column-end record and come before the
   column-end record of c+1. Their order among themselves, and against merge
   notices of column c+1, is free. Merge notices of column c+1 are sent after
@@ -926,15 +973,21 @@ Closing and freeing
 * If the closing of column c has not finished when column c+1 ends, the input
   stalls at that advance until it has.
 * At disable, the boxes closed at the column advance where the commit lands
-  are sent, and the clusters still open are dropped without a box.
+  are sent, and the clusters still open are dropped without a box. ECO-2: the
+  next run starts only once that closing is in the box FIFO (configuration
+  crossing).
 
 Output attribution
 ~~~~~~~~~~~~~~~~~~
 
-A receiver ties every labeled point to exactly one box: the point's label was
-a root when the point left; follow merge notices sent after it to the
-surviving root; that root's closed box is the point's box. Labels are reused
-only after their box has been sent and a further column end has passed.
+A receiver ties every labeled point to exactly one box by stream position
+(a point of a cluster dropped at disable has none). The column-end records'
+counts give each point's column c. From the column-end record of c - 1 on
+(from the run's first record for its first column), follow each merge notice
+that names the point's root as absorbed to its surviving root. The first
+closed box of that root is the point's box. A label is reused only from the
+second column after its root closed, so its old box comes before the
+column-end record from which a point that reuses it is followed.
 
 Foreground path
 ---------------

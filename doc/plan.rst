@@ -433,7 +433,7 @@ signs that die off, unchanged, against the 800 MHz limits.
   grade's figures; both wire-capacitance correlations read the same
   databases and extraction and must repeat them exactly.
 * Memory latency: the ring's tolerance stays 108 cycles to the first R
-  beat and 129 cycles to B, 135 ns and 161.25 ns at 1.25 ns. The level
+  beat and 125 cycles from AW to B, 135 ns and 156.25 ns at 1.25 ns. The level
   runs the base's cases at that period: the bench's own DRAM latency and
   exactly the limits (``make sg1066_800-latency``, on RTL, and
   ``make sg1066_800-latency-gates``, on the grade's routed netlist). The

@@ -262,3 +262,12 @@ cell and tap area, macros and fill excluded.
      - 28
      - 0
      - 11,630
+   * - doc-corrections
+     - the interface specification's write-channel tolerance (B 125 cycles after AW), output attribution by stream position and gaps closed; the memory-latency cases at the limits take B 107, on RTL at 0.9375 and 1.25 ns (runs/doc-corrections.rst)
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -17,7 +17,7 @@ test that gives the interface specification's figures):
 - x4_3: every case with both latencies times 4/3, rounded up (DRAM latency
   is fixed in ns: 800 MHz to 1066.7 MHz).
 - limit: every full-rate case at the specification's limits, read 108 and
-  B 110 (129 after AW), both at once; dram_slow is left out, its own 400 and
+  B 107 (125 after AW), both at once; dram_slow is left out, its own 400 and
   200 being far past them by design.
 - beyond_r, beyond_b: the workload with one latency past the limit, which
   must show a stall (the check seen to fail).
@@ -31,7 +31,7 @@ CASES = ["workload", "startup", "backpressure", "dram_slow", "dram_error", "comm
 # the bench's runs; the two reset runs replay the workload's vectors
 RUNS = CASES + ["reset_core", "reset_host"]
 READ_LIMIT = 108
-B_LIMIT = 110
+B_LIMIT = 107
 READ_BEYOND = 120
 B_BEYOND = 120
 

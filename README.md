@@ -48,7 +48,7 @@ letter after a figure names its run (below the table).
 | Outline (locked goal) | at most 31,750 um2 | 31,447 um2, 217.3 x 144.7 um (a); `[frozen]` (b) | 31,447 um2, `[frozen]` (c) | 31,447 um2, `[frozen]` 3 of 3 (g) |
 | Static IR drop per rail | at most 2.5% | 1.70% (a, b) | 2.49% (c) | 1.87% at 3 mW a macro (g) |
 | Foreground flag latency | at most 11 cycles | 11 (a, b) | 11 (c) | 11 (g) |
-| Throughput, one point a cycle | 0 stall cycles | 0 (a, b) | 0 (c) | 0 (g); memory latency at the limits, no stall (i) |
+| Throughput, one point a cycle | 0 stall cycles | 0 in the bench's 24-column workload (a, b) | 0 in the same workload (c) | 0 in the same workload (g); also 0 with the first R beat 108 cycles after AR and B 110 cycles after the last W beat, RTL and routed netlist (i) |
 | Wire capacitance against OpenRCX, placement | 10% median, 25% p90 | 9.1% / 26.3%, **missed** (a); ECO-1 keeps the base's placement | 8.9% / 24.9% (c) | 8.9% / 24.9% (h) |
 | Wire capacitance against OpenRCX, global route | 10% median, 25% p90 | 7.9% / 22.1% (a) | 7.4% / 21.6% (c) | 7.4% / 21.6% (h) |
 | Stage slack less margin against sign-off | at most 38 ps over | placement -13.8, tree +35.5, global route +1.8 ps (a) | -9.7, +24.5, -0.1 ps (c) | -9.7, +24.5, -0.1 ps (h) |
