@@ -46,9 +46,9 @@ help:
 	@echo "make sg1066-signoff the grade's routed layout, equivalence, scan check and whole sign-off into $(BUILD)/sg1066"
 	@echo "make sg1066-dropin the grade's LEF abstract against the base's (both built), report in $(BUILD)/sg1066/dropin.txt"
 	@echo "make signoff      every level to GDS with its reports and views, then the four whole sign-off runs (base, ECO-1,"
-	@echo "                  the speed grade, release 2.0's die at 800 MHz) and the project's own checks, logs in build/signoff-logs"
-	@echo "make sg1066_800-signoff release 2.0's die at 800 MHz: tie by sha256, views, equivalence, scan check, whole run"
-	@echo "make sg1066_800-tie the grade's netlist, DEF and GDS against release 2.0's sha256"
+	@echo "                  the speed grade, release 2.2's die at 800 MHz) and the project's own checks, logs in build/signoff-logs"
+	@echo "make sg1066_800-signoff release 2.2's die at 800 MHz: tie by sha256, views, equivalence, scan check, whole run"
+	@echo "make sg1066_800-tie the grade's netlist, DEF and GDS against release 2.2's sha256"
 	@echo "make vectors      regenerate tests/cases from the reference model"
 
 # reference model
@@ -142,7 +142,7 @@ early-eco1: synth eco1-sources
 TEST_LAYOUT := place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
 TEST_FUNCTION := function early-sg1066
 TEST_ECO1 := eco1-function early-eco1
-TEST_CHECKS := test-model unit eco1-model docs-check docs-check-broken md-check md-check-broken tools-check-broken \
+TEST_CHECKS := test-model unit eco1-model eco2-model docs-check docs-check-broken md-check md-check-broken tools-check-broken \
   eco-wires-test dropin-test sg1066-latency sg1066_800-latency early-sg1066_800
 TEST_GROUPS := test-layout test-function test-eco1 test-checks
 .PHONY: test test-prepare $(TEST_GROUPS)
@@ -252,7 +252,7 @@ eco1-signoff-run:
 	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS)
 
 # speed grade 1066 MHz (flow/grades/sg1066.mk): the same targets, built
-# from ECO-1's patched sources into build/sg1066/ (synth, layout), on the
+# from the sources patched by ECO-1 and ECO-2 into build/sg1066/ (synth, layout), on the
 # base's outline and with the pins of the base's floorplan, which is built
 # first. make sg1066-synth, sg1066-floorplan ... sg1066-place,
 # sg1066-route_trial, sg1066-route, sg1066-layout-check, sg1066-path-groups,
@@ -266,7 +266,7 @@ sg1066-synth: eco1-sources
 $(SG1066_LAYOUT_GOALS): sg1066-%: eco1-sources floorplan
 	$(MAKE) GRADE=sg1066 $*
 
-# The grade's design description for sign-off: ECO-1's sources with clk_core
+# The grade's design description for sign-off: the patched sources with clk_core
 # at the grade's period, read from its parameter file (flow/grades/sg1066.mk).
 SG1066_DESIGN := build/sg1066/design.json
 sg1066-design: $(SG1066_DESIGN)
@@ -316,14 +316,14 @@ sg1066-dropin:
 	python3 tests/dropin/lef_dropin.py $(BUILD)/layout/views/etamine_bgs.lef $(BUILD)/sg1066/layout/views/etamine_bgs.lef \
 	  > $(SG1066_DROPIN); status=$$?; cat $(SG1066_DROPIN); exit $$status
 
-# Level etamine_bgs_sg1066_800: release 2.0's die at 800 MHz
+# Level etamine_bgs_sg1066_800: release 2.2's die at 800 MHz
 # (flow/grades/sg1066_800.mk). It reads the grade's synthesized netlist and
 # routed layout in build/sg1066 as they stand, and builds none of them: each
 # goal below starts from the tie check, which fails when any of them differs
-# by sha256 from release 2.0's (flow/grades/sg1066_800.sha256), and the
+# by sha256 from release 2.2's (flow/grades/sg1066_800.sha256), and the
 # grade's final database, GDS and netlist are never remade under it (make -o).
 # A later change that moves the grade's files leaves this level failing; it
-# is then built from release 2.0's commit.
+# is then built from release 2.2's commit.
 SG800_SIGNOFF_CONFIG := signoff/etamine_bgs_sg1066_800.toml
 SG800_DIR := build/sg1066_800
 SG800_TIE := flow/grades/sg1066_800.sha256
@@ -332,13 +332,13 @@ SG800_INNER = --no-print-directory GRADE=sg1066_800 ROUTE_INNER=1 LAYOUT_INNER=1
 .PHONY: sg1066_800-tie sg1066_800-tie-broken sg1066_800-views sg1066_800-views-refresh sg1066_800-prepare \
   sg1066_800-signoff sg1066_800-signoff-run sg1066_800-measure sg1066_800-early
 
-# The tie: every file that the level reads, against release 2.0's sha256.
+# The tie: every file that the level reads, against release 2.2's sha256.
 sg1066_800-tie:
 	sha256sum --strict --check $(SG800_TIE)
 
-# The tie's figures, written from a build of release 2.0's die (sha256sum
+# The tie's figures, written from a build of release 2.2's die (sha256sum
 # format, no comment lines, so that --strict reads every line); committed
-# once, from a build whose final DEF is release 2.0's (02d6945a...).
+# once, from the build of route sg1066-r5.
 SG800_TIED_FILES := build/sg1066/synth/1_2_yosys.v $(addprefix build/sg1066/layout/6_final.,def v gds)
 .PHONY: sg1066_800-tie-record
 sg1066_800-tie-record:
@@ -388,7 +388,7 @@ sg1066_800-prepare: sg1066_800-tie eco1-sources
 sg1066_800-measure: sg1066_800-tie
 	@mkdir -p $(SG800_DIR)/measure
 	$(MAKE) $(SG800_INNER) MEASURE_INNER=1 -k -f flow/measure/measure.mk measure vt-area; status=$$?; \
-	python3 -c 'import json, sys; print("starting utilization %.2f%% (release 2.0 floorplan record %s)" % \
+	python3 -c 'import json, sys; print("starting utilization %.2f%% (release 2.2 floorplan record %s)" % \
 	  (json.load(open(sys.argv[1]))["utilization_pct"], sys.argv[1]))' build/sg1066/layout/2_floorplan.json \
 	  | tee $(SG800_DIR)/measure/utilization.txt || status=1; exit $$status
 

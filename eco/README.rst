@@ -229,3 +229,237 @@ each built with the bench and run in ``startup``, ``commit``,
 * ``(commit_wanted || commit_req_q)`` as the edge's first term passed every
   run: ``commit_wanted`` alone never falls out of reset. That term was
   taken out of the RTL.
+
+ECO-2: a commit after a stop waits for the closing
+==================================================
+
+Change order ECO-2 makes releases 1.5 and 2.2. A stopped core's last
+advance may close more clusters than the box FIFO holds (16 records); its
+closing then waits for the box stream. Before ECO-2 an enabling commit
+applied in that wait cleared the closing and its slots, and the records not
+yet in the FIFO were lost. ECO-2 is a second patch, applied after ECO-1's
+to the same copies; the frozen files stay as they are.
+
+Change
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before (releases 1.2 to 1.4, 2.0, 2.1)
+     - ECO-2 (releases 1.5, 2.2)
+   * - a commit while the core is disabled
+     - applied once ingest is idle (and, to enable, the memory master)
+     - also waits until the closing of the last advance is in the box FIFO; ``CTRL.commit`` reads 1 until then
+   * - ``STATUS.core_idle`` while disabled
+     - ingest idle and memory master idle
+     - also the closing of the last advance done; the lock of ``BG_BASE_*``, ``COLUMNS`` and ``GEOM_DATA_HI`` opens only then
+   * - records of the stopping advance (disabling commit or ``hresetn``)
+     - lost from the first one not yet in the box FIFO when an enabling commit lands
+     - every merge notice, the column-end record and every closed box before the next run's first record
+   * - a commit while the core runs
+     - at the column boundary
+     - unchanged
+
+"Etamine-BGS interface specification", sections "Configuration crossing",
+"Enable and start-up" and "Closing and freeing", gives both.
+
+Patch
+-----
+
+``eco/eco2.patch``: one unified diff on ECO-1's copies, applied after
+``eco/eco1.patch`` with ``patch -p1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/regs_core.sv``
+     - input ``closing_done``; ``closing_wait = !core_run_q && !closing_done``; ``commit_pending_q``'s next value and the snapshot's ``snap_idle`` also ``&& !closing_wait``; assertion ``start_after_closing`` (``core_start`` only with the closing done)
+   * - ``rtl/u_regs.sv``, ``rtl/etamine_bgs.sv``
+     - the clusterer's ``closing_done`` to ``regs_core``
+   * - ``model/etamine_model.py``
+     - ``host_reset()``: host registers to their reset values, a pending commit cut off, a running core stopped at its next column boundary after that advance's records, as a disabling commit already was
+   * - ``model/gen_vectors.py``
+     - the cases ``closing_poll``, ``closing_no_poll``, ``closing_host_reset``; event codes 6 to 8; ``--eco2`` writes (or with ``--check`` compares) their folders alone
+   * - ``tb/etamine_tb.sv``
+     - event codes 6 (box sink held), 7 (``eco2_closing_busy``), 8 (``hresetn`` pulse); ``+closing``: the three cases after the run's own checks; a new run's attribution epoch from its enabling commit's fall
+   * - ``tb/README.rst``
+     - the bench's ECO-2 section
+   * - ``design.json``
+     - the ``commit`` run as ``+test=commit +closing`` (sign-off allows twelve runs)
+
+* Vectors: ``tests/cases/closing_poll``, ``tests/cases/closing_no_poll``,
+  ``tests/cases/closing_host_reset``, from ``python3 model/gen_vectors.py
+  --eco2`` on the patched model and generator.
+* The model needed no change for the order: an advance's records go to the
+  stream before a commit that lands there is applied.
+
+Tests
+-----
+
+The bench's part: "Testbench", section "ECO-2: a stopped core's closing".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Check
+     - Run
+   * - the stopping advance's 58 closed boxes and merge notice before the next run, enable after polling CTRL.commit and STATUS.core_idle
+     - ``box_records``, ``column_ends``, ``attribution``
+     - ``commit`` (``+closing``), case ``closing_poll``, box stream held 2,000 cycles
+   * - an enabling commit written during the closing stays pending
+     - the same; the enable's ``event*_commit_done``: CTRL.commit falls 262 hclk cycles after the write (case alone; 40 before ECO-2)
+     - case ``closing_no_poll``: box stream ready 1 cycle in 32, enable 400 cycles after CTRL.commit reads 0, no STATUS poll
+   * - the same after ``hresetn`` alone
+     - the same
+     - case ``closing_host_reset``, box stream held
+   * - ``STATUS.core_idle`` reads 0 while the closing waits
+     - ``eco2_closing_busy``: 128 hclk cycles of STATUS reads after the stop, box sink held
+     - cases ``closing_poll``, ``closing_host_reset``
+   * - N_COMP 4
+     - the three cases at N_COMP 4 (only ``dram_out.hex`` differs)
+     - outside sign-off, below
+   * - model
+     - ``eco2-model``: ``eco/test_eco2_model.py``, 15 tests: the committed vectors, the release runs unchanged without ``--eco2``, the order of the stopping advance's records at N_COMP 2 and 4, attribution within each run, ``host_reset()``
+     -
+
+Results
+-------
+
+``make eco1-bench ECO1_THREADS=4`` (signoff 1.6d, Verilator 5.046), both
+patches: lock 3 of 3, design 14 of 14, bench 16 of 16; verdict PARTIAL (the
+other groups not run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulation, s
+     - Cycles
+   * - workload
+     - BENCH PASS
+     - 0.18
+     - 13,070
+   * - startup
+     - BENCH PASS
+     - 0.17
+     - 17,152
+   * - backpressure
+     - BENCH PASS
+     - 0.17
+     - 11,110
+   * - dram_slow
+     - BENCH PASS
+     - 0.40
+     - 22,406
+   * - dram_error
+     - BENCH PASS
+     - 0.20
+     - 11,102
+   * - commit, with the three cases
+     - BENCH PASS
+     - 0.42
+     - 41,114
+   * - order
+     - BENCH PASS
+     - 0.11
+     - 11,142
+   * - exhaustion
+     - BENCH PASS
+     - 0.17
+     - 9,918
+   * - merge
+     - BENCH PASS
+     - 0.67
+     - 27,714
+   * - mixture
+     - BENCH PASS
+     - 0.72
+     - 42,482
+   * - reset_core
+     - BENCH PASS
+     - 0.29
+     - 15,814
+   * - reset_host
+     - BENCH PASS
+     - 0.75
+     - 52,454
+
+* Seconds: wall time of each run's simulation, from its log; cycles:
+  clk_core cycles from time 0 (``FIGURE cycles``).
+* All 12 runs: 4.3 s of simulation (``rtl_simulation_s``), limit 40 s.
+
+Before and after ECO-2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Outside sign-off: the patched bench built with Verilator 5.046 as
+"Testbench", section "Running", shows, on ECO-1's RTL and on ECO-2's, each
+case run alone (``+test=NAME``) and in ``+test=commit +closing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ECO-1's RTL
+     - ECO-2's RTL
+   * - ``closing_poll``
+     - BENCH FAIL: ``eco2_closing_busy`` (core_idle read 1 in 75 of 128 hclk cycles, the first in cycle 54); ``box_records`` (19 records of 64; after column 1's end 13 of 58); ``attribution`` (48 points)
+     - BENCH PASS, 9,574 cycles
+   * - ``closing_no_poll``
+     - BENCH FAIL: ``box_records`` (36 of 64; after column 1's end 30 of 58); ``attribution`` (28 points)
+     - BENCH PASS, 8,910 cycles
+   * - ``closing_host_reset``
+     - BENCH FAIL: ``eco2_closing_busy`` (66 of 128, the first in cycle 63); ``box_records`` (19 of 64; 13 of 58); ``attribution`` (48 points)
+     - BENCH PASS, 9,610 cycles
+   * - ``commit`` with ``+closing``
+     - BENCH FAIL: the same checks in the three cases; the commit vectors themselves pass
+     - BENCH PASS, 41,114 cycles
+   * - the three cases at N_COMP 4
+     - BENCH FAIL, the same checks
+     - BENCH PASS
+
+* On ECO-1's RTL ``attribution_rule`` fails too in ``closing_poll`` and
+  ``closing_host_reset``: the enabling commit falls while the box sink
+  still holds the stopped column's column-end record, so the bench's
+  epoch mark, and the rule on the model's streams, lose column 1.
+* The failing runs end after the drain's bound (about 37,800 cycles).
+
+Variants of ECO-2's lines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside sign-off: hand-made variants of the patched ``regs_core.sv``, built
+and run as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - ``closing_poll``
+     - ``closing_no_poll``
+     - ``closing_host_reset``
+   * - ``snap_idle`` without ``&& !closing_wait``
+     - FAIL: ``eco2_closing_busy`` (75 of 128) alone
+     - pass
+     - FAIL: ``eco2_closing_busy`` (66 of 128) alone
+   * - ``commit_pending_q`` without ``&& !closing_wait``
+     - pass
+     - stops at the assertion ``start_after_closing``
+     - pass
+   * - the same, the assertion removed
+     - pass
+     - FAIL: ``box_records`` (36 of 64), ``attribution`` (28 points)
+     - pass
+
+* Each of the two terms is caught by a case of its own: core_idle by
+  ``eco2_closing_busy``, the commit gate by ``closing_no_poll``, whose
+  enable comes with no STATUS poll.
+
+Layout
+------
+
+See the release record.

@@ -76,6 +76,18 @@ eco1-model: eco1-sources
 	ECO1_MODEL_DIR=$(ECO1_MODEL)/model ECO1_CASES=tests/cases \
 	  python3 -m pytest -q -p no:cacheprovider eco/test_eco1_model.py
 
+# ECO-2's model test: the patched model and generator on the closing cases
+# (tests/cases/closing_*), from a copy of the model with the patched files
+ECO2_MODEL := $(ECO1_DIR)/model-eco2
+.PHONY: eco2-model
+eco2-model: eco1-sources
+	rm -rf $(ECO2_MODEL)
+	mkdir -p $(ECO2_MODEL)
+	cp -r model $(ECO2_MODEL)/
+	cp $(ECO1_SRC)/model/*.py $(ECO2_MODEL)/model/
+	ECO2_MODEL_DIR=$(ECO2_MODEL)/model ECO2_CASES=tests/cases \
+	  python3 -m pytest -q -p no:cacheprovider eco/test_eco2_model.py
+
 # Size: generic synthesis (yosys, no kit cells) of the host register unit,
 # base and patched, for the flops and cells that ECO-1 adds; the flow's own
 # synthesis in build/synth is not touched.

@@ -473,7 +473,8 @@ def test_committed_vectors_read_back():
         points = read_list(os.path.join(folder, "points.hex"), 80)
         counts = read_hex(os.path.join(folder, "counts.hex"), 32)
         fg = read_list(os.path.join(folder, "fg.hex"), 64)
-        if run != "commit":
+        # a run that enables the core again clears the counters there
+        if run != "commit" and not run.startswith("closing_"):
             assert counts[0] == len(points)
             assert counts[1] == len(fg)
         table_in = read_list(os.path.join(folder, "dram_in.hex"), 128)
