@@ -1,5 +1,6 @@
 # Grade sg1066: clk_core at 937.5 ps (1066.7 MHz), on the base's outline and
-# pins, from the frozen RTL with ECO-1's patch (eco/eco.mk, eco1-sources).
+# pins, from the frozen RTL with the patches of ECO-1 and ECO-2 (eco/eco.mk,
+# eco1-sources).
 # What this file does not set is the base's (flow/grades/base.mk).
 include $(GRADE_ROOT)/flow/grades/base.mk
 
