@@ -472,13 +472,18 @@ Metal-only ECO
 ``flow/eco.mk`` makes a functional change on the base's final database by
 reconnecting spare cells, in a folder of its own (``build/ECO/layout``); the
 base's folder is only read. Change order ECO-1 is the first
-(``eco/README.rst``, ``runs/release-1.3.rst``).
+(``eco/README.rst``, ``runs/release-1.3.rst``); ECO-2 follows it in the
+same ECO (``ECO_CHANGES = eco1 eco2``): each change order's patch, delta
+and net map, applied in order, each delta near the centre of its own
+registers, so that a later change order leaves an earlier one's spares and
+wires as they were.
 
 +------------------------+--------------------------------------------------------------+
 | step (file)            | job                                                          |
 +========================+==============================================================+
 | sources (eco/eco.mk)   | the frozen RTL, model and bench copied and patched           |
-|                        | (``eco/ECO.patch``); ``design.json`` of the copies           |
+|                        | (``eco/ECO.patch`` of each change order, in order);          |
+|                        | ``design.json`` of the copies                                |
 +------------------------+--------------------------------------------------------------+
 | delta (``eco_map.py``) | ``eco/ECO_delta.v``, the patch's next-state functions over   |
 |                        | base nets, mapped by synthesis onto the spare masters alone  |
@@ -547,6 +552,9 @@ base's folder is only read. Change order ECO-1 is the first
   them (ODB-0372): lift it first. A DEF carries no dont_touch: the final
   stage sets it again on the unused spares.
 - A new block's ECO: its own patch, delta and net map; the stages stay.
+- A later change order on the same silicon: one more patch, delta and net
+  map in ``ECO_CHANGES``; the inner nets and cells of each delta carry the
+  change order's name.
 
 SRAM views
 ----------

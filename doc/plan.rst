@@ -326,9 +326,10 @@ Speed grade sg1066
 ------------------
 
 * clk_core at 0.9375 ns (1066.7 MHz) on the base's outline and pins, from
-  ECO-1's sources; the grade's files are ``flow/grades/sg1066.mk`` and
+  the sources of ECO-1 and ECO-2 (release 2.2; release 2.0 had ECO-1's
+  alone); the grade's files are ``flow/grades/sg1066.mk`` and
   ``constraints/grades/sg1066.sdc``, and sign-off reads
-  ``build/sg1066/design.json`` (ECO-1's description with clk_core's
+  ``build/sg1066/design.json`` (their description with clk_core's
   ``period_ns`` and ``target_ns`` at the grade's period).
 * Port budgets stay the base's outside delays, so each port path loses the
   whole 312.5 ps cut: ``s_axis_pt_*`` keep 272.5 ps inside.

@@ -52,15 +52,16 @@ Commands
    * - ``make eq-place``, ``make eq-route``
      - the equivalence checker: synthesized against placed or routed
        netlist, spares dropped by list
-   * - ``make eco1-sources``, ``eco1-function``, ``eco1-model``
-     - ECO-1's patched sources in ``build/eco1``, its sign-off function
-       group, its model tests
+   * - ``make eco1-sources``, ``eco1-function``, ``eco1-model``, ``eco2-model``
+     - the sources patched by ECO-1 and ECO-2 in ``build/eco1``, their
+       sign-off function group, the model tests of each change order
    * - ``make eco1-layout``, ``eco1-views``
-     - ECO-1 on ``build/layout``'s final database into
-       ``build/eco1/layout``, and its hand-off views
+     - ECO-1 and ECO-2 on ``build/layout``'s final database into
+       ``build/eco1/layout`` (one metal-only ECO, release 1.5), and its
+       hand-off views
    * - ``make eq-eco1``, ``eco1-splice-broken``, ``eco1-masks-broken``
-     - ECO-1's equivalence chain; the splice and mask checks seen to fail
-       on broken copies
+     - that ECO's equivalence chain; the splice and mask checks seen to
+       fail on broken copies
    * - ``make eco-wires-test``
      - the ECO's cut on small nets (upper stubs kept, a low branch cut
        whole, a cut above M4 seen to fail)
@@ -121,18 +122,19 @@ Commands
      - copies the grade's six small built views into ``views/sg1066/`` for
        committing
    * - ``make sg1066_800-signoff``
-     - release 2.1's level ``etamine_bgs_sg1066_800``: release 2.0's die
+     - the level ``etamine_bgs_sg1066_800``: release 2.2's die
        signed off at clk_core 1.25 ns against the 800 MHz limits
        (``sg1066_800-prepare``: tie, its broken copy, views, equivalence,
        scan check; then ``sg1066_800-signoff-run``: whole run, measurements,
        gate-level latency cases)
    * - ``make sg1066_800-tie``, ``sg1066_800-tie-broken``
      - the grade's synthesized netlist, final DEF, routed netlist and GDS
-       against release 2.0's sha256 (``flow/grades/sg1066_800.sha256``);
+       against release 2.2's sha256 (``flow/grades/sg1066_800.sha256``);
        the check seen to fail on a DEF copy with one cell moved
    * - ``make sg1066_800-tie-record``
-     - writes ``flow/grades/sg1066_800.sha256`` from a build of release
-       2.0's die (run once, for release 2.1)
+     - writes ``flow/grades/sg1066_800.sha256`` from a build of the
+       released die (run for release 2.1 on release 2.0's die, and for
+       release 2.2 on route sg1066-r5)
    * - ``make sg1066_800-views``, ``sg1066_800-views-refresh``
      - the level's SDC and Liberty at 1.25 ns from the grade's routed
        database into ``build/sg1066_800/views``, read back; the copies into

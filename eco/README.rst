@@ -462,4 +462,37 @@ and run as above.
 Layout
 ------
 
-See the release record.
+ECO-2 goes onto release 1.2's base layers together with ECO-1, as one
+metal-only ECO (``make eco1-layout``, ``flow/eco.mk``): each change order's
+delta module (``eco/eco1_delta.v``, ``eco/eco2_delta.v``) is mapped onto
+spare types and applied in that order on the base's final database, each
+near the centre of its own registers. On release 2.2's die ECO-2 is in the
+sources: the speed grade was laid out again (route sg1066-r5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO-1 (release 1.4)
+     - ECO-1 and ECO-2 (release 1.5)
+   * - delta cells on spares
+     - 46 cells, 2 flops
+     - 46 and 2, the same spares; ECO-2's 8 cells (2 AOI21, 3 INV, 1 NAND2, 2 NOR2) in islands i34 and i39, 17.5 to 20.1 um from its anchor (73.7, 100.5 um)
+   * - ECO-2's net map
+     - none
+     - ``eco/eco2_nets.txt``: D nets of ``commit_pending`` and ``snap_idle`` in, their D pins moved; QN of ``core_run``, ``closing_open``, ``column_advance``, ``core_reset_flag``, the status request's synchroniser and ``status_ack``
+   * - spares used, changed nets
+     - 48, 94
+     - 56, 113 (``nets_rerouted`` goal 113)
+   * - masks that differ from release 1.2
+     - M1 to M4, V1 to V3
+     - the same seven
+   * - hold buffers added by the apply stage
+     - 0
+     - 0 (least FF hold on placement estimates 67.6 ps, at ECO-1's ``irq_enable3`` flop; ECO-2's endpoints 88.3 and 82.4 ps)
+
+* Router: 112 nets routed, 2,255 new shapes on M1 to M4 and V1 to V3, 0
+  DRC markers; splice check 0 faults; no stub.
+* Equivalence: patched RTL to the base's netlist with both deltas exit 0
+  (21 s), that netlist to the routed one exit 0 (31 s).
+* Figures and sign-off: the release record, "Release 2.2".
