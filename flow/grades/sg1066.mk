@@ -49,8 +49,11 @@ export PLACE_SETUP_MARGIN = 240
 # After the tree: least 77.7 ps (R1 at 75), 80.1 ps (R2 at 80), both at
 # u_clus.u_close.members, which global route's repair sizes down for area to
 # its own margin; R2 ran at 80 and missed the 38 ps bound by 0.1 ps.
-# R3 at 85: excess +11.1 ps, within the bound (least 58.1 ps).
-export CTS_SETUP_MARGIN = 85
+# R3 at 85: excess +11.1 ps, within the bound (least 58.1 ps); R4 +24.5 ps.
+# R5 (ECO-2's netlist) at 85: +73.2 ps at u_clus.u_label.free_slots[96],
+# least 120.2 ps, since global route's repair sizes that cone down for area
+# after the tree; 125 keeps 5 ps.
+export CTS_SETUP_MARGIN = 125
 export CTS_HOLD_MARGIN = 15
 # Global route: least 4.1 ps (R1), 5.6 ps (R2); 30 stays for the repairs'
 # own aim.
