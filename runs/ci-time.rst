@@ -181,3 +181,34 @@ Also new in CI: ``md-check``, ``md-check-broken``, ``tools-check-broken``,
 
 - The layout group still binds (869 s beside the build); each new early
   run takes 176 to 198 s and sits in a group with room.
+
+Release 2.2's CI
+----------------
+
+- Clean clone of ``1ca5c13`` (ECO-2's patch, bench cases and model test
+  in), ``build`` a fresh folder, ``CI=true``, HOME unset, ``bash .ci/run``,
+  2026-12-23 22:49:40 to 23:00: passed (``make test`` exit 0), about 10.5
+  min. Beside it: release 2.2's first ``make signoff`` in its layout stages
+  (4 threads); not an idle machine.
+- New step: ``eco2-model`` (3 s) in the checks group; ``eco1-function``
+  now runs the ``commit`` run with the three closing cases (282 s): lines
+  99.78%, branches 99.54%, mutants 30 of 30 and control 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - steps (s)
+     - sum (s)
+   * - layout
+     - place 34, layout-check 3, spare-check 1, spare-check-broken 1, early-place 238, eq-place 69, xcheck 1, scan-sim 38
+     - 385
+   * - function
+     - function 268, early-sg1066 86
+     - 354
+   * - eco1
+     - eco1-function 282, early-eco1 85
+     - 367
+   * - checks
+     - test-model 5, unit 128, eco1-model 4, eco2-model 3, docs-check 3, docs-check-broken 0, md-check 1, md-check-broken 0, tools-check-broken 0, eco-wires-test 1, dropin-test 2, sg1066-latency 79, sg1066_800-latency 72, early-sg1066_800 82
+     - 380

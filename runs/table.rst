@@ -271,3 +271,30 @@ cell and tap area, macros and fill excluded.
      - n/a
      - n/a
      - n/a
+   * - eco2-e1
+     - ECO-1 and ECO-2 as one metal-only ECO on release 1.2's final database (release 1.5): ECO-1's 48 spares as in release 1.4, ECO-2's 8 cells in islands i34 and i39, 113 changed nets, masks M1 to M4 and V1 to V3 (eco/README.rst, runs/release-2.2.rst)
+     - GDS
+     - +242 (800 MHz)
+     - 0
+     - +12
+     - n/a (no global route)
+     - 0
+     - 11,422 (sign-off)
+   * - sg1066-r5
+     - R4's settings on the sources with ECO-2 (runs/sg1066-r5.rst): SIGNOFF PASS 30, but the tree's stage excess (+73.2 ps) and placement wire capacitance p90 (25.5%) missed
+     - GDS
+     - +43
+     - 0
+     - +12
+     - not recorded
+     - 0
+     - 11,480 (sign-off)
+   * - sg1066-r6
+     - tree margin 125 ps (runs/sg1066-r6.rst): stage excess met (-36.0 ps at the tree); placement wire capacitance p90 26.2%, missed; release 2.2's die
+     - GDS
+     - +66
+     - 0
+     - +13
+     - not recorded
+     - 0
+     - 11,290 (6_eco)
