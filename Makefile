@@ -365,8 +365,13 @@ sg1066_800-tie-broken:
 	echo "sg1066_800-tie-broken: the tie failed on the altered DEF, as it must"
 
 # Views at 1.25 ns from the grade's routed database, into build/sg1066_800/views.
+# The inner make holds the grade's final database old (-o), so it would keep
+# views of an earlier die: the folder goes when the tie differs from the one
+# it was written under.
 sg1066_800-views: sg1066_800-tie
+	cmp -s $(SG800_TIE) $(SG800_DIR)/views/tie.sha256 || rm -rf $(SG800_DIR)/views
 	$(MAKE) $(SG800_INNER) $(SG800_KEEP) -f flow/route.mk views
+	cp $(SG800_TIE) $(SG800_DIR)/views/tie.sha256
 
 # committed copies of the level's views (the LEF stays the grade's)
 SG800_COMMITTED_VIEWS := $(addprefix etamine_bgs,_slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
