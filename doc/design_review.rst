@@ -422,8 +422,8 @@ Findings on the plan to sign release 2.0's die off at 800 MHz as the level
    * - DR-34
      - The plan claimed that the level halves views, runs and ECO bases: the timing views belong to the operating point, so Liberty and SDC sets go from two to three and sign-off levels from three to four, and silicon on release 1.2's layers keeps release 1.4.
      - medium
-     - The integration notes state the true gain (one GDS and LEF abstract, and one ECO base, for both parts' new silicon; the correlation target met; the setup margin at 1.25 ns) and the cost (a third view set, a fourth level, the power at 800 MHz against release 1.4's).
-     - integration notes, "Release 2.0's die for the 800 MHz parts", with the figures of ``runs/sg1066-800.rst``, which release 2.1's whole build repeats (``runs/release-2.1.rst``).
+     - The integration notes state the true gain (one GDS and LEF abstract, and one ECO base, for both parts' new silicon; the setup margin at 1.25 ns) and the cost (a third view set, a fourth level).
+     - integration notes, "Release 2.2's die for the 800 MHz parts", with release 2.2's figures (``runs/release-2.2.rst``; release 2.1's were ``runs/sg1066-800.rst``).
      - shown
 
 Review of release 2.0
@@ -471,4 +471,45 @@ Findings on the repository and records of release 2.0
      - low
      - The record says whose rule it is, and the implementation plan states it.
      - ``runs/sg1066-utilization.rst``; implementation plan, "Speed grade sg1066".
+     - shown
+
+Review of ECO-2 and the document corrections
+--------------------------------------------
+
+Findings on release 2.1's function and interface specification, fixed in
+releases 1.5 and 2.2 (run records "Release 2.2" and "Document corrections").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Shown by
+     - State
+   * - E2-1
+     - A disable lands at an advance that closes 60 clusters (the box FIFO holds 16) with the box sink held; once ``CTRL.commit`` reads 0 and ``STATUS.core_idle`` reads 1 an enabling commit is applied while the closing still waits for room, and the start clears the closing and its slots: 46 boxes never come, and 46 points reach no box. The same after an ``hresetn`` pulse, and with the enable written 3,000 cycles later with no poll.
+     - high
+     - ECO-2: while the core is disabled a commit stays pending until the closing of the last advance is in the box FIFO (``regs_core``, ``closing_wait``); at every level the SoC takes: a metal-only ECO with ECO-1 on release 1.2's layers (release 1.5), and the speed grade laid out again (release 2.2's die, at 1066.7 and 800 MHz).
+     - cases ``closing_poll``, ``closing_no_poll``, ``closing_host_reset`` in the ``commit`` run (``+closing``): fail on ECO-1's RTL, pass on ECO-2's (``eco/README.rst``, "ECO-2"); equivalence of both releases' netlists to the patched RTL; the levels' whole runs (run record "Release 2.2").
+     - shown
+   * - E2-2
+     - After a disabling commit ``STATUS.core_idle`` read 1 while the closing still waited for the box stream, so the documented sequence (poll ``CTRL.commit``, then ``core_idle``) enabled too early, and the ``BG_BASE_*``, ``COLUMNS`` and geometry lock opened under a closing that reads ``COLUMNS``.
+     - medium
+     - ECO-2: ``core_idle`` in the snapshot also needs the last closing done while the core is disabled; the lock follows it.
+     - check ``eco2_closing_busy`` (128 hclk cycles of STATUS reads with the box sink held): fails on ECO-1's RTL and on a variant without the snapshot's term, passes on ECO-2's.
+     - shown
+   * - E2-3
+     - The specification's attribution rule worked by time and fails under legal backpressure: with the foreground sink held, a merge notice, the column ends and the box leave before the labeled point; with the box sink held, a point of a reused label leaves before the old box.
+     - medium
+     - Attribution by stream position (interface specification, "Output attribution"); a label is reused from the second column after its root closed.
+     - the testbench's scoreboard attributes by position in every run (12 of 12 pass on ECO-2's design, ``make eco1-bench``).
+     - shown
+   * - E2-4
+     - The specification allowed B 129 cycles after AW (110 after the last W beat); a freed write place reaches the next AW 3 cycles after its B, so the steady limit is 125, and at B 110 the input stalls from column 65 of a long stream. The bench's 24-column workload cannot show it.
+     - medium
+     - Limits corrected to B 125 cycles after AW (107 after the last W beat, 92 at half rate), reads stall from 111; in ns per grade; the latency cases at the limits take B 107.
+     - ``make sg1066-latency`` and ``make sg1066_800-latency`` on RTL at B 107, stall 0 (run record "Document corrections"); the gate-level cases at the limits on release 2.2's routed netlist, at 0.9375 and 1.25 ns, stall 0 (run record "Release 2.2").
      - shown

@@ -8,31 +8,35 @@ and SDC; ``make views`` builds them from the routed block.
 Release to integrate
 --------------------
 
-* The SoC takes release 1.4 for its 800 MHz parts and release 2.0 for its
-  1066.7 MHz parts.
-* The 800 MHz parts' next full-mask tape-out takes release 2.0's die,
-  signed off at 800 MHz in release 2.1 (level ``etamine_bgs_sg1066_800``,
-  section "Release 2.0's die for the 800 MHz parts"). Silicon already built
-  on release 1.2's layers keeps release 1.4 and its base for metal ECOs.
-* Release 2.0 is the speed grade sg1066 (clk_core 0.9375 ns, 1066.7 MHz):
-  layout route sg1066-r4 (``runs/sg1066-r4.rst``), release record
-  ``runs/release-2.0.rst``.
-* Release 1.4, for the 800 MHz parts: release 1.2's base layers with
-  change order ECO-1 routed below M5 (``runs/release-1.4.rst``). It
-  supersedes release 1.3, whose ECO-1 remade 13 masks (M1 to M7, V1 to
-  V6); release 1.4 remakes seven (M1 to M4, V1 to V3). Function, cells,
-  ties, ports and the changed-net list are release 1.3's. Its views are
-  built by ``make eco1-views`` into ``build/eco1/layout/views``; the small
-  ones are committed in ``views/eco1/``.
-* What differs from release 1.2: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3
-  (commit_done, and ``irq`` with it) and ``REVISION`` at 0x3C
-  (0x0000_0102), per "Etamine-BGS interface specification", register map
-  and reset protocol. Ports, pins, outline, clock tree and every base-layer
+* The SoC takes release 1.5 for its 800 MHz parts on silicon built on
+  release 1.2's layers, and release 2.2's die for new silicon: at 1066.7
+  MHz (level ``etamine_bgs_sg1066``) and at 800 MHz (level
+  ``etamine_bgs_sg1066_800``, section "Release 2.2's die for the 800 MHz
+  parts"). Each carries change order ECO-2 (interface specification,
+  "Configuration crossing"); releases 1.4, 2.0 and 2.1 do not.
+* Release 2.2's die is the speed grade sg1066 laid out again from the
+  sources with ECO-1 and ECO-2: route sg1066-r5 (``runs/sg1066-r5.rst``),
+  release record ``runs/release-2.2.rst``. It replaces release 2.0's die
+  (route sg1066-r4) for every new tape-out; the outline, pins and LEF
+  abstract are the same.
+* Release 1.5: release 1.2's base layers with change orders ECO-1 and ECO-2
+  as one metal-only ECO routed below M5 (``eco/README.rst``). It
+  supersedes release 1.4 (ECO-1 alone), whose spares and wires it keeps for
+  ECO-1's cells; ECO-2 adds 8 spare cells and 19 changed nets. Its views
+  are built by ``make eco1-views`` into ``build/eco1/layout/views``; the
+  small ones are committed in ``views/eco1/``.
+* ``REVISION`` reads 0x0000_0102 in releases 1.4, 1.5, 2.0, 2.1 and 2.2:
+  ECO-2 adds no register, so software cannot tell an ECO-2 part by it.
+* What release 1.5 changes from release 1.2: ECO-2's closing wait, and
+  ECO-1's ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 (commit_done, and
+  ``irq`` with it) and ``REVISION`` at 0x3C (0x0000_0102), per
+  "Etamine-BGS interface specification", configuration crossing, register
+  map and reset protocol. Ports, pins, outline, clock tree and every base-layer
   shape are release 1.2's (sign-off's ``[frozen]``).
 * Masks: M1, M2, M3, M4, V1, V2 and V3 differ from release 1.2
   (``eco_masks.txt``, checked against that list); V4 to V8, M5 to M9 and
   every front-end mask are release 1.2's.
-* Views of release 1.4 against release 1.2's (``views/eco1/`` and
+* Views of release 1.5 against release 1.2's (``views/eco1/`` and
   ``views/``): both SDC files equal byte for byte; the LEF abstract holds
   the same lines in another order (the supply pins first, as the ECO's
   database is read from its DEF); the Liberty views differ in table
@@ -127,80 +131,62 @@ Release 2.0 against release 1.4
   (``runs/sg1066-r4.rst``); release 1.4's equal release 1.2's
   (``runs/release-1.4.rst``).
 
-Release 2.0's die for the 800 MHz parts
+Release 2.2's die for the 800 MHz parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 signs release 2.0's die (route sg1066-r4) off at clk_core
-1.25 ns against the 800 MHz part's limits, unchanged: the same GDS, DEF and
-netlists, tied to release 2.0's by sha256 (``make sg1066_800-tie``). The
-800 MHz parts' next full-mask tape-out takes it. Figures from the level's
-whole run on the development build (``runs/sg1066-800.rst``, SIGNOFF PASS,
-30 passed) against release 1.4's whole run in release 2.0's build (ECO-1,
-``make signoff`` at ``5606702``); release 2.1's runs repeat them
-(``runs/release-2.1.rst``).
+Release 2.2 signs its die (route sg1066-r6) off at clk_core 0.9375 ns and,
+unchanged, at 1.25 ns against the 800 MHz part's limits: the same GDS, DEF
+and netlists, tied by sha256 (``make sg1066_800-tie``). The 800 MHz parts'
+next full-mask tape-out takes it. Figures from release 2.2's ``make
+signoff`` (``runs/release-2.2.rst``) against release 1.5's in the same
+build.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.4 (800 MHz)
-     - Release 2.0's die at 800 MHz (release 2.1)
+     - Release 1.5 (800 MHz)
+     - Release 2.2's die at 800 MHz
    * - Masks
-     - release 1.2's base layers; ECO-1 remakes M1 to M4, V1 to V3
-     - release 2.0's, every mask; the same GDS as the 1066.7 MHz part
+     - release 1.2's base layers; the ECO remakes M1 to M4, V1 to V3
+     - every mask new; the same GDS as the 1066.7 MHz part
    * - LEF abstract
      - ``views/eco1/etamine_bgs.lef``
-     - ``views/sg1066/etamine_bgs.lef`` (built again from R4's database,
-       equal byte for byte; equal to the base's ``views/etamine_bgs.lef``
-       too)
+     - ``views/sg1066/etamine_bgs.lef`` (equal to the base's
+       ``views/etamine_bgs.lef`` byte for byte)
    * - Timing views
      - ``views/eco1/``
-     - ``views/sg1066_800/``: func and shift SDC at 1.25 ns; Liberty at
-       TT and FF equal to the grade's byte for byte, at SS equal but for
-       clk_core's ``minimum_period`` (862.82831 against 862.82843 ps)
+     - ``views/sg1066_800/``: func and shift SDC and Liberty at 1.25 ns
    * - Setup at SS, func; hold, worst (FF)
      - +242.3 ps; +12.49 ps
-     - +351.9 ps (``scan_in[1]``, whose func budget is half the period);
-       +12.25 ps. The point input, +371.3 ps, gains the whole 312.5 ps
+     - +373.5 ps; +12.63 ps
    * - Placement wire capacitance, median / 90th percentile
      - 9.1% / 26.3% (missed)
-     - 8.9% / 24.9% (met)
+     - 9.2% / 26.2% (missed)
    * - Static IR drop, 3 mW per SRAM macro
      - 1.70%
-     - 1.87%
-   * - Power, bench's workload, TT
-     - 73.33 mW
-     - 73.46 mW (+0.13 mW)
-   * - Leakage part of that power
-     - 1.532 mW
-     - 1.626 mW (+0.094 mW, +6.1%)
-   * - SLVT cells at ``6_eco``, spares and taps apart
-     - 3,973 of 66,637, 5.96% (release 1.2)
-     - 11,046 of 67,571, 16.35%
+     - 1.60%
+   * - Power, bench's workload, TT; of it leakage
+     - 73.33 mW; 1.532 mW
+     - 73.24 mW; 1.543 mW
    * - Cell area, sign-off
      - 11,422.1 um2
-     - 11,531.7 um2 (+109.6 um2, +1.0%)
+     - 11,436.6 um2 (+14.5 um2)
 
 * Gain: one GDS and one LEF abstract for both parts' new silicon, and one
-  base for a later metal ECO of that silicon; the placement
-  wire-capacitance target met (24.9% against 26.3%), so the 800 MHz part
-  is signed off by the requirements' definition; setup at 1.25 ns
-  +351.9 ps against +242.3 ps.
+  base for a later metal ECO of that silicon; setup at 1.25 ns +373.5 ps
+  against +242.3 ps.
 * Cost: a third set of Liberty and SDC (the timing views belong to the
-  operating point, and release 1.4's stay for silicon on release 1.2's
-  layers), a fourth sign-off level that runs after the grade's whole run,
-  and the power: +0.13 mW on the workload, of it +0.094 mW leakage, from
-  the grade's SLVT cells (16.35% against 5.96%) and 1% more cell area.
-* Not a saving: sign-off levels go from three to four, view sets from two
-  to three, ECO bases stay two (release 1.2's layers for silicon already
-  built, release 2.0's for new silicon).
+  operating point, and release 1.5's stay for silicon on release 1.2's
+  layers) and a fourth sign-off level that runs after the grade's whole
+  run. Neither die meets the placement wire-capacitance target.
 * Memory path at 800 MHz on this die: the base's tolerance, 108 cycles
   (135 ns) to the first R beat and 125 cycles (156.25 ns) to B. The bench
   at 1.25 ns with its own DRAM latency and at read 108 and B 107 cycles
   after the last W beat shows no stall on RTL (run record "Document
-  corrections"); on the routed netlist its workload ran at read 108 and
-  B 110 with no stall (run record "Level etamine_bgs_sg1066_800: DRAM
-  latency").
+  corrections"); on release 2.2's routed netlist its workload ran with
+  the bench's own latency and at read 108 and B 107 with no stall (run
+  record "Release 2.2").
 
 Clocks
 ------

@@ -7,6 +7,34 @@ figures; a figure here names its run. Signed off, by the requirements: one
 ``make signoff`` run in which every level gives ``SIGNOFF PASS`` and the
 project's own scripts pass.
 
+Release 2.2
+-----------
+
+- Change order ECO-2: while the core is disabled, a commit waits until
+  the clusterer's closing of the last advance is in the box FIFO, and
+  ``STATUS.core_idle`` reads 0 until then, so an enabling commit no longer
+  drops the closed boxes of the disabling column ("Etamine-BGS interface
+  specification", "Configuration crossing"). Patch ``eco/eco2.patch`` on
+  ECO-1's copies; three bench cases in the ``commit`` run that fail on
+  ECO-1's RTL; run record "Release 2.2".
+- Release 1.5, for silicon on release 1.2's layers: ECO-1 and ECO-2 as one
+  metal-only ECO below M5 (56 spares, 113 changed nets, masks M1 to M4
+  and V1 to V3); ECO-1's spares as in release 1.4.
+- Release 2.2's die, for new silicon at 1066.7 and 800 MHz: the speed
+  grade laid out again from the patched sources, route sg1066-r6 (the
+  tree's margin 125 ps after route sg1066-r5 missed the tree's stage
+  excess); it replaces release 2.0's die.
+- Whole build: clean checkout of ``930bea8``, ``make signoff
+  SIGNOFF_THREADS=7``: ``SIGNOFF PASS`` at every level (29, 30, 30, 30);
+  make returned 2 on placement wire capacitance p90 alone (base 26.3%,
+  release 2.2's die 26.2%). No part of release 2.2 is signed off by the
+  requirements' definition; release 2.0's die, which met it (24.9%), lacks
+  ECO-2.
+- Also: the interface specification's write-channel tolerance (B 125
+  cycles after AW), output attribution by stream position and its gaps
+  corrected (run record "Document corrections"); the latency cases at the
+  limits take B 107.
+
 Release 2.1
 -----------
 
@@ -391,8 +419,9 @@ Placement wire capacitance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - 9.1% / 26.3% against 10% / 25% (release 1.2's base, kept by releases
-  1.3, 1.4 and 2.0): the 90th percentile misses; the one row of
-  ``signoff/pending``.
+  1.3 to 1.5): the 90th percentile misses; the one row of
+  ``signoff/pending``. Release 2.2's die: 9.2% / 26.2% (R6), 25.5% (R5),
+  with the same forecast; release 2.0's die met it at 24.9%.
 - Five attempts: the kit's values (14.3% / 34.7%, R2); the kit's
   extraction rules as the estimate (9.0% / 26.2%, rc1 databases); a
   per-layer fit (15.8% / 29.9%, rc2; 14.1% / 29.2%, R6).

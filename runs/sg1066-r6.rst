@@ -54,9 +54,9 @@ global-route wire capacitance, median / p90     8.0% /        7.9% /        10% 
                                                 23.1%         22.3%         25%
 nets judged (placement; pins changed after it)  5,972;        6,978;
                                                 1,136         389
-cells at ``6_eco``, spares and taps apart;      66,515;       66,881;
-area; SLVT share of the cells                   11,290.4 um2; 11,333.9 um2;
-                                                8.73%         7.39%
+cells at ``6_eco``, spares and taps apart       66,515        66,881
+cell area at ``6_eco``, um2                     11,290.4      11,333.9
+SLVT share of the cells at ``6_eco``            8.73%         7.39%
 ==============================================  ============  ============  ========
 
 - The tree's excess is met with 74 ps to spare; its worst endpoint is now a

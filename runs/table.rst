@@ -298,3 +298,12 @@ cell and tap area, macros and fill excluded.
      - not recorded
      - 0
      - 11,290 (6_eco)
+   * - release-2.2
+     - release 2.2: make signoff from a clean checkout of 930bea8 (runs/release-2.2.rst): SIGNOFF PASS at every level (29, 30, 30, 30); placement wire capacitance p90 missed by the base (26.3%) and release 2.2's die (26.2%); gate-level latency cases at B 107 stall 0
+     - GDS
+     - +373 (800 MHz), +66 (sg1066), +242 (release 1.5)
+     - 0
+     - +12
+     - not recorded
+     - 0
+     - 11,437 (sg1066, sign-off)
