@@ -190,6 +190,8 @@ Release 2.2's CI
   2026-12-23 22:49:40 to 23:00: passed (``make test`` exit 0), about 10.5
   min. Beside it: release 2.2's first ``make signoff`` in its layout stages
   (4 threads); not an idle machine.
+- Clean clone of ``9f17ea4`` (release 2.2 recorded), the same way,
+  02:42:30 to 02:51:28: passed, about 9 min, beside a release run.
 - New step: ``eco2-model`` (3 s) in the checks group; ``eco1-function``
   now runs the ``commit`` run with the three closing cases (282 s): lines
   99.78%, branches 99.54%, mutants 30 of 30 and control 20 of 20.

@@ -126,7 +126,14 @@ What failed
   placement wire capacitance at the 90th percentile (26.3%, 26.2%,
   26.2% against 25%), the one row of ``signoff/pending``. Every other
   step passed.
-- Not run: the release bars (``signoff run --release``) on this build.
+- Release bars (``signoff run signoff/NAME.toml --release --out
+  build/release/NAME``) on that build, from its checkout of ``930bea8``:
+  grade ``SIGNOFF PASS etamine_bgs_sg1066: 31 passed`` (lock 3 of 3,
+  rebuilt 6 of 6, frozen 3 of 3, goals 3 of 3, record 18 of 18; 02:42 to
+  03:11, beside CI); ECO-1 and ECO-2 ``SIGNOFF PASS etamine_bgs_eco1: 31 passed`` (lock 3 of
+  3, rebuilt 6 of 6, frozen 5 of 5, goals 8 of 8, record 18 of 18; 03:11
+  to 03:30); the base and the 800 MHz level: not
+  run.
 - Commits after ``930bea8`` change documents, run records and the 800 MHz
   level's views goal (it now removes views written under another tie, an
   incremental-build fault that a clean build does not meet); not rebuilt by

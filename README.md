@@ -85,7 +85,7 @@ the stage's database and the final one. Power on the workload: 73.33 mW (a),
 - Release 2.2's die as an ECO on release 2.0's routed database (R4, 24.9%) instead of a new layout was not tried: the grade's measurements, views and tie read one layout folder.
 - `REVISION` reads 0x0000_0102 in releases 1.4, 1.5, 2.0, 2.1 and 2.2: software cannot tell an ECO-2 part by it.
 - Release 1.2 (the frozen base, not taken by the SoC) keeps the fault that ECO-2 mends.
-- The release bars (`signoff run --release`) were not run on release 2.2's build.
+- Release bars (`signoff run --release`) on release 2.2's build: the grade and release 1.5 `SIGNOFF PASS` 31; the base and the 800 MHz level not run (run record "Release 2.2").
 - Scan ports carry a func budget of half the period in every sign-off configuration; the specification budgets them in shift only.
 - DRC is read on 66 of the die's 330 windows in each sign-off run.
 - The ECO's stub path (pieces of a cut branch above M4) runs only in `make eco-wires-test`; the ECO has no stub, and the kit's LEFs hold no antenna rule.
