@@ -92,35 +92,42 @@ eq-route: eq-synth
 	  --drop-spares $(EQUIVALENCE_LAYOUT_DIR)/3_spares.csv --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
 	$(call equivalence_run,route)
 
-# ECO-1: the patched RTL against the base's synthesized netlist with the
-# ECO's delta (eco_synth.v, flow/eco.mk), then that netlist against the ECO's
-# routed netlist, with the spares that the ECO left unused taken off the
-# candidate (those it used are logic now and stay). A netlist of the patched
-# RTL synthesized anew has another register structure (17,381 storage cells
-# against 17,388), and no register relation was found against it in 300 s.
-ECO1_ROOT_DIR = $(EQUIVALENCE_ROOT)/build/eco1
-.PHONY: eq-eco1-synth eq-eco1
-eq-eco1-synth: eco1-sources
-	@test -f $(ECO1_ROOT_DIR)/layout/eco_synth.v || { echo "eq-eco1-synth: no $(ECO1_ROOT_DIR)/layout/eco_synth.v; run make eco1-layout"; exit 1; }
+# A metal-only ECO: the patched RTL (ECO-1 and ECO-2, build/eco1) against
+# the base's synthesized netlist with the ECO's deltas (eco_synth.v,
+# flow/eco.mk), then that netlist against the ECO's routed netlist, with the
+# spares that the ECO left unused taken off the candidate (those it used are
+# logic now and stay). A netlist of the patched RTL synthesized anew has
+# another register structure (17,381 storage cells against 17,388), and no
+# register relation was found against it in 300 s.
+# The ECO's folder: GRADE_ECO_DIR of the grade (flow/grades/sg1066_eco2.mk,
+# the speed grade's ECO), else ECO-1 and ECO-2 on the base (build/eco1).
+# eq-eco1-synth and eq-eco1 are the base's, into build/eq.
+ECO_EQ_DESIGN = $(EQUIVALENCE_ROOT)/build/eco1/design.json
+ECO_EQ_LAYOUT = $(or $(GRADE_ECO_DIR),$(EQUIVALENCE_ROOT)/build/eco1/layout)
+.PHONY: eq-eco-synth eq-eco eq-eco1-synth eq-eco1
+eq-eco1-synth: eq-eco-synth
+eq-eco1: eq-eco
+eq-eco-synth: eco1-sources
+	@test -f $(ECO_EQ_LAYOUT)/eco_synth.v || { echo "eq-eco-synth: no $(ECO_EQ_LAYOUT)/eco_synth.v; run the ECO's layout"; exit 1; }
 	$(equivalence_libraries)
-	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/eco1-synth --design $(ECO1_ROOT_DIR)/design.json \
-	  --candidate $(ECO1_ROOT_DIR)/layout/eco_synth.v \
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/eco-synth --design $(ECO_EQ_DESIGN) \
+	  --candidate $(ECO_EQ_LAYOUT)/eco_synth.v \
 	  --libraries $(EQUIVALENCE_BUILD)/libraries.txt $(EQUIVALENCE_CONSTANTS) --parameter N_COMP=$(N_COMP) \
 	  --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
-	$(call equivalence_run,eco1-synth)
+	$(call equivalence_run,eco-synth)
 
-eq-eco1: eq-eco1-synth
-	@test -f $(ECO1_ROOT_DIR)/layout/6_final.odb || { echo "eq-eco1: no $(ECO1_ROOT_DIR)/layout/6_final.odb; run make eco1-layout"; exit 1; }
+eq-eco: eq-eco-synth
+	@test -f $(ECO_EQ_LAYOUT)/6_final.odb || { echo "eq-eco: no $(ECO_EQ_LAYOUT)/6_final.odb; run the ECO's layout"; exit 1; }
 	@mkdir -p $(EQUIVALENCE_BUILD)/netlist
-	EQUIVALENCE_DATABASE=$(ECO1_ROOT_DIR)/layout/6_final.odb \
-	  EQUIVALENCE_NETLIST=$(EQUIVALENCE_BUILD)/netlist/eco1_6_final.v \
-	  $(PNR) $(EQUIVALENCE_NETLIST_SCRIPT) > $(EQUIVALENCE_BUILD)/netlist/eco1_6_final.log 2>&1
-	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/eco1 --golden $(ECO1_ROOT_DIR)/layout/eco_synth.v \
-	  --candidate $(EQUIVALENCE_BUILD)/netlist/eco1_6_final.v \
+	EQUIVALENCE_DATABASE=$(ECO_EQ_LAYOUT)/6_final.odb \
+	  EQUIVALENCE_NETLIST=$(EQUIVALENCE_BUILD)/netlist/eco_6_final.v \
+	  $(PNR) $(EQUIVALENCE_NETLIST_SCRIPT) > $(EQUIVALENCE_BUILD)/netlist/eco_6_final.log 2>&1
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/eco --golden $(ECO_EQ_LAYOUT)/eco_synth.v \
+	  --candidate $(EQUIVALENCE_BUILD)/netlist/eco_6_final.v \
 	  --libraries $(EQUIVALENCE_BUILD)/libraries.txt $(EQUIVALENCE_CONSTANTS) $(EQUIVALENCE_SCAN_OUTPUTS) \
-	  --drop-spares $(ECO1_ROOT_DIR)/layout/eco_spares_unused.csv --used-spares $(ECO1_ROOT_DIR)/layout/eco_spares_used.txt \
+	  --drop-spares $(ECO_EQ_LAYOUT)/eco_spares_unused.csv --used-spares $(ECO_EQ_LAYOUT)/eco_spares_used.txt \
 	  --wall $(EQUIVALENCE_WALL) --threads $(THREADS)
-	$(call equivalence_run,eco1)
+	$(call equivalence_run,eco)
 
 # four-state reset check of the RTL
 xcheck:
