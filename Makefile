@@ -45,10 +45,13 @@ help:
 	@echo "make sg1066-place the speed grade at 1066 MHz into $(BUILD)/sg1066 (also sg1066-synth, -route_trial, -route, -path-groups)"
 	@echo "make sg1066-signoff the grade's routed layout, equivalence, scan check and whole sign-off into $(BUILD)/sg1066"
 	@echo "make sg1066-dropin the grade's LEF abstract against the base's (both built), report in $(BUILD)/sg1066/dropin.txt"
-	@echo "make signoff      every level to GDS with its reports and views, then the four whole sign-off runs (base, ECO-1,"
-	@echo "                  the speed grade, release 2.2's die at 800 MHz) and the project's own checks, logs in build/signoff-logs"
-	@echo "make sg1066_800-signoff release 2.2's die at 800 MHz: tie by sha256, views, equivalence, scan check, whole run"
-	@echo "make sg1066_800-tie the grade's netlist, DEF and GDS against release 2.2's sha256"
+	@echo "make signoff      every level to GDS with its reports and views, then the six whole sign-off runs (base, ECO-1"
+	@echo "                  and ECO-2 on the base, the speed grade, its die at 800 MHz, ECO-2 on the speed grade's die, that"
+	@echo "                  die at 800 MHz) and the project's own checks, logs in build/signoff-logs"
+	@echo "make sg1066_eco2-signoff ECO-2 as a metal-only ECO on the speed grade's die: layout, views, checks, whole run"
+	@echo "make sg1066_800-signoff the speed grade's die at 800 MHz: tie by sha256, views, equivalence, scan check, whole run"
+	@echo "make sg1066_800_eco2-signoff the same for the die of sg1066_eco2 at 800 MHz"
+	@echo "make LEVEL-tie    an 800 MHz level's netlists, DEF and GDS against its recorded sha256 (flow/grades/LEVEL.sha256)"
 	@echo "make vectors      regenerate tests/cases from the reference model"
 
 # reference model
@@ -121,16 +124,23 @@ early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff-early-place -j $(THREADS)
 
 # Early sign-off of the other levels on what CI builds for them: the speed
-# grade and the 800 MHz level on the grade's synthesized netlist (CI places
-# the base alone); ECO-1, a metal change of the routed base that CI does not
-# build, on the base's synthesized netlist, which holds every port and
-# register of the base under ECO-1's constraints (the base's files).
-.PHONY: early-sg1066 early-sg1066_800 early-eco1
+# grade and its 800 MHz level on the grade's synthesized netlist (CI places
+# the base alone); the ECOs, metal changes of routed databases that CI does
+# not build, on the synthesized netlist of their base, which holds every port
+# and register of that base under the level's constraints: ECO-1 on the
+# base's, the speed grade's ECO-2 and its 800 MHz level on the grade's.
+.PHONY: early-sg1066 early-sg1066_800 early-eco1 early-sg1066_eco2 early-sg1066_800_eco2
 early-sg1066: sg1066-synth sg1066-design
 	signoff run $(SG1066_SIGNOFF_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066 -j $(THREADS)
-early-sg1066_800: sg1066-synth
-	signoff run $(SG800_SIGNOFF_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066_800 \
+early-sg1066_800: sg1066-synth eco1-only-sources
+	signoff run $(sg1066_800_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066_800 \
 	  -j $(THREADS)
+early-sg1066_eco2: sg1066-synth sg1066_eco2-design
+	signoff run $(SG_ECO2_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v --out $(BUILD)/signoff-early-sg1066_eco2 \
+	  -j $(THREADS)
+early-sg1066_800_eco2: sg1066-synth eco1-sources
+	signoff run $(sg1066_800_eco2_CONFIG) --early $(BUILD)/sg1066/synth/1_2_yosys.v \
+	  --out $(BUILD)/signoff-early-sg1066_800_eco2 -j $(THREADS)
 early-eco1: synth eco1-sources
 	signoff run $(ECO1_SIGNOFF_CONFIG) --early $(BUILD)/synth/1_2_yosys.v --out $(BUILD)/signoff-early-eco1 -j $(THREADS)
 
@@ -140,16 +150,16 @@ early-eco1: synth eco1-sources
 # the sources and the synthesized netlist that several read are made first.
 # Step times alone on an idle machine: runs/ci-time.rst.
 TEST_LAYOUT := place layout-check spare-check spare-check-broken early-place eq-place xcheck scan-sim
-TEST_FUNCTION := function early-sg1066
-TEST_ECO1 := eco1-function early-eco1
+TEST_FUNCTION := function early-sg1066 early-sg1066_eco2
+TEST_ECO1 := eco1-function early-eco1 early-sg1066_800_eco2
 TEST_CHECKS := test-model unit eco1-model eco2-model docs-check docs-check-broken md-check md-check-broken tools-check-broken \
-  eco-wires-test dropin-test sg1066-latency sg1066_800-latency early-sg1066_800
+  eco-wires-test dropin-test sg1066-latency sg1066_800-latency sg1066_eco2-latency sg1066_800_eco2-latency early-sg1066_800
 TEST_GROUPS := test-layout test-function test-eco1 test-checks
 .PHONY: test test-prepare $(TEST_GROUPS)
 test: test-prepare
 	$(MAKE) -j4 -k -Otarget $(TEST_GROUPS)
 test-prepare:
-	$(MAKE) -j1 eco1-sources synth sg1066-synth
+	$(MAKE) -j1 eco1-sources eco1-only-sources synth sg1066-synth
 # a group: its steps in order, stopping at the first that fails
 define test_group
 	@for step in $(1); do \
@@ -172,16 +182,19 @@ slack: route
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-slack -j $(THREADS)
 
 # the whole sign-off: routed block, placement reports, hand-off views, every
-# check, and the project's own scripts, for the base, ECO-1, the speed grade
-# and the level etamine_bgs_sg1066_800, each in its own folder. Layout work
-# comes first, one configuration at a time, so that no layout runs beside a
-# whole sign-off run; then the four whole runs and the project's scripts
-# that read them, as steps of a make -j2 (signoff-steps), so that at most two
-# whole runs are ever at once (about 10 GB each; three at once were stopped
-# by the kernel's out-of-memory killer): the base's beside the grade's,
-# ECO-1's after the base's, the 800 MHz level's after the grade's; the
-# grade's measurements and both grades' gate-level latency cases, which need
-# no whole run's memory, fill the lane that ECO-1 leaves.
+# check, and the project's own scripts, for the six levels, each in its own
+# folder: the base, ECO-1 and ECO-2 on the base, the speed grade, its die at
+# 800 MHz, ECO-2 on the speed grade's die and that die at 800 MHz. Layout
+# work comes first, one configuration at a time, so that no layout runs
+# beside a whole sign-off run; then the six whole runs and the project's
+# scripts that read them, as steps of a make -j2, so that at most two whole
+# runs are ever at once (about 10 GB each; three at once were stopped by the
+# kernel's out-of-memory killer): the base's beside the grade's, then ECO-1's
+# after the base's and the grade's 800 MHz level after the grade's, then the
+# grade's ECO after ECO-1's and its 800 MHz level after the grade's 800 MHz
+# level; the measurements and the gate-level latency cases, which need no
+# whole run's memory, take a lane after the whole run they read, the latency
+# cases one level at a time.
 # Each step writes build/signoff-logs/STEP.log and its exit status, and
 # exits 0 itself, so that a failed step stops none after it; the goal prints
 # every log and fails if any step did: its recipe exits 1 and make then
@@ -191,13 +204,16 @@ slack: route
 # scan-sim runs in a make of its own, which finds the routed netlist that
 # this one builds.
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_STEPS := base eco1 sg1066 sg1066-after sg1066_800 sg1066_800-measure sg1066_800-latency
+SIGNOFF_STEPS := base eco1 sg1066 sg1066-after sg1066_800 sg1066_800-measure sg1066_800-latency \
+  sg1066_eco2 sg1066_eco2-after sg1066_800_eco2 sg1066_800_eco2-measure sg1066_800_eco2-latency
 signoff: route layout views xcheck
 	$(MAKE) scan-sim
 	$(MAKE) eq-route
 	$(MAKE) eco1-prepare
 	$(MAKE) sg1066-prepare
 	$(MAKE) sg1066_800-prepare
+	$(MAKE) sg1066_eco2-prepare
+	$(MAKE) sg1066_800_eco2-prepare
 	rm -rf $(SIGNOFF_LOGS)
 	$(MAKE) -j2 $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -228,6 +244,16 @@ signoff-step-sg1066_800-measure: signoff-step-sg1066_800
 	$(call signoff_step,sg1066_800-measure,$(MAKE) sg1066_800-measure)
 signoff-step-sg1066_800-latency: signoff-step-sg1066-after
 	$(call signoff_step,sg1066_800-latency,$(MAKE) sg1066_800-latency-gates)
+signoff-step-sg1066_eco2: signoff-step-eco1
+	$(call signoff_step,sg1066_eco2,$(MAKE) sg1066_eco2-signoff-whole)
+signoff-step-sg1066_eco2-after: signoff-step-sg1066_eco2 signoff-step-sg1066_800-latency
+	$(call signoff_step,sg1066_eco2-after,$(MAKE) sg1066_eco2-signoff-after)
+signoff-step-sg1066_800_eco2: signoff-step-sg1066_800
+	$(call signoff_step,sg1066_800_eco2,$(MAKE) sg1066_800_eco2-signoff-whole)
+signoff-step-sg1066_800_eco2-measure: signoff-step-sg1066_800_eco2
+	$(call signoff_step,sg1066_800_eco2-measure,$(MAKE) sg1066_800_eco2-measure)
+signoff-step-sg1066_800_eco2-latency: signoff-step-sg1066_eco2-after
+	$(call signoff_step,sg1066_800_eco2-latency,$(MAKE) sg1066_800_eco2-latency-gates)
 
 # the base's whole run, then its own measurements
 .PHONY: base-signoff-run
@@ -252,27 +278,27 @@ eco1-signoff-run:
 	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS)
 
 # speed grade 1066 MHz (flow/grades/sg1066.mk): the same targets, built
-# from the sources patched by ECO-1 and ECO-2 into build/sg1066/ (synth, layout), on the
-# base's outline and with the pins of the base's floorplan, which is built
-# first. make sg1066-synth, sg1066-floorplan ... sg1066-place,
+# from the sources patched by ECO-1 (route sg1066-r4) into build/sg1066/
+# (synth, layout), on the base's outline and with the pins of the base's
+# floorplan, which is built first. make sg1066-synth, sg1066-floorplan ... sg1066-place,
 # sg1066-route_trial, sg1066-route, sg1066-layout-check, sg1066-path-groups,
 # sg1066-vt-area.
 SG1066_LAYOUT_GOALS := $(addprefix sg1066-,floorplan pdn scan_swap global_place spares scan_stitch place route_trial \
   layout-check layout-reports route cts cts_repair global_route detailed_route route_eco fill final gds route-reports \
   route-signoff path-groups vt-area worst-paths measure measure-stage-slack views)
 .PHONY: sg1066-synth sg1066-design sg1066-signoff $(SG1066_LAYOUT_GOALS)
-sg1066-synth: eco1-sources
+sg1066-synth: eco1-only-sources
 	$(MAKE) GRADE=sg1066 synth
-$(SG1066_LAYOUT_GOALS): sg1066-%: eco1-sources floorplan
+$(SG1066_LAYOUT_GOALS): sg1066-%: eco1-only-sources floorplan
 	$(MAKE) GRADE=sg1066 $*
 
-# The grade's design description for sign-off: the patched sources with clk_core
+# The grade's design description for sign-off: ECO-1's sources with clk_core
 # at the grade's period, read from its parameter file (flow/grades/sg1066.mk).
 SG1066_DESIGN := build/sg1066/design.json
 sg1066-design: $(SG1066_DESIGN)
-$(SG1066_DESIGN): build/eco1/design.json constraints/grades/sg1066.sdc flow/grades/grade_design.py
+$(SG1066_DESIGN): build/eco1-only/design.json constraints/grades/sg1066.sdc flow/grades/grade_design.py
 	@mkdir -p $(@D)
-	python3 flow/grades/grade_design.py build/eco1/design.json constraints/grades/sg1066.sdc > $@.tmp
+	python3 flow/grades/grade_design.py build/eco1-only/design.json constraints/grades/sg1066.sdc > $@.tmp
 	mv $@.tmp $@
 
 # The grade's sign-off, the third configuration beside the base and ECO-1,
@@ -316,100 +342,190 @@ sg1066-dropin:
 	python3 tests/dropin/lef_dropin.py $(BUILD)/layout/views/etamine_bgs.lef $(BUILD)/sg1066/layout/views/etamine_bgs.lef \
 	  > $(SG1066_DROPIN); status=$$?; cat $(SG1066_DROPIN); exit $$status
 
-# Level etamine_bgs_sg1066_800: release 2.2's die at 800 MHz
-# (flow/grades/sg1066_800.mk). It reads the grade's synthesized netlist and
-# routed layout in build/sg1066 as they stand, and builds none of them: each
+# The speed grade's die with ECO-2 (flow/grades/sg1066_eco2.mk): ECO-2 as a
+# metal-only ECO on the grade's routed database, route sg1066-r4, into
+# build/sg1066_eco2 (flow/eco.mk: make sg1066_eco2-layout, -apply, -route,
+# -masks, -views, -splice-broken, -masks-broken, -synth-netlist). The grade's
+# netlist and databases are only read (make -o, and GRADE_FROZEN in the
+# grade file).
+SG_ECO2_CONFIG := signoff/etamine_bgs_sg1066_eco2.toml
+SG_ECO2_DIR := build/sg1066_eco2
+SG_ECO2_KEEP := -o build/sg1066/synth/1_2_yosys.v \
+  $(addprefix -o $(CURDIR)/build/sg1066/layout/,6_final.odb 6_final.def 6_final.gds 3_spares.odb)
+.PHONY: sg1066_eco2-design sg1066_eco2-prepare sg1066_eco2-dropin sg1066_eco2-signoff sg1066_eco2-signoff-run \
+  sg1066_eco2-signoff-whole sg1066_eco2-signoff-after sg1066_eco2-measure sg1066_eco2-views-refresh
+
+# The level's design description: the sources of ECO-1 and ECO-2 with
+# clk_core at the grade's period (flow/grades/grade_design.py).
+SG_ECO2_DESIGN := $(SG_ECO2_DIR)/design.json
+sg1066_eco2-design: $(SG_ECO2_DESIGN)
+$(SG_ECO2_DESIGN): build/eco1/design.json constraints/grades/sg1066.sdc flow/grades/grade_design.py
+	@mkdir -p $(@D)
+	python3 flow/grades/grade_design.py build/eco1/design.json constraints/grades/sg1066.sdc > $@.tmp
+	mv $@.tmp $@
+
+# The ECO's LEF abstract against the base's, as the grade's (make sg1066-dropin)
+sg1066_eco2-dropin:
+	@mkdir -p $(SG_ECO2_DIR)
+	python3 tests/dropin/lef_dropin.py $(BUILD)/layout/views/etamine_bgs.lef $(SG_ECO2_DIR)/layout/views/etamine_bgs.lef \
+	  > $(SG_ECO2_DIR)/dropin.txt; status=$$?; cat $(SG_ECO2_DIR)/dropin.txt; exit $$status
+
+# Layout work: the ECO with its mask and spare checks, its views read back,
+# the splice check seen to fail, the drop-in check, the patched RTL proved
+# equal to the grade's netlist with the delta and that to the ECO's routed
+# netlist (build/sg1066_eco2/eq), the scan shift check on the routed netlist.
+sg1066_eco2-prepare: sg1066_eco2-design eco1-sources
+	$(MAKE) sg1066_eco2-layout
+	$(MAKE) sg1066_eco2-views
+	$(MAKE) sg1066_eco2-splice-broken
+	$(MAKE) sg1066_eco2-dropin
+	$(MAKE) --no-print-directory GRADE=sg1066_eco2 $(SG_ECO2_KEEP) eq-eco
+	$(MAKE) scan-sim SCAN_INPUT=$(SG_ECO2_DIR)/layout/6_final.v SCAN_BUILD=$(CURDIR)/$(SG_ECO2_DIR)/scan
+
+# The whole run; then the project's measurements on the grade's stage
+# databases and the ECO's final one, against this run's parasitics and IR
+# (build/sg1066_eco2/measure), and the memory-latency cases on the ECO's
+# routed netlist (tests/latency/latency.mk).
+sg1066_eco2-signoff: sg1066_eco2-prepare
+	$(MAKE) sg1066_eco2-signoff-run
+sg1066_eco2-signoff-run: sg1066_eco2-design
+	$(MAKE) sg1066_eco2-signoff-whole; status=$$?; \
+	$(MAKE) sg1066_eco2-signoff-after || status=1; exit $$status
+sg1066_eco2-signoff-whole: sg1066_eco2-design eco1-sources
+	signoff run $(SG_ECO2_CONFIG) --out $(SG_ECO2_DIR)/signoff --record -j $(SIGNOFF_THREADS)
+sg1066_eco2-signoff-after:
+	$(MAKE) sg1066_eco2-measure; status=$$?; \
+	$(MAKE) sg1066_eco2-latency-gates || status=1; exit $$status
+sg1066_eco2-measure:
+	@mkdir -p $(SG_ECO2_DIR)/measure
+	$(MAKE) --no-print-directory GRADE=sg1066_eco2 ROUTE_INNER=1 LAYOUT_INNER=1 MEASURE_INNER=1 $(SG_ECO2_KEEP) -k \
+	  -f flow/measure/measure.mk measure vt-area
+
+# committed copies of the level's views
+sg1066_eco2-views-refresh:
+	@mkdir -p views/sg1066_eco2
+	cp $(addprefix $(SG_ECO2_DIR)/layout/views/,$(COMMITTED_VIEWS)) views/sg1066_eco2/
+
+# The 800 MHz levels: a die of the speed grade signed off with clk_core at
+# 1.25 ns (flow/grades/sg1066_800.mk, sg1066_800_eco2.mk). Each reads the
+# die's netlists and databases as they stand and builds none of them: each
 # goal below starts from the tie check, which fails when any of them differs
-# by sha256 from release 2.2's (flow/grades/sg1066_800.sha256), and the
-# grade's final database, GDS and netlist are never remade under it (make -o).
-# A later change that moves the grade's files leaves this level failing; it
-# is then built from release 2.2's commit.
-SG800_SIGNOFF_CONFIG := signoff/etamine_bgs_sg1066_800.toml
-SG800_DIR := build/sg1066_800
-SG800_TIE := flow/grades/sg1066_800.sha256
-SG800_KEEP := -o build/sg1066/synth/1_2_yosys.v $(addprefix -o $(CURDIR)/build/sg1066/layout/,6_final.odb 6_final.gds)
-SG800_INNER = --no-print-directory GRADE=sg1066_800 ROUTE_INNER=1 LAYOUT_INNER=1
-.PHONY: sg1066_800-tie sg1066_800-tie-broken sg1066_800-views sg1066_800-views-refresh sg1066_800-prepare \
-  sg1066_800-signoff sg1066_800-signoff-run sg1066_800-measure sg1066_800-early
+# by sha256 from the recorded die (flow/grades/LEVEL.sha256), and the die's
+# final database, GDS and netlist are never remade under it (make -o). A
+# later change that moves the die's files leaves the level failing; it is
+# then built from the commit that recorded the tie.
+#   sg1066_800       release 2.0's die, route sg1066-r4 (build/sg1066)
+#   sg1066_800_eco2  ECO-2 on route sg1066-r4 (build/sg1066_eco2), the die
+#                    of level etamine_bgs_sg1066_eco2
+# Per level: its folder, sign-off configuration, the files tied, the files
+# held (-o), the folder of the final database that its views read, the
+# equivalence goal and the routed netlist of its scan check.
+sg1066_800_DIR := build/sg1066_800
+sg1066_800_CONFIG := signoff/etamine_bgs_sg1066_800.toml
+sg1066_800_TIED := build/sg1066/synth/1_2_yosys.v $(addprefix build/sg1066/layout/6_final.,def v gds)
+sg1066_800_KEEP := -o build/sg1066/synth/1_2_yosys.v $(addprefix -o $(CURDIR)/build/sg1066/layout/,6_final.odb 6_final.gds)
+sg1066_800_FINAL := $(CURDIR)/build/sg1066/layout
+sg1066_800_EQ := eq-route
+sg1066_800_SCAN := build/sg1066/layout/6_final.v
 
-# The tie: every file that the level reads, against release 2.2's sha256.
-sg1066_800-tie:
-	sha256sum --strict --check $(SG800_TIE)
+sg1066_800_eco2_DIR := build/sg1066_800_eco2
+sg1066_800_eco2_CONFIG := signoff/etamine_bgs_sg1066_800_eco2.toml
+sg1066_800_eco2_TIED := build/sg1066/synth/1_2_yosys.v $(addprefix build/sg1066_eco2/layout/,eco_synth.v 6_final.def 6_final.v \
+  6_final.gds)
+sg1066_800_eco2_KEEP := $(SG_ECO2_KEEP) $(addprefix -o $(CURDIR)/build/sg1066_eco2/layout/,6_final.odb 6_final.gds)
+sg1066_800_eco2_FINAL := $(CURDIR)/build/sg1066_eco2/layout
+sg1066_800_eco2_EQ := eq-eco
+sg1066_800_eco2_SCAN := build/sg1066_eco2/layout/6_final.v
 
-# The tie's figures, written from a build of release 2.2's die (sha256sum
-# format, no comment lines, so that --strict reads every line); committed
-# once, from the build of route sg1066-r5.
-SG800_TIED_FILES := build/sg1066/synth/1_2_yosys.v $(addprefix build/sg1066/layout/6_final.,def v gds)
-.PHONY: sg1066_800-tie-record
-sg1066_800-tie-record:
-	sha256sum $(SG800_TIED_FILES) > $(SG800_TIE)
+# Legacy names of the 800 MHz level's folder and configuration
+SG800_SIGNOFF_CONFIG := $(sg1066_800_CONFIG)
+SG800_DIR := $(sg1066_800_DIR)
 
-# The tie seen to fail: the same list checked in a scratch folder, where
-# each file is a link to the real one but the DEF is a copy with one cell
-# moved by one database unit; the check must fail on the DEF's line alone.
-SG800_TIE_BROKEN := $(SG800_DIR)/tie-broken
-sg1066_800-tie-broken:
-	rm -rf $(SG800_TIE_BROKEN)
+define level_800
+.PHONY: $(1)-tie $(1)-tie-broken $(1)-tie-record $(1)-views $(1)-views-refresh $(1)-prepare $(1)-signoff \
+  $(1)-signoff-run $(1)-signoff-whole $(1)-measure
+$(1)_TIE := flow/grades/$(1).sha256
+$(1)_INNER = --no-print-directory GRADE=$(1) ROUTE_INNER=1 LAYOUT_INNER=1
+
+# The tie: every file that the level reads, against the recorded sha256.
+$(1)-tie:
+	sha256sum --strict --check $$($(1)_TIE)
+
+# The tie's figures, written from a build of the die (sha256sum format, no
+# comment lines, so that --strict reads every line); committed once.
+$(1)-tie-record:
+	sha256sum $$($(1)_TIED) > $$($(1)_TIE)
+
+# The tie seen to fail: the same list checked in a scratch folder, where each
+# file is a link to the real one but the DEF is a copy with one cell moved by
+# one database unit; the check must fail on the DEF's line alone.
+$(1)-tie-broken:
+	rm -rf $$($(1)_DIR)/tie-broken
 	while read -r sum path; do \
-	  mkdir -p $(SG800_TIE_BROKEN)/$$(dirname $$path); ln -s $(CURDIR)/$$path $(SG800_TIE_BROKEN)/$$path; \
-	done < $(SG800_TIE)
-	def=$(SG800_TIE_BROKEN)/build/sg1066/layout/6_final.def; rm $$def; \
+	  mkdir -p $$($(1)_DIR)/tie-broken/$$$$(dirname $$$$path); ln -s $(CURDIR)/$$$$path $$($(1)_DIR)/tie-broken/$$$$path; \
+	done < $$($(1)_TIE)
+	def=$$($(1)_DIR)/tie-broken/$$(filter %/6_final.def,$$($(1)_TIED)); rm $$$$def; \
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  sys.stdout.write(re.sub(r" PLACED \( (\d+) ", lambda m: " PLACED ( %d " % (int(m.group(1)) + 1), text, count=1))' \
-	  build/sg1066/layout/6_final.def > $$def; \
-	! cmp -s $$def build/sg1066/layout/6_final.def || { echo "sg1066_800-tie-broken: the copy is not altered"; exit 1; }
-	out=$$(cd $(SG800_TIE_BROKEN) && sha256sum --strict --check $(CURDIR)/$(SG800_TIE) 2>&1); status=$$?; echo "$$out"; \
-	[ $$status -ne 0 ] || { echo "sg1066_800-tie-broken: the tie passed an altered DEF"; exit 1; }; \
-	[ "$$(grep -c ': FAILED$$' <<< "$$out")" = 1 ] && grep -q '6_final.def: FAILED$$' <<< "$$out" || \
-	  { echo "sg1066_800-tie-broken: the tie did not fail on the DEF alone"; exit 1; }; \
-	echo "sg1066_800-tie-broken: the tie failed on the altered DEF, as it must"
+	  $$(filter %/6_final.def,$$($(1)_TIED)) > $$$$def; \
+	! cmp -s $$$$def $$(filter %/6_final.def,$$($(1)_TIED)) || { echo "$(1)-tie-broken: the copy is not altered"; exit 1; }
+	out=$$$$(cd $$($(1)_DIR)/tie-broken && sha256sum --strict --check $(CURDIR)/$$($(1)_TIE) 2>&1); status=$$$$?; \
+	echo "$$$$out"; \
+	[ $$$$status -ne 0 ] || { echo "$(1)-tie-broken: the tie passed an altered DEF"; exit 1; }; \
+	[ "$$$$(grep -c ': FAILED$$$$' <<< "$$$$out")" = 1 ] && grep -q '6_final.def: FAILED$$$$' <<< "$$$$out" || \
+	  { echo "$(1)-tie-broken: the tie did not fail on the DEF alone"; exit 1; }; \
+	echo "$(1)-tie-broken: the tie failed on the altered DEF, as it must"
 
-# Views at 1.25 ns from the grade's routed database, into build/sg1066_800/views.
-# The inner make holds the grade's final database old (-o), so it would keep
-# views of an earlier die: the folder goes when the tie differs from the one
-# it was written under.
-sg1066_800-views: sg1066_800-tie
-	cmp -s $(SG800_TIE) $(SG800_DIR)/views/tie.sha256 || rm -rf $(SG800_DIR)/views
-	$(MAKE) $(SG800_INNER) $(SG800_KEEP) -f flow/route.mk views
-	cp $(SG800_TIE) $(SG800_DIR)/views/tie.sha256
+# Views at 1.25 ns from the die's routed database, into the level's views
+# folder. The inner make holds the die's final database old (-o), so it would
+# keep views of an earlier die: the folder goes when the tie differs from
+# the one it was written under.
+$(1)-views: $(1)-tie
+	cmp -s $$($(1)_TIE) $$($(1)_DIR)/views/tie.sha256 || rm -rf $$($(1)_DIR)/views
+	$$(MAKE) $$($(1)_INNER) $$($(1)_KEEP) LAYOUT_DIR=$$($(1)_FINAL) -f flow/route.mk views
+	cp $$($(1)_TIE) $$($(1)_DIR)/views/tie.sha256
 
-# committed copies of the level's views (the LEF stays the grade's)
-SG800_COMMITTED_VIEWS := $(addprefix etamine_bgs,_slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
-sg1066_800-views-refresh:
-	@mkdir -p views/sg1066_800
-	cp $(addprefix $(SG800_DIR)/views/,$(SG800_COMMITTED_VIEWS)) views/sg1066_800/
+# committed copies of the level's views (the LEF stays the die's)
+$(1)-views-refresh:
+	@mkdir -p views/$(1)
+	cp $$(addprefix $$($(1)_DIR)/views/,$$(SG800_COMMITTED_VIEWS)) views/$(1)/
 
 # Layout work of the level: none, only its views, equivalence of the same
-# netlists into build/sg1066_800/eq and the scan shift check of the same
-# routed netlist into build/sg1066_800/scan, each after the tie.
-sg1066_800-prepare: sg1066_800-tie eco1-sources
-	$(MAKE) sg1066_800-tie-broken
-	$(MAKE) sg1066_800-views
-	$(MAKE) --no-print-directory GRADE=sg1066_800 $(SG800_KEEP) eq-route
-	$(MAKE) scan-sim SCAN_INPUT=build/sg1066/layout/6_final.v SCAN_BUILD=$(CURDIR)/$(SG800_DIR)/scan
+# netlists into its eq folder and the scan shift check of the same routed
+# netlist into its scan folder, each after the tie.
+$(1)-prepare: $(1)-tie eco1-sources eco1-only-sources
+	$$(MAKE) $(1)-tie-broken
+	$$(MAKE) $(1)-views
+	$$(MAKE) --no-print-directory GRADE=$(1) $$($(1)_KEEP) $$($(1)_EQ)
+	$$(MAKE) scan-sim SCAN_INPUT=$$($(1)_SCAN) SCAN_BUILD=$(CURDIR)/$$($(1)_DIR)/scan
 
-# The project's measurements at 1.25 ns on the grade's databases, against
-# this level's sign-off run (its parasitics and IR); into build/sg1066_800/measure.
-sg1066_800-measure: sg1066_800-tie
-	@mkdir -p $(SG800_DIR)/measure
-	$(MAKE) $(SG800_INNER) MEASURE_INNER=1 -k -f flow/measure/measure.mk measure vt-area; status=$$?; \
-	python3 -c 'import json, sys; print("starting utilization %.2f%% (release 2.2 floorplan record %s)" % \
+# The project's measurements at 1.25 ns on the die's databases, against this
+# level's sign-off run (its parasitics and IR), into its measure folder.
+$(1)-measure: $(1)-tie
+	@mkdir -p $$($(1)_DIR)/measure
+	$$(MAKE) $$($(1)_INNER) $$($(1)_KEEP) MEASURE_INNER=1 -k -f flow/measure/measure.mk measure vt-area; status=$$$$?; \
+	python3 -c 'import json, sys; print("starting utilization %.2f%% (floorplan record %s)" % \
 	  (json.load(open(sys.argv[1]))["utilization_pct"], sys.argv[1]))' build/sg1066/layout/2_floorplan.json \
-	  | tee $(SG800_DIR)/measure/utilization.txt || status=1; exit $$status
+	  | tee $$($(1)_DIR)/measure/utilization.txt || status=1; exit $$$$status
 
 # The whole run, its measurements and the memory-latency cases at 800 MHz on
 # the routed netlist (tests/latency/latency.mk); the tie again at the end, so
 # that nothing moved the files while they were read.
-sg1066_800-signoff: sg1066_800-prepare
-	$(MAKE) sg1066_800-signoff-run
-sg1066_800-signoff-run: sg1066_800-tie eco1-sources
-	$(MAKE) sg1066_800-signoff-whole; status=$$?; \
-	$(MAKE) sg1066_800-measure || status=1; \
-	$(MAKE) sg1066_800-latency-gates || status=1; exit $$status
-.PHONY: sg1066_800-signoff-whole
-sg1066_800-signoff-whole: sg1066_800-tie eco1-sources
-	signoff run $(SG800_SIGNOFF_CONFIG) --out $(SG800_DIR)/signoff --record -j $(SIGNOFF_THREADS); status=$$?; \
-	$(MAKE) sg1066_800-tie || status=1; exit $$status
+$(1)-signoff: $(1)-prepare
+	$$(MAKE) $(1)-signoff-run
+$(1)-signoff-run: $(1)-tie eco1-sources eco1-only-sources
+	$$(MAKE) $(1)-signoff-whole; status=$$$$?; \
+	$$(MAKE) $(1)-measure || status=1; \
+	$$(MAKE) $(1)-latency-gates || status=1; exit $$$$status
+$(1)-signoff-whole: $(1)-tie eco1-sources eco1-only-sources
+	signoff run $$($(1)_CONFIG) --out $$($(1)_DIR)/signoff --record -j $$(SIGNOFF_THREADS); status=$$$$?; \
+	$$(MAKE) $(1)-tie || status=1; exit $$$$status
+endef
+
+# committed views of an 800 MHz level (the LEF stays the die's)
+SG800_COMMITTED_VIEWS := $(addprefix etamine_bgs,_slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
+$(eval $(call level_800,sg1066_800))
+$(eval $(call level_800,sg1066_800_eco2))
 
 # committed hand-off views
 # The six small views of make views, copied from the layout folder into

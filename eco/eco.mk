@@ -1,7 +1,8 @@
 # ECO-1 and ECO-2: the frozen RTL, model and bench of release 1.2, with
-# eco/eco1.patch and then eco/eco2.patch applied to copies in build/eco1. The
-# frozen files are only read, so make still rebuilds release 1.2 from them
-# unchanged.
+# eco/eco1.patch and then eco/eco2.patch applied to copies in build/eco1; and
+# ECO-1 alone in build/eco1-only, the sources of the speed grade's die (route
+# sg1066-r4), which ECO-2 reaches as a metal-only ECO. The frozen files are
+# only read, so make still rebuilds release 1.2 from them unchanged.
 # Included by the top Makefile, or run alone: make -f eco/eco.mk eco1-function
 
 ECO1_DIR := build/eco1
@@ -11,42 +12,52 @@ ECO1_PATCHES := eco/eco1.patch eco/eco2.patch
 ECO1_CONFIG := signoff/etamine_bgs_eco1.toml
 ECO1_THREADS ?= 4
 
-# the frozen files that the patches change, from their '+++ b/' lines
-ECO1_TOUCHED := $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO1_PATCHES)))
-ECO1_INPUTS := $(ECO1_PATCHES) eco/eco_design.py design.json $(ECO1_TOUCHED)
+ECO1_ONLY_DIR := build/eco1-only
+ECO1_ONLY_SRC := $(ECO1_ONLY_DIR)/src
+ECO1_ONLY_PATCHES := eco/eco1.patch
 
-.PHONY: eco1-sources eco1-bench eco1-function eco1-model eco1-gates eco1-force
+.PHONY: eco1-sources eco1-only-sources eco1-bench eco1-function eco1-model eco1-gates eco1-force
+
+# A set of patched sources: $(1) its folder, $(2) its patches in order.
+define patched_sources
+# the frozen files that the patches change, from their '+++ b/' lines
+$(1)_TOUCHED := $$(sort $$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(2)))
+$(1)_INPUTS := $(2) eco/eco_design.py design.json $$($(1)_TOUCHED)
 
 # Stage 1, content stamp: rewritten only when an input's content changes, so
 # that a checkout, which renews every time stamp, rebuilds nothing. The
 # scratch file is the process's own, since makes side by side (make signoff's
 # branches) each check the stamp.
-$(ECO1_DIR)/inputs.sha256: eco1-force
-	@mkdir -p $(@D)
-	@sha256sum $(ECO1_INPUTS) > $@.new.$$$$ && \
-	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+$(1)/inputs.sha256: eco1-force
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_INPUTS) > $$@.new.$$$$$$$$ && \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 # Stage 2, patched copies: fresh copies of the changed frozen files, then the
 # patches in order with no fuzz; a hunk that does not apply exactly fails the
 # target. A file that a patch creates has no frozen original to copy.
-$(ECO1_SRC)/.applied: $(ECO1_DIR)/inputs.sha256
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp --parents $(wildcard $(ECO1_TOUCHED)) $(ECO1_SRC)/
-	for patch_file in $(ECO1_PATCHES); do \
-	  patch -p1 -d $(ECO1_SRC) --fuzz=0 --forward --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
+$(1)/src/.applied: $(1)/inputs.sha256
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp --parents $$(wildcard $$($(1)_TOUCHED)) $(1)/src/
+	for patch_file in $(2); do \
+	  patch -p1 -d $(1)/src --fuzz=0 --forward --batch --no-backup-if-mismatch < $$$$patch_file || exit 1; \
 	done
-	touch $@
+	touch $$@
 
 # Stage 3, design description: design.json (the patched copy, where a patch
 # adds a bench run) with the changed files pointing at the copies, the others
 # at the frozen originals.
-ECO1_DESIGN_SOURCE := $(if $(filter design.json,$(ECO1_TOUCHED)),$(ECO1_SRC)/design.json,design.json)
-$(ECO1_DIR)/design.json: $(ECO1_SRC)/.applied
-	python3 eco/eco_design.py $(ECO1_DESIGN_SOURCE) $(ECO1_SRC) $(ECO1_PATCHES) > $@.tmp
-	mv $@.tmp $@
+$(1)/design.json: $(1)/src/.applied
+	python3 eco/eco_design.py $$(if $$(filter design.json,$$($(1)_TOUCHED)),$(1)/src/design.json,design.json) \
+	  $(1)/src $(2) > $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(eval $(call patched_sources,$(ECO1_DIR),$(ECO1_PATCHES)))
+$(eval $(call patched_sources,$(ECO1_ONLY_DIR),$(ECO1_ONLY_PATCHES)))
 
 eco1-sources: $(ECO1_DIR)/design.json
+eco1-only-sources: $(ECO1_ONLY_DIR)/design.json
 
 # the patched bench alone, for quick turns
 eco1-bench: eco1-sources

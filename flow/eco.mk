@@ -4,10 +4,14 @@
 # the one before and writes into build/ECO_NAME/layout; the base's folder is
 # only read. From the repository root: make eco1-layout (the top Makefile
 # includes this file after flow/route.mk).
+# Two ECOs, each the same steps (eco-layout, eco-apply, ... in the inner
+# make): eco1-STEP, change orders ECO-1 and ECO-2 on release 1.2's layers
+# (grade base); sg1066_eco2-STEP, ECO-2 on the speed grade's routed database
+# (flow/grades/sg1066_eco2.mk, which names its base folder and change orders).
 
 ECO_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
-ECO_LAYOUT_TARGETS := eco1-layout eco1-apply eco1-route eco1-masks eco1-views eco1-splice-broken eco1-synth-netlist \
-  eco1-masks-broken
+ECO_STEPS := layout apply route masks views splice-broken synth-netlist masks-broken
+ECO_LAYOUT_TARGETS := $(addprefix eco1-,$(ECO_STEPS)) $(addprefix sg1066_eco2-,$(ECO_STEPS))
 
 ifndef ECO_INNER
 
@@ -26,21 +30,30 @@ $(ECO1_SYNTH_DIR)/1_2_yosys.v: build/eco1/design.json flow/config.mk constraints
 	  || { rm -f $@ $(ECO1_SYNTH_DIR)/1_synth.sdc; exit 1; }
 
 .PHONY: $(ECO_LAYOUT_TARGETS)
-$(ECO_LAYOUT_TARGETS):
-	+$(MAKE) --no-print-directory -f $(ECO_MK) ECO_INNER=1 ROUTE_INNER=1 LAYOUT_INNER=1 $@
+$(addprefix eco1-,$(ECO_STEPS)): eco1-%:
+	+$(MAKE) --no-print-directory -f $(ECO_MK) ECO_INNER=1 ROUTE_INNER=1 LAYOUT_INNER=1 eco-$*
+# The grade's files that the ECO reads, held as they are (make -o): the grade
+# file stops any stage of the grade's own under it (GRADE_FROZEN).
+SG1066_ECO2_KEEP := $(addprefix -o $(CURDIR)/build/sg1066/layout/,6_final.odb 6_final.def 6_final.gds 3_spares.odb)
+$(addprefix sg1066_eco2-,$(ECO_STEPS)): sg1066_eco2-%:
+	+$(MAKE) --no-print-directory -f $(ECO_MK) ECO_INNER=1 ROUTE_INNER=1 LAYOUT_INNER=1 GRADE=sg1066_eco2 \
+	  $(SG1066_ECO2_KEEP) eco-$*
 
 else
 
 include $(dir $(ECO_MK))route.mk
 
-ECO_NAME = eco1
+# The ECO's name and folder, and its base: the layout folder of the grade
+# (release 1.2's for the base; a grade file gives its own name).
+ECO_NAME ?= eco1
 ECO_BASE_DIR := $(RESULTS_DIR)
 ECO_DIR = $(LAYOUT_ROOT)/build/$(ECO_NAME)/layout
 # The change orders on the base's layers, applied in this order, each with
 # its delta module eco/NAME_delta.v and net map eco/NAME_nets.txt: ECO-1's
 # cells take the same spares as in release 1.4, ECO-2's the nearest free
-# ones to its own registers.
-ECO_CHANGES = eco1 eco2
+# ones to its own registers. A grade file that gives its own ECO names its
+# change orders (flow/grades/sg1066_eco2.mk: ECO-2 alone).
+ECO_CHANGES ?= eco1 eco2
 ECO_DELTA_SOURCES = $(foreach change,$(ECO_CHANGES),$(LAYOUT_ROOT)/eco/$(change)_delta.v)
 ECO_NETMAPS = $(foreach change,$(ECO_CHANGES),$(LAYOUT_ROOT)/eco/$(change)_nets.txt)
 ECO_DELTAS = $(foreach change,$(ECO_CHANGES),$(ECO_DIR)/delta_$(change).tsv)
@@ -90,13 +103,16 @@ $(ECO_DIR)/delta_%.v: $(LAYOUT_ROOT)/eco/%_delta.v $(STAGES_DIR)/eco_map.py $(fi
 $(ECO_DIR)/delta_%.tsv: $(ECO_DIR)/delta_%.v $(LAYOUT_ROOT)/eco/delta_cells.py
 	python3 $(LAYOUT_ROOT)/eco/delta_cells.py --netlist $< --masters "$(ECO_MASTERS)" --out $@
 
-# apply on the base's final database
+# apply on the base's final database; the base's final files are recorded
+# first (eco_base.sha256), for the measurements that follow the chain of
+# databases from the base's stages into the ECO (flow/measure/layout_inputs.py)
 $(ECO_DIR)/eco_apply.def: $(ECO_DELTAS) $(ECO_NETMAPS) $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/3_spares.odb \
     $(STAGES_DIR)/eco_apply.tcl $(STAGES_DIR)/spares.tcl $(ROUTE_COMMON)
+	sha256sum $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.def > $(ECO_DIR)/eco_base.sha256
 	set -o pipefail; cd $(ECO_DIR) && ECO_DIR=$(ECO_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR) \
 	  ECO_SPARE_LIST=$(ECO_BASE_DIR)/3_spares.csv ECO_DELTA="$(ECO_DELTAS)" ECO_NETMAP="$(ECO_NETMAPS)" \
 	  $(PNR) $(STAGES_DIR)/eco_apply.tcl 2>&1 | tee $(ECO_DIR)/eco_apply.log
-eco1-apply: $(ECO_DIR)/eco_apply.def
+eco-apply: $(ECO_DIR)/eco_apply.def
 
 # Each lost pin's branch, listed before the cut (the layers it touches),
 # then cut at the lowest layer that frees the pin (eco_wires.py cut).
@@ -126,7 +142,7 @@ ECO_SPLICE = python3 $(STAGES_DIR)/eco_wires.py splice --routed $(ECO_DIR)/scrat
   --tech-lef $(TECH_LEF) --top-layer $(ECO_WIRE_TOP_LAYER) $(addprefix --cell-lef ,$(ECO_CELL_LEFS))
 $(ECO_DIR)/6_final.def: $(ECO_DIR)/scratch_routed.def $(ECO_DIR)/eco_cut.def $(ECO_BASE_DIR)/6_final.def $(STAGES_DIR)/eco_wires.py
 	$(ECO_SPLICE) --cut-def $(ECO_DIR)/eco_cut.def --report $(ECO_DIR)/eco_splice.rpt --out $@
-eco1-route: $(ECO_DIR)/6_final.def
+eco-route: $(ECO_DIR)/6_final.def
 
 # read back, checked, extracted and timed
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def $(STAGES_DIR)/eco_final.tcl $(ROUTE_COMMON)
@@ -154,23 +170,23 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(STAGES_DIR)/6_gds.py
 $(ECO_DIR)/eco_masks.txt: $(ECO_DIR)/6_final.gds $(ECO_BASE_DIR)/6_final.gds $(STAGES_DIR)/eco_masks.py
 	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $< \
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed "$(ECO_ALLOWED_MASKS)" --out $@
-eco1-masks: $(ECO_DIR)/eco_masks.txt
+eco-masks: $(ECO_DIR)/eco_masks.txt
 
 # The mask check must fail on the ECO's GDS with one cell moved by a site,
 # and on a copy with one M5 shape moved (a layer outside ECO_ALLOWED_MASKS).
-eco1-masks-broken: $(ECO_DIR)/6_final.gds
+eco-masks-broken: $(ECO_DIR)/6_final.gds
 	@mkdir -p $(ECO_DIR)/broken
 	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks_break.py --gds $< --out $(ECO_DIR)/broken/6_final.gds
 	@if $(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $(ECO_DIR)/broken/6_final.gds \
 	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed "$(ECO_ALLOWED_MASKS)" --out $(ECO_DIR)/broken/eco_masks.txt > /dev/null; then \
-	  echo "eco1-masks-broken: the mask check passed a moved cell"; exit 1; fi
-	@grep '^FAULT' $(ECO_DIR)/broken/eco_masks.txt && echo "eco1-masks-broken: the mask check failed on a moved cell, as it must"
+	  echo "$(ECO_NAME)-masks-broken: the mask check passed a moved cell"; exit 1; fi
+	@grep '^FAULT' $(ECO_DIR)/broken/eco_masks.txt && echo "$(ECO_NAME)-masks-broken: the mask check failed on a moved cell, as it must"
 	$(PYTHON_EXE) $(STAGES_DIR)/eco_masks_break.py --gds $< --layer M5 --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --out $(ECO_DIR)/broken/6_final_m5.gds
 	@if $(PYTHON_EXE) $(STAGES_DIR)/eco_masks.py --base $(ECO_BASE_DIR)/6_final.gds --eco $(ECO_DIR)/broken/6_final_m5.gds \
 	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed "$(ECO_ALLOWED_MASKS)" --out $(ECO_DIR)/broken/eco_masks_m5.txt > /dev/null; then \
-	  echo "eco1-masks-broken: the mask check passed a moved M5 shape"; exit 1; fi
-	@grep '^FAULT.*M5' $(ECO_DIR)/broken/eco_masks_m5.txt && echo "eco1-masks-broken: the mask check failed on a moved M5 shape, as it must"
+	  echo "$(ECO_NAME)-masks-broken: the mask check passed a moved M5 shape"; exit 1; fi
+	@grep '^FAULT.*M5' $(ECO_DIR)/broken/eco_masks_m5.txt && echo "$(ECO_NAME)-masks-broken: the mask check failed on a moved M5 shape, as it must"
 
 # The spare check on the ECO's database: the unused spares as in the base
 $(ECO_DIR)/6_final_spare_check.rpt: $(ECO_DIR)/6_final.odb $(STAGES_DIR)/spare_check.tcl $(STAGES_DIR)/spares.tcl
@@ -196,29 +212,29 @@ $(ECO_DIR)/eco_stub_cap.rpt: $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_cut.def $(STA
 	python3 $(STAGES_DIR)/eco_stub_cap.py --with-stubs $(ECO_DIR)/stubs/with_stubs.spef \
 	  --without-stubs $(ECO_DIR)/stubs/no_stubs.spef --stubs $(ECO_DIR)/eco_stubs.txt --out $@
 
-eco1-synth-netlist: $(ECO_DIR)/eco_synth.v
+eco-synth-netlist: $(ECO_DIR)/eco_synth.v
 
 # Hand-off views of the ECO, by the base's view rules on the ECO's folder;
 # its final database and GDS are this file's, not remade there.
-eco1-views: $(ECO_DIR)/6_final.gds
+eco-views: $(ECO_DIR)/6_final.gds
 	+$(MAKE) --no-print-directory -f $(ROUTE_MK) ROUTE_INNER=1 LAYOUT_INNER=1 LAYOUT_DIR=$(ECO_DIR) \
 	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds views
 
-eco1-layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_masks.txt $(ECO_DIR)/6_final_spare_check.rpt $(ECO_DIR)/eco_synth.v \
+eco-layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_masks.txt $(ECO_DIR)/6_final_spare_check.rpt $(ECO_DIR)/eco_synth.v \
   $(ECO_DIR)/eco_stub_cap.rpt
 
 # The splice check must fail on a patched DEF in which one other net's wire
 # moved (a copy of the cut DEF with the first held net's first coordinate
 # shifted by one track), and on a routed DEF in which one kept segment of a
 # changed net moved by one track.
-eco1-splice-broken: $(ECO_DIR)/scratch_routed.def $(ECO_DIR)/eco_cut.def
+eco-splice-broken: $(ECO_DIR)/scratch_routed.def $(ECO_DIR)/eco_cut.def
 	python3 $(STAGES_DIR)/eco_def.py shift --def $(ECO_DIR)/eco_cut.def --changed $(ECO_DIR)/eco_changed_nets.txt \
 	  --out $(ECO_DIR)/broken/eco_cut.def
 	@if $(ECO_SPLICE) --cut-def $(ECO_DIR)/broken/eco_cut.def \
 	    --report $(ECO_DIR)/broken/eco_splice.rpt --out $(ECO_DIR)/broken/6_final.def; then \
-	  echo "eco1-splice-broken: the splice passed a moved net"; exit 1; fi
+	  echo "$(ECO_NAME)-splice-broken: the splice passed a moved net"; exit 1; fi
 	@grep '^FAULT net .* differs from the base' $(ECO_DIR)/broken/eco_splice.rpt && \
-	  echo "eco1-splice-broken: the splice failed on a moved net, as it must"
+	  echo "$(ECO_NAME)-splice-broken: the splice failed on a moved net, as it must"
 	python3 $(STAGES_DIR)/eco_wires.py move --routed $(ECO_DIR)/scratch_routed.def --base $(ECO_BASE_DIR)/6_final.def \
 	  --changed $(ECO_DIR)/eco_changed_nets.txt --tech-lef $(TECH_LEF) --out $(ECO_DIR)/broken/scratch_routed.def
 	@if python3 $(STAGES_DIR)/eco_wires.py splice --routed $(ECO_DIR)/broken/scratch_routed.def \
@@ -226,8 +242,8 @@ eco1-splice-broken: $(ECO_DIR)/scratch_routed.def $(ECO_DIR)/eco_cut.def
 	    --tech-lef $(TECH_LEF) --top-layer $(ECO_WIRE_TOP_LAYER) $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) \
 	    --cut-def $(ECO_DIR)/eco_cut.def \
 	    --report $(ECO_DIR)/broken/eco_splice_kept.rpt --out $(ECO_DIR)/broken/6_final_kept.def; then \
-	  echo "eco1-splice-broken: the splice passed a moved kept segment"; exit 1; fi
+	  echo "$(ECO_NAME)-splice-broken: the splice passed a moved kept segment"; exit 1; fi
 	@grep '^FAULT changed net .* is not in place' $(ECO_DIR)/broken/eco_splice_kept.rpt && \
-	  echo "eco1-splice-broken: the splice failed on a moved kept segment, as it must"
+	  echo "$(ECO_NAME)-splice-broken: the splice failed on a moved kept segment, as it must"
 
 endif

@@ -29,7 +29,9 @@ SYNTH_GRADE_ARGS = $(if $(filter-out design.json,$(GRADE_DESIGN)),VERILOG_FILES=
 synth: $(SYNTH_NETLIST)
 
 # A failed run leaves no netlist, old or half-made.
+# A level that reads another's netlist (GRADE_FROZEN) never synthesizes it.
 $(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	$(if $(GRADE_FROZEN),$(error $(GRADE): synthesis: $(GRADE_FROZEN)))
 	rm -f $(SYNTH_DIR)/1_2_yosys.v $(SYNTH_DIR)/1_synth.sdc
 	$(SYNTH) DESIGN_CONFIG=$(CURDIR)/flow/config.mk N_COMP=$(N_COMP) $(strip $(SYNTH_GRADE_ARGS)) \
 	  RESULTS_DIR=$(CURDIR)/$(SYNTH_DIR) REPORTS_DIR=$(CURDIR)/$(SYNTH_DIR)/reports \

@@ -1,8 +1,8 @@
 # Etamine-BGS speed grade 1066 MHz sign-off configuration: the implementation's
 # part. Limits are in the locked file. The sources are the frozen RTL's copies
-# patched by ECO-1 and ECO-2 ('make eco1-sources'); the layout is the grade's
-# own ('make sg1066-route', flow/grades/sg1066.mk) on the base's outline and
-# pins. The design description is theirs with clk_core at the grade's period
+# patched by ECO-1 ('make eco1-only-sources'); the layout is the grade's own,
+# route sg1066-r4 ('make sg1066-route', flow/grades/sg1066.mk), on the base's
+# outline and pins. The design description is theirs with clk_core at the grade's period
 # ('make sg1066-design'): the bench runs at 0.9375 ns and the SDC's target is
 # 0.9375 ns.
 include = "signoff/etamine_bgs_sg1066.limits.toml"

@@ -1,13 +1,12 @@
-# Etamine-BGS at 800 MHz on release 2.2's die: sign-off configuration, the
+# Etamine-BGS at 800 MHz on release 2.0's die: sign-off configuration, the
 # implementation's part. Limits are in the locked file. The layout is the
-# speed grade's (route sg1066-r5, build/sg1066), read unchanged: the make
+# speed grade's (route sg1066-r4, build/sg1066), read unchanged: the make
 # goals of this level first check its netlist, DEF and GDS against release
-# 2.2's by sha256 (make sg1066_800-tie, flow/grades/sg1066_800.sha256).
-# The sources and design description are those of ECO-1 and ECO-2, whose
-# clk_core is the base's 1.25 ns: the bench runs at 1.25 ns and the SDC's
-# target is 1.25 ns.
+# 2.0's by sha256 (make sg1066_800-tie, flow/grades/sg1066_800.sha256).
+# The sources and design description are ECO-1's, whose clk_core is the
+# base's 1.25 ns: the bench runs at 1.25 ns and the SDC's target is 1.25 ns.
 include = "signoff/etamine_bgs_sg1066_800.limits.toml"
-design = "build/eco1/design.json"
+design = "build/eco1-only/design.json"
 # About 62,000 placed cells: the tools get twice their usual time.
 patience = 2
 
@@ -24,7 +23,7 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["outline", "pins", "ports"]
-reason = "release 2.2's die takes the base's floorplan slot in the SoC: its outline is given, not sized, and each pin is placed at the base's shape"
+reason = "release 2.0's die takes the base's floorplan slot in the SoC: its outline is given, not sized, and each pin is placed at the base's shape"
 
 # modes
 # No parameter file: the constraints' own clk_core period, 1.25 ns.

@@ -1,13 +1,14 @@
 # Grade sg1066: clk_core at 937.5 ps (1066.7 MHz), on the base's outline and
-# pins, from the frozen RTL with the patches of ECO-1 and ECO-2 (eco/eco.mk,
-# eco1-sources).
+# pins, from the frozen RTL with ECO-1's patch (eco/eco.mk, eco1-only-sources):
+# route sg1066-r4, the die that ECO-2 reaches as a metal-only ECO
+# (flow/grades/sg1066_eco2.mk).
 # What this file does not set is the base's (flow/grades/base.mk).
 include $(GRADE_ROOT)/flow/grades/base.mk
 
 GRADE_DIR = build/sg1066
 
-# the patched copies of eco1-sources; the frozen RTL is only read
-GRADE_DESIGN = build/eco1/design.json
+# the patched copies of eco1-only-sources; the frozen RTL is only read
+GRADE_DESIGN = build/eco1-only/design.json
 
 # Synthesis at high effort (tools/tools.mk turns the word into the tool's
 # option), against the same constraints and period: at the default effort
@@ -50,10 +51,7 @@ export PLACE_SETUP_MARGIN = 240
 # u_clus.u_close.members, which global route's repair sizes down for area to
 # its own margin; R2 ran at 80 and missed the 38 ps bound by 0.1 ps.
 # R3 at 85: excess +11.1 ps, within the bound (least 58.1 ps); R4 +24.5 ps.
-# R5 (ECO-2's netlist) at 85: +73.2 ps at u_clus.u_label.free_slots[96],
-# least 120.2 ps, since global route's repair sizes that cone down for area
-# after the tree; 125 keeps 5 ps.
-export CTS_SETUP_MARGIN = 125
+export CTS_SETUP_MARGIN = 85
 export CTS_HOLD_MARGIN = 15
 # Global route: least 4.1 ps (R1), 5.6 ps (R2); 30 stays for the repairs'
 # own aim.

@@ -1,13 +1,13 @@
-# Level etamine_bgs_sg1066_800: release 2.2's die (the grade sg1066's layout
-# sg1066-r5) signed off at 800 MHz, clk_core 1250 ps. The die is released, so
+# Level etamine_bgs_sg1066_800: release 2.0's die (the grade sg1066's layout
+# sg1066-r4) signed off at 800 MHz, clk_core 1250 ps. The die is released, so
 # this file builds none of it: synthesis, layout stages and their content
 # stamps stop with an error under it (GRADE_FROZEN), and every goal that runs
 # under it reads the grade's netlist and databases in place and writes its
 # own results to GRADE_DIR. The top Makefile checks those files against
-# release 2.2's by sha256 first (flow/grades/sg1066_800.sha256).
+# release 2.0's by sha256 first (flow/grades/sg1066_800.sha256).
 include $(GRADE_ROOT)/flow/grades/sg1066.mk
 
-GRADE_FROZEN = the die of release 2.2 (build/sg1066), which this level reads and never builds
+GRADE_FROZEN = the die of release 2.0 (build/sg1066), which this level reads and never builds
 
 # results of this level: views, measurements, equivalence, sign-off
 GRADE_DIR = build/sg1066_800

@@ -35,6 +35,12 @@ def layout_dir():
     return setting("RESULTS_DIR")
 
 
+def eco_dir():
+    """The folder of a metal-only ECO on this layout (flow/eco.mk), whose
+    final database stands for the layout's own; None for a layout alone."""
+    return os.environ.get("MEASURE_ECO_DIR") or None
+
+
 def measure_dir():
     return setting("MEASURE_DIR")
 
@@ -45,10 +51,40 @@ def readable(path):
     return path
 
 
-def database(stage, kind="odb"):
+def eco_moved_pins():
+    """Pins of the base's cells that the ECO moved to another net
+    (eco_lost_pins.txt of eco_apply.tcl, spare cells left out), as
+    INSTANCE/PIN; empty for a layout alone."""
+    if not eco_dir():
+        return set()
+    moved = set()
+    with open(readable(os.path.join(eco_dir(), "eco_lost_pins.txt"))) as rows:
+        for row in rows:
+            fields = row.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 3:
+                raise SystemExit(f"measure: unread line in {eco_dir()}/eco_lost_pins.txt: {row.rstrip()}")
+            net, instance, pin = fields
+            if not instance.startswith("spare_"):
+                moved.add(f"{instance}/{pin}".replace("\\", ""))
+    return moved
+
+
+def _stage_path(stage, kind="odb"):
+    """A stage's database in the layout folder itself."""
     path = readable(os.path.join(layout_dir(), f"{stage}.{kind}"))
     _databases_read.add(path)
     return path
+
+
+def database(stage, kind="odb"):
+    """A stage's database; the final one is the ECO's where an ECO is measured."""
+    if stage == "6_final" and eco_dir():
+        path = readable(os.path.join(eco_dir(), f"{stage}.{kind}"))
+        _databases_read.add(path)
+        return path
+    return _stage_path(stage, kind)
 
 
 @functools.lru_cache(maxsize=None)
@@ -63,7 +99,9 @@ def _sha256(path, modified):
 def chain_fault(first, last="6_final"):
     """None if every database from FIRST to LAST was built from the one
     before it, as the layout holds it now; else what broke the chain.
-    A stage rerun on its own leaves the later databases from an older run."""
+    A stage rerun on its own leaves the later databases from an older run.
+    With an ECO, the chain goes on from the layout's final database to the
+    ECO's, whose apply stage recorded the base it read (eco_base.sha256)."""
     names = STAGES[STAGES.index(first):STAGES.index(last) + 1]
     for earlier, later in zip(names, names[1:]):
         stamp = os.path.join(layout_dir(), f"{later}.inputs")
@@ -71,12 +109,23 @@ def chain_fault(first, last="6_final"):
             return f"{stamp} is missing"
         # The stamp is written before its stage runs, so a database older
         # than its stamp is left from an earlier run.
-        if os.path.getmtime(database(later)) < os.path.getmtime(stamp):
+        if os.path.getmtime(_stage_path(later)) < os.path.getmtime(stamp):
             return f"{later}.odb is older than its inputs' stamp; the stage has not run since"
-        digest = _sha256(database(earlier), os.path.getmtime(database(earlier)))
+        digest = _sha256(_stage_path(earlier), os.path.getmtime(_stage_path(earlier)))
         with open(stamp) as lines:
             if not any(line.startswith(digest) and line.rstrip().endswith(f"/{earlier}.odb") for line in lines):
                 return f"{earlier}.odb has changed since {later}.odb was built from it"
+    if last == "6_final" and eco_dir():
+        stamp = os.path.join(eco_dir(), "eco_base.sha256")
+        if not os.path.isfile(stamp):
+            return f"{stamp} is missing"
+        if os.path.getmtime(database("6_final")) < os.path.getmtime(stamp):
+            return f"the ECO's 6_final.odb is older than {stamp}; the ECO has not run since"
+        base_final = _stage_path("6_final")
+        digest = _sha256(base_final, os.path.getmtime(base_final))
+        with open(stamp) as lines:
+            if not any(line.startswith(digest) and line.rstrip().endswith("/6_final.odb") for line in lines):
+                return "the layout's 6_final.odb has changed since the ECO was built on it"
     return None
 
 

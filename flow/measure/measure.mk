@@ -44,6 +44,9 @@ export MEASURE_PNR = $(PNR)
 export MEASURE_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 # Sign-off's parasitics and IR are read from here when newer than the final DEF.
 export MEASURE_SIGNOFF_DIR ?= $(LAYOUT_ROOT)/$(GRADE_SIGNOFF_DIR)
+# A metal-only ECO on the layout (GRADE_ECO_DIR, flow/grades/sg1066_eco2.mk):
+# its final database stands for the layout's; the stages before are the layout's.
+export MEASURE_ECO_DIR = $(GRADE_ECO_DIR)
 
 .PHONY: measure $(MEASURE_TARGETS)
 

@@ -42,6 +42,7 @@ def main():
     figures.add("stage_slack.signoff.worst_slack", min(signoff.values()), "ps", signoff_source)
     figures.add("stage_slack.signoff.endpoints", len(signoff), "endpoints", signoff_source, digits=0)
 
+    eco_moved = layout_inputs.eco_moved_pins()
     worst_overall = None
     for stage, name, parasitics, tree_built, margin_variable in STAGES:
         margin = layout_inputs.number(margin_variable)
@@ -55,6 +56,18 @@ def main():
         matched = [endpoint for endpoint in slacks if endpoint in signoff]
         if not matched:
             raise SystemExit(f"measure: no endpoint of {name}.odb is timed in 6_final.odb")
+        # On an ECO's database, an endpoint whose pin the ECO moved to a net
+        # of its new cells ends another path than the one the stage timed;
+        # it is left out and listed, as wire capacitance leaves out the nets
+        # whose driver or loads changed.
+        moved = sorted(endpoint for endpoint in matched if endpoint in eco_moved)
+        for endpoint in moved:
+            figures.notes.append(f"{stage}: {endpoint} left out, its pin moved by the ECO: excess "
+                                 f"{slacks[endpoint] - margin - signoff[endpoint]:.1f} ps (stage "
+                                 f"{slacks[endpoint]:.1f}, sign-off {signoff[endpoint]:.1f})")
+        matched = [endpoint for endpoint in matched if endpoint not in eco_moved]
+        if eco_moved:
+            figures.add(f"stage_slack.{stage}.excluded.eco_moved", len(moved), "endpoints", source, digits=0)
         excess = {endpoint: slacks[endpoint] - margin - signoff[endpoint] for endpoint in matched}
         worst = max(excess.values())
         worst_overall = worst if worst_overall is None else max(worst_overall, worst)
