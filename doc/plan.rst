@@ -326,11 +326,12 @@ Speed grade sg1066
 ------------------
 
 * clk_core at 0.9375 ns (1066.7 MHz) on the base's outline and pins, from
-  the sources of ECO-1 and ECO-2 (release 2.2; release 2.0 had ECO-1's
-  alone); the grade's files are ``flow/grades/sg1066.mk`` and
-  ``constraints/grades/sg1066.sdc``, and sign-off reads
-  ``build/sg1066/design.json`` (their description with clk_core's
-  ``period_ns`` and ``target_ns`` at the grade's period).
+  the sources of ECO-1 (route sg1066-r4, release 2.0's die); the grade's
+  files are ``flow/grades/sg1066.mk`` and ``constraints/grades/sg1066.sdc``,
+  and sign-off reads ``build/sg1066/design.json`` (their description with
+  clk_core's ``period_ns`` and ``target_ns`` at the grade's period).
+  Change order ECO-2 reaches this die as a metal-only ECO (section "ECO-2
+  on the speed grade's die").
 * Port budgets stay the base's outside delays, so each port path loses the
   whole 312.5 ps cut: ``s_axis_pt_*`` keep 272.5 ps inside.
 * The 53% starting utilization of the same core leaves about 9,350 um2 for
@@ -444,6 +445,38 @@ signs that die off, unchanged, against the 800 MHz limits.
   grade's routed database under those constraints (``make
   sg1066_800-views``), committed in ``views/sg1066_800``; the LEF abstract
   and GDS are release 2.0's.
+
+ECO-2 on the speed grade's die
+------------------------------
+
+New silicon at 1066.7 MHz and at 800 MHz takes route sg1066-r4 with
+change order ECO-2 as a metal-only ECO, the way release 1.5 carries it on
+release 1.2's layers, so that the die keeps R4's placement, tree and
+wiring, and with them its correlation figures.
+
+* The grade's netlist already holds ECO-1, so the ECO maps ECO-2's delta
+  alone (``eco/eco2_delta.v``, ``eco/eco2_nets.txt``) onto the grade's
+  spare cells and routes the changed nets below M5 (``flow/eco.mk``,
+  ``flow/grades/sg1066_eco2.mk``, into ``build/sg1066_eco2/layout``). The
+  grade's folder is only read.
+* Level ``etamine_bgs_sg1066_eco2`` signs the ECO off at 0.9375 ns:
+  sources of ECO-1 and ECO-2 at the grade's period, ``[frozen]`` base
+  layers, pins, outline, ports and clock tree against R4's DEF, and goals
+  of no cell added, removed, moved or resized and no more nets rerouted
+  than the apply stage changed.
+* Level ``etamine_bgs_sg1066_800_eco2`` signs the same files off at 1.25 ns,
+  tied by sha256 (``flow/grades/sg1066_800_eco2.sha256``: the grade's
+  netlist, the netlist with the delta, the ECO's DEF, routed netlist and
+  GDS), as "Release 2.0's die at 800 MHz" does for R4.
+* Measurements on the ECO: the stage databases are R4's, the final
+  database and sign-off's parasitics are the ECO's; the chain of databases
+  runs through the record of R4's final database that the ECO's apply
+  stage writes (``eco_base.sha256``). Wire capacitance takes the nets with
+  the same driver and loads at the stage and in the ECO's database, so the
+  changed nets drop out. Stage slack leaves out the endpoints whose pin
+  the ECO moved to a net of its new cells (the two ECO-2 registers'
+  data pins), since no stage timed that path, and lists them with their
+  excess.
 
 Verification
 ------------

@@ -94,11 +94,14 @@ Commands
      - one command for every result: the base's routed block, placement
        reports, hand-off views with their read-back, ECO-1's layout, views
        and checks, the speed grade's layout, views and checks, the 800 MHz
-       level's tie, views, equivalence and scan check; then the four whole
-       sign-off runs and the project's own scripts as steps of a make -j2,
-       at most two whole runs at once (the grade's beside the base's,
-       ECO-1's after the base's, the 800 MHz level's after the grade's),
-       each step's log and exit status in ``build/signoff-logs``
+       level's tie, views, equivalence and scan check, the speed grade's
+       ECO-2 with its views and checks, its 800 MHz level's tie, views,
+       equivalence and scan check; then the six whole sign-off runs and
+       the project's own scripts as steps of a make -j2, at most two whole
+       runs at once (the grade's beside the base's, ECO-1's after the
+       base's, the 800 MHz level's after the grade's, the grade's ECO after
+       ECO-1's, its 800 MHz level after the grade's 800 MHz level), each
+       step's log and exit status in ``build/signoff-logs``
        (``SIGNOFF_THREADS`` for sign-off's own runs); make returns 2 when a
        check or a measurement fails
    * - ``make sg1066-synth``, ``sg1066-place``, ``sg1066-route``,
@@ -112,44 +115,55 @@ Commands
    * - ``make sg1066-dropin``, ``dropin-test``
      - the grade's LEF abstract against the base's; the check seen to fail
        on altered copies
-   * - ``make sg1066-latency``, ``sg1066-latency-gates``
-     - the locked bench at 4/3 the DRAM latencies and at the limits, on RTL
-       (with cases past the limits that must stall) and on the routed
-       netlist
    * - ``make sg1066-area-table``
      - both grades' synthesized netlists by unit and class
    * - ``make sg1066-views-refresh``
      - copies the grade's six small built views into ``views/sg1066/`` for
        committing
-   * - ``make sg1066_800-signoff``
-     - the level ``etamine_bgs_sg1066_800``: release 2.2's die
-       signed off at clk_core 1.25 ns against the 800 MHz limits
-       (``sg1066_800-prepare``: tie, its broken copy, views, equivalence,
-       scan check; then ``sg1066_800-signoff-run``: whole run, measurements,
-       gate-level latency cases)
-   * - ``make sg1066_800-tie``, ``sg1066_800-tie-broken``
-     - the grade's synthesized netlist, final DEF, routed netlist and GDS
-       against release 2.2's sha256 (``flow/grades/sg1066_800.sha256``);
-       the check seen to fail on a DEF copy with one cell moved
-   * - ``make sg1066_800-tie-record``
-     - writes ``flow/grades/sg1066_800.sha256`` from a build of the
-       released die (run for release 2.1 on release 2.0's die, and for
-       release 2.2 on route sg1066-r5)
-   * - ``make sg1066_800-views``, ``sg1066_800-views-refresh``
-     - the level's SDC and Liberty at 1.25 ns from the grade's routed
-       database into ``build/sg1066_800/views``, read back; the copies into
-       ``views/sg1066_800/`` for committing
-   * - ``make sg1066_800-measure``
-     - the project's measurements at 1.25 ns on the grade's databases
+   * - ``make sg1066_800-signoff``, ``sg1066_800_eco2-signoff``
+     - the levels ``etamine_bgs_sg1066_800`` (route sg1066-r4) and
+       ``etamine_bgs_sg1066_800_eco2`` (ECO-2 on it) signed off at clk_core
+       1.25 ns against the 800 MHz limits (``LEVEL-prepare``: tie, its
+       broken copy, views, equivalence, scan check; then
+       ``LEVEL-signoff-run``: whole run, measurements, gate-level latency
+       cases)
+   * - ``make LEVEL-tie``, ``LEVEL-tie-broken``
+     - an 800 MHz level's files against their recorded sha256
+       (``flow/grades/LEVEL.sha256``: the grade's synthesized netlist, and
+       the final DEF, routed netlist and GDS of the die, with the ECO's
+       netlist for ``sg1066_800_eco2``); the check seen to fail on a DEF
+       copy with one cell moved
+   * - ``make LEVEL-tie-record``
+     - writes ``flow/grades/LEVEL.sha256`` from a build of the die
+   * - ``make LEVEL-views``, ``LEVEL-views-refresh``
+     - an 800 MHz level's SDC and Liberty at 1.25 ns from the die's routed
+       database into ``build/LEVEL/views``, read back; the copies into
+       ``views/LEVEL/`` for committing
+   * - ``make LEVEL-measure``
+     - the project's measurements at 1.25 ns on the die's databases
        against the level's own sign-off run, threshold flavours, starting
-       utilization, into ``build/sg1066_800/measure``
-   * - ``make sg1066_800-latency``, ``sg1066_800-latency-gates``
-     - the locked bench at 1.25 ns with its own DRAM latency and at the
-       limits, on RTL (cases past the limits must stall) and on the
-       grade's routed netlist
-   * - ``make early-sg1066``, ``early-sg1066_800``, ``early-eco1``
-     - early sign-off of the grade and the 800 MHz level on the grade's
-       synthesized netlist, and of ECO-1 on the base's (in CI)
+       utilization, into ``build/LEVEL/measure``
+   * - ``make sg1066_eco2-layout``, ``sg1066_eco2-views``,
+       ``sg1066_eco2-splice-broken``, ``sg1066_eco2-masks-broken``
+     - ECO-2 as a metal-only ECO on the grade's routed database into
+       ``build/sg1066_eco2/layout`` (grade file
+       ``flow/grades/sg1066_eco2.mk``), its views, and its splice and mask
+       checks seen to fail
+   * - ``make sg1066_eco2-signoff``
+     - the level ``etamine_bgs_sg1066_eco2``: the ECO, views, splice check,
+       drop-in, equivalence (``eq-eco`` under its grade), scan check, whole
+       run, measurements on R4's stages and the ECO's final database,
+       gate-level latency cases
+   * - ``make LEVEL-latency``, ``LEVEL-latency-gates`` for ``sg1066``,
+       ``sg1066_800``, ``sg1066_eco2``, ``sg1066_800_eco2``
+     - the locked bench at the level's period and DRAM latencies (4/3 at
+       1066.7 MHz, the bench's own at 800 MHz) and at the limits, on the
+       level's sources (cases past the limits must stall) and on its
+       routed netlist
+   * - ``make early-sg1066``, ``early-sg1066_800``, ``early-eco1``,
+       ``early-sg1066_eco2``, ``early-sg1066_800_eco2``
+     - early sign-off of each level on the synthesized netlist of its base:
+       the grade's for the grade's levels, the base's for ECO-1 (in CI)
    * - ``make tools-check``, ``tools-check-broken``
      - each tool on ``PATH``, and no tracked file outside ``tools/`` naming
        one; the names check seen to fail on a planted file

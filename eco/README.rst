@@ -466,8 +466,10 @@ ECO-2 goes onto release 1.2's base layers together with ECO-1, as one
 metal-only ECO (``make eco1-layout``, ``flow/eco.mk``): each change order's
 delta module (``eco/eco1_delta.v``, ``eco/eco2_delta.v``) is mapped onto
 spare types and applied in that order on the base's final database, each
-near the centre of its own registers. On release 2.2's die ECO-2 is in the
-sources: the speed grade was laid out again (route sg1066-r5).
+near the centre of its own registers. On the speed grade's die (route
+sg1066-r4, whose netlist holds ECO-1) ECO-2 is a metal-only ECO of its own
+(``make sg1066_eco2-layout``, ``flow/grades/sg1066_eco2.mk``), the die of
+levels ``etamine_bgs_sg1066_eco2`` and ``etamine_bgs_sg1066_800_eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +498,37 @@ sources: the speed grade was laid out again (route sg1066-r5).
 * Equivalence: patched RTL to the base's netlist with both deltas exit 0
   (21 s), that netlist to the routed one exit 0 (31 s).
 * Figures and sign-off: the release record, "Release 2.2".
+
+On the speed grade's die
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Development build of the ECO's final settings (run record "ECO-2 on route
+sg1066-r4"); the same files in release 2.3's ``make signoff``. Each delta
+cell takes the spare nearest the base registers that it reads or drives
+(``ECO_CELL_PLACEMENT = pins``), and patches on kept shapes stay
+(``ECO_KEEP_PATCHES = 1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO-2 on route sg1066-r4
+   * - delta cells on spares
+     - 8 cells (2 AOI21, 3 INV, 1 NAND2, 2 NOR2): six in island i04 beside
+       the core's registers, the AOI21 of ``closing_open`` and
+       ``column_advance`` in island i38 beside those two registers, one INV
+       in island i34; 5.7 to 11.9 um from their targets
+   * - changed nets (``nets_rerouted`` goal)
+     - 20, 19 of them routed (a tie net only lost pins); 6 of them lost 17
+       pins
+   * - masks that differ from route sg1066-r4
+     - M1 to M4, V1 to V3 (M1 26 shapes, M2 45, M3 70, M4 41)
+   * - hold buffers added by the apply stage
+     - 0 (FF hold on placement estimates 86.6 ps at ``commit_pending``,
+       43.5 ps at ``snap_idle``)
+
+* Router: 299 new shapes on M1 to M4 and V1 to V3, 0 wiring faults and 0
+  rule markers; splice check 0 faults, seen to fail on a moved net and on
+  a moved kept segment; no stub.
+* Equivalence: patched RTL to the grade's netlist with the delta exit 0
+  (24 s), that netlist to the routed one exit 0 (48 s).

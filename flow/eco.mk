@@ -57,6 +57,10 @@ ECO_CHANGES ?= eco1 eco2
 ECO_DELTA_SOURCES = $(foreach change,$(ECO_CHANGES),$(LAYOUT_ROOT)/eco/$(change)_delta.v)
 ECO_NETMAPS = $(foreach change,$(ECO_CHANGES),$(LAYOUT_ROOT)/eco/$(change)_nets.txt)
 ECO_DELTAS = $(foreach change,$(ECO_CHANGES),$(ECO_DIR)/delta_$(change).tsv)
+# Spare for each delta cell: the nearest free one to the change order's
+# anchor (anchor), or to the base registers that the cell reads or drives
+# (pins; flow/stages/eco_apply.tcl). Release 1.5 keeps anchor.
+export ECO_CELL_PLACEMENT ?= anchor
 # Hold slack in ps that each endpoint the ECO feeds must keep at FF on
 # placement estimates, else it gets spare delay buffers; the base keeps
 # ECO_HOLD_MARGIN (5 ps) on its own extraction.
@@ -116,13 +120,18 @@ eco-apply: $(ECO_DIR)/eco_apply.def
 
 # Each lost pin's branch, listed before the cut (the layers it touches),
 # then cut at the lowest layer that frees the pin (eco_wires.py cut).
+# ECO_KEEP_PATCHES = 1 keeps a patch that lies on a kept shape, such as a
+# via's landing held to the layer's minimum area; release 1.5 was cut
+# without it and keeps its layout.
+ECO_KEEP_PATCHES ?= 0
+ECO_CUT_OPTIONS = $(if $(filter 1,$(ECO_KEEP_PATCHES)),--keep-patches)
 $(ECO_DIR)/eco_branches.rpt: $(ECO_DIR)/eco_apply.def $(STAGES_DIR)/eco_wires.py
 	python3 $(STAGES_DIR)/eco_wires.py branches --def $< --lost $(ECO_DIR)/eco_lost_pins.txt --tech-lef $(TECH_LEF) \
-	  $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) --cut-top-layer $(ECO_WIRE_TOP_LAYER) --report $@.tmp
+	  $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) --cut-top-layer $(ECO_WIRE_TOP_LAYER) $(ECO_CUT_OPTIONS) --report $@.tmp
 	mv $@.tmp $@
 $(ECO_DIR)/eco_cut.def: $(ECO_DIR)/eco_apply.def $(ECO_DIR)/eco_branches.rpt $(STAGES_DIR)/eco_wires.py
 	python3 $(STAGES_DIR)/eco_wires.py cut --def $< --lost $(ECO_DIR)/eco_lost_pins.txt --tech-lef $(TECH_LEF) \
-	  $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) --cut-top-layer $(ECO_WIRE_TOP_LAYER) \
+	  $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) --cut-top-layer $(ECO_WIRE_TOP_LAYER) $(ECO_CUT_OPTIONS) \
 	  --report $(ECO_DIR)/eco_cut.rpt --cuts $(ECO_DIR)/eco_cuts.txt --stubs $(ECO_DIR)/eco_stubs.txt \
 	  --rejoin $(ECO_DIR)/eco_rejoin_nets.txt --out $@
 

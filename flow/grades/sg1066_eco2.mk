@@ -20,6 +20,15 @@ LAYOUT_DIR = $(GRADE_ROOT)/build/sg1066/layout
 # the ECO (flow/eco.mk): ECO-2 alone, since the grade's netlist has ECO-1
 ECO_NAME = sg1066_eco2
 ECO_CHANGES = eco2
+# Each delta cell beside the registers it reads or drives: at the anchor,
+# column_advance's QN (at 88.8, 93.2 um) drove a 45 um branch to island
+# i34, which took 40 ps from a scan path that it also feeds and put global
+# route's stage excess at +39.6 ps (runs/sg1066-eco2.rst).
+export ECO_CELL_PLACEMENT = pins
+# Patches on kept shapes stay: cut with the branch to spare_i34_inv1, the
+# patch of the V2 landing at (62.29, 110.24) um on island i34's tie net left
+# that landing under M2's minimum area.
+ECO_KEEP_PATCHES = 1
 GRADE_ECO_DIR = $(GRADE_ROOT)/build/sg1066_eco2/layout
 
 # Threshold flavours of the grade's netlist and placement and of the ECO's

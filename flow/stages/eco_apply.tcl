@@ -251,10 +251,50 @@ foreach delta_file $delta_files netmap_file $netmap_files {
     }
   }
 
+  # Where each cell goes. anchor: every cell near the change order's anchor.
+  # pins: a cell that reads or drives base registers goes to the centre of
+  # those registers, so that a register far from the others drives a short
+  # branch to a spare beside it rather than a long one to the anchor, and
+  # the delta's own nets cross the distance; a cell on inner nets alone
+  # stays at the anchor.
+  set port_points {}
+  foreach entry $netmap {
+    lassign $entry port kind object domain
+    if {$kind in {qn d setd}} {
+      dict set port_points $port [centre [find_inst $object]]
+    }
+  }
+  proc cell_target {pins} {
+    if {[env_value ECO_CELL_PLACEMENT] eq "anchor"} {
+      return $::anchor
+    }
+    set points {}
+    foreach pair $pins {
+      set name [lindex $pair 1]
+      if {[dict exists $::port_points $name]} {
+        lappend points [dict get $::port_points $name]
+      }
+    }
+    if {[llength $points] == 0} {
+      return $::anchor
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point [lsort -unique $points] {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set count [llength [lsort -unique $points]]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  if {[env_value ECO_CELL_PLACEMENT] ni {anchor pins}} {
+    error "eco_apply: ECO_CELL_PLACEMENT is '[env_value ECO_CELL_PLACEMENT]', not anchor or pins"
+  }
+
   # cells on spares, in name order, each the nearest free one of its master
   foreach cell [lsort [dict keys $cell_master]] {
     set master [dict get $cell_master $cell]
-    set inst [take_spare $master $anchor "cell $group$cell"]
+    set inst [take_spare $master [cell_target [dict get $cell_pins $cell]] "cell $group$cell"]
     cut_ties $inst
     foreach pair [dict get $cell_pins $cell] {
       lassign $pair pin name

@@ -670,7 +670,7 @@ def split_at_points(statements, geometry, top_rank, extra):
     return statements, origin
 
 
-def cut_net(design, name, lost_pins, top_rank, pitch, report, cut_lines, stub_lines, rejoin):
+def cut_net(design, name, lost_pins, top_rank, pitch, report, cut_lines, stub_lines, rejoin, keep_patches=False):
     """Cuts one net's branches to its lost pins; returns its faults."""
     entry = design.items[name]
     head, statements = wiring_statements(entry)
@@ -812,6 +812,13 @@ def cut_net(design, name, lost_pins, top_rank, pitch, report, cut_lines, stub_li
             group.add(i)
             stack += [j for j in links[i] if j in kept and j not in group]
         seen |= group
+        # A patch joins nothing, so it is a group of its own; with
+        # keep_patches, one that lies on a kept shape of its layer holds
+        # that shape's area and stays.
+        if keep_patches and all(shapes[i].kind == "rect" for i in group) and any(
+                touch(r, q) for i in group for r in shapes[i].rects
+                for j in kept - group for q in shapes[j].rects if q[0] == r[0]):
+            continue
         if not any(pins[i] & remaining for i in group):
             if max(layer_rank(l) for i in group for l in shapes[i].layers()) > top_rank:
                 faults.append(f"{name}: {len(group)} shapes left with no pin, first {shapes[min(group)].key()}")
@@ -895,7 +902,8 @@ def command_cut(args, report_only):
         if name not in design.items:
             faults.append(f"net {name} is not in the DEF")
             continue
-        faults += cut_net(design, name, lost[name], top_rank, pitch, report, cut_lines, stub_lines, rejoin)
+        faults += cut_net(design, name, lost[name], top_rank, pitch, report, cut_lines, stub_lines, rejoin,
+                          args.keep_patches)
     lines = [f"eco_wires {'branches' if report_only else 'cut'}: {len(lost)} nets, "
              f"{sum(len(v) for v in lost.values())} lost pins, {len(cut_lines)} shapes cut, {len(faults)} faults"]
     lines += report
@@ -1182,6 +1190,8 @@ def main():
         p.add_argument("--tech-lef", required=True)
         p.add_argument("--cell-lef", action="append", required=True, help="cell LEFs (glob), for the pins")
         p.add_argument("--cut-top-layer", default="M4", help="highest layer that a cut may touch")
+        p.add_argument("--keep-patches", action="store_true",
+                       help="keep a patch that lies on a kept shape of its layer (a via's landing held to area)")
         p.add_argument("--report", required=True)
         if step == "cut":
             p.add_argument("--cuts", required=True, help="the cut list")

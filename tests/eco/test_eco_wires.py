@@ -1,7 +1,8 @@
 """The cut of eco_wires.py on small nets of three inverters (the installed
 kit's LEFs, read only): a branch that climbs to M6 keeps its upper pieces as
-stubs, a branch on the ECO's layers goes whole, and a cut that would reach
-above the allowed layers fails."""
+stubs, a branch on the ECO's layers goes whole, a cut that would reach
+above the allowed layers fails, and a patch on the kept trunk goes with
+the cut unless --keep-patches holds it."""
 
 import os
 import subprocess
@@ -60,14 +61,19 @@ LOW = """    - n1 ( d Y ) ( a A ) + USE SIGNAL
 """
 
 
-def cut(tmp_path, net, top="M4"):
+# LOW with a patch on the M2 landing of a's via, which the cut keeps
+PATCHED = LOW.replace("      NEW M1 ( 5027 135 ) VIA12 ;\n",
+                      "      NEW M1 ( 5027 135 ) VIA12\n      NEW M2 ( 1027 135 ) RECT ( 5 -9 23 9 ) ;\n")
+
+
+def cut(tmp_path, net, top="M4", options=()):
     (tmp_path / "in.def").write_text(HEAD + net + TAIL)
     (tmp_path / "lost.txt").write_text("n1 b A\n")
     command = [sys.executable, str(SCRIPT), "cut", "--def", str(tmp_path / "in.def"),
                "--lost", str(tmp_path / "lost.txt"), "--tech-lef", str(TECH), "--cell-lef", str(CELLS),
                "--cut-top-layer", top, "--report", str(tmp_path / "cut.rpt"), "--cuts", str(tmp_path / "cuts.txt"),
                "--stubs", str(tmp_path / "stubs.txt"), "--rejoin", str(tmp_path / "rejoin.txt"),
-               "--out", str(tmp_path / "out.def")]
+               "--out", str(tmp_path / "out.def"), *options]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -102,3 +108,15 @@ def test_cut_above_the_top_layer_fails(tmp_path):
     result = cut(tmp_path, HIGH, top="M1")
     assert result.returncode == 1
     assert "FAULT n1" in result.stdout and "the cut reaches" in result.stdout
+
+
+def test_patch_on_kept_trunk(tmp_path):
+    assert PATCHED != LOW
+    result = cut(tmp_path, PATCHED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert any(" rect " in line for line in lines(tmp_path / "cuts.txt"))
+    assert "RECT ( 5 -9 23 9 )" not in (tmp_path / "out.def").read_text()
+    result = cut(tmp_path, PATCHED, options=["--keep-patches"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert not any(" rect " in line for line in lines(tmp_path / "cuts.txt"))
+    assert "RECT ( 5 -9 23 9 )" in (tmp_path / "out.def").read_text()
