@@ -68,7 +68,7 @@ sign-off slack and electrical                 36 of 36,     36 of 36,           
                                               13 of 13      13 of 13
 stage excess: placement / tree / global       -9.7 /        -9.7 /        -12.0 /     38 ps
 route                                         +24.5 /       +24.5 /       +21.3 /
-                                              +4.1 ps       **+39.6** ps  -1.1 ps (a)
+                                              +4.1 ps       **+39.6** ps  -1.1 (a)
 placement wire capacitance, median / p90      8.9% /        8.9% /                    10% /
                                               24.8%         24.8%                     25%
 global-route wire capacitance, median / p90   7.4% /        7.4% /                    10% /
