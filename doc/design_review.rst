@@ -492,8 +492,8 @@ releases 1.5 and 2.2 (run records "Release 2.2" and "Document corrections").
    * - E2-1
      - A disable lands at an advance that closes 60 clusters (the box FIFO holds 16) with the box sink held; once ``CTRL.commit`` reads 0 and ``STATUS.core_idle`` reads 1 an enabling commit is applied while the closing still waits for room, and the start clears the closing and its slots: 46 boxes never come, and 46 points reach no box. The same after an ``hresetn`` pulse, and with the enable written 3,000 cycles later with no poll.
      - high
-     - ECO-2: while the core is disabled a commit stays pending until the closing of the last advance is in the box FIFO (``regs_core``, ``closing_wait``); at every level the SoC takes: a metal-only ECO with ECO-1 on release 1.2's layers (release 1.5), and the speed grade laid out again (release 2.2's die, at 1066.7 and 800 MHz).
-     - cases ``closing_poll``, ``closing_no_poll``, ``closing_host_reset`` in the ``commit`` run (``+closing``): fail on ECO-1's RTL, pass on ECO-2's (``eco/README.rst``, "ECO-2"); equivalence of both releases' netlists to the patched RTL; the levels' whole runs (run record "Release 2.2").
+     - ECO-2: while the core is disabled a commit stays pending until the closing of the last advance is in the box FIFO (``regs_core``, ``closing_wait``); at every level the SoC takes: a metal-only ECO with ECO-1 on release 1.2's layers (release 1.5), and a metal-only ECO on the speed grade's route sg1066-r4 (release 2.3's die, at 1066.7 and 800 MHz).
+     - cases ``closing_poll``, ``closing_no_poll``, ``closing_host_reset`` in the ``commit`` run (``+closing``): fail on ECO-1's RTL, pass on ECO-2's (``eco/README.rst``, "ECO-2"); equivalence of both releases' netlists to the patched RTL; the levels' whole runs (run record "Release 2.3").
      - shown
    * - E2-2
      - After a disabling commit ``STATUS.core_idle`` read 1 while the closing still waited for the box stream, so the documented sequence (poll ``CTRL.commit``, then ``core_idle``) enabled too early, and the ``BG_BASE_*``, ``COLUMNS`` and geometry lock opened under a closing that reads ``COLUMNS``.
@@ -511,5 +511,17 @@ releases 1.5 and 2.2 (run records "Release 2.2" and "Document corrections").
      - The specification allowed B 129 cycles after AW (110 after the last W beat); a freed write place reaches the next AW 3 cycles after its B, so the steady limit is 125, and at B 110 the input stalls from column 65 of a long stream. The bench's 24-column workload cannot show it.
      - medium
      - Limits corrected to B 125 cycles after AW (107 after the last W beat, 92 at half rate), reads stall from 111; in ns per grade; the latency cases at the limits take B 107.
-     - ``make sg1066-latency`` and ``make sg1066_800-latency`` on RTL at B 107, stall 0 (run record "Document corrections"); the gate-level cases at the limits on release 2.2's routed netlist, at 0.9375 and 1.25 ns, stall 0 (run record "Release 2.2").
+     - ``make sg1066-latency`` and ``make sg1066_800-latency`` on RTL at B 107, stall 0 (run record "Document corrections"); the gate-level cases at the limits on release 2.3's routed netlist, at 0.9375 and 1.25 ns, stall 0 (run record "Release 2.3").
+     - shown
+   * - E2-5
+     - Release 2.2's die, the speed grade laid out again from ECO-2's sources, missed placement wire capacitance at the 90th percentile (26.2%, and 25.5% with R4's settings), where route sg1066-r4, which new silicon had taken, met it (24.9%).
+     - medium
+     - ECO-2 as a metal-only ECO on route sg1066-r4 (levels ``etamine_bgs_sg1066_eco2`` and ``etamine_bgs_sg1066_800_eco2``); measurements read R4's stage databases and the ECO's final one.
+     - placement wire capacitance 8.9% / 24.8% and every other measurement met at both levels of release 2.3 in one ``make signoff``, both levels ``SIGNOFF PASS`` (run record "Release 2.3").
+     - shown
+   * - E2-6
+     - With every delta cell at the change order's anchor, ``column_advance``'s QN drove a 45 um branch to a spare and slowed the scan path that it also feeds: stage excess at global route +39.6 ps against the 38 ps bound.
+     - low
+     - Each delta cell on the spare nearest the registers it reads or drives; the cut keeps patches on kept shapes (a via's landing at minimum area).
+     - stage excess +4.1 ps at global route on the development build (run record "ECO-2 on route sg1066-r4"); the cut's patch case in ``make eco-wires-test``.
      - shown

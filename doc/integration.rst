@@ -9,23 +9,26 @@ Release to integrate
 --------------------
 
 * The SoC takes release 1.5 for its 800 MHz parts on silicon built on
-  release 1.2's layers, and release 2.2's die for new silicon: at 1066.7
-  MHz (level ``etamine_bgs_sg1066``) and at 800 MHz (level
-  ``etamine_bgs_sg1066_800``, section "Release 2.2's die for the 800 MHz
-  parts"). Each carries change order ECO-2 (interface specification,
-  "Configuration crossing"); releases 1.4, 2.0 and 2.1 do not.
-* Release 2.2's die is the speed grade sg1066 laid out again from the
-  sources with ECO-1 and ECO-2: route sg1066-r5 (``runs/sg1066-r5.rst``),
-  release record ``runs/release-2.2.rst``. It replaces release 2.0's die
-  (route sg1066-r4) for every new tape-out; the outline, pins and LEF
-  abstract are the same.
+  release 1.2's layers, and release 2.3's die for new silicon: at 1066.7
+  MHz (level ``etamine_bgs_sg1066_eco2``) and at 800 MHz (level
+  ``etamine_bgs_sg1066_800_eco2``, section "Release 2.3's die for the 800
+  MHz parts"). Both carry change orders ECO-1 and ECO-2 (interface
+  specification, "Configuration crossing"). Figures come from release
+  2.3's ``make signoff`` from a clean checkout of ``82bb8d5`` (run record
+  "Release 2.3").
+* Release 2.3's die is route sg1066-r4, release 2.0's die, with ECO-2 as a
+  metal-only ECO on M1 to M4 and V1 to V3 (``eco/README.rst``, "On the
+  speed grade's die"): 8 spare cells, 20 changed nets. New silicon takes
+  every mask of it. It replaces release 2.2's die, a new layout that missed
+  the placement wire-capacitance target. Outline, pins and the LEF
+  abstract's lines are release 2.0's.
 * Release 1.5: release 1.2's base layers with change orders ECO-1 and ECO-2
   as one metal-only ECO routed below M5 (``eco/README.rst``). It
   supersedes release 1.4 (ECO-1 alone), whose spares and wires it keeps for
   ECO-1's cells; ECO-2 adds 8 spare cells and 19 changed nets. Its views
   are built by ``make eco1-views`` into ``build/eco1/layout/views``; the
   small ones are committed in ``views/eco1/``.
-* ``REVISION`` reads 0x0000_0102 in releases 1.4, 1.5, 2.0, 2.1 and 2.2:
+* ``REVISION`` reads 0x0000_0102 in releases 1.4, 1.5 and 2.0 to 2.3:
   ECO-2 adds no register, so software cannot tell an ECO-2 part by it.
 * What release 1.5 changes from release 1.2: ECO-2's closing wait, and
   ECO-1's ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 (commit_done, and
@@ -42,21 +45,23 @@ Release to integrate
   database is read from its DEF); the Liberty views differ in table
   indexes and values where the changed nets' loads moved.
 
-Release 2.0 against release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.3 at 1066.7 MHz against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.4 (800 MHz)
-     - Release 2.0 (1066.7 MHz)
+     - Release 1.5 (800 MHz)
+     - Release 2.3 (1066.7 MHz)
    * - Function
-     - frozen RTL with ECO-1's patch, ``REVISION`` 0x0000_0102
+     - frozen RTL with the patches of ECO-1 and ECO-2, ``REVISION``
+       0x0000_0102
      - the same
    * - Masks
-     - release 1.2's base layers; ECO-1 remakes M1 to M4, V1 to V3
-     - new tape-out, every mask new; no ECO on release 1.2's layers
+     - release 1.2's base layers; the ECO remakes M1 to M4, V1 to V3
+     - new tape-out of route sg1066-r4's base layers with ECO-2 on M1 to
+       M4, V1 to V3
    * - Outline
      - 217.296 x 144.72 um
      - the same
@@ -65,7 +70,7 @@ Release 2.0 against release 1.4
      - the same: name, layer, shape and place of each pin
    * - Timing views
      - ``views/eco1/`` (``make eco1-views``)
-     - ``views/sg1066/`` (``make sg1066-views`` from R4)
+     - ``views/sg1066_eco2/`` (``make sg1066_eco2-views``)
    * - ``clk_core``
      - 1.25 ns
      - 0.9375 ns
@@ -89,110 +94,99 @@ Release 2.0 against release 1.4
    * - AW handshake to B, 125 cycles
      - 156.2 ns
      - 117.1 ns
-   * - Power, bench's workload, TT
-     - 73.33 mW: ECO-1's whole run 73.3291, release 1.2's 73.3261
-       (``runs/signoff.csv``, ``power_mw``)
-     - 96.82 mW: sg1066-r4 whole run (``runs/signoff.csv``,
-       ``power_mw`` 96.8205)
+   * - Power, bench's workload, TT; of it leakage
+     - 73.33 mW; 1.532 mW
+     - 96.82 mW; 1.628 mW
    * - Cells, spares and taps apart (``6_eco``, ``make vt-area``)
-     - 66,637 (release 1.2)
-     - 67,571
+     - 66,637 (release 1.2's base layers)
+     - 67,571 (route sg1066-r4's; the ECO reconnects spares only)
    * - Cell area, spares and taps apart
      - 11,275.9 um2 (release 1.2)
-     - 11,387.9 um2
+     - 11,387.9 um2 (route sg1066-r4)
    * - SLVT cells (share of cells; of area)
      - 3,973 (5.96%; 6.43%) (release 1.2)
-     - 11,046 (16.35%; 12.71%)
+     - 11,046 (16.35%; 12.71%) (route sg1066-r4)
    * - Sign-off setup, func SS; hold, worst (FF)
      - +242.3 ps; +12.49 ps
-     - +58.78 ps; +12.25 ps
+     - +58.7 ps; +12.25 ps
 
-* Drop-in: ``make sg1066-dropin`` (``tests/dropin/lef_dropin.py``,
-  ``runs/dropin-check.rst``) passes on R4's abstract against the base's:
-  macro, pin names, directions, pin shapes, 32 obstructions on 16 layers,
-  79 M9 straps. Sign-off's ``[frozen]`` (outline, pins, ports) compares the
-  grade's layout with the base's final DEF.
-* Views of release 2.0: LEF, Liberty slow, typical and fast, func and
-  shift SDC, each Liberty written in a session of its own corner; read back
-  within 5 ps of the flat block, worst 0.18, 0.20 and 0.50 ps (slow,
-  typical, fast; 5 arcs each). Committed under the grade's ``[[rebuilt]]``
-  (``signoff/etamine_bgs_sg1066.toml``).
-* Hold: a top that integrates release 2.0 times hold on the fast view. The
-  block's least hold is at FF (+12.25 ps), and the fast view was written in
-  a session of the FF corner alone.
-* Speed cost, release 2.0 less release 1.2: +934 cells, +112.0 um2
-  (+1.0%), SLVT +10.4 points of the cells.
-* Power of release 2.0 on the bench's workload: 96.82 mW (sg1066-r4 whole
-  run, ``runs/signoff.csv``), +23.49 mW (+32%) against release 1.4's
-  73.33 mW at 4/3 the clock; sign-off adds the locked limits' power of
-  each of the 11 SRAM macros, 4.0 mW at 1066.7 MHz (44.0 mW) against 3.0
-  mW at 800 MHz (33.0 mW), so the rest is 52.82 against 40.33 mW.
-* Setup and hold: sign-off's slack group, release 2.0 on R4
-  (``runs/sg1066-r4.rst``); release 1.4's equal release 1.2's
-  (``runs/release-1.4.rst``).
+* Drop-in: ``make sg1066_eco2-dropin`` (``tests/dropin/lef_dropin.py``,
+  ``runs/dropin-check.rst``) passes on the ECO's abstract against the
+  base's: macro, pin names, directions, pin shapes, 32 obstructions on 16
+  layers, 79 M9 straps. Sign-off's ``[frozen]`` holds the ECO to route
+  sg1066-r4's base layers, pins, outline, ports and clock tree, and the
+  grade's ``[frozen]`` holds R4's outline, pins and ports to the base's.
+* Views of release 2.3: LEF, Liberty slow, typical and fast, func and
+  shift SDC, each Liberty written in a session of its own corner; read
+  back within 5 ps of the flat block, worst 0.18, 0.20 and 0.50 ps (slow,
+  typical, fast; 5 arcs each). Committed under the level's ``[[rebuilt]]``
+  (``signoff/etamine_bgs_sg1066_eco2.toml``).
+* Hold: a top that integrates release 2.3 times hold on the fast view. The
+  block's least hold is at FF (+12.25 ps), and the fast view was written in a
+  session of the FF corner alone.
+* Speed cost, route sg1066-r4 less release 1.2: +934 cells, +112.0 um2
+  (+1.0%), SLVT +10.4 points of the cells (``runs/sg1066-r4.rst``).
+* Power of release 2.3 on the bench's workload against release 1.5's at
+  4/3 the clock: sign-off adds the locked limits' power of each of the 11
+  SRAM macros, 4.0 mW at 1066.7 MHz (44.0 mW) against 3.0 mW at 800 MHz
+  (33.0 mW).
 
-Release 2.2's die for the 800 MHz parts
+Release 2.3's die for the 800 MHz parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 signs its die (route sg1066-r6) off at clk_core 0.9375 ns and,
-unchanged, at 1.25 ns against the 800 MHz part's limits: the same GDS, DEF
-and netlists, tied by sha256 (``make sg1066_800-tie``). The 800 MHz parts'
-next full-mask tape-out takes it. Figures from release 2.2's ``make
-signoff`` (``runs/release-2.2.rst``) against release 1.5's in the same
-build.
+Release 2.3 signs its die off at clk_core 0.9375 ns and, unchanged, at
+1.25 ns against the 800 MHz part's limits: the same GDS, DEF and netlists,
+tied by sha256 (``make sg1066_800_eco2-tie``). The 800 MHz parts' next
+full-mask tape-out takes it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.5 (800 MHz)
-     - Release 2.2's die at 800 MHz
+     - Release 2.3's die at 800 MHz
    * - Masks
      - release 1.2's base layers; the ECO remakes M1 to M4, V1 to V3
      - every mask new; the same GDS as the 1066.7 MHz part
    * - LEF abstract
      - ``views/eco1/etamine_bgs.lef``
-     - ``views/sg1066/etamine_bgs.lef`` (equal to the base's
-       ``views/etamine_bgs.lef`` byte for byte)
+     - ``views/sg1066_eco2/etamine_bgs.lef`` (the lines of the base's
+       ``views/etamine_bgs.lef`` in another order)
    * - Timing views
      - ``views/eco1/``
-     - ``views/sg1066_800/``: func and shift SDC and Liberty at 1.25 ns
+     - ``views/sg1066_800_eco2/``: func and shift SDC and Liberty at 1.25 ns
    * - Setup at SS, func; hold, worst (FF)
      - +242.3 ps; +12.49 ps
-     - +373.5 ps; +12.63 ps
+     - +351.9 ps; +12.25 ps
    * - Placement wire capacitance, median / 90th percentile
      - 9.1% / 26.3% (missed)
-     - 9.2% / 26.2% (missed)
+     - 8.9% / 24.8%
    * - Static IR drop, 3 mW per SRAM macro
      - 1.70%
-     - 1.60%
+     - 1.87%
    * - Power, bench's workload, TT; of it leakage
      - 73.33 mW; 1.532 mW
-     - 73.24 mW; 1.543 mW
-   * - Cell area, sign-off
-     - 11,422.1 um2
-     - 11,436.6 um2 (+14.5 um2)
+     - 73.46 mW; 1.626 mW
 
 * Gain: one GDS and one LEF abstract for both parts' new silicon, and one
-  base for a later metal ECO of that silicon; setup at 1.25 ns +373.5 ps
-  against +242.3 ps.
+  base for a later metal ECO of that silicon; the placement
+  wire-capacitance target met, which release 1.2's layers miss.
 * Cost: a third set of Liberty and SDC (the timing views belong to the
   operating point, and release 1.5's stay for silicon on release 1.2's
-  layers) and a fourth sign-off level that runs after the grade's whole
-  run. Neither die meets the placement wire-capacitance target.
+  layers) and two more sign-off levels.
 * Memory path at 800 MHz on this die: the base's tolerance, 108 cycles
   (135 ns) to the first R beat and 125 cycles (156.25 ns) to B. The bench
   at 1.25 ns with its own DRAM latency and at read 108 and B 107 cycles
-  after the last W beat shows no stall on RTL (run record "Document
-  corrections"); on release 2.2's routed netlist its workload ran with
-  the bench's own latency and at read 108 and B 107 with no stall (run
-  record "Release 2.2").
+  after the last W beat shows no stall on RTL (``make
+  sg1066_800_eco2-latency``, in CI) and on release 2.3's routed netlist
+  (run record "Release 2.3").
 
 Clocks
 ------
 
 * ``clk_core`` must be the memory-fabric clock of the instance's AXI port,
-  800 MHz (release 2.0: 1066.7 MHz), so that background traffic crosses no
+  800 MHz (release 1.5 and release 2.3's 800 MHz parts) or 1066.7 MHz
+  (release 2.3's 1066.7 MHz parts), so that background traffic crosses no
   clock domain.
 * ``hclk`` is the AHB fabric clock, 200 MHz, asynchronous to clk_core.
 * In scan shift both clocks run at 100 MHz from the tester.
@@ -252,19 +246,22 @@ grade"; full-rate R and W acceptance, one beat a cycle.
      - 133.7 ns
      - 100.3 ns
 
-* The SoC's memory path meets the 800 MHz column for its release 1.4
-  parts and the 1066.7 MHz column for its release 2.0 parts: first R beat
-  within 108 cycles of AR (101.2 ns) and B within 125 cycles of AW
-  (117.1 ns).
+* The SoC's memory path meets the 800 MHz column for its release 1.5
+  parts and release 2.3's 800 MHz parts (135 ns to the first R beat, 156.2
+  ns from AW to B), and the 1066.7 MHz column for release 2.3's 1066.7 MHz
+  parts: first R beat within 108 cycles of AR (101.2 ns) and B within 125
+  cycles of AW (117.1 ns).
 * A path of 101.2 to 135 ns (R) or 117.1 to 156.2 ns (AW to B) meets
   800 MHz and stalls the input at 1066.7 MHz.
 * Past these limits the point input stalls and the results stay exact: the
   bench's ``dram_slow`` run passes at 534 cycles of read latency and B 267
   cycles after the last W beat (500.6 ns and 250.3 ns at 1066.7 MHz).
-* Checked by ``make sg1066-latency`` on the grade's sources: every bench
+* Checked by ``make sg1066_eco2-latency`` and ``make
+  sg1066_800_eco2-latency`` on release 2.3's sources (in CI): every bench
   run passes at read 108 and B 107 together, with no input stall in the
-  workload run (run record "Document corrections"). The limits themselves
-  come from the interface specification's "Full rate".
+  workload run; and on its routed netlist at both periods (run record
+  "Release 2.3"). The limits themselves come from the interface
+  specification's "Full rate".
 
 Test
 ----

@@ -7,6 +7,26 @@ figures; a figure here names its run. Signed off, by the requirements: one
 ``make signoff`` run in which every level gives ``SIGNOFF PASS`` and the
 project's own scripts pass.
 
+Release 2.3
+-----------
+
+- New silicon at 1066.7 and 800 MHz takes route sg1066-r4 (release 2.0's
+  die) with change order ECO-2 as a metal-only ECO, the way release 1.5
+  carries it on release 1.2's layers: 8 spares, 20 changed nets, masks M1
+  to M4 and V1 to V3 (``eco/README.rst``, "On the speed grade's die"; run
+  record "ECO-2 on route sg1066-r4"). Levels ``etamine_bgs_sg1066_eco2``
+  and ``etamine_bgs_sg1066_800_eco2``, with the locked limits of the speed
+  grade and of its 800 MHz level.
+- It replaces release 2.2's die (route sg1066-r6), whose placement
+  wire capacitance missed at 26.2%; on release 2.3's die it is 8.9% / 24.8%.
+  Route sg1066-r6's grade file and tie are kept in ``flow/grades/retired/``
+  and run at commit ``930bea8``.
+- Levels ``etamine_bgs_sg1066`` and ``etamine_bgs_sg1066_800`` sign route
+  sg1066-r4 again from ECO-1's sources, byte for byte release 2.0's.
+- Whole build: clean checkout of ``82bb8d5``, ``make signoff
+  SIGNOFF_THREADS=7``: ``SIGNOFF PASS`` at every level (base 29; release 1.5, route sg1066-r4, its 800 MHz level and both release 2.3 levels 30 each); every project script passed but the base's placement wire capacitance p90 (26.3%), so make returned 2 (run record "Release 2.3"). Release 2.3's levels: placement wire capacitance 8.9% / 24.8%, stage excess -9.7 / +24.5 / +4.1 ps, setup +58.7 ps at 0.9375 ns and +351.9 ps at 1.25 ns, static IR 2.49% and 1.87%, gate-level latency cases at read 108 and B 107 stall 0.
+- Silicon on release 1.2's layers keeps release 1.5.
+
 Release 2.2
 -----------
 
@@ -420,8 +440,8 @@ Placement wire capacitance
 
 - 9.1% / 26.3% against 10% / 25% (release 1.2's base, kept by releases
   1.3 to 1.5): the 90th percentile misses; the one row of
-  ``signoff/pending``. Release 2.2's die: 9.2% / 26.2% (R6), 25.5% (R5),
-  with the same forecast; release 2.0's die met it at 24.9%.
+  ``signoff/pending``. Release 2.3's die meets it (8.9% / 24.8%), as release
+  2.0's did (24.9%); release 2.2's die missed it (26.2%).
 - Five attempts: the kit's values (14.3% / 34.7%, R2); the kit's
   extraction rules as the estimate (9.0% / 26.2%, rc1 databases); a
   per-layer fit (15.8% / 29.9%, rc2; 14.1% / 29.2%, R6).
@@ -456,11 +476,13 @@ Other open items
   and the kit's LEFs hold no antenna rule, so the router's antenna check
   gives no ratio on this kit. The stub path is exercised only by ``make
   eco-wires-test`` on small nets.
-- The speed grade's static IR drop is 2.49% against the 2.5% limit (R4's
-  whole run, 4.0 mW a macro from the locked limits): 0.01 point of room.
-- The speed grade's placement wire capacitance meets its 90th percentile
-  by 0.1 point (24.9%); R3's layout missed it at 25.6%, so the margin rests
-  on the netlist.
+- The speed grade's static IR drop is 2.49% against the 2.5% limit (route
+  sg1066-r4 and release 2.3's die, 4.0 mW a macro from the locked limits):
+  0.01 point of room.
+- Release 2.3's die meets placement wire capacitance at the 90th
+  percentile by 0.2 point (24.8%; route sg1066-r4 alone 24.9%); R3's layout
+  missed it at 25.6% and release 2.2's at 26.2%, so the margin rests on
+  this layout.
 - After ``hresetn`` alone the base runs no automatic commit, so ECO-1's
   bench shows commit_done after the automatic commit that follows
   ``rst_n`` and the power-on reset, not after ``hresetn`` alone (interface

@@ -214,3 +214,32 @@ Release 2.2's CI
    * - checks
      - test-model 5, unit 128, eco1-model 4, eco2-model 3, docs-check 3, docs-check-broken 0, md-check 1, md-check-broken 0, tools-check-broken 0, eco-wires-test 1, dropin-test 2, sg1066-latency 79, sg1066_800-latency 72, early-sg1066_800 82
      - 380
+
+Release 2.3's CI
+----------------
+
+``.ci/run`` on a clean clone of ``82bb8d5`` with HOME unset, beside the
+layout steps of release 2.3's ``make signoff``: passed, 05:52 to 06:02
+(about 9.5 min). New steps: ``early-sg1066_eco2`` (function group),
+``early-sg1066_800_eco2`` (ECO-1 group), ``sg1066_eco2-latency`` and
+``sg1066_800_eco2-latency`` (checks group); ``sg1066-latency`` and
+``sg1066_800-latency`` now take ECO-1's sources alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - steps (s)
+     - serial sum (s)
+   * - layout
+     - place 39, layout-check 4, spare-check 1, spare-check-broken 2, early-place 236, eq-place 69, xcheck 0, scan-sim 44
+     - 395
+   * - function
+     - function 272, early-sg1066 93, early-sg1066_eco2 95
+     - 460
+   * - eco1
+     - eco1-function 286, early-eco1 91, early-sg1066_800_eco2 99
+     - 476
+   * - checks
+     - test-model 8, unit 132, eco1-model 5, eco2-model 3, docs-check 2, docs-check-broken 1, md-check 0, md-check-broken 1, tools-check-broken 0, eco-wires-test 1, dropin-test 2, sg1066-latency 59, sg1066_800-latency 55, sg1066_eco2-latency 75, sg1066_800_eco2-latency 69, early-sg1066_800 104
+     - 517

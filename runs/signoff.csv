@@ -34,32 +34,64 @@ etamine_bgs_eco1,wire_length_um,577603
 etamine_bgs_sg1066,bench_cycles,15184
 etamine_bgs_sg1066,bench_fg_latency_max,11
 etamine_bgs_sg1066,bench_stall_cycles,0
-etamine_bgs_sg1066,cell_area_um2,11436.6
+etamine_bgs_sg1066,cell_area_um2,11531.7
 etamine_bgs_sg1066,core_area_um2,29901.8
 etamine_bgs_sg1066,die_area_um2,31447.1
 etamine_bgs_sg1066,excepted_endpoints,1592
 etamine_bgs_sg1066,exceptions,15
-etamine_bgs_sg1066,hold_slack_ns,0.012627
+etamine_bgs_sg1066,hold_slack_ns,0.012254
 etamine_bgs_sg1066,max_delays_ns,5.9375
 etamine_bgs_sg1066,period_ns,0.9375
-etamine_bgs_sg1066,power_mw,96.5766
-etamine_bgs_sg1066,setup_slack_ns,0.066256
-etamine_bgs_sg1066,synth_cells,56649
-etamine_bgs_sg1066,timed_endpoints,69058
-etamine_bgs_sg1066,wire_length_um,566527
+etamine_bgs_sg1066,power_mw,96.8205
+etamine_bgs_sg1066,setup_slack_ns,0.05878
+etamine_bgs_sg1066,synth_cells,56642
+etamine_bgs_sg1066,timed_endpoints,69054
+etamine_bgs_sg1066,wire_length_um,585203
 etamine_bgs_sg1066_800,bench_cycles,13070
 etamine_bgs_sg1066_800,bench_fg_latency_max,11
 etamine_bgs_sg1066_800,bench_stall_cycles,0
-etamine_bgs_sg1066_800,cell_area_um2,11436.6
+etamine_bgs_sg1066_800,cell_area_um2,11531.7
 etamine_bgs_sg1066_800,core_area_um2,29901.8
 etamine_bgs_sg1066_800,die_area_um2,31447.1
 etamine_bgs_sg1066_800,excepted_endpoints,1592
 etamine_bgs_sg1066_800,exceptions,15
-etamine_bgs_sg1066_800,hold_slack_ns,0.012627
+etamine_bgs_sg1066_800,hold_slack_ns,0.012254
 etamine_bgs_sg1066_800,max_delays_ns,6.25
 etamine_bgs_sg1066_800,period_ns,1.25
-etamine_bgs_sg1066_800,power_mw,73.2441
-etamine_bgs_sg1066_800,setup_slack_ns,0.3735
-etamine_bgs_sg1066_800,synth_cells,56649
-etamine_bgs_sg1066_800,timed_endpoints,69058
-etamine_bgs_sg1066_800,wire_length_um,566527
+etamine_bgs_sg1066_800,power_mw,73.459
+etamine_bgs_sg1066_800,setup_slack_ns,0.351921
+etamine_bgs_sg1066_800,synth_cells,56642
+etamine_bgs_sg1066_800,timed_endpoints,69054
+etamine_bgs_sg1066_800,wire_length_um,585203
+etamine_bgs_sg1066_800_eco2,bench_cycles,13070
+etamine_bgs_sg1066_800_eco2,bench_fg_latency_max,11
+etamine_bgs_sg1066_800_eco2,bench_stall_cycles,0
+etamine_bgs_sg1066_800_eco2,cell_area_um2,11531.7
+etamine_bgs_sg1066_800_eco2,core_area_um2,29901.8
+etamine_bgs_sg1066_800_eco2,die_area_um2,31447.1
+etamine_bgs_sg1066_800_eco2,excepted_endpoints,1592
+etamine_bgs_sg1066_800_eco2,exceptions,15
+etamine_bgs_sg1066_800_eco2,hold_slack_ns,0.012254
+etamine_bgs_sg1066_800_eco2,max_delays_ns,6.25
+etamine_bgs_sg1066_800_eco2,period_ns,1.25
+etamine_bgs_sg1066_800_eco2,power_mw,73.4593
+etamine_bgs_sg1066_800_eco2,setup_slack_ns,0.351865
+etamine_bgs_sg1066_800_eco2,synth_cells,56650
+etamine_bgs_sg1066_800_eco2,timed_endpoints,69054
+etamine_bgs_sg1066_800_eco2,wire_length_um,585432
+etamine_bgs_sg1066_eco2,bench_cycles,15184
+etamine_bgs_sg1066_eco2,bench_fg_latency_max,11
+etamine_bgs_sg1066_eco2,bench_stall_cycles,0
+etamine_bgs_sg1066_eco2,cell_area_um2,11531.7
+etamine_bgs_sg1066_eco2,core_area_um2,29901.8
+etamine_bgs_sg1066_eco2,die_area_um2,31447.1
+etamine_bgs_sg1066_eco2,excepted_endpoints,1592
+etamine_bgs_sg1066_eco2,exceptions,15
+etamine_bgs_sg1066_eco2,hold_slack_ns,0.012254
+etamine_bgs_sg1066_eco2,max_delays_ns,5.9375
+etamine_bgs_sg1066_eco2,period_ns,0.9375
+etamine_bgs_sg1066_eco2,power_mw,96.8208
+etamine_bgs_sg1066_eco2,setup_slack_ns,0.058723
+etamine_bgs_sg1066_eco2,synth_cells,56650
+etamine_bgs_sg1066_eco2,timed_endpoints,69054
+etamine_bgs_sg1066_eco2,wire_length_um,585432

@@ -307,3 +307,39 @@ cell and tap area, macros and fill excluded.
      - not recorded
      - 0
      - 11,437 (sg1066, sign-off)
+   * - sg1066-eco2-a
+     - ECO-2 as a metal-only ECO on route sg1066-r4, every cell at the anchor (runs/sg1066-eco2.rst): stage excess at global route +39.6 ps, missed
+     - GDS
+     - +59
+     - 0
+     - +12
+     - n/a (no global route)
+     - 0
+     - R4's (no cell added)
+   * - sg1066-eco2-b
+     - each cell beside its own registers (runs/sg1066-eco2.rst): the cut took a patch of a kept V2 landing; one Min Area marker, the final check stopped the ECO
+     - ECO routed
+     - not timed
+     - not timed
+     - not timed
+     - n/a (no global route)
+     - 1
+     - R4's (no cell added)
+   * - sg1066-eco2-c
+     - the same, each cell beside its own registers and patches on kept shapes (runs/sg1066-eco2.rst): every target met in the development checks; release 2.3's die
+     - GDS
+     - +59
+     - 0
+     - +12
+     - n/a (no global route)
+     - 0
+     - R4's (no cell added)
+   * - release-2.3
+     - release 2.3: make signoff from a clean checkout of 82bb8d5 (runs/release-2.3.rst): SIGNOFF PASS at every level (29, 30, 30, 30, 30, 30); release 2.3's die (ECO-2 on route sg1066-r4) meets placement wire capacitance (24.8%); the base misses it (26.3%)
+     - GDS
+     - +59 (1066.7 MHz)
+     - 0
+     - +12
+     - n/a (ECO)
+     - 0
+     - 11,532 (sign-off)
